@@ -1,0 +1,167 @@
+=============
+Design review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Records offered every cycle into a two-entry input skid. The second
+       record waits until cycle 12 to issue and is decided 31 cycles after
+       acceptance, and later records drift further, so the cull latency is
+       not fixed.
+     - high
+     - No skid on the record input. A single input register, and a
+       registered ``record_ready`` that predicts admission one cycle ahead
+       from the issue window, queue room, configuration hold and batch
+       state.
+     - ``+test=workload``, ``+test=back_to_back``, decision assertion in
+       every run
+   * - R2
+     - A bin-size packet one cycle behind a surviving record was applied in
+       cycle 21. The replay could then start while the record's bitmask
+       update was still due in cycle 22, or the record fell into the next
+       batch with the wrong bin size. A flush could close the batch with two
+       records in flight.
+     - high
+     - Flush and bin-size packets travel the schedule as tokens and close
+       the batch in cycle 22 behind every earlier record. Nothing is
+       admitted after a token until its batch has replayed, and the replay
+       waits for an empty pipeline, an empty rectangle queue and complete
+       payload.
+     - ``+test=tokens``, with each packet in each of the ten cycles after a
+       survivor
+   * - R3
+     - A sphere at (4, 0, 10) with radius 1, scale 960, screen centre 960
+       and bin size 128 reaches pixel 1243.9 in column 9, but dividing by
+       the near depth put its left edge at 1280 in column 10. Column 9 was
+       not replayed, and the model shared the formula.
+     - high
+     - Each edge divides by the near or far depth, whichever keeps it
+       outward for the sign of its numerator, using two reciprocals a
+       record, and each edge moves out by one pixel after rounding down.
+     - ``test_off_axis_sphere_keeps_column_nine``,
+       ``test_surface_points_inside_rectangle``, ``+test=workload``
+   * - R4
+     - A sphere at (0, 0, 0.5) with radius 1 and near distance 0.1 has a
+       near depth of -0.5. Its reciprocal turned the rectangle inside out,
+       the clamp left no bin, and the meshlet took a slot and its payload
+       but was never replayed. z - r = 0 gave infinite and NaN terms.
+     - high
+     - A sphere whose near depth is at or below the near distance, or whose
+       rectangle has an infinite or NaN term, covers the whole grid. A NaN
+       or negative radius is culled and sets error flag 1.
+     - ``test_sphere_containing_camera``, ``test_sphere_touching_near_plane``, ``test_near_depth_exactly_zero``, ``test_negative_radius_culls_with_flag``, ``+test=fp_special``
+   * - R5
+     - With six testers over eight single-port banks, two of the testers
+       serve two banks each, so a pair takes 16 cycles instead of 64/6.
+     - medium
+     - ``TESTERS`` is 4 or 8, the values in the accepted range that divide
+       64 into whole cycles. Other values fail elaboration.
+     - ``replay_pair_cycles`` goal in ``+test=workload``, an elaboration
+       with ``TESTERS`` = 6 seen to fail
+   * - R6
+     - With the port flops reset from the unit copies, transfers still
+       completed on all four streams after ``rst_n`` was sampled low, into
+       logic that the same reset then cleared. A survivor beat sent then
+       brought back payload for a slot that no longer existed.
+     - medium
+     - Port flops are reset from the pin register, one edge ahead of the
+       units, and released one edge after them. The specification gives the
+       reset in edges after ``rst_n`` is sampled, the transfers that are
+       lost, and the minimum length of three sampled edges.
+     - ``+test=reset``, at the minimum length, in mid-traffic on each
+       stream, from a random start state, with an access in the first
+       cycle after release
+   * - R7
+     - A survivor decided behind another survivor's 12-cycle bitmask update
+       left 25 cycles after acceptance, and a stalled ``survivor_ready``
+       stretched this to about 80. Culled records were not measured.
+     - medium
+     - The survivor beat leaves on a path of its own in the cycle after the
+       decision, and only the rectangle queues. Latency figures come only
+       from runs that hold ``survivor_ready`` high, and an RTL assertion
+       checks the decision cycle of every record.
+     - Latency figures in ``+test=workload`` and ``+test=back_to_back``,
+       ``+test=survivor_stall``, decision assertion in every run
+   * - R8
+     - 8,500 flops swapped from ``DFFHQNx1`` (0.2916 um2) to ``SDFHx1``
+       (0.3645 um2) add about 620 um2, so a core sized at 53% on the
+       synthesized netlist starts placement near 56%.
+     - medium
+     - The core is sized counting every flop as ``SDFHx1``, the tap cells
+       and the macros.
+     - Utilization report of the floorplan, held by the CI floorplan check
+   * - R9
+     - The size table added up to 42,500 cells rather than 50,000, and the
+       lane's Booth-stage registers alone exceeded the 1,500 pipeline flops
+       it assumed.
+     - medium
+     - Re-estimated at about 9,500 flops and 48,500 cells. The first
+       synthesis sets ``TESTERS`` and replaces the estimate.
+     - First synthesis, with its cell and flop counts in runs/
+   * - R10
+     - At SS the tester path from an SRAM read (240 ps derated) through
+       select fanout (90 ps), register-file multiplexing (180 ps) and the
+       box test (130 ps) leaves under 250 ps for wires in the congested
+       region.
+     - medium
+     - Bank outputs are registered before the testers.
+     - Placed timing of the replay path, in the trial-netlist run record
+   * - S1
+     - The rectangle had no screen centre. A sphere on the view axis at
+       z = 10 with radius 1, scale 1000, a 1920 x 1080 screen and bin size
+       128 clamps to bin (0, 0), while its vertices return near (960, 540)
+       in bin (7, 4), so no triangle passes and the meshlet is never
+       replayed. Folding the centre into the numerator as centre*z fails
+       too, giving a left edge of 82 for a sphere at x = -7.7 that reaches
+       pixel 55.
+     - high
+     - The projection packet carries the screen centre (ox, oy) in pixels,
+       added to each edge after the division by depth and before the clamp.
+     - ``test_screen_centre_on_axis``, ``test_screen_centre_left_of_axis``, ``+test=workload`` with payload
+       vertices projected from points inside the spheres
+   * - S2
+     - Admission reserved a slot for every record in flight. With 31 slots
+       taken and a long run of culled records, each record held the last
+       slot until its decision, so records entered every 23 cycles instead
+       of 10. A workload in which every record survives hid this.
+     - high
+     - Admission looks only at the batch state and queue room. Up to two
+       survivors decided behind a full batch wait with their beats in a
+       two-entry overflow buffer and become the first slots of the next
+       batch after the replay. A token that reaches a full batch closes
+       that next batch.
+     - ``+test=full_and_empty``, ``+test=back_to_back``, ``+test=tokens``,
+       decision assertion in every run
+   * - A1
+     - With the projection slots issued last, in cycles 10 and 11, their
+       results arrive in cycles 17 and 18. The rectangle still needs an
+       add, two multiplies, a fixed-point add, the clamp and a four-step
+       division, which does not fit before the decision in cycle 22.
+     - high
+     - The lane issues the projection slots first (cycles 2 and 3), then
+       planes 0 to 5 (cycles 4 to 9), then the cone terms (cycles 10 and
+       11).
+     - Decision assertion and latency figures in every run, placed timing
+       of the cull pipeline
+   * - A2
+     - A cutoff code of -128 means a cone that spans every direction. For a
+       sphere of zero radius L*L <= Q holds for any unit axis, so the
+       squared test culled such a meshlet wherever it lay.
+     - medium
+     - A cutoff of -128 disables the cone test.
+     - ``test_cutoff_minus_128_keeps_zero_radius``, ``+test=fp_special``
+
+Rows R1 to R10 come from the first review of the plan and rows S1 and S2
+from the second. Both reviews were done by reading the plan and the
+requirements and working each case by hand, and nothing was run for them.
+Rows A1 and A2 record later changes to the architecture and the cases that
+led to them. Names of the form ``+test=NAME`` are testbench runs, and names
+beginning with ``test_`` are tests of the reference model.

@@ -1,0 +1,305 @@
+=======================================
+Meshlet binner interface specification
+=======================================
+
+Seen from outside, the meshlet binner has four valid/ready streams, a set of
+sticky error flags, one clock with a synchronous reset, and the scan ports.
+The dispatcher sends records and receives survivors on the west edge and
+returns each survivor's payload on the north edge. Raster setup receives the
+replay on the east edge. The formats of packets and beats and the arithmetic
+that decides each record are given in the Meshlet binner specification,
+sections Record packets, Beats and Arithmetic.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 16 56
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1.0 GHz in functional mode and 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, sampled at the rising edge of ``clk``
+   * - ``record_valid``, ``record_data``
+     - in
+     - 1, 256
+     - Record packet offered
+   * - ``record_ready``
+     - out
+     - 1
+     - Record packet taken at the next edge if offered
+   * - ``survivor_valid``, ``survivor_data``
+     - out
+     - 1, 32
+     - Survivor beat offered
+   * - ``survivor_ready``
+     - in
+     - 1
+     - Survivor beat taken
+   * - ``payload_valid``, ``payload_data``
+     - in
+     - 1, 128
+     - Payload beat offered
+   * - ``payload_ready``
+     - out
+     - 1
+     - Payload beat taken at the next edge if offered
+   * - ``replay_valid``, ``replay_data``
+     - out
+     - 1, 96
+     - Replay beat offered
+   * - ``replay_ready``
+     - in
+     - 1
+     - Replay beat taken
+   * - ``error_flags``
+     - out
+     - 4
+     - Sticky error flags
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Held low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS`` each
+     - Scan chains
+
+Transfers
+=========
+
+A transfer completes at a rising edge of ``clk`` at which valid and ready are
+both high. ``record_ready`` and ``payload_ready`` are flops and do not depend
+on the valid input in the same cycle. ``survivor_valid`` and
+``replay_valid`` are flops, and once high they stay high with stable data
+until the transfer or a reset. The block samples ``record_data`` and
+``payload_data`` only at the edge of a transfer, so a sender may change or
+withdraw an offer while ready is low.
+
+Cycle k of a record is the clock period that follows the k-th rising edge
+after the edge h at which its transfer completed. Cycle 0 is the period that
+follows h.
+
+Record stream
+=============
+
+The record stream carries meshlet records, configuration packets and tokens
+in one order, and packets take effect in that order. ``record_ready`` is
+low in the cycle after every transfer. After a meshlet record or a token
+(flush or valid bin-size packet) is taken at edge h, the next record or token
+is taken at edge h + 10 at the earliest. With records offered in every cycle
+and nothing else holding them back, one record is taken every ten cycles.
+
+``record_ready`` is the same for every packet type, and it is high only when
+
+- the batch is open, that is fewer than 32 survivors are in it, no token
+  that closes it is pending, no replay runs and no survivor is held for the
+  next batch,
+- the survivor queue and the rectangle queue, four entries each, have room
+  for one more entry and for every record in flight, and
+- no configuration packet waits to be applied.
+
+A record or token is in flight from its transfer until its decision in cycle
+22. A plane, camera or projection packet holds ``record_ready`` low after its
+transfer until every record and token ahead of it has reached its decision,
+and it then takes effect. A dropped packet (error flag 0) takes no issue
+window.
+
+Survivor stream
+===============
+
+The block sends one survivor beat for each record that survives, in
+acceptance order. When no earlier beat waits, ``survivor_valid`` is high
+with the beat in cycle 23 of the survivor's record, and the beat then waits
+for ``survivor_ready``. A held-back beat holds the beats behind it, and
+while the survivor queue lacks room for every record in flight,
+``record_ready`` stays low. Survivors decided while the batch is full are
+held with their beats for the next batch and leave after the current replay
+ends, ahead of every survivor of the next batch.
+
+Payload stream
+==============
+
+``payload_ready`` is low in reset, while a replay runs and while the block's
+two-entry skid buffer is full. Otherwise it is high, and the block takes one
+beat a cycle. The payload of one survivor is a header beat naming its slot,
+then its triangle beats, then its vertex beats, sent back to back. Meshlets
+may return in any order.
+
+A slot waits for payload from its decision until its last vertex beat. A held
+survivor's slot waits from the end of the replay that releases it. A header
+for a waiting slot is taken even if that slot's survivor beat is still
+inside the block. A header for any other slot sets error flag 2 and is
+dropped, and the next beat is read as a header again. A triangle with an
+index at or above the meshlet's vertex count sets error flag 3, and that
+triangle does not set a mask bit.
+
+Replay stream
+=============
+
+A replay starts when the batch is closed, every record and token ahead has
+reached its decision, every bitmask update is done and every slot's payload
+is complete. It sends one beat for each meshlet-bin pair whose primitive mask
+is not zero. Bins come in ascending index (row*16 + column) and, within a
+bin, meshlets in ascending slot order. Bit t of the mask is set when triangle
+t exists, its indices are below the vertex count, and the bounding box of
+its three vertices' bins contains the bin.
+
+With ``replay_ready`` high the replay handles one pair every 64/``TESTERS``
+cycles, pairs with a zero mask included, across bin changes too. A low
+``replay_ready`` stalls the replay and changes neither the order nor the
+content of the beats. The delay from the start of a replay to its first beat
+is not specified.
+
+Error flags
+===========
+
+Each flag bit is set by its first cause and stays set until reset. The
+testbench compares ``error_flags`` after the last transfer of a run, and the
+cycle at which a flag rises is not specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Bit
+     - Cause
+     - What happens to the item
+   * - 0
+     - Record packet of unknown type, plane index 6 or 7, or bin size
+       outside 64 to 256
+     - Packet dropped
+   * - 1
+     - Meshlet record with a NaN radius, or a negative one that is not zero
+     - Record culled
+   * - 2
+     - Payload header naming a slot that is not waiting for payload
+     - Beat dropped
+   * - 3
+     - Triangle index at or above the meshlet's vertex count
+     - Triangle stored invalid
+
+Configuration registers
+=======================
+
+The configuration registers are written only by record packets, and no port
+reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 16 34
+
+   * - Register
+     - Packet
+     - Reset value
+     - Takes effect
+   * - Plane normal and offset (six planes)
+     - plane
+     - zero
+     - From the next record
+   * - Camera position
+     - camera
+     - zero
+     - From the next record
+   * - Scales sx, sy, screen centre ox, oy, near distance
+     - projection
+     - zero
+     - From the next record
+   * - Bin size
+     - bin size
+     - 64
+     - From the next batch
+
+Reset
+=====
+
+The reset edges are named as in the Meshlet binner specification, section
+Reset, with e0 the first edge that samples ``rst_n`` low and r0 the first
+that samples it high again. ``rst_n`` must be low for at least three
+consecutive sampled edges. ``record_ready``, ``payload_ready``,
+``survivor_valid`` and ``replay_valid`` are low from the cycle after e1 to
+the cycle after r0+2, and ``error_flags`` is zero from the cycle after e2 at
+the latest. In the cycle after r0+3 ``record_ready`` and ``payload_ready``
+are high, so an offer made then completes at r0+4.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Consecutive survivors on one bin
+     - Bins are updated one at a time, with a read and a write for a bin
+       that already holds a survivor, so the bin keeps both slot bits.
+   * - A survivor covering many bins, followed by more records
+     - The rectangle waits in the rectangle queue. When the queue lacks room
+       for every record in flight, ``record_ready`` stays low. Decisions and
+       survivor beats are not delayed.
+   * - Configuration packet behind records or tokens in flight
+     - The packet waits until every item ahead of it has reached its
+       decision. Items ahead use the old values and items after it the new
+       ones.
+   * - Configuration packet while the batch is closed or replaying
+     - Not taken until the batch opens again.
+   * - Bin-size token and records in flight
+     - Records ahead of the token are divided with the old size and belong
+       to the batch that the token closes. The new size holds from the next
+       batch.
+   * - Closing token and records in flight
+     - The token closes the batch in its cycle 22, after every record taken
+       before it. No record is taken after the token until its batch has
+       finished its replay or closed empty.
+   * - Closing token and a full batch
+     - If the batch already holds 32 survivors when the token reaches the
+       binner, the token closes the next batch, which holds only the held
+       survivors or none. An empty batch closes without a replay.
+   * - Records in flight when the batch fills
+     - At most two. Culled ones leave no trace. Survivors are held with
+       their beats in the overflow buffer and become slots 0 and 1 of the
+       next batch when the current replay ends.
+   * - Held survivors and the replay
+     - They write neither the bitmask memory nor the slot state during the
+       replay, so the replay does not see them. Their beats leave and their
+       payload is taken after the replay ends.
+   * - Survivor beats of the next batch and the last replay beats
+     - The order between the two streams is free.
+   * - Two headers for one slot
+     - The second finds the slot complete, sets error flag 2 and is dropped.
+       Each following beat is then read as a header in turn, and one whose
+       bits [4:0] name a waiting slot starts that slot's payload.
+   * - Header before its slot is assigned
+     - Error flag 2 and the beat is dropped, as above.
+   * - Payload and the replay
+     - ``payload_ready`` is low while a replay runs. Beats already in the
+       skid buffer are still read. No slot waits during a replay, so each is
+       a header that sets error flag 2 and is dropped, and no memory is
+       written.
+   * - Last payload beat and the replay start
+     - The replay starts only after the last vertex word of the batch is
+       written.
+   * - Two error causes in one cycle
+     - Both flag bits are set.
+   * - Reset and the record stream
+     - Packets taken at e0 or e1 are lost. No packet is taken from e2 to
+       r0+3.
+   * - Reset and the survivor stream
+     - Beats sent at e0 or e1 name slots that the reset frees. Payload sent
+       after the reset is read against the new batch.
+   * - Reset and the payload stream
+     - Beats taken at e0 or e1 are lost, with any meshlet payload in
+       progress. No beat is taken from e2 to r0+3.
+   * - Reset and the replay stream
+     - Beats sent at e0 or e1 are delivered and the rest of the replay is
+       dropped. The bitmasks and payload of the batch are lost.

@@ -1,0 +1,1217 @@
+============================
+Meshlet binner specification
+============================
+
+Design
+======
+
+The meshlet binner sits in each graphics processing cluster between the
+mesh-shader dispatcher and raster setup, so the chip carries twelve of them.
+The dispatcher sends a stream of meshlet records, each with a view-space
+bounding sphere, a normal cone, a meshlet ID and its triangle and vertex
+counts. The block culls every record against six frustum planes and its
+normal cone, projects the sphere of a survivor to a screen rectangle that
+contains every pixel the sphere can cover, and marks each bin of a 16 x 16
+grid that the rectangle touches. Survivors go back to the dispatcher, which
+runs the mesh shader and returns the meshlet's triangles and vertex screen
+positions. Once a batch of up to 32 survivors is complete, the block replays
+it bin by bin. For every meshlet that touches a bin it sends raster setup a
+mask of the triangles whose bounding boxes touch that bin.
+
+The block is one level, ``meshlet_binner``, hardened flat on ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C). It holds about 50,000 cells and ten SRAM
+macros. Data flows from west to east. Records arrive and survivors leave on
+the west edge towards the dispatcher, payload arrives on the north edge, and
+replay beats leave on the east edge towards raster setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Instance (module)
+     - Function
+   * - Reset distribution
+     - ``u_reset`` (``mlb_reset``)
+     - Pin register and one registered reset copy for each unit
+   * - Record unpacker
+     - ``u_unpacker`` (``mlb_record_unpacker``)
+     - Input register, packet decode, configuration registers, admission
+   * - Cull pipeline
+     - ``u_cull`` (``mlb_cull_pipeline``)
+     - Dot-product lane, cone subtractors, reciprocal unit, cone compare,
+       screen rectangle, division by the bin size
+   * - Binner
+     - ``u_binner`` (``mlb_binner``)
+     - Batch state, slot assignment, descriptors, survivor output, overflow
+       buffer, bitmask update
+   * - Payload writer
+     - ``u_payload`` (``mlb_payload_writer``)
+     - Skid buffer, header decode, triangle words, vertex bin coordinates
+   * - Replay expander
+     - ``u_replay`` (``mlb_replay_expander``)
+     - Bin walk, vertex register file, triangle testers, replay output
+   * - Memories
+     - ``u_bitmask_ram``, ``u_vertex_ram``, ``g_bank[0..7].u_bank_ram``
+     - Bin bitmasks, vertex bin coordinates, triangle indices
+
+The package ``mlb_pkg`` holds two sizing parameters. ``TESTERS`` is the
+number of triangle testers. It is 4 or 8, planned 8, and any other value
+fails elaboration, because only these values in the accepted range of 4 to 8
+divide the 64 triangles of a meshlet into whole test cycles. After the first
+synthesis it is set to whichever of the two gives a cell count nearer
+50,000. ``SCAN_CHAINS`` is the width of the scan ports (section `Clock gating
+and scan`_).
+
+Ports
+=====
+
+Every data input lands in a flop with at most one gate in front of it, and
+every output is driven straight from a flop. The payload input has a
+two-entry skid buffer, so ``payload_ready`` is registered, and the survivor
+and replay outputs are driven from their output buffers, so
+``survivor_ready`` and ``replay_ready`` each load only a flop. The record
+input has a single input register and no skid, because a record must enter
+the cull pipeline in the cycle after its transfer. The handshake of each
+stream is defined in the Meshlet binner interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 16 18 38
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - west, centre
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west, centre
+     - Reset, active low, synchronous to ``clk``
+   * - ``record_valid``
+     - in
+     - 1
+     - west
+     - Record stream
+   * - ``record_data``
+     - in
+     - 256
+     - west
+     - Record packet
+   * - ``record_ready``
+     - out
+     - 1
+     - west
+     - Record stream
+   * - ``survivor_valid``
+     - out
+     - 1
+     - west
+     - Survivor stream
+   * - ``survivor_data``
+     - out
+     - 32
+     - west
+     - Survivor beat
+   * - ``survivor_ready``
+     - in
+     - 1
+     - west
+     - Survivor stream
+   * - ``payload_valid``
+     - in
+     - 1
+     - north
+     - Payload stream
+   * - ``payload_data``
+     - in
+     - 128
+     - north
+     - Payload beat
+   * - ``payload_ready``
+     - out
+     - 1
+     - north
+     - Payload stream
+   * - ``replay_valid``
+     - out
+     - 1
+     - east
+     - Replay stream
+   * - ``replay_data``
+     - out
+     - 96
+     - east
+     - Replay beat
+   * - ``replay_ready``
+     - in
+     - 1
+     - east
+     - Replay stream
+   * - ``error_flags``
+     - out
+     - 4
+     - west
+     - Sticky error flags
+   * - ``scan_en``
+     - in
+     - 1
+     - west, south end
+     - Scan shift enable, test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - west, south end
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - west, south end
+     - Scan chain outputs, tied low in the RTL and connected by scan
+       insertion
+
+Clocking and modes
+==================
+
+There is one clock, ``clk``, and one clock domain. No signal crosses between
+clocks, and ``rst_n`` is synchronous to ``clk``. One clock tree drives the
+flops, the clock gates and the ten SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Mode
+     - ``scan_en``
+     - Period
+     - Use
+   * - ``func``
+     - 0
+     - 1.0 ns
+     - Functional operation and scan capture
+   * - ``shift``
+     - 1
+     - 10 ns (100 MHz)
+     - Scan shift
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is
+signed off at the SS and FF corners with 5% OCV.
+
+Reset
+=====
+
+``rst_n`` is sampled by a pin register, ``rst_pin_q``. Each unit has its own
+registered copy of ``rst_pin_q`` and resets synchronously from it. The ready
+and valid flops of the ports are held in reset while ``rst_pin_q`` is low or
+while a port copy, registered once more from the unit copy, is low. The
+ports therefore stop one edge before the units enter reset and start one
+edge after the units leave it, and no port completes a transfer while the
+logic behind it is in reset. Every control flop (valid bits, states,
+counters, flags, occupancy) has a synchronous reset. Datapath flops have
+none. A clock gate in front of a register group with a reset has the reset
+folded into its enable, so the group is clocked at the reset edges.
+
+Edges are counted from e0, the first rising edge of ``clk`` that samples
+``rst_n`` low, and from r0, the first edge that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - e0
+     - ``rst_pin_q`` goes low.
+   * - e1
+     - Port ready and valid flops are cleared. This is the last edge at
+       which a transfer can complete on any stream. Unit copies go low.
+   * - e2
+     - First reset edge of the units. Items taken at e0 and e1 are lost.
+   * - r0
+     - ``rst_pin_q`` goes high.
+   * - r0+1
+     - Last reset edge of the units. Unit copies go high.
+   * - r0+2
+     - Units run. Last edge at which the port flops are held.
+   * - r0+3
+     - Port flops run. ``record_ready`` and ``payload_ready`` rise.
+   * - r0+4
+     - First edge at which a transfer can complete.
+
+``rst_n`` must be low for at least three consecutive sampled edges. The port
+hold is the OR of two terms. The pin-register term holds the port flops at
+edges e1 to r0, and the port-copy term, two registers later, holds them at
+e3 to r0+2. The terms meet without a gap only when r0 is e2 or later, that
+is with two low samples, and a single reset edge at the units clears every
+control flop. One edge is added to that as margin, and the reset runs of the
+testbench use exactly three.
+
+A reset returns the block to idle. The configuration registers are zero and
+the bin size is 64. The batch is open and empty, no slot is assigned, every
+occupancy flop is clear, the queues, the overflow buffer and the skid buffers
+are empty, no replay runs and ``error_flags`` is zero. Memory contents and
+datapath flops keep their values but are unused, because no slot or
+occupancy flop refers to them. A reset clears the whole block, since it has
+one clock domain and one reset.
+
+Record packets
+==============
+
+A record packet is 256 bits on ``record_data``. Its type is in bits
+[255:248], and bits that the type does not use are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Type
+     - Name
+     - Action
+   * - 0x01
+     - meshlet
+     - Culled and binned along the cull schedule
+   * - 0x02
+     - plane
+     - Sets one frustum plane
+   * - 0x03
+     - camera
+     - Sets the camera position
+   * - 0x04
+     - projection
+     - Sets the scales, the screen centre and the near distance
+   * - 0x05
+     - bin size
+     - Token that sets the bin size of the next batch and closes the
+       current one
+   * - 0x06
+     - flush
+     - Token that closes the current batch
+   * - other
+     -
+     - Dropped, error flag 0
+
+Meshlet (0x01):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Bits
+     - Field
+     - Format
+   * - [31:0]
+     - Sphere centre x
+     - FP32
+   * - [63:32]
+     - Sphere centre y
+     - FP32
+   * - [95:64]
+     - Sphere centre z
+     - FP32
+   * - [127:96]
+     - Radius r
+     - FP32
+   * - [135:128]
+     - Cone axis x
+     - signed 8-bit, value axis/128
+   * - [143:136]
+     - Cone axis y
+     - signed 8-bit, value axis/128
+   * - [151:144]
+     - Cone axis z
+     - signed 8-bit, value axis/128
+   * - [159:152]
+     - Cone cutoff
+     - signed 8-bit, value cutoff/128
+   * - [183:160]
+     - Meshlet ID
+     - 24 bits
+   * - [189:184]
+     - Triangle count T minus one
+     - T from 1 to 64
+   * - [195:190]
+     - Vertex count V minus one
+     - V from 1 to 64
+
+Plane (0x02), camera (0x03) and projection (0x04):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 36 34
+
+   * - Type
+     - Bits
+     - Field
+     - Format
+   * - plane
+     - [31:0], [63:32], [95:64]
+     - Normal nx, ny, nz
+     - FP32
+   * - plane
+     - [127:96]
+     - Offset w
+     - FP32
+   * - plane
+     - [242:240]
+     - Plane index
+     - 0 to 5. 6 and 7 drop the packet with error flag 0
+   * - camera
+     - [31:0], [63:32], [95:64]
+     - Camera position x, y, z
+     - FP32
+   * - projection
+     - [31:0], [63:32]
+     - Scales sx, sy
+     - FP32, positive
+   * - projection
+     - [79:64], [95:80]
+     - Screen centre ox, oy
+     - Unsigned pixels
+   * - projection
+     - [127:96]
+     - Near distance
+     - FP32, not negative
+
+Bin size (0x05) carries the bin size B in bits [8:0]. Values from 64 to 256
+pixels are valid, and any other value drops the packet with error flag 0.
+Flush (0x06) has no fields. The axis and cutoff values are exact in FP32,
+and every FP32 field is flushed as it is unpacked.
+
+Beats
+=====
+
+The survivor beat names the slot that a survivor holds in its batch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Survivor beat (32 bits)
+   * - [23:0]
+     - Meshlet ID
+   * - [28:24]
+     - Slot
+   * - [31:29]
+     - Zero
+
+The payload of one survivor is a contiguous run of beats: a header, then
+ceil(T/4) triangle beats, then ceil(V/4) vertex beats, with T and V taken
+from the survivor's record. Lane j of a beat is bits [32j+31:32j]. In the
+k-th triangle beat lane j holds triangle 4k+j, and in the k-th vertex beat
+lane j holds vertex 4k+j. Lanes past the count in the last beat are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Beat
+     - Bits of a lane
+     - Field
+   * - Header
+     - [4:0] of the beat
+     - Slot. The rest of the beat is ignored
+   * - Triangle
+     - [7:0], [15:8], [23:16]
+     - Vertex indices i0, i1, i2
+   * - Triangle
+     - [31:24]
+     - Zero, ignored
+   * - Vertex
+     - [15:0]
+     - Screen x, unsigned 12.4 fixed point
+   * - Vertex
+     - [31:16]
+     - Screen y, unsigned 12.4 fixed point
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Replay beat (96 bits)
+   * - [63:0]
+     - Primitive mask, bit t for triangle t
+   * - [71:64]
+     - Bin, row*16 + column
+   * - [95:72]
+     - Meshlet ID
+
+Arithmetic
+==========
+
+The cull pipeline's arithmetic is defined bit-exactly in this section, and
+the reference model implements the same definitions. Values are binary32 bit
+patterns.
+
+Conventions
+-----------
+
+An FP32 input whose exponent field is 0 is taken as zero with its sign, so
+subnormal inputs are flushed. Every NaN result is 0x7FC00000. Comparisons are
+exact on the values, +0 equals -0, and a comparison with a NaN operand is
+false.
+
+For an exact nonzero rational x with sign s, round24(x) rounds the magnitude
+to 24 significant bits, nearest-even, with an unbounded exponent. A rounded
+magnitude below 2^-126 then gives zero with sign s, and one of 2^128 or more
+gives infinity with sign s. The range check comes after the rounding, so a
+value that rounds up to 2^-126 is kept.
+
+Add, multiply and reciprocal
+----------------------------
+
+The cone subtractors and the depth adders compute a + b with binary32
+semantics on flushed inputs, giving round24 of the exact sum. An exact zero
+sum is +0, except that (-0) + (-0) is -0. A NaN input or inf + (-inf) gives
+NaN. a - b is a + (-b).
+
+A product is round24 of the exact product. A zero result takes the exclusive
+OR of the signs, 0 x inf is NaN, and an infinite factor with a nonzero one
+gives infinity.
+
+The reciprocal unit computes round24(1/d) twice for each record. 1/(+0) is
++inf, 1/(-0) is -inf, 1/(+inf) is +0, 1/(-inf) is -0, and NaN gives NaN.
+
+Dot-product lane
+----------------
+
+The lane computes a0*b0 + a1*b1 + a2*b2 + c with a single rounding. A term
+is one of the three products or the addend c.
+
+1. Special values. A NaN operand, a product of an infinity and a zero, or
+   infinite terms of opposite signs give NaN. Otherwise an infinite term
+   gives infinity of its sign. A product of finite operands is not an
+   infinite term, and its overflow is handled in step 5.
+2. Terms. A nonzero operand has the significand M, the 24-bit integer with
+   the hidden bit, and the exponent E = field - 150, so its value is
+   M*2^E. A product term has T = Ma*Mb and X = Ea + Eb, and the addend has
+   T = Mc and X = Ec. Zero terms are dropped, and with no term left the
+   result is +0.
+3. Alignment. Each term has top = X + bitlen(T), and base = max(top) - 50
+   sets a 50-bit window. A term is aligned as A = floor(T * 2^(X - base)),
+   which truncates the bits that fall below the window. ``sticky`` is the OR
+   over all terms of their truncated bits. S is the sum of the A with their
+   signs, an exact integer.
+4. Rounding. S = 0 gives +0. Otherwise R = abs(S) and n = bitlen(R). For
+   n <= 24 the value is R*2^base and ``sticky`` is ignored. For n > 24, let
+   shift = n - 24, kept = R >> shift, rem = R mod 2^shift and
+   half = 2^(shift-1). kept is incremented when rem > half, or when
+   rem = half and either ``sticky`` is set or kept is odd, and a carry to
+   2^24 renormalises. The value is kept*2^(base+shift).
+5. Range. The value takes the sign of S, and the range rule of round24
+   applies.
+
+Note that ``sticky`` breaks a tie upward in magnitude whatever the signs of
+the truncated terms. The lane therefore differs from an IEEE fused operation
+when terms lie more than 50 bits apart, and the model follows this
+definition.
+
+Plane test
+----------
+
+For plane i (0 to 5) the distance is d_i = lane(nx_i, cx, ny_i, cy, nz_i, cz,
+w_i). The record is culled when d_i < -r for any plane. A NaN distance does not
+cull.
+
+Cone test
+---------
+
+The cone subtractors form v = centre - camera. The lane computes
+L = lane(ax, vx, ay, vy, az, vz, -r) and Q = lane(vx, vx, vy, vy, vz, vz, +0),
+with a = axis/128. The test is skipped when the cutoff code is -128 or when L
+or Q is infinite or NaN. Otherwise, with cut = cutoff/128 and exact real
+products without rounding, the record is culled when
+
+- cutoff >= 0, L >= 0 and L*L >= cut*cut*Q, or
+- cutoff < 0, and either L >= 0 or L*L <= cut*cut*Q.
+
+L >= 0 means that the sign bit of L is clear. This is the squared form of the
+normal-cone test L >= cut*sqrt(Q) and needs no square root. In hardware the
+compare is 2^14*L*L against cutoff*cutoff*Q.
+
+A cutoff code of -128 stands for a cone that spans every direction. Without
+the exception the squared form would cull a sphere of zero radius wherever it
+lies, because L*L <= Q for any axis of length one or less.
+
+Radius
+------
+
+A record whose radius is NaN, or negative and nonzero after flush, is culled
+and sets error flag 1. A radius of -0 is zero.
+
+Screen rectangle
+----------------
+
+The rectangle is formed per axis. The steps for x follow, and y uses sy, cy,
+oy, Ny and Ry in the same way with the same depths.
+
+1. Depths. dn = z - r and df = z + r. Unless dn > near (an exact compare,
+   false when either is NaN), the record covers the whole grid.
+2. Operands. rn = 1/dn and rf = 1/df from the reciprocal unit, Rx = sx*r
+   from a multiply, and Nx = lane(sx, cx, 0, 0, 0, 0, 0) from projection slot
+   0.
+3. Depth choice. The right edge uses rn when Nx >= -Rx and rf otherwise. The
+   left edge uses rn when Nx <= Rx and rf otherwise.
+4. Terms. C = Nx*rsel and D = Rx*rsel, each rounded as a product, with rsel
+   the reciprocal that the edge chose.
+5. Special values. If rn, rf, Rx, Nx or a term used by either edge is
+   infinite or NaN, in either axis, the record covers the whole grid.
+6. Saturation. If abs(C) >= 2^20 or abs(D) >= 2^20 for an edge, that edge
+   saturates outward, the right edge to pixel 16B - 1 and the left edge to
+   pixel 0.
+7. Fixed point. Otherwise C and D are converted to fixed point with 8
+   fraction bits, each rounded down (toward minus infinity), and
+   E_right = C + D and E_left = C - D are formed exactly.
+8. Pixel edges. pR = floor(E_right) + 1 + ox and pL = floor(E_left) - 1 + ox,
+   as integers.
+9. Off-grid rule. If pR < 0 or pL > 16B - 1 in either axis, the record is
+   culled, because it covers no bin.
+10. Bins. pL and pR are clamped to [0, 16B - 1], and x0 = floor(pL/B) and
+    x1 = floor(pR/B) by a four-step restoring division, which is exact for
+    every B from 64 to 256.
+
+B is the bin size that the division stage holds when the record passes it.
+A record that covers the whole grid has x0 = y0 = 0 and x1 = y1 = 15, and the
+off-grid rule does not apply to it. With positive scales and a near distance
+that is not negative, x0 <= x1 and y0 <= y1. The projection packet is not
+checked, and a rectangle with x0 > x1 or y0 > y1, which other values can
+give, sets no bin.
+
+A record survives when neither its radius, nor a plane, nor the cone test,
+nor the off-grid rule culls it.
+
+Why the rectangle is conservative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take a point p of the sphere. Its depth pz lies between dn and df, and it is
+positive, because dn is above a near distance that is not negative. Its
+screen offset is sx*px/pz with px <= cx + r. When cx + r >= 0,
+px/pz <= (cx + r)/pz <= (cx + r)/dn. When cx + r < 0, px/pz <= (cx + r)/pz
+<= (cx + r)/df. The right edge sx*(cx + r)/d thus bounds every point when d
+is the near depth for a numerator that is not negative and the far depth
+otherwise, and the left edge follows with the signs reversed. A single
+division by z - r fails for spheres off the axis. With scale 960, screen
+centre 960 and bin size 128, the sphere at (4, 0, 10) with radius 1 reaches
+pixel 1243.9 in column 9, while the edge (4 - 1)*960/9 + 960 = 1280 starts
+at column 10.
+
+Rounding is monotone and symmetric, so the comparison Nx >= -Rx fails only
+for a negative exact numerator. Where it passes with a negative exact
+numerator, Nx equals -Rx, C + D rounds to zero and the bound still holds.
+Each of C and D carries four roundings (the numerator, the depth, its
+reciprocal and the product), a relative error of at most about 4*2^-24, which
+is at most 0.25 pixel below 2^20. The two conversions to fixed point lose
+less than 1/128 pixel together, so the computed edge lies within 0.51 pixel
+of the exact one, and the pixel added outward on each side covers that. The
+argument assumes that no intermediate value is flushed to zero, which only
+happens with depths or products far outside the range of view-space
+coordinates.
+
+Near depth
+~~~~~~~~~~
+
+When dn <= near the sphere reaches the near plane or lies across the camera
+plane, and the division would invert or overflow the rectangle. A centre at
+z = 0.5 with radius 1 gives dn = -0.5, and its reciprocal turns the rectangle
+inside out. Such a sphere covers the whole grid and survives unless a plane
+or the cone test culls it. The same holds when a term is infinite or NaN, as
+at z - r = 0.
+
+Cull schedule
+=============
+
+Cycle k of an item is the clock period that follows rising edge h + k, where
+h is the edge at which its transfer completed. In cycle 0 the item is in the
+input register. The lane issues one operation a cycle in ten slots, numbered
+0 to 9 in issue order, and registers each result seven cycles after issue. It
+does not stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - 0
+     - Item in the input register
+   * - 1
+     - Fields unpacked, flushed and registered at the issue interface. The
+       cone subtractors, the depth adders and the products Rx and Ry start
+   * - 2, 3
+     - Issue slots 0 and 1, projection numerators Nx and Ny
+   * - 4 to 9
+     - Issue slots 2 to 7, planes 0 to 5
+   * - 10, 11
+     - Issue slots 8 and 9, cone terms L and Q
+   * - 9 to 18
+     - Lane results registered, Nx and Ny in cycles 9 and 10, L and Q in
+       cycles 17 and 18
+   * - up to 21
+     - Reciprocals, depth choice, edge terms, fixed-point edges, screen
+       centre, off-grid rule, clamp and division. Plane compares. Cone
+       compare in cycles 19 to 21
+   * - 22
+     - Bin decision registered (``u_cull`` output)
+   * - 23
+     - Survivor beat on the survivor port when no earlier beat waits
+
+The projection slots issue first because the rectangle needs an add, two
+multiplies, a fixed-point add, the clamp and a four-step division after the
+numerators. That work does not fit between cycle 18 and cycle 22, where the
+numerators would land if they issued last. Tokens travel the same schedule
+without lane work. Every accepted record and token reaches its decision in
+cycle 22, culled or not, two cycles inside the limit of 24, and an RTL
+assertion checks this for every item.
+
+Admission and configuration
+===========================
+
+``record_ready`` is a flop that predicts admission one cycle ahead. It is
+low in the cycle after every transfer on the record stream and does not
+depend on the packet's type. After a record or token is accepted at edge h,
+the next record or token can be accepted at edge h + 10 at the earliest.
+With records offered in every cycle and nothing else holding them back,
+records are accepted every ten cycles.
+
+A packet is admitted only when
+
+- the batch is open, that is fewer than 32 slots are assigned, no closing
+  token has been accepted and left unresolved, no replay runs and the
+  overflow buffer is empty,
+- the survivor output queue and the rectangle queue, four entries each, have
+  room for one more entry and for every record in flight, and
+- no configuration packet waits in the input register.
+
+A record or token is in flight from its acceptance until its decision in
+cycle 22. The ten-cycle window and the batch state allow at most two records
+in flight behind the survivor that fills a batch. They are decided normally,
+and survivors among them go to the overflow buffer (section Batches_).
+
+A plane, camera or projection packet is admitted like any other packet. It
+waits in the input register until no record or token is in flight, is then
+written to the configuration registers, and ``record_ready`` can rise again
+after that. Records accepted before it use the old values throughout and
+records after it the new ones. The configuration outputs of the unpacker are
+stable while anything is in flight.
+
+A packet of unknown type, a plane packet with index 6 or 7 and a bin-size
+packet outside 64 to 256 are dropped at once and set error flag 0. They take
+no issue window.
+
+Flush and valid bin-size packets become tokens. A token takes an issue window
+and travels the schedule to cycle 22. A bin-size token writes the division
+stage's bin size as it passes that stage, so the records ahead of it are
+divided with the old size. Either token closes the batch when it reaches the
+binner in cycle 22, behind every record accepted before it. A token is
+resolved when the batch it closed has finished its replay or has closed
+empty.
+
+Batches
+=======
+
+A batch holds up to 32 survivors. Slots are assigned in decision order from
+0. The batch closes at its 32nd survivor or when a token reaches the binner.
+Its bin size is the one its first survivor was divided with, which each
+decision carries, and the binner and the payload writer use that size for
+the whole batch.
+
+The replay starts when the batch is closed, no record or token is in flight,
+the rectangle queue is empty with the last bitmask write done, and every
+slot's payload is complete. When the replay ends, the occupancy flops and the
+slot states are cleared and the batch opens again, unless a token has
+already closed it. A batch closed by a token before its first survivor is
+empty. It closes without a replay and opens again at once.
+
+A record still in flight when its batch fills is decided normally. If it
+survives while 32 slots are assigned, its decision and its survivor beat go
+to a two-entry overflow buffer. When the replay ends, the overflow entries
+become slots 0 and 1 of the next batch, in decision order. Their descriptors
+and bitmask bits are written then, and their survivor beats leave only then.
+A token that reaches the binner while the batch is full closes this next
+batch instead, which then holds the overflow entries or nothing.
+
+Admission looks at the batch state and queue room and reserves no slots for
+records in flight. A reservation would let each culled record hold the last
+free slot until its decision, and with 31 slots taken a run of culled
+records would enter only every 23 cycles.
+
+Binner
+======
+
+At a survivor's decision the binner assigns the next slot and writes the
+slot's descriptor: meshlet ID, triangle and vertex counts, and payload
+state. The survivor beat enters the survivor output queue in the next cycle
+on a path of its own, and only the rectangle waits, in the rectangle queue.
+Beats leave in decision order.
+
+The binner sets the slot's bit in every bin of the rectangle in raster
+order, rows y0 to y1 and within a row columns x0 to x1. A bin whose occupancy
+flop is clear is written with only the slot's bit in one cycle, and its
+occupancy flop is set. Otherwise the word is read and written back with the
+slot's bit added, in two cycles. Bins are handled one at a time, so
+consecutive survivors on one bin both keep their bits. The bitmask memory is
+never cleared, because the occupancy flops say which words belong to the
+batch.
+
+A survivor covering four bins takes at most eight cycles, within the issue
+window. Larger rectangles, up to 512 cycles for the whole grid, fill the
+rectangle queue and hold admission back.
+
+Payload writer
+==============
+
+Beats enter a two-entry skid buffer. ``payload_ready`` is low in reset, while
+a replay runs and when the skid is full, and high otherwise. The writer
+decodes one beat a cycle.
+
+A beat is decoded as a header when no meshlet's payload is in progress. If
+the slot it names is waiting for payload, the writer takes the next
+ceil(T/4) triangle beats and ceil(V/4) vertex beats for that slot. A slot
+waits for payload from its assignment until its last vertex beat, and is
+then complete. A header naming a slot that is free, complete or not yet
+assigned sets error flag 2 and is dropped, and the next beat is decoded as a
+header again.
+
+Triangle t of slot s is written to bank t mod 8 at address 8s + floor(t/8)
+as {7'b0, valid, i2, i1, i0}, so one triangle beat writes four different
+banks. A triangle with an index at or above V is stored with valid clear and
+sets error flag 3.
+
+Vertex v of slot s becomes the bin coordinates
+bx = min(floor(floor(x/16)/B), 15) and by = min(floor(floor(y/16)/B), 15),
+where x and y are the 12.4 fields and B is the batch's bin size. The byte
+{by, bx} goes to bits [8(v mod 32)+7 : 8(v mod 32)] of vertex-memory word
+2s + floor(v/32). A word is written when its 32 bytes are filled or at the
+meshlet's last vertex. The bytes past the last vertex are left undefined,
+which is safe because no valid triangle refers to them.
+
+Replay expander
+===============
+
+The replay walks the bins in ascending index (row*16 + column) and skips
+bins whose occupancy flop is clear with a pipelined priority search. Within a
+bin it takes the slots whose bits are set in the bin's bitmask word, in
+ascending slot order. For each meshlet-bin pair it loads the slot's 64 bin
+coordinates, words 2s and 2s + 1, into the vertex register file. In test
+cycle k, from 0 to 64/``TESTERS`` - 1, tester i tests triangle
+t = k*``TESTERS`` + i, reading bank t mod 8 at address 8s + floor(t/8). With
+four testers, tester i thus serves banks i and i + 4 on alternate cycles.
+
+Triangle t passes when t < T, its valid bit is set, and the bounding box of
+its three vertices' (bx, by) contains the bin's column and row. Bit t of the
+mask is set for each passing triangle. A pair with a zero mask sends no beat.
+
+A pair takes 64/``TESTERS`` cycles whatever T is. The next pair's
+coordinates load while the current pair is tested, the first word into a
+staging half and the second straight into the active file on the last test
+cycle. With ``replay_ready`` high the replay therefore handles one pair every
+64/``TESTERS`` cycles, across bin changes too. Bank outputs are registered
+before the testers, because the SRAM read, the register-file select and the
+box test together take about 800 ps at SS (an estimate that rests on the
+typical-only SRAM views). The replay ends when its last pair has been tested.
+
+Error flags
+===========
+
+The flags are sticky and cleared only by reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 24 16
+
+   * - Bit
+     - Cause
+     - Effect
+     - Set in
+   * - 0
+     - Unknown packet type, plane index 6 or 7, or bin size outside 64 to
+       256
+     - Packet dropped
+     - ``u_unpacker``
+   * - 1
+     - Radius NaN, or negative and nonzero
+     - Record culled
+     - ``u_unpacker``
+   * - 2
+     - Payload header for a slot that is not waiting for payload
+     - Beat dropped
+     - ``u_payload``
+   * - 3
+     - Triangle index at or above the vertex count
+     - Triangle stored invalid
+     - ``u_payload``
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 17 11 27 12 13
+
+   * - Instance
+     - Macro (um)
+     - Words
+     - Contents and address
+     - Written by
+     - Read by
+   * - ``u_bitmask_ram``
+     - ``fakeram7_256x32`` (8.36 x 42.0)
+     - 256 x 32
+     - Word per bin, bit per slot
+     - Binner
+     - Replay walk
+   * - ``g_bank[0..7].u_bank_ram``
+     - ``fakeram7_256x32`` (8.36 x 42.0)
+     - 256 x 32
+     - Bank b holds triangles with t mod 8 = b, word 8s + floor(t/8)
+     - Payload writer
+     - Testers
+   * - ``u_vertex_ram``
+     - ``fakeram7_64x256`` (33.25 x 46.8)
+     - 64 x 256
+     - Words 2s and 2s + 1, a byte per vertex
+     - Payload writer
+     - Replay loader
+
+Each macro sits behind a wrapper (``mlb_sram_256x32``, ``mlb_sram_64x256``)
+whose macro instance is ``u_macro``. Read data appears on ``rd_out`` after
+the edge that samples ``ce_in`` high, a read comes before a write on the same
+address, and ``rd_out`` is undefined after a cycle with ``ce_in`` low. The
+wrappers hold ``ce_in`` low while ``scan_en`` is high. Outside a replay the
+binner drives the bitmask memory and the payload writer writes the banks and
+the vertex memory. During a replay the replay expander reads all three. The
+multiplexers sit in ``meshlet_binner`` and are selected by the binner's
+``replay_active``, and because the phases do not overlap, no read meets a
+write on one address. The kit ships only a stub for the 64x256, so
+simulation uses behavioural models of both macros with plain writes. Read
+data arrives 218 ps after the clock, and setup and hold are 50 ps at every
+corner. These figures are estimates, because the kit's SRAM views are
+typical-only.
+
+Clock gating and scan
+=====================
+
+Clock gates are instantiated in the RTL through ``clock_gate``, a wrapper
+around ``ICGx1_ASAP7_75t_L`` (instance ``u_icg``), one gate for each register
+group with a common enable: configuration registers, descriptors, vertex
+file halves, occupancy, lane stages and skid buffers. ``scan_en`` drives the
+test enable of every gate.
+
+Every flop becomes a scan flop after the floorplan, and the chains are
+stitched by placement after global placement. ``scan_in`` and ``scan_out``
+are declared in the RTL, with ``scan_out`` tied low there. The number of
+chains is K = ceil(flops/450), fixed at the first synthesis. Chains may hold
+500 flops, and the reserve of 50 a chain takes the register clones that the
+fanout stage adds after placement. Shift runs at 100 MHz in mode ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Flops at the first synthesis
+     - Fixed at the first synthesis (planned about 9,500)
+   * - Scan chains K (``SCAN_CHAINS``)
+     - Fixed at the first synthesis (planned 22)
+   * - Flops in the longest chain after stitching
+     - At most 500
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is sized to 53% utilization counting the standard cells with every
+flop at the size of its scan flop, the tap cells and the macros, with an
+aspect of 1.2:1 (width to height). Scan insertion replaces every flop before
+placement, so a flop is counted as ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um,
+0.3645 um2) rather than the synthesized ``DFFHQNx1_ASAP7_75t_L`` (1.08 x
+0.27 um, 0.2916 um2). For about 9,500 flops the swap adds 693 um2, which a
+core sized on the synthesized netlist would miss, and placement would start
+near 56%. Until the first synthesis gives the cell area and flop count, the
+size rests on this estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Estimate
+   * - Flops (lane stages, configuration, descriptors, register file, skids)
+     - about 9,500
+   * - Lane, subtractors, reciprocal, cone compare, rectangle
+     - about 17,000 cells
+   * - Testers and register-file read multiplexers at ``TESTERS`` = 8
+     - about 12,000 cells
+   * - Binner, payload writer, replay control, skids, packet decode
+     - about 9,000 cells
+   * - Clock gates, reset copies, ties
+     - about 1,000 cells
+   * - Total
+     - about 48,500 cells
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Area
+     - um2
+   * - Standard cells, flops as ``SDFHx1``
+     - 8,000
+   * - Tap and end cells (``TAPCELL_ASAP7_75t_L``, about 6,000)
+     - 175
+   * - Nine 256x32 macros (351.1 each) and one 64x256 (1,556.1)
+     - 4,716
+   * - Placed area
+     - 12,891
+   * - Core at 53%
+     - 24,323
+
+At 1.2:1 the core is sqrt(1.2 x 24,323) = 170.8 um wide and 142.4 um high.
+Rounded up to whole sites and rows it is 170.86 x 142.56 um (528 rows of
+0.27 um), at 52.9%. The outline is fixed at RTL freeze and does not grow
+after it, and the macro places below scale with it.
+
+Placement
+---------
+
+The record unpacker, the configuration registers and the cull lane fill the
+north-west, with the binner and the descriptor file below them. The payload
+writer sits at the centre of the north edge, with its input flops within
+15 um of the payload pins. The replay expander, its register file and
+testers fill the centre and east, with the replay output registers at the
+north end of the east edge. Signals route on M1 to M7, and no pin lies above
+M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 42
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - West
+     - ``record_*``, ``survivor_*``, ``clk``, ``rst_n``, ``error_flags``,
+       ``scan_*``
+     - 299 + 2K (343 at K = 22)
+     - Record pins at the north end beside the unpacker, survivor pins below
+       them beside the binner, ``clk`` and ``rst_n`` at the centre,
+       ``error_flags`` and the scan pins at the south end
+   * - North
+     - ``payload_*``
+     - 130
+     - Centred over the payload writer
+   * - East
+     - ``replay_*``
+     - 98
+     - North end, beside the replay output registers
+   * - South
+     - none
+     - 0
+     - Holds the macros
+
+The macros stand on the south edge, all upright (R0 or MY), with their pin
+edges facing logic. Both macros have every pin on their west side in R0.
+Coordinates are in um from the south-west corner of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 14 36
+
+   * - Macro
+     - Place (approximate)
+     - Orientation
+     - Pin edge faces
+   * - ``u_bitmask_ram``
+     - x 40 to 48, y 0 to 42
+     - R0
+     - West, the binner
+   * - ``u_vertex_ram``
+     - x 70 to 103, y 0 to 47
+     - MY
+     - East, a 12 um channel holding the staging half of the register file
+   * - ``g_bank[0..7].u_bank_ram``
+     - Two rows of four against the east edge, x 123 to 170.9, y 0 to 86
+     - MY in the west macro of each pair, R0 in the east one
+     - Each pair faces across a 7 um channel, and pinless sides abut
+
+The vertex memory's 521 signal pins lie on one 46.8 um edge at every M4
+track, which is why its channel is wide. The channels leave room for hold
+buffers on every macro input. The vertex register file and the testers sit
+north of the vertex memory and west of the bank array, at about x 70 to 120
+and y 47 to 100. Their 24 register-file reads make this the congestion hot
+spot, and the first placement is judged on its congestion map before
+anything else moves.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 and M6 carry straps across the core, and
+M8 and M9 carry straps connected down through M7. The M9 straps are the
+block's supply pins, and M8 and M9 carry no signals. Over each SRAM a macro
+grid on M5 connects the macro's M4 power pins. Static IR drop is at most 3%
+of 0.63 V, 18.9 mV, on each rail, analysed with the activity of the workload
+run and 1.5 mW for each 256x32 macro and 3 mW for the 64x256, 16.5 mW for
+the ten.
+
+Timing
+======
+
+Port budgets are counted from the mean clock arrival at the port registers.
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Left in the block (ps)
+     - After uncertainty (ps)
+   * - ``record_*``, ``survivor_*``
+     - 450
+     - 450
+     - 550
+     - 520
+   * - ``payload_*``
+     - 650
+     - 650
+     - 350
+     - 320
+   * - ``replay_*``
+     - 500
+     - 500
+     - 500
+     - 470
+   * - ``rst_n``, ``error_flags``, scan ports in ``func``
+     - 500
+     - 500
+     - 500
+     - 470
+   * - Every port in ``shift``
+     - 5,000
+     - 5,000
+     - 5,000
+     - 4,970
+
+The payload return crosses the cluster with no retiming flops, so its 650 ps
+input delay leaves 350 ps of the period inside the block, and 320 ps after
+the 30 ps setup uncertainty, on data and on ready alike. On the input side
+the 320 ps holds the wire from the pin, the one gate allowed in front of the
+flop and the flop's setup, so the payload input flops sit within 15 um of the
+north pins. On the output side it holds the clock-to-output delay of the
+``payload_ready`` flop and the wire to the pin, so that flop sits beside its
+pin.
+
+Inside the block the critical paths are the lane's alignment and rounding
+stage and the fanout of the plane-coefficient and slot-select registers into
+the multiplier rows. Both are handled in the RTL before layout. The lane is
+pipelined in seven stages (Booth encoding, two compression stages,
+alignment, carry-propagate add, normalization, rounding), operand and Booth
+select registers are replicated for each multiplier, and the slot select is
+a registered one-hot code, replicated likewise. LVT is the main flavour and
+SLVT stays at or below 25% of cells. After placement a scripted stage clones
+every cull-pipeline register that drives more than 32 sinks, and the clones
+are proved by equivalence.
+
+Verification
+============
+
+The reference model, in Python, implements this specification bit-exactly,
+packet format included. It writes the stimulus and expected output of each
+test case into ``tests/cases``, which the self-checking testbench reads. The
+testbench drives all four streams, compares every survivor beat and replay
+beat in order, checks ``error_flags`` after the last transfer of a run, and
+prints its figures as lines ``FIGURE name value``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Figure
+     - Measured as
+     - Goal
+   * - ``record_interval_cycles``
+     - Mean gap in cycles between consecutive accepted meshlet records in
+       the workload run, counting only gaps in which no other packet was
+       accepted and no replay ran
+     - at most 10.0
+   * - ``cull_latency_max_cycles``, ``cull_latency_min_cycles``
+     - For each survivor, the cycle in which ``survivor_valid`` first shows
+       its beat, less one, from runs that hold ``survivor_ready`` high
+     - max at most 24, and max equal to min (22)
+   * - ``replay_pair_cycles``
+     - For each replay with two or more beats and ``replay_ready`` high,
+       (edge of the last beat - edge of the first beat) / (pair index of
+       the last beat - pair index of the first beat), largest over the run's
+       replays
+     - at most 64/``testers``
+   * - ``testers``
+     - ``TESTERS`` of the package
+     - 4 or 8
+
+The pair index counts every meshlet-bin pair of a replay from 0, those with
+a zero mask included, and comes from the model. The latency figures leave
+out survivors held in the overflow buffer, because their beats wait for the
+replay. Those are the survivors whose records were accepted before the beat
+of slot 31 of the batch ahead of them left. The RTL assertion on the
+decision cycle covers them and every culled record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Sustained mixed workload with records offered every cycle and every
+       ready high. Payload vertices are projected from points inside the
+       spheres. Gives the figures and the activity for power
+   * - ``+test=back_to_back``
+     - Records back to back across full batches, with survivors behind a
+       full batch going through the overflow buffer
+   * - ``+test=tokens``
+     - Flush and bin-size packets in each of the ten cycles after a
+       surviving record, tokens reaching a full batch, empty batches
+   * - ``+test=config_between``
+     - Plane, camera and projection packets between records in flight
+   * - ``+test=survivor_stall``
+     - ``survivor_ready`` held low and toggled, survivor queue full,
+       admission held back
+   * - ``+test=replay_stall``
+     - ``replay_ready`` toggled during replays
+   * - ``+test=full_and_empty``
+     - 31 slots taken and then a long run of culled records, with the record
+       interval measured, full batches with overflow, and empty batches
+   * - ``+test=payload_order_errors``
+     - Payload in random slot order, duplicate and early headers, triangle
+       indices at or above the vertex count
+   * - ``+test=counts``
+     - Triangle and vertex counts from 1 to 64, partial last beats and
+       vertex words
+   * - ``+test=fp_special``
+     - Zeros, subnormals, infinities, NaNs, negative radius, spheres at and
+       across the near depth, cone cutoff -128
+   * - ``+test=reset``
+     - Reset of the minimum length in mid-traffic on each stream, from a
+       random start state, with an access in the first cycle after release
+
+The model's tests check the arithmetic against these definitions. Among
+them are the off-axis sphere at (4, 0, 10) (``test_off_axis_sphere_keeps_column_nine``), a
+property test that random spheres' surface points fall inside their
+rectangles (``test_surface_points_inside_rectangle``), the near-depth
+cases of a sphere containing the camera, one touching the near plane, z - r
+exactly 0 and a negative radius (``test_sphere_containing_camera``, ``test_sphere_touching_near_plane``, ``test_near_depth_exactly_zero``, ``test_negative_radius_culls_with_flag``), the
+screen-centre cases (``test_screen_centre_on_axis``, ``test_screen_centre_left_of_axis``) and the disabled cone
+(``test_cutoff_minus_128_keeps_zero_radius``).

@@ -1,0 +1,85 @@
+import os
+import sys
+import unittest
+
+from model.mlb_model import binner, packets
+
+MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, MODEL)
+
+import generate_cases  # noqa: E402
+
+
+def read_mem(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle]
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+class GeneratedCases(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.built = {}
+        for name, _ in generate_cases.CASE_BUILDERS:
+            cls.built[name] = generate_cases.build(name)
+
+    def test_files_match_generator(self):
+        for name, (files, _) in self.built.items():
+            for key, words in files.items():
+                path = os.path.join(generate_cases.CASES, name, key + ".mem")
+                self.assertTrue(os.path.exists(path), path)
+                stored = read_mem(path)
+                if stored != list(words):
+                    first = next((index for index, pair in enumerate(zip(stored, words))
+                                  if pair[0] != pair[1]), min(len(stored), len(words)))
+                    self.fail("%s differs from the generator at word %d" % (path, first))
+
+    def test_meta_counts(self):
+        for name, (files, result) in self.built.items():
+            meta = files["meta"]
+            self.assertEqual(meta[:4], [len(files[key]) for key in
+                                        ("records", "payload", "survivors", "replay")], name)
+            self.assertEqual(meta[5], result.pairs, name)
+
+    def test_every_case_ends_replayed(self):
+        for name, (files, result) in self.built.items():
+            batches = result.stream.batches
+            self.assertTrue(all(batch.closed_by for batch in batches), name)
+            survivors = sum(len(batch.slots) for batch in batches)
+            self.assertEqual(survivors, len(files["survivors"]), name)
+
+    def test_causality_of_payload(self):
+        for name, (files, result) in self.built.items():
+            for word in files["payload"]:
+                after = word >> 144
+                self.assertLessEqual(after, len(files["survivors"]), name)
+
+    def test_expected_flags(self):
+        flags = {name: files["meta"][4] for name, (files, _) in self.built.items()}
+        self.assertEqual(flags["payload_order_errors"],
+                         binner.ERROR_PACKET | binner.ERROR_HEADER | binner.ERROR_INDEX)
+        self.assertEqual(flags["fp_special"], binner.ERROR_RADIUS)
+        self.assertEqual(flags["workload"], 0)
+
+    def test_workload_shape(self):
+        files, result = self.built["workload"]
+        filled = [batch for batch in result.stream.batches if batch.slots]
+        self.assertLessEqual(len(filled), 8)
+        self.assertGreaterEqual(sum(batch.full for batch in filled), 5)
+        meshlets = [d for d in result.stream.decisions if d.kind == "meshlet"]
+        culled = sum(not d.survive for d in meshlets) / len(meshlets)
+        self.assertTrue(0.2 < culled < 0.4, culled)
+        gaps = {word >> 256 for word in files["records"]}
+        self.assertEqual(gaps, {0})
+
+    def test_back_to_back_overflow(self):
+        _, result = self.built["back_to_back"]
+        filled = [batch for batch in result.stream.batches if batch.slots]
+        self.assertEqual([len(batch.slots) for batch in filled], [32, 8])
+        ids = [packets.decode_survivor(beat) for beat in result.survivors]
+        self.assertEqual([slot for _, slot in ids], list(range(32)) + list(range(8)))
+
+
+if __name__ == "__main__":
+    unittest.main()
