@@ -1,0 +1,94 @@
+module mlb_descriptor_file (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        write_valid,
+  input  logic [4:0]  write_slot,
+  input  logic [23:0] write_id,
+  input  logic [6:0]  write_tri_count,
+  input  logic [6:0]  write_vert_count,
+  input  logic        clear,
+
+  input  logic        complete_valid,
+  input  logic [4:0]  complete_slot,
+
+  input  logic [4:0]  payload_slot,
+  output logic        payload_waiting,
+  output logic [6:0]  payload_tri_count,
+  output logic [6:0]  payload_vert_count,
+
+  input  logic [4:0]  replay_slot,
+  output logic [23:0] replay_id,
+  output logic [6:0]  replay_tri_count,
+
+  output logic        all_complete
+);
+
+  logic [23:0] id [32];
+  logic [6:0]  tri_count [32];
+  logic [6:0]  vert_count [32];
+  logic [31:0] allocated_q;
+  logic [31:0] complete_q;
+
+  // slot contents
+  for (genvar s = 0; s < 32; s++) begin : g_slot
+    logic        slot_clk;
+    logic [23:0] id_q;
+    logic [6:0]  tri_count_q;
+    logic [6:0]  vert_count_q;
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(write_valid & (write_slot == 5'(s))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      id_q <= write_id;
+      tri_count_q <= write_tri_count;
+      vert_count_q <= write_vert_count;
+    end
+
+    assign id[s] = id_q;
+    assign tri_count[s] = tri_count_q;
+    assign vert_count[s] = vert_count_q;
+  end
+
+  // payload state
+  logic state_clk;
+  logic state_enable;
+
+  assign state_enable = write_valid | complete_valid | clear | ~rst_n;
+
+  clock_gate u_state_gate (
+    .clk(clk),
+    .enable(state_enable),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n || clear) begin
+      allocated_q <= 32'd0;
+      complete_q <= 32'd0;
+    end else begin
+      if (write_valid) begin
+        allocated_q[write_slot] <= 1'b1;
+      end
+      if (complete_valid) begin
+        complete_q[complete_slot] <= 1'b1;
+      end
+    end
+  end
+
+  // read ports
+  assign payload_waiting = allocated_q[payload_slot] & ~complete_q[payload_slot];
+  assign payload_tri_count = tri_count[payload_slot];
+  assign payload_vert_count = vert_count[payload_slot];
+  assign replay_id = id[replay_slot];
+  assign replay_tri_count = tri_count[replay_slot];
+  assign all_complete = &(~allocated_q | complete_q);
+
+endmodule
