@@ -1,8 +1,8 @@
 package mlb_pkg;
 
   // sizing
-  localparam int TESTERS = 8;
-  localparam int SCAN_CHAINS = 22;
+  localparam int TESTERS = 4;
+  localparam int SCAN_CHAINS = 21;
 
   // elaboration fails unless 64 triangles split into whole test cycles
   localparam bit TESTERS_LEGAL = (TESTERS == 4) || (TESTERS == 8);
