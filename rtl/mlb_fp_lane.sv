@@ -286,24 +286,21 @@ module mlb_fp_lane (
   end
 
   logic [2:0][47:0]      s2_product;
-  logic [1:0][3:0][5:0]  s2_distance;
+  logic [3:0][5:0]       s2_distance;
   logic [3:0]            s2_at_max;
   logic [8:0]            s2_max_exponent;
-  logic [1:0][3:0]       s2_negative;
+  logic [3:0]            s2_negative;
   logic [23:0]           s2_c_significand;
   logic                  s2_nan;
   logic                  s2_inf;
   logic                  s2_inf_sign;
 
-  // distance and sign registers are doubled to halve their fanout
   always_ff @(posedge stage_clk[2]) begin
     s2_product <= product;
-    s2_distance[0] <= distance;
-    s2_distance[1] <= distance;
+    s2_distance <= distance;
     s2_at_max <= at_max;
     s2_max_exponent <= max_exponent;
-    s2_negative[0] <= s1_negative;
-    s2_negative[1] <= s1_negative;
+    s2_negative <= s1_negative;
     s2_c_significand <= s1_c_significand;
     s2_nan <= s1_nan;
     s2_inf <= s1_inf;
@@ -339,10 +336,9 @@ module mlb_fp_lane (
 
     assign shift_level[0] = window_input[t];
 
-    // right shift by the distance, lower half of the bits on the first register copy
+    // right shift by the distance
     for (genvar level = 0; level < 6; level++) begin : g_level
       for (genvar k = 0; k < 51; k++) begin : g_bit
-        localparam int COPY = (k < 26) ? 0 : 1;
         localparam int SOURCE = k + (1 << level);
         logic selected;
 
@@ -351,13 +347,12 @@ module mlb_fp_lane (
         end else begin : g_empty
           assign selected = 1'b0;
         end
-        assign shift_level[level+1][k] = s2_distance[COPY][t][level] ? selected : shift_level[level][k];
+        assign shift_level[level+1][k] = s2_distance[t][level] ? selected : shift_level[level][k];
       end
     end
 
     for (genvar k = 0; k < 51; k++) begin : g_mask
-      localparam int COPY = (k < 26) ? 0 : 1;
-      assign sticky_mask[k] = 6'(k) < s2_distance[COPY][t];
+      assign sticky_mask[k] = 6'(k) < s2_distance[t];
     end
 
     // one more place when no maximal term reaches the top bit
@@ -365,11 +360,10 @@ module mlb_fp_lane (
     assign term_sticky[t] = (|(window_input[t] & sticky_mask)) | (top_msb & shift_level[6][0]);
 
     for (genvar k = 0; k < 53; k++) begin : g_invert
-      localparam int COPY = (k < 26) ? 0 : 1;
       if (k < 51) begin : g_value
-        assign signed_term[t][k] = aligned[k] ^ s2_negative[COPY][t];
+        assign signed_term[t][k] = aligned[k] ^ s2_negative[t];
       end else begin : g_extend
-        assign signed_term[t][k] = s2_negative[COPY][t];
+        assign signed_term[t][k] = s2_negative[t];
       end
     end
   end
@@ -382,7 +376,7 @@ module mlb_fp_lane (
   always_comb begin
     negative_count = '0;
     for (int t = 0; t < 4; t++) begin
-      negative_count = negative_count + 3'(s2_negative[0][t]);
+      negative_count = negative_count + 3'(s2_negative[t]);
     end
   end
 

@@ -58,10 +58,11 @@ module mlb_fp_rcp (
   logic [20:0] quotient_q;
   logic        sign_q;
   logic [7:0]  exponent_q;
-  logic        nan_q;
-  logic        infinite_q;
-  logic        zero_q;
-  logic        power_of_two_q;
+  logic        fraction_zero;
+  logic        operand_nan;
+  logic        operand_infinite;
+  logic        operand_zero;
+  logic        operand_power_of_two;
 
   // radix-8 restoring step: digit = floor(8R / M), R <- 8R mod M
   // the first step starts from R = 2^24 - M, the remainder after the implicit leading one;
@@ -190,17 +191,24 @@ module mlb_fp_rcp (
   assign rounded_fraction[22:2] = not_negative[7] ? kept_high_incremented[20:0] : kept_high[20:0];
   assign rounded_fraction[1:0] = not_negative[7] ? 2'b00 : (digit[2:1] + {1'b0, digit[0]});
 
+  // operand classes from the captured fields
+  assign fraction_zero = divisor_q[22:0] == 23'd0;
+  assign operand_nan = (exponent_q == 8'hFF) & ~fraction_zero;
+  assign operand_infinite = (exponent_q == 8'hFF) & fraction_zero;
+  assign operand_zero = exponent_q == 8'd0;
+  assign operand_power_of_two = fraction_zero;
+
   assign power_field = 8'd254 - exponent_q;
   assign normal_field = 8'd253 - exponent_q;
 
   always_comb begin
-    if (nan_q) begin
+    if (operand_nan) begin
       packed_result = 32'h7FC0_0000;
-    end else if (zero_q) begin
+    end else if (operand_zero) begin
       packed_result = {sign_q, 8'hFF, 23'd0};
-    end else if (infinite_q) begin
+    end else if (operand_infinite) begin
       packed_result = {sign_q, 31'd0};
-    end else if (power_of_two_q) begin
+    end else if (operand_power_of_two) begin
       packed_result = (exponent_q == 8'd254) ? {sign_q, 31'd0} : {sign_q, power_field, 23'd0};
     end else begin
       packed_result = (exponent_q >= 8'd253) ? {sign_q, 31'd0} : {sign_q, normal_field, rounded_fraction};
@@ -213,10 +221,6 @@ module mlb_fp_rcp (
       remainder_q <= ~{1'b1, operand[22:0]};
       sign_q <= operand[31];
       exponent_q <= operand[30:23];
-      nan_q <= (operand[30:23] == 8'hFF) & (operand[22:0] != 23'd0);
-      infinite_q <= (operand[30:23] == 8'hFF) & (operand[22:0] == 23'd0);
-      zero_q <= operand[30:23] == 8'd0;
-      power_of_two_q <= operand[22:0] == 23'd0;
     end else begin
       remainder_q <= next_remainder;
       quotient_q <= {quotient_q[17:0], digit};
