@@ -54,18 +54,25 @@ Design review
        the clamp left no bin, and the meshlet took a slot and its payload
        but was never replayed. z - r = 0 gave infinite and NaN terms.
      - high
-     - A sphere whose near depth is at or below the near distance, or whose
-       rectangle has an infinite or NaN term, covers the whole grid. A NaN
-       or negative radius is culled and sets error flag 1.
-     - ``test_sphere_containing_camera``, ``test_sphere_touching_near_plane``, ``test_near_depth_exactly_zero``, ``test_negative_radius_culls_with_flag``, ``+test=fp_special``
+     - A sphere covers the whole grid unless its near depth is above the
+       near distance, so a NaN near distance also gives the whole grid, as
+       does an infinite or NaN rectangle term. A NaN or negative radius is
+       culled and sets error flag 1.
+     - ``test_sphere_containing_camera``,
+       ``test_sphere_touching_near_plane``,
+       ``test_near_depth_exactly_zero``,
+       ``test_negative_radius_culls_with_flag``, ``+test=fp_special``
    * - R5
      - With six testers over eight single-port banks, two of the testers
        serve two banks each, so a pair takes 16 cycles instead of 64/6.
      - medium
      - ``TESTERS`` is 4 or 8, the values in the accepted range that divide
-       64 into whole cycles. Other values fail elaboration.
-     - ``replay_pair_cycles`` goal in ``+test=workload``, an elaboration
-       with ``TESTERS`` = 6 seen to fail
+       64 into whole cycles. Other values fail elaboration, because the
+       package then declares an array of negative size and the replay
+       expander instantiates an undefined module. The package sets 4.
+     - ``replay_pair_cycles`` goal of 16 in ``+test=workload``, and an
+       elaboration with another value seen to fail in Verilator and in
+       Yosys
    * - R6
      - With the port flops reset from the unit copies, transfers still
        completed on all four streams after ``rst_n`` was sampled low, into
@@ -76,9 +83,10 @@ Design review
        units, and released one edge after them. The specification gives the
        reset in edges after ``rst_n`` is sampled, the transfers that are
        lost, and the minimum length of three sampled edges.
-     - ``+test=reset``, at the minimum length, in mid-traffic on each
-       stream, from a random start state, with an access in the first
-       cycle after release
+     - Two ``+test=reset`` runs, ``+stream=record,payload,survivor,replay``
+       and ``+stream=all,idle,all,record``, at the minimum length, in
+       mid-traffic on each stream, from a random start state, with an
+       access in the first cycle after release
    * - R7
      - A survivor decided behind another survivor's 12-cycle bitmask update
        left 25 cycles after acceptance, and a stalled ``survivor_ready``
@@ -97,15 +105,18 @@ Design review
      - medium
      - The core is sized counting every flop as ``SDFHx1``, the tap cells
        and the macros.
-     - Utilization report of the floorplan, held by the CI floorplan check
+     - The floorplan script's utilization report, held by the CI floorplan
+       check
    * - R9
      - The size table added up to 42,500 cells rather than 50,000, and the
        lane's Booth-stage registers alone exceeded the 1,500 pipeline flops
        it assumed.
      - medium
-     - Re-estimated at about 9,500 flops and 48,500 cells. The first
-       synthesis sets ``TESTERS`` and replaces the estimate.
-     - First synthesis, with its cell and flop counts in runs/
+     - Re-estimated at about 9,500 flops and 48,500 cells, with the first
+       synthesis to set ``TESTERS``. It gave 65,910 cells and 9,176 flops
+       with eight testers and 59,947 cells and 9,002 flops with four, so
+       ``TESTERS`` is 4.
+     - The run record First synthesis in runs/
    * - R10
      - At SS the tester path from an SRAM read (240 ps derated) through
        select fanout (90 ps), register-file multiplexing (180 ps) and the
@@ -113,7 +124,8 @@ Design review
        region.
      - medium
      - Bank outputs are registered before the testers.
-     - Placed timing of the replay path, in the trial-netlist run record
+     - Placed timing of the replay path, in the trial placement run record
+       in runs/
    * - S1
      - The rectangle had no screen centre. A sphere on the view axis at
        z = 10 with radius 1, scale 1000, a 1920 x 1080 screen and bin size
@@ -125,7 +137,8 @@ Design review
      - high
      - The projection packet carries the screen centre (ox, oy) in pixels,
        added to each edge after the division by depth and before the clamp.
-     - ``test_screen_centre_on_axis``, ``test_screen_centre_left_of_axis``, ``+test=workload`` with payload
+     - ``test_screen_centre_on_axis``,
+       ``test_screen_centre_left_of_axis``, ``+test=workload`` with payload
        vertices projected from points inside the spheres
    * - S2
      - Admission reserved a slot for every record in flight. With 31 slots
@@ -139,6 +152,7 @@ Design review
        batch after the replay. A token that reaches a full batch closes
        that next batch.
      - ``+test=full_and_empty``, ``+test=back_to_back``, ``+test=tokens``,
+       ``test_overflow_lands_in_next_batch``, ``test_overflow_schedule``,
        decision assertion in every run
    * - A1
      - With the projection slots issued last, in cycles 10 and 11, their
@@ -163,5 +177,6 @@ Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
 requirements and working each case by hand, and nothing was run for them.
 Rows A1 and A2 record later changes to the architecture and the cases that
-led to them. Names of the form ``+test=NAME`` are testbench runs, and names
-beginning with ``test_`` are tests of the reference model.
+led to them. Names of the form ``+test=NAME`` are testbench runs, where
+``+stream`` lists the resets of a reset run, and names beginning with
+``test_`` are tests of the reference model.

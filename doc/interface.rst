@@ -95,9 +95,11 @@ Record stream
 The record stream carries meshlet records, configuration packets and tokens
 in one order, and packets take effect in that order. ``record_ready`` is
 low in the cycle after every transfer. After a meshlet record or a token
-(flush or valid bin-size packet) is taken at edge h, the next record or token
-is taken at edge h + 10 at the earliest. With records offered in every cycle
-and nothing else holding them back, one record is taken every ten cycles.
+(flush or valid bin-size packet) is taken at edge h, the next packet of any
+type is taken at edge h + 10 at the earliest. Configuration packets and
+dropped packets take no such window of their own. With records offered in
+every cycle and nothing else holding them back, one record is taken every
+ten cycles.
 
 ``record_ready`` is the same for every packet type, and it is high only when
 
@@ -111,8 +113,12 @@ and nothing else holding them back, one record is taken every ten cycles.
 A record or token is in flight from its transfer until its decision in cycle
 22. A plane, camera or projection packet holds ``record_ready`` low after its
 transfer until every record and token ahead of it has reached its decision,
-and it then takes effect. A dropped packet (error flag 0) takes no issue
-window.
+and it then takes effect. With a record taken at edge h and a configuration
+packet behind it, the packet is applied in cycle 23 of the record,
+``record_ready`` is high in cycle 24, and the next record is taken at edge
+h + 25 at the earliest. With nothing in flight the packet is applied at
+once, and the next packet can be taken at the second edge after it at the
+earliest, as after a dropped packet.
 
 Survivor stream
 ===============
@@ -129,11 +135,11 @@ ends, ahead of every survivor of the next batch.
 Payload stream
 ==============
 
-``payload_ready`` is low in reset, while a replay runs and while the block's
-two-entry skid buffer is full. Otherwise it is high, and the block takes one
-beat a cycle. The payload of one survivor is a header beat naming its slot,
-then its triangle beats, then its vertex beats, sent back to back. Meshlets
-may return in any order.
+``payload_ready`` is low in reset and in every cycle of a replay, and high
+otherwise, so the block takes one beat every cycle outside a replay. The
+payload of one survivor is a header beat naming its slot, then its triangle
+beats, then its vertex beats, sent back to back. Meshlets may return in any
+order.
 
 A slot waits for payload from its decision until its last vertex beat. A held
 survivor's slot waits from the end of the replay that releases it. A header
@@ -155,7 +161,8 @@ t exists, its indices are below the vertex count, and the bounding box of
 its three vertices' bins contains the bin.
 
 With ``replay_ready`` high the replay handles one pair every 64/``TESTERS``
-cycles, pairs with a zero mask included, across bin changes too. A low
+cycles, 16 with the four testers of the package, pairs with a zero mask
+included, across bin changes too. A low
 ``replay_ready`` stalls the replay and changes neither the order nor the
 content of the beats. The delay from the start of a replay to its first beat
 is not specified.
@@ -282,10 +289,10 @@ Where requests meet
    * - Header before its slot is assigned
      - Error flag 2 and the beat is dropped, as above.
    * - Payload and the replay
-     - ``payload_ready`` is low while a replay runs. Beats already in the
-       skid buffer are still read. No slot waits during a replay, so each is
-       a header that sets error flag 2 and is dropped, and no memory is
-       written.
+     - ``payload_ready`` is low while a replay runs. A beat taken at the
+       edge at which the replay starts is still read. No slot waits during
+       a replay, so it is a header that sets error flag 2 and is dropped,
+       and no memory is written.
    * - Last payload beat and the replay start
      - The replay starts only after the last vertex word of the batch is
        written.

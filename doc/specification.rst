@@ -19,7 +19,7 @@ it bin by bin. For every meshlet that touches a bin it sends raster setup a
 mask of the triangles whose bounding boxes touch that bin.
 
 The block is one level, ``meshlet_binner``, hardened flat on ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C). It holds about 50,000 cells and ten SRAM
+1.0 GHz (SS, 0.63 V, 100 C). It holds about 60,000 cells and ten SRAM
 macros. Data flows from west to east. Records arrive and survivors leave on
 the west edge towards the dispatcher, payload arrives on the north edge, and
 replay beats leave on the east edge towards raster setup.
@@ -39,15 +39,15 @@ replay beats leave on the east edge towards raster setup.
      - Input register, packet decode, configuration registers, admission
    * - Cull pipeline
      - ``u_cull`` (``mlb_cull_pipeline``)
-     - Dot-product lane, cone subtractors, reciprocal unit, cone compare,
-       screen rectangle, division by the bin size
+     - Dot-product lane, adders, multipliers, reciprocal units, cone
+       compare, screen rectangle, division by the bin size
    * - Binner
      - ``u_binner`` (``mlb_binner``)
      - Batch state, slot assignment, descriptors, survivor output, overflow
        buffer, bitmask update
    * - Payload writer
      - ``u_payload`` (``mlb_payload_writer``)
-     - Skid buffer, header decode, triangle words, vertex bin coordinates
+     - Input register, header decode, triangle words, vertex bin coordinates
    * - Replay expander
      - ``u_replay`` (``mlb_replay_expander``)
      - Bin walk, vertex register file, triangle testers, replay output
@@ -55,24 +55,26 @@ replay beats leave on the east edge towards raster setup.
      - ``u_bitmask_ram``, ``u_vertex_ram``, ``g_bank[0..7].u_bank_ram``
      - Bin bitmasks, vertex bin coordinates, triangle indices
 
-The package ``mlb_pkg`` holds two sizing parameters. ``TESTERS`` is the
-number of triangle testers. It is 4 or 8, planned 8, and any other value
-fails elaboration, because only these values in the accepted range of 4 to 8
-divide the 64 triangles of a meshlet into whole test cycles. After the first
-synthesis it is set to whichever of the two gives a cell count nearer
-50,000. ``SCAN_CHAINS`` is the width of the scan ports (section `Clock gating
-and scan`_).
+The package ``mlb_pkg`` holds two sizing parameters. ``TESTERS``, the
+number of triangle testers, is 4, so a meshlet-bin pair takes 16 cycles.
+Only 4 and 8 in the accepted range of 4 to 8 divide the 64 triangles of a
+meshlet into whole test cycles, and of the two, 4 gives a cell count nearer
+the planned 50,000 (section Size_). Any other value fails elaboration,
+because the package then declares an array of negative size and the replay
+expander instantiates a module that does not exist. ``SCAN_CHAINS``, the
+width of the scan ports, is 21 (section `Clock gating and scan`_).
 
 Ports
 =====
 
 Every data input lands in a flop with at most one gate in front of it, and
 every output is driven straight from a flop. The payload input has a
-two-entry skid buffer, so ``payload_ready`` is registered, and the survivor
-and replay outputs are driven from their output buffers, so
-``survivor_ready`` and ``replay_ready`` each load only a flop. The record
-input has a single input register and no skid, because a record must enter
-the cull pipeline in the cycle after its transfer. The handshake of each
+single input register and a registered ``payload_ready``. The payload writer
+takes one beat every cycle and never stalls, so a second entry could never
+fill. The survivor and replay outputs are driven from their output buffers,
+so ``survivor_ready`` and ``replay_ready`` each load only a flop. The record
+input has a single input register too, because a record must enter the cull
+pipeline in the cycle after its transfer. The handshake of each
 stream is defined in the Meshlet binner interface specification.
 
 .. list-table::
@@ -254,11 +256,11 @@ testbench use exactly three.
 
 A reset returns the block to idle. The configuration registers are zero and
 the bin size is 64. The batch is open and empty, no slot is assigned, every
-occupancy flop is clear, the queues, the overflow buffer and the skid buffers
-are empty, no replay runs and ``error_flags`` is zero. Memory contents and
-datapath flops keep their values but are unused, because no slot or
-occupancy flop refers to them. A reset clears the whole block, since it has
-one clock domain and one reset.
+occupancy flop is clear, the queues, the overflow buffer, the input
+registers and the output buffers are empty, no replay runs and
+``error_flags`` is zero. Memory contents and datapath flops keep their
+values but are unused, because no slot or occupancy flop refers to them. A
+reset clears the whole block, since it has one clock domain and one reset.
 
 Record packets
 ==============
@@ -467,8 +469,9 @@ value that rounds up to 2^-126 is kept.
 Add, multiply and reciprocal
 ----------------------------
 
-The cone subtractors and the depth adders compute a + b with binary32
-semantics on flushed inputs, giving round24 of the exact sum. An exact zero
+The adders form the depths z - r and z + r and the view vector centre -
+camera. Each computes a + b with binary32 semantics on flushed inputs,
+giving round24 of the exact sum. An exact zero
 sum is +0, except that (-0) + (-0) is -0. A NaN input or inf + (-inf) gives
 NaN. a - b is a + (-b).
 
@@ -476,7 +479,7 @@ A product is round24 of the exact product. A zero result takes the exclusive
 OR of the signs, 0 x inf is NaN, and an infinite factor with a nonzero one
 gives infinity.
 
-The reciprocal unit computes round24(1/d) twice for each record. 1/(+0) is
+The two reciprocal units compute round24(1/d) of the two depths. 1/(+0) is
 +inf, 1/(-0) is -inf, 1/(+inf) is +0, 1/(-inf) is -0, and NaN gives NaN.
 
 Dot-product lane
@@ -523,7 +526,7 @@ cull.
 Cone test
 ---------
 
-The cone subtractors form v = centre - camera. The lane computes
+The adders form v = centre - camera. The lane computes
 L = lane(ax, vx, ay, vy, az, vz, -r) and Q = lane(vx, vx, vy, vy, vz, vz, +0),
 with a = axis/128. The test is skipped when the cutoff code is -128 or when L
 or Q is infinite or NaN. Otherwise, with cut = cutoff/128 and exact real
@@ -553,8 +556,9 @@ The rectangle is formed per axis. The steps for x follow, and y uses sy, cy,
 oy, Ny and Ry in the same way with the same depths.
 
 1. Depths. dn = z - r and df = z + r. Unless dn > near (an exact compare,
-   false when either is NaN), the record covers the whole grid.
-2. Operands. rn = 1/dn and rf = 1/df from the reciprocal unit, Rx = sx*r
+   false when either is NaN), the record covers the whole grid, so a NaN
+   near distance also gives the whole grid.
+2. Operands. rn = 1/dn and rf = 1/df from the reciprocal units, Rx = sx*r
    from a multiply, and Nx = lane(sx, cx, 0, 0, 0, 0, 0) from projection slot
    0.
 3. Depth choice. The right edge uses rn when Nx >= -Rx and rf otherwise. The
@@ -617,12 +621,12 @@ coordinates.
 Near depth
 ~~~~~~~~~~
 
-When dn <= near the sphere reaches the near plane or lies across the camera
-plane, and the division would invert or overflow the rectangle. A centre at
-z = 0.5 with radius 1 gives dn = -0.5, and its reciprocal turns the rectangle
-inside out. Such a sphere covers the whole grid and survives unless a plane
-or the cone test culls it. The same holds when a term is infinite or NaN, as
-at z - r = 0.
+When dn is not above the near distance, the sphere reaches the near plane or
+lies across the camera plane, and the division would invert or overflow the
+rectangle. A centre at z = 0.5 with radius 1 gives dn = -0.5, and its
+reciprocal turns the rectangle inside out. Such a sphere covers the whole
+grid and survives unless a plane or the cone test culls it. The same holds
+when a term is infinite or NaN, as at z - r = 0.
 
 Cull schedule
 =============
@@ -643,7 +647,7 @@ does not stall.
      - Item in the input register
    * - 1
      - Fields unpacked, flushed and registered at the issue interface. The
-       cone subtractors, the depth adders and the products Rx and Ry start
+       adders start the depths dn and df
    * - 2, 3
      - Issue slots 0 and 1, projection numerators Nx and Ny
    * - 4 to 9
@@ -653,10 +657,13 @@ does not stall.
    * - 9 to 18
      - Lane results registered, Nx and Ny in cycles 9 and 10, L and Q in
        cycles 17 and 18
-   * - up to 21
-     - Reciprocals, depth choice, edge terms, fixed-point edges, screen
-       centre, off-grid rule, clamp and division. Plane compares. Cone
-       compare in cycles 19 to 21
+   * - 11 to 16
+     - Plane compares
+   * - 3 to 21
+     - Reciprocals, radius terms, depth choice, edge terms, edges, cone
+       compare, on the shared units below
+   * - 21
+     - Decision formed from the plane, cone, radius and off-grid results
    * - 22
      - Bin decision registered (``u_cull`` output)
    * - 23
@@ -670,14 +677,85 @@ without lane work. Every accepted record and token reaches its decision in
 cycle 22, culled or not, two cycles inside the limit of 24, and an RTL
 assertion checks this for every item.
 
+The lane is pipelined in seven stages behind its issue registers. The
+operands are Booth-encoded as they enter the issue registers, and for a slot
+issued in cycle c the stages register their results as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Registered in
+     - Lane stage
+   * - c
+     - Operands and Booth digits
+   * - c + 1
+     - Partial products, through every carry-save level
+   * - c + 2
+     - 48-bit product adds
+   * - c + 3
+     - Alignment into the 50-bit window
+   * - c + 4
+     - Add and absolute value
+   * - c + 5
+     - Normalization
+   * - c + 6
+     - Rounding
+   * - c + 7
+     - Packing and special values, the lane result
+
+Besides the lane, the cull pipeline has two FP adders, two FP multipliers,
+two reciprocal units, the edge pipeline of the rectangle and the cone
+compare. Records can follow each other every ten cycles, so each of these
+units does its work for one record within a span shorter than ten cycles
+(cycles 8 to 17 for the first multiplier and 9 to 18 for the second), and
+two records never meet on it. The depth choice for x is made in cycle 11 and
+for y in cycle 12, as the radius terms leave the multipliers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Unit
+     - Cycles
+     - Work
+   * - Adders
+     - 1 to 3
+     - dn and df issued in cycle 1, the view vector in cycles 2 (x, y) and
+       3 (z)
+   * - Reciprocal units
+     - 3 to 12
+     - Radix-8 restoring division, three quotient bits a cycle. The depths
+       are taken in cycle 3 and the correctly rounded reciprocals are ready
+       in cycle 12
+   * - Multipliers
+     - 8, 9
+     - Radius terms Rx (first multiplier) and Ry (second)
+   * - Multipliers
+     - 12 to 15
+     - Edge terms C (first) and D (second), one edge a cycle: x right, x
+       left, y right, y left
+   * - Multipliers
+     - 17, 18
+     - Cone squares L*L (first) and cutoff*cutoff*Q (second), as exact
+       48-bit significand products
+   * - Edge pipeline
+     - 15 to 18
+     - Takes one edge a cycle for fixed point, screen centre, off-grid
+       rule, clamp and division by the bin size
+   * - Cone compare
+     - 20
+     - Squared cone test on the two products
+
 Admission and configuration
 ===========================
 
 ``record_ready`` is a flop that predicts admission one cycle ahead. It is
 low in the cycle after every transfer on the record stream and does not
 depend on the packet's type. After a record or token is accepted at edge h,
-the next record or token can be accepted at edge h + 10 at the earliest.
-With records offered in every cycle and nothing else holding them back,
+the next packet of any type can be accepted at edge h + 10 at the earliest.
+Configuration packets and dropped packets take no issue window of their
+own. With records offered in every cycle and nothing else holding them back,
 records are accepted every ten cycles.
 
 A packet is admitted only when
@@ -702,8 +780,7 @@ records after it the new ones. The configuration outputs of the unpacker are
 stable while anything is in flight.
 
 A packet of unknown type, a plane packet with index 6 or 7 and a bin-size
-packet outside 64 to 256 are dropped at once and set error flag 0. They take
-no issue window.
+packet outside 64 to 256 are dropped at once and set error flag 0.
 
 Flush and valid bin-size packets become tokens. A token takes an issue window
 and travels the schedule to cycle 22. A bin-size token writes the division
@@ -746,10 +823,35 @@ Binner
 ======
 
 At a survivor's decision the binner assigns the next slot and writes the
-slot's descriptor: meshlet ID, triangle and vertex counts, and payload
-state. The survivor beat enters the survivor output queue in the next cycle
-on a path of its own, and only the rectangle waits, in the rectangle queue.
-Beats leave in decision order.
+slot's descriptor. The survivor beat enters the survivor output queue in the
+next cycle on a path of its own, and only the rectangle waits, in the
+rectangle queue. Beats leave in decision order.
+
+The descriptors are flops, one set for each of the 32 slots. The rectangle
+is not part of a descriptor, because it travels in the rectangle queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Descriptor field
+     - Bits
+     - Content
+   * - Meshlet ID
+     - 24
+     - From the record
+   * - Triangle count T
+     - 7
+     - 1 to 64
+   * - Vertex count V
+     - 7
+     - 1 to 64
+   * - Allocated
+     - 1
+     - Slot assigned in this batch
+   * - Complete
+     - 1
+     - Last vertex beat of the slot's payload taken
 
 The binner sets the slot's bit in every bin of the rectangle in raster
 order, rows y0 to y1 and within a row columns x0 to x1. A bin whose occupancy
@@ -767,9 +869,13 @@ rectangle queue and hold admission back.
 Payload writer
 ==============
 
-Beats enter a two-entry skid buffer. ``payload_ready`` is low in reset, while
-a replay runs and when the skid is full, and high otherwise. The writer
-decodes one beat a cycle.
+Beats enter a single input register, and the writer decodes each beat in
+the cycle after its transfer. It takes one beat every cycle and never
+stalls. ``payload_ready`` is registered and follows the replay state
+exactly. It is low in reset and in every cycle of a replay, and high
+otherwise. A beat taken at the edge at which a replay starts is still
+decoded. No slot waits during a replay, so it is read as a header, sets
+error flag 2 and is dropped.
 
 A beat is decoded as a header when no meshlet's payload is in progress. If
 the slot it names is waiting for payload, the writer takes the next
@@ -808,14 +914,43 @@ Triangle t passes when t < T, its valid bit is set, and the bounding box of
 its three vertices' (bx, by) contains the bin's column and row. Bit t of the
 mask is set for each passing triangle. A pair with a zero mask sends no beat.
 
-A pair takes 64/``TESTERS`` cycles whatever T is. The next pair's
-coordinates load while the current pair is tested, the first word into a
-staging half and the second straight into the active file on the last test
-cycle. With ``replay_ready`` high the replay therefore handles one pair every
-64/``TESTERS`` cycles, across bin changes too. Bank outputs are registered
-before the testers, because the SRAM read, the register-file select and the
-box test together take about 800 ps at SS (an estimate that rests on the
-typical-only SRAM views). The replay ends when its last pair has been tested.
+A pair takes 64/``TESTERS`` cycles whatever T is, 16 cycles with four
+testers. The next pair's coordinates load while the current pair is tested,
+the first word into a staging half and the second straight into the active
+file on the last test cycle. With ``replay_ready`` high the replay therefore
+handles one pair every 64/``TESTERS`` cycles, across bin changes too. The
+priority search and the bitmask read take about five cycles for each
+occupied bin, well within the 16 cycles of a pair. The replay ends when its
+last pair has been tested.
+
+Each test step passes through five pipeline stages. Bank outputs are
+registered before the testers, because the SRAM read, the register-file
+select and the box test together take about 800 ps at SS (an estimate that
+rests on the typical-only SRAM views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - Issue
+     - Bank addresses and chip enables of the step
+   * - Read
+     - Bank data registered, triangles at or above T disabled
+   * - Select
+     - Register-file read of each tester's three vertices
+   * - Test
+     - Box test, result registered
+   * - Mask
+     - Results shifted into the pair's mask, and the beat formed after the
+       last step
+
+Back-pressure from ``replay_ready`` stops the testers only at pair
+boundaries. A pair starts only with a beat credit, and the two credits cover
+the pairs in flight and both entries of the replay output buffer. A credit
+returns when a beat leaves the port or a pair ends with a zero mask, so a
+pair that has started always finds room for its beat.
 
 Error flags
 ===========
@@ -901,8 +1036,8 @@ Clock gating and scan
 Clock gates are instantiated in the RTL through ``clock_gate``, a wrapper
 around ``ICGx1_ASAP7_75t_L`` (instance ``u_icg``), one gate for each register
 group with a common enable: configuration registers, descriptors, vertex
-file halves, occupancy, lane stages and skid buffers. ``scan_en`` drives the
-test enable of every gate.
+file halves, occupancy, lane stages, input registers and output buffers.
+``scan_en`` drives the test enable of every gate.
 
 Every flop becomes a scan flop after the floorplan, and the chains are
 stitched by placement after global placement. ``scan_in`` and ``scan_out``
@@ -918,11 +1053,84 @@ fanout stage adds after placement. Shift runs at 100 MHz in mode ``shift``.
    * - Figure
      - Value
    * - Flops at the first synthesis
-     - Fixed at the first synthesis (planned about 9,500)
+     - 9,002
    * - Scan chains K (``SCAN_CHAINS``)
-     - Fixed at the first synthesis (planned 22)
+     - 21 = ceil(9,002/450)
    * - Flops in the longest chain after stitching
      - At most 500
+
+Size
+====
+
+Before synthesis the block was estimated at about 48,500 cells and 9,500
+flops with eight testers. The first synthesis (Yosys, flat, mapped to the
+ASAP7 SS libraries) gave the counts below, which the run record First
+synthesis in runs/ holds. Four testers come nearer the planned 50,000 cells,
+so ``TESTERS`` is 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``TESTERS``
+     - Cells
+     - Flops
+   * - 8
+     - 65,910
+     - 9,176
+   * - 4
+     - 59,947
+     - 9,002
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Estimate
+   * - Flops (lane stages, configuration, descriptors, register file,
+       port buffers)
+     - about 9,500
+   * - Lane, subtractors, reciprocal, cone compare, rectangle
+     - about 17,000 cells
+   * - Testers and register-file read multiplexers at ``TESTERS`` = 8
+     - about 12,000 cells
+   * - Binner, payload writer, replay control, port buffers, packet decode
+     - about 9,000 cells
+   * - Clock gates, reset copies, ties
+     - about 1,000 cells
+   * - Total
+     - about 48,500 cells
+
+The unit figures of the first synthesis come from syntheses of each unit
+alone, so they do not add up exactly to the block's count. The cull pipeline
+is about twice its estimate of 17,000 cells and accounts for most of the
+difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells at the first synthesis
+   * - Cull pipeline
+     - about 35,800
+   * - Dot-product lane, in the cull pipeline
+     - about 14,000
+   * - Two FP multipliers, in the cull pipeline
+     - about 7,800
+   * - Two reciprocal units, in the cull pipeline
+     - about 6,200
+   * - Two FP adders, in the cull pipeline
+     - about 4,300
+   * - Replay expander, ``TESTERS`` = 4
+     - about 7,400
+   * - Record unpacker
+     - about 3,200
+   * - Binner with descriptors
+     - about 7,900
+   * - Payload writer
+     - about 4,200
 
 Floorplan
 =========
@@ -935,29 +1143,11 @@ flop at the size of its scan flop, the tap cells and the macros, with an
 aspect of 1.2:1 (width to height). Scan insertion replaces every flop before
 placement, so a flop is counted as ``SDFHx1_ASAP7_75t_L`` (1.35 x 0.27 um,
 0.3645 um2) rather than the synthesized ``DFFHQNx1_ASAP7_75t_L`` (1.08 x
-0.27 um, 0.2916 um2). For about 9,500 flops the swap adds 693 um2, which a
-core sized on the synthesized netlist would miss, and placement would start
-near 56%. Until the first synthesis gives the cell area and flop count, the
-size rests on this estimate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Part
-     - Estimate
-   * - Flops (lane stages, configuration, descriptors, register file, skids)
-     - about 9,500
-   * - Lane, subtractors, reciprocal, cone compare, rectangle
-     - about 17,000 cells
-   * - Testers and register-file read multiplexers at ``TESTERS`` = 8
-     - about 12,000 cells
-   * - Binner, payload writer, replay control, skids, packet decode
-     - about 9,000 cells
-   * - Clock gates, reset copies, ties
-     - about 1,000 cells
-   * - Total
-     - about 48,500 cells
+0.27 um, 0.2916 um2). For the 9,002 flops of the first synthesis the swap
+adds 656 um2, which a core sized on the synthesized netlist would miss, and
+placement would start near 56%. The floorplan script applies this rule to the
+synthesized netlist. The table below applies it to the estimate made before
+synthesis (section Size_).
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1193,7 @@ M7.
    * - West
      - ``record_*``, ``survivor_*``, ``clk``, ``rst_n``, ``error_flags``,
        ``scan_*``
-     - 299 + 2K (343 at K = 22)
+     - 299 + 2K (341 at K = 21)
      - Record pins at the north end beside the unpacker, survivor pins below
        them beside the binner, ``clk`` and ``rst_n`` at the centre,
        ``error_flags`` and the scan pins at the south end
@@ -1116,14 +1306,13 @@ pin.
 
 Inside the block the critical paths are the lane's alignment and rounding
 stage and the fanout of the plane-coefficient and slot-select registers into
-the multiplier rows. Both are handled in the RTL before layout. The lane is
-pipelined in seven stages (Booth encoding, two compression stages,
-alignment, carry-propagate add, normalization, rounding), operand and Booth
-select registers are replicated for each multiplier, and the slot select is
-a registered one-hot code, replicated likewise. LVT is the main flavour and
-SLVT stays at or below 25% of cells. After placement a scripted stage clones
-every cull-pipeline register that drives more than 32 sinks, and the clones
-are proved by equivalence.
+the multiplier rows. The lane's stages are set in the RTL (section `Cull
+schedule`_), and the slot select is a registered one-hot code. Registers
+replicated in the RTL do not survive synthesis, which merges flops of equal
+content, so the fanout rule is met after placement instead. A scripted stage
+clones every cull-pipeline register that drives more than 32 sinks, and the
+clones are proved by equivalence. LVT is the main flavour and SLVT stays at
+or below 25% of cells.
 
 Verification
 ============
@@ -1156,10 +1345,10 @@ prints its figures as lines ``FIGURE name value``.
        (edge of the last beat - edge of the first beat) / (pair index of
        the last beat - pair index of the first beat), largest over the run's
        replays
-     - at most 64/``testers``
+     - at most 64/``testers``, 16
    * - ``testers``
      - ``TESTERS`` of the package
-     - 4 or 8
+     - 4
 
 The pair index counts every meshlet-bin pair of a replay from 0, those with
 a zero mask included, and comes from the model. The latency figures leave
@@ -1203,15 +1392,40 @@ decision cycle covers them and every culled record.
    * - ``+test=fp_special``
      - Zeros, subnormals, infinities, NaNs, negative radius, spheres at and
        across the near depth, cone cutoff -128
-   * - ``+test=reset``
-     - Reset of the minimum length in mid-traffic on each stream, from a
-       random start state, with an access in the first cycle after release
+   * - ``+test=reset``, ``+stream=record,payload,survivor,replay``
+     - Resets of the minimum length in mid-traffic on each stream in turn,
+       with traffic offered during the first reset, from a random start
+       state, with an access in the first cycle after each release
+   * - ``+test=reset``, ``+stream=all,idle,all,record``
+     - Resets of the minimum length with traffic on every stream, with the
+       streams idle and in record traffic, with ``survivor_ready`` and
+       ``replay_ready`` toggled
 
-The model's tests check the arithmetic against these definitions. Among
-them are the off-axis sphere at (4, 0, 10) (``test_off_axis_sphere_keeps_column_nine``), a
-property test that random spheres' surface points fall inside their
-rectangles (``test_surface_points_inside_rectangle``), the near-depth
-cases of a sphere containing the camera, one touching the near plane, z - r
-exactly 0 and a negative radius (``test_sphere_containing_camera``, ``test_sphere_touching_near_plane``, ``test_near_depth_exactly_zero``, ``test_negative_radius_culls_with_flag``), the
-screen-centre cases (``test_screen_centre_on_axis``, ``test_screen_centre_left_of_axis``) and the disabled cone
-(``test_cutoff_minus_128_keeps_zero_radius``).
+The model's tests check the arithmetic and the batch rules against these
+definitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Model test
+     - Case
+   * - ``test_off_axis_sphere_keeps_column_nine``
+     - Off-axis sphere at (4, 0, 10) keeps column 9
+   * - ``test_surface_points_inside_rectangle``
+     - Surface points of random spheres fall inside their rectangles
+   * - ``test_sphere_containing_camera``
+     - Sphere around the camera covers the whole grid
+   * - ``test_sphere_touching_near_plane``
+     - Near depth equal to the near distance covers the whole grid, and
+       one just above it does not
+   * - ``test_near_depth_exactly_zero``
+     - z - r exactly 0 covers the whole grid
+   * - ``test_negative_radius_culls_with_flag``
+     - Negative, NaN and infinite negative radii cull with error flag 1
+   * - ``test_screen_centre_on_axis``, ``test_screen_centre_left_of_axis``
+     - Screen centre added to the edges after the division by depth
+   * - ``test_cutoff_minus_128_keeps_zero_radius``
+     - Cutoff -128 disables the cone test
+   * - ``test_overflow_lands_in_next_batch``, ``test_overflow_schedule``
+     - Survivors behind a full batch become the first slots of the next
