@@ -3,6 +3,7 @@ import math
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -301,7 +302,13 @@ def case_tokens():
                       vertices=rng.randint(3, 12))
     builder.add(Flush())
     stream = builder.decide()
-    return builder, all_payload(builder, stream)
+    payload = all_payload(builder, stream)
+
+    # a second header for a complete slot, so the run ends with flag 2 alone
+    entry = stream.batches[1].slots[0]
+    size = len(builder.payload_of(entry, 0))
+    payload.insert(size, (entry.survivor_count, 0, packets.encode_header(entry.slot)))
+    return builder, payload
 
 
 def case_config_between():
@@ -447,9 +454,16 @@ def case_counts():
             points = builder.geometry[index][1]
             builder.geometry[index] = ([(0, 0, 0)] * triangles, points)
     builder.add(Flush())
-    for _ in range(5):
-        small_meshlet(builder, config, rng, max_bins=9, cone=False, must_survive=True,
-                      triangles=64, vertices=64)
+
+    # full batches with the top count bit set and clear in every slot
+    for triangles, vertices in ((64, 63), (63, 64)):
+        for _ in range(32):
+            last = small_meshlet(builder, config, rng, max_bins=4, cone=False,
+                                 must_survive=True, triangles=triangles, vertices=vertices)
+
+    # one index at the vertex count, so the run ends with flag 3 alone
+    triangles, vertices = builder.geometry[last]
+    triangles[40] = (len(vertices), 0, 1)
     builder.add(Flush())
     stream = builder.decide()
     return builder, all_payload(builder, stream)
@@ -550,6 +564,504 @@ def case_short():
     return builder, all_payload(builder, stream)
 
 
+# boundary cases: records whose decision or bins turn on one rounding step
+def pattern(sign, significand, exponent):
+    """FP32 pattern of (-1)^sign * significand * 2^exponent for a 24-bit significand."""
+    if not (1 << 23) <= significand < (1 << 24):
+        raise ValueError("significand %x out of range" % significand)
+    field = exponent + 150
+    if not 1 <= field <= 254:
+        raise ValueError("exponent %d out of range" % exponent)
+    return sign << 31 | field << 23 | (significand - (1 << 23))
+
+
+def exact(value):
+    """FP32 pattern of a value that must be representable."""
+    result = arith.from_real(value)
+    if arith.to_fraction(result) != Fraction(value):
+        raise ValueError("%r is not exact in FP32" % value)
+    return result
+
+
+def spanning(builder, index, triangles=1):
+    """Replace a meshlet's payload by triangles that cover the whole grid."""
+    corners = [(0, 0), (0xFFFF, 0xFFFF), (0xFFFF, 0)]
+    builder.geometry[index] = ([(0, 1, 2)] * triangles, corners)
+
+
+def boundary_meshlet(builder, fields, axis=(0, 0, 0), cutoff=-128):
+    index = builder.meshlet(None, None, raw_fields=fields, axis=axis, cutoff=cutoff,
+                            triangles=1, vertices=3)
+    spanning(builder, index)
+    return index
+
+
+def record_survives(config, fields, axis=(0, 0, 0), cutoff=-128):
+    record = Meshlet(*fields, axis[0], axis[1], axis[2], cutoff)
+    return binner.cull(record, config, config.bin_size)
+
+
+def sticky_tie_planes():
+    """Planes whose distance is an exact tie that only one term's truncated bit breaks.
+
+    The large term is -1 * 1 at the top of the window, the small term (2^46 + 2^j) * 2^X
+    loses only bit j below the window, and the offset w makes the rest exactly half an ulp
+    with an even kept part. Without the small term's sticky bit the tie would round to
+    even, one ulp short of -(1 + 2^-23).
+    """
+    planes = []
+    base = -49
+    for tail in (2, 1, 0):
+        for j in range(23, 45):
+            small = 2 ** (45 - j)
+            addend = 2 ** 25 - small
+            n = [0, 0, 0]
+            c = [0, 0, exact(10.0)]
+            big = 1 if tail == 0 else 0
+            n[big] = exact(-1.0)
+            c[big] = exact(1.0)
+            tail_exponent = base - (j + 1)
+            centre_exponent = -20 if tail == 2 else -23
+            c[tail] = pattern(0, (1 << 23) + (1 << (j - 23)), centre_exponent)
+            n[tail] = pattern(1, 1 << 23, tail_exponent - centre_exponent)
+            w = exact(-Fraction(addend) * Fraction(2) ** base)
+            planes.append((n, c, w))
+    return planes
+
+
+def cancel_planes():
+    """Planes where two products cancel to -8a^2 in window units, for every result length."""
+    x = 10000000
+    planes = []
+    pairs = [(0, 1, range(4, 45))]
+    pairs += [(first, second, range(4, 45, 3)) for first, second in ((0, 2), (1, 2), (2, 0))]
+    for first, second, lengths in pairs:
+        for length in lengths:
+            a = math.isqrt((1 << (length - 4)) - 1) + 1
+            n = [0, 0, 0]
+            c = [exact(1.0), exact(0.0), exact(10.0)]
+            shift = {0: -23, 1: -23, 2: -20}
+            for term, sign, multiplier, multiplicand in ((first, 0, x + a, x - a),
+                                                         (second, 1, x, x)):
+                c[term] = pattern(0, multiplicand, shift[term])
+                n[term] = pattern(sign, multiplier, -46 - shift[term])
+            planes.append((n, c, exact(0.0)))
+    return planes
+
+
+def add_plane_records(builder, planes):
+    """For each plane, records with the radius at the distance and one ulp either side."""
+    for n, c, w in planes:
+        builder.add(Plane(0, n[0], n[1], n[2], w))
+        distance = arith.lane(n[0], c[0], n[1], c[1], n[2], c[2], w)
+        if not arith.sign_of(distance) or arith.is_zero(distance):
+            raise ValueError("plane distance is not negative")
+        edge = arith.negate(distance)
+        for radius in (edge, edge - 1, edge + 1):
+            boundary_meshlet(builder, (c[0], c[1], c[2], radius))
+    builder.add(Plane(0, 0, 0, 0, 0))
+
+
+def cut_square(code):
+    square = code * code
+    length = square.bit_length()
+    return square << (24 - length), length - 24
+
+
+def cone_mantissas(l_value, q_value, code):
+    """Normalized 48-bit products of 2^14 L^2 and cutoff^2 Q with their exponents."""
+    l_mant, l_exp = arith.significand(l_value)
+    q_mant, q_exp = arith.significand(q_value)
+    c_mant, c_exp = cut_square(code)
+    left = l_mant * l_mant
+    left_exp = 2 * l_exp + 14
+    right = c_mant * q_mant
+    right_exp = c_exp + q_exp
+    if left < 1 << 47:
+        left <<= 1
+        left_exp -= 1
+    if right < 1 << 47:
+        right <<= 1
+        right_exp -= 1
+    return left, left_exp, right, right_exp
+
+
+def cone_class(l_value, q_value, code):
+    """(highest differing bit, left above right) of the cone compare, or None."""
+    left, left_exp, right, right_exp = cone_mantissas(l_value, q_value, code)
+    if left_exp != right_exp:
+        return None
+    return (left ^ right).bit_length() - 1, left > right
+
+
+def cone_section(builder, rng):
+    """Cone records within a few bits of L*L = cut^2*Q, on both sides.
+
+    The camera sits half an ulp below the y axis, so every view y (4 to 8) is a tie in
+    the subtractor. The axis lies on z, x or y, and the x (or z) component tunes Q.
+    """
+    builder.add(Camera(0, exact(-Fraction(1, 1 << 22)), 0))
+    builder.add(Projection(exact(200.0), exact(200.0), 2048, 2048, fp(0.1)))
+    builder.add(BinSize(256))
+    targets = [(26, True), (39, True), ("middle", True), ("middle", False)]
+    codes = [(2, 1), (3, 2), (4, 2), (5, 3), (8, 5), (16, 10), (32, 20), (64, 40), (127, 64),
+             (100, 64), (1, -16), (2, -16), (3, -24), (4, -24), (8, -32), (16, -32),
+             (-1, -1), (-2, -2), (-3, -3), (-4, -4), (-8, -7), (-16, -16), (-32, -30),
+             (-64, -64), (-128, -127), (-100, -64)]
+    plans = []
+    for axis_code, cutoff in codes:
+        for target in targets:
+            plans.append((axis_code, cutoff, 2, target))
+    for axis_code, cutoff in ((127, 64), (64, 40), (-64, -64), (3, -24)):
+        for target in (("small", True), ("small", False)):
+            plans.append((axis_code, cutoff, 2, target))
+    for component in (0, 1):
+        for axis_code, cutoff in ((64, 40), (-64, -64)):
+            for target in targets[2:]:
+                plans.append((axis_code, cutoff, component, target))
+    config = mirror_config(builder)
+    for axis_code, cutoff, component, target in plans:
+        found = cone_record(config, rng, axis_code, cutoff, component, target)
+        if found is None:
+            continue
+        fields, axis = found
+        boundary_meshlet(builder, fields, axis=axis, cutoff=cutoff)
+    builder.add(Camera(0, 0, 0))
+
+
+def cone_record(config, rng, axis_code, cutoff, component, target):
+    """A record whose cone compare first differs at the target bit, or None."""
+    camera = config.camera
+    tune = 0 if component != 0 else 2
+    tries = 4000 if target[0] == "small" else 300
+    for _ in range(tries):
+        # view vector: main component on the axis, y a tie in the subtractor, one tuning Q
+        centre = [0.0, rng.uniform(4.0, 7.9), rng.uniform(8.0, 24.0)]
+        if component == 0:
+            centre[0] = rng.uniform(8.0, 24.0)
+        fields = [fp(value) for value in centre]
+        view = [arith.sub(fields[i], camera[i]) for i in range(3)]
+        axis = [0, 0, 0]
+        axis[component] = axis_code & 0xFF
+        axis_value = arith.to_float(arith.s8_value(axis[component]))
+        along = axis_value * arith.to_float(view[component])
+        length = math.sqrt(sum(arith.to_float(v) ** 2 for v in view))
+        want = abs(cutoff) / 128.0 * length * rng.uniform(1.05, 1.3)
+        radius = along - want if cutoff >= 0 else want + along
+        if radius <= 0.0:
+            continue
+        radius_field = fp(radius)
+        l_value = arith.lane(arith.s8_value(axis[0]), view[0], arith.s8_value(axis[1]), view[1],
+                             arith.s8_value(axis[2]), view[2], arith.negate(radius_field))
+        if arith.is_zero(l_value) or (arith.sign_of(l_value) == 1) != (cutoff < 0):
+            continue
+
+        # cutoff^2 Q candidates around 2^14 L^2
+        wanted = Fraction(16384) * arith.to_fraction(l_value) ** 2 / (cutoff * cutoff)
+        rest = sum(arith.to_fraction(view[i]) ** 2 for i in range(3) if i != tune)
+        if wanted <= rest * Fraction(11, 10):
+            continue
+        ideal = fp(wanted)
+        if target[0] == "small":
+            steps = range(-2, 3)
+        elif target[0] == "middle":
+            steps = [rng.choice((1, -1)) * rng.randrange(0, 4)]
+        else:
+            scale = 1 << max(0, target[0] - 25)
+            steps = [rng.choice((1, -1)) * (scale + rng.randrange(scale))]
+        for step in steps:
+            q_value = ideal + step
+            found = cone_class(l_value, q_value, cutoff)
+            if found is None:
+                continue
+            bit, above = found
+            if target[0] == "small":
+                match = bit <= 12
+            elif target[0] == "middle":
+                match = 13 <= bit <= 25
+            else:
+                match = bit == target[0]
+            if not match or above != target[1]:
+                continue
+
+            # a tuning component that gives exactly this Q (Q grows with it)
+            start = fp(math.sqrt(float(arith.to_fraction(q_value) - rest)))
+            low = start - 1024
+            high = start + 1024
+            while low < high:
+                middle = (low + high) // 2
+                view[tune] = arith.sub(middle, camera[tune])
+                if arith.lane(view[0], view[0], view[1], view[1], view[2], view[2], 0) < q_value:
+                    low = middle + 1
+                else:
+                    high = middle
+            fields[tune] = low
+            view[tune] = arith.sub(low, camera[tune])
+            if arith.lane(view[0], view[0], view[1], view[1], view[2], view[2], 0) != q_value:
+                continue
+            record = fields + [radius_field]
+            codes = tuple(arith.s8(code) for code in axis)
+            survive, reason, rectangle = record_survives(config, record, codes, cutoff)
+            if reason not in ("", "cone") or rectangle.whole or rectangle.bins > 4:
+                continue
+            return record, codes
+    return None
+
+
+def fixed_edges(fields, config, change=None):
+    """Fixed-point edges (1/256 pixel) of a record, with one intermediate optionally changed.
+
+    Returns {(axis, side): (edge, depth)} or None for the whole grid or a saturated edge.
+    """
+    change = change or {}
+
+    def step(name, value):
+        return change[name](value) if name in change else value
+
+    cx, cy, cz, r = (arith.flush(value) for value in fields)
+    near_depth = step("near_depth", arith.sub(cz, r))
+    far_depth = step("far_depth", arith.add(cz, r))
+    if not arith.less(config.near, near_depth):
+        return None
+    near_rcp = step("near_rcp", arith.rcp(near_depth))
+    far_rcp = step("far_rcp", arith.rcp(far_depth))
+    edges = {}
+    for axis, scale, centre in (("x", config.scale_x, cx), ("y", config.scale_y, cy)):
+        numerator = step("numerator_" + axis, arith.lane(scale, centre, 0, 0, 0, 0, 0))
+        radius_term = step("radius_" + axis, arith.mul(scale, r))
+        right = near_rcp if arith.less_equal(arith.negate(radius_term), numerator) else far_rcp
+        left = near_rcp if arith.less_equal(numerator, radius_term) else far_rcp
+        for side, depth, sign in (("right", right, 1), ("left", left, -1)):
+            terms = [step("centre_term", arith.mul(numerator, depth)),
+                     step("radius_term", arith.mul(radius_term, depth))]
+            values = (near_rcp, far_rcp, numerator, radius_term) + tuple(terms)
+            if not all(arith.is_finite(value) for value in values):
+                return None
+            if any(abs(arith.to_fraction(term)) >= 1 << 20 for term in terms):
+                return None
+            edge = arith.floor_fixed8(terms[0]) + sign * arith.floor_fixed8(terms[1])
+            edges[(axis, side)] = (edge, "near" if depth == near_rcp else "far")
+    return edges
+
+
+def edge_bins(edges, origins, bin_size):
+    """Clamped bin range of each axis, or None when off the grid."""
+    limit = 16 * bin_size - 1
+    bins = []
+    for axis, origin in zip(("x", "y"), origins):
+        right = (edges[(axis, "right")][0] >> 8) + 1 + origin
+        left = (edges[(axis, "left")][0] >> 8) - 1 + origin
+        if right < 0 or left > limit:
+            return None
+        bins += [min(max(left, 0), limit) // bin_size, min(max(right, 0), limit) // bin_size]
+    return tuple(bins)
+
+
+def aligned_origin(edge, side, rng, bin_size):
+    """Screen centre that puts an edge with a fraction of 0 or 255/256 on a bin boundary."""
+    fraction = edge & 0xFF
+    if fraction not in (0, 0xFF):
+        return None
+    whole = edge >> 8
+    boundary = rng.randrange(3, 13) * bin_size
+    pixel = boundary if fraction == 0 else boundary - 1
+    origin = pixel - whole + (1 if side == "left" else -1)
+    return origin if 0 <= origin < 1 << 16 else None
+
+
+def edge_record(builder, rng, config, fields, changes, want):
+    """Add a projection and a record whose bins flip under the wanted changes, if any.
+
+    changes maps a name to a change of one intermediate; the record is kept when one of the
+    names in want changes its bins.
+    """
+    edges = fixed_edges(fields, config)
+    if edges is None:
+        return False
+    for axis, side in sorted(edges, key=lambda key: rng.random()):
+        origin = aligned_origin(edges[(axis, side)][0], side, rng, config.bin_size)
+        if origin is None:
+            continue
+        origins = [None, None]
+        index = 0 if axis == "x" else 1
+        origins[index] = origin
+        other = "y" if axis == "x" else "x"
+        middle = (edges[(other, "right")][0] + edges[(other, "left")][0]) >> 9
+        origins[1 - index] = rng.randrange(200, 16 * config.bin_size - 200) - middle
+        if not 0 <= origins[1 - index] < 1 << 16:
+            continue
+        base = edge_bins(edges, origins, config.bin_size)
+        if base is None:
+            continue
+        flipped = []
+        for name in want:
+            changed = fixed_edges(fields, config, {name.split(":")[0]: changes[name]})
+            if changed is None or edge_bins(changed, origins, config.bin_size) != base:
+                flipped.append(name)
+        if not flipped:
+            continue
+        projection = Projection(config.scale_x, config.scale_y, origins[0], origins[1],
+                                config.near)
+        trial = binner.Config(**{**config.__dict__, "centre_x": origins[0],
+                                 "centre_y": origins[1]})
+        survive, _, rectangle = binner.cull(Meshlet(*fields), trial, config.bin_size)
+        if not survive or rectangle.whole or rectangle.bins > 6:
+            continue
+        builder.add(projection)
+        boundary_meshlet(builder, fields)
+        return True
+    return False
+
+
+def ulp_change(amount):
+    return lambda value: value + amount
+
+
+def tie_sum(rng, low, high):
+    """Depth z and radius r whose sum and difference are exact ties in FP32."""
+    z = fp(rng.uniform(low, high))
+    mant, exponent = arith.significand(z)
+    half = Fraction(2) ** (exponent - 1)
+    radius = (2 * rng.randrange(100, 2000) + 1) * half
+    z_value = arith.to_fraction(z)
+    if not (z_value + radius < Fraction(2) ** (exponent + 24)
+            and z_value - radius >= Fraction(2) ** (exponent + 23)):
+        return None
+    return z, exact(radius)
+
+
+def tie_factor(rng, scale):
+    """Significand whose product with the scale's is a tie with an even kept part."""
+    scale_mant, _ = arith.significand(scale)
+    zeros = (scale_mant & -scale_mant).bit_length() - 1
+    odd = scale_mant >> zeros
+    choices = []
+    for shift in (23, 24):
+        width = shift - zeros
+        residue = (pow(odd, -1, 1 << width) << (width - 1)) % (1 << width)
+        for mant in range(residue, 1 << 24, 1 << width):
+            product = scale_mant * mant
+            if (mant >= 1 << 23 and product.bit_length() - 24 == shift
+                    and not (product >> shift) & 1):
+                choices.append(mant)
+    return rng.choice(choices)
+
+
+def edge_section(builder, rng):
+    """Rectangle edges on a bin boundary within 1/256 pixel, far left of the axis.
+
+    Centre terms near -2^15 pixels have a one-ulp step of 1/256 pixel, so the screen centre
+    can bring a single ulp of a reciprocal, a numerator or a depth to a bin boundary.
+    """
+    scale = fp(1234.5678)
+    builder.add(Projection(scale, scale, 0, 0, fp(0.1)))
+    builder.add(BinSize(128))
+    config = mirror_config(builder)
+    changes = {}
+    for name in ("near_rcp", "far_rcp", "numerator_x", "numerator_y", "centre_term",
+                 "radius_term", "near_depth", "far_depth"):
+        changes[name + ":+"] = ulp_change(1)
+        changes[name + ":-"] = ulp_change(-1)
+    rcp_want = ["near_rcp:+", "near_rcp:-", "far_rcp:+", "far_rcp:-"]
+
+    def place(depth, radius, centre_x, centre_y):
+        return [fp(centre_x), fp(centre_y), depth, radius]
+
+    def far_left(depth, radius):
+        distance = arith.to_float(arith.sub(depth, radius))
+        pixels = -rng.uniform(33000.0, 64000.0)
+        return pixels * distance / arith.to_float(scale)
+
+    # plain depths, both reciprocals
+    count = 0
+    while count < 48:
+        depth = fp(rng.uniform(2.0, 60.0))
+        radius = fp(arith.to_float(depth) * rng.uniform(0.00001, 0.0005))
+        fields = place(depth, radius, far_left(depth, radius), far_left(depth, radius))
+        count += edge_record(builder, rng, config, fields, changes, rcp_want)
+
+    # depth sums that are ties in the far adder
+    count = 0
+    while count < 12:
+        pair = tie_sum(rng, 2.0, 60.0)
+        if pair is None:
+            continue
+        depth, radius = pair
+        fields = place(depth, radius, far_left(depth, radius), far_left(depth, radius))
+        total = arith.to_fraction(depth) + arith.to_fraction(radius)
+
+        def other_neighbour(value, total=total):
+            return value + (1 if total > arith.to_fraction(value) else -1)
+
+        alternative = {"far_depth:alt": other_neighbour}
+        count += edge_record(builder, rng, config, fields, {**changes, **alternative},
+                             ["far_depth:alt"])
+
+    # numerators that are ties in the lane
+    count = 0
+    while count < 16:
+        depth = fp(rng.uniform(2.0, 60.0))
+        radius = fp(arith.to_float(depth) * rng.uniform(0.00001, 0.0005))
+        mant = tie_factor(rng, scale)
+        target = far_left(depth, radius)
+        exponent = math.floor(math.log2(-target)) - 23
+        centre = pattern(1, mant, exponent)
+        other = far_left(depth, radius)
+        fields = place(depth, radius, 0.0, 0.0)
+        axis = rng.randrange(2)
+        fields[axis] = centre
+        fields[1 - axis] = fp(other)
+        name = "numerator_" + "xy"[axis] + ":+"
+        count += edge_record(builder, rng, config, fields, changes, [name])
+
+def border_section(builder, rng, bin_size, count):
+    """Spheres across the right and bottom ends of the grid, near 16B and beyond it."""
+    builder.add(BinSize(bin_size))
+    grid = 16 * bin_size
+    builder.add(Projection(fp(1000.0), fp(1000.0), grid // 2, grid // 2, fp(0.1)))
+    for index in range(count):
+        depth = rng.uniform(5.0, 50.0)
+        radius = depth * rng.uniform(0.002, 0.03)
+        across = rng.uniform(grid - 60.0, grid + 140.0)
+        along = rng.uniform(100.0, grid - 100.0)
+        pixels = (across, along) if index % 2 else (along, across)
+        centre = [(pixel - grid // 2) * depth / 1000.0 for pixel in pixels]
+        boundary_meshlet(builder, [fp(centre[0]), fp(centre[1]), fp(depth), fp(radius)])
+
+
+def case_boundaries():
+    builder = CaseBuilder("boundaries", 1010)
+    rng = builder.rng
+    builder.setup(planes=False)
+
+    # reciprocals of 2^112, the largest finite exponent field below the all-ones test
+    builder.add(Projection(fp(1000.0), fp(1000.0), 960, 540, exact(0.0)))
+    for depth in (2.0 ** -112, 1.5 * 2.0 ** -113, 2.0 ** -111):
+        boundary_meshlet(builder, [exact(0.0), exact(0.0), exact(depth), exact(0.0)])
+    builder.add(Projection(fp(1000.0), fp(1000.0), 960, 540, fp(0.1)))
+
+    # plane distances: sticky ties and cancellation to every length
+    add_plane_records(builder, sticky_tie_planes())
+    add_plane_records(builder, cancel_planes())
+    builder.add(Flush())
+
+    # cone compare near L*L = cut^2*Q
+    cone_section(builder, rng)
+    builder.add(Flush())
+
+    # rectangle edges within 1/256 pixel of a bin boundary
+    edge_section(builder, rng)
+    builder.add(Flush())
+
+    # spheres across the end of the grid
+    border_section(builder, rng, 100, 24)
+    builder.add(Flush())
+    border_section(builder, rng, 228, 16)
+    builder.add(Flush())
+    stream = builder.decide()
+    return builder, all_payload(builder, stream)
+
+
 CASE_BUILDERS = [
     ("workload", case_workload),
     ("back_to_back", case_back_to_back),
@@ -560,6 +1072,7 @@ CASE_BUILDERS = [
     ("counts", case_counts),
     ("fp_special", case_fp_special),
     ("short", case_short),
+    ("boundaries", case_boundaries),
 ]
 
 

@@ -542,9 +542,19 @@ module mlb_binner
 
   assign occupancy = occupancy_q;
 
-  // checks
+  // checks, armed once a reset has cleared the state
+  logic [3:0] check_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_armed_q <= '0;
+    end else begin
+      check_armed_q <= {check_armed_q[2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && &check_armed_q) begin
       assert (!(overflow_push && overflow_count_q == 2'd2));
       assert (!(survivor_in && replay_active_q));
       assert (!(inject && dec_valid));

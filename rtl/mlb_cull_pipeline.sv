@@ -780,14 +780,20 @@ module mlb_cull_pipeline (
   end
 
   // every accepted item is decided exactly 21 cycles after it reaches this unit
+  // the check waits for a reset, because the state before the first reset is random
   logic [20:0] issue_history_q;
+  logic [3:0]  check_armed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_history_q <= '0;
+      check_armed_q <= '0;
     end else begin
       issue_history_q <= {issue_history_q[19:0], issue_valid};
-      assert (dec_valid == issue_history_q[20]);
+      check_armed_q <= {check_armed_q[2:0], 1'b1};
+      if (&check_armed_q) begin
+        assert (dec_valid == issue_history_q[20]);
+      end
     end
   end
 endmodule

@@ -373,6 +373,13 @@ module meshlet_binner_tb;
     if (reset_active && cycle >= reset_cycle + RESET_LOW_CYCLES && error_flags != 4'd0)
       fail($sformatf("error_flags %0h after reset", error_flags));
 
+    // every port flop low from the cycle after e1 to the cycle after r0+2, so no stream
+    // can complete a transfer one edge early on release
+    if (reset_active && cycle >= reset_cycle + 2 && cycle < reset_cycle + RESET_LOW_CYCLES + RELEASE_EDGES
+        && (record_ready || payload_ready || survivor_valid || replay_valid))
+      fail($sformatf("port active in reset (ready %b %b, valid %b %b), rst_n sampled low at edge %0d",
+                     record_ready, payload_ready, survivor_valid, replay_valid, reset_cycle + 1));
+
     // nothing extra on the outputs
     if (settled && survivor_valid && survivors_received >= survivor_count)
       fail($sformatf("extra survivor beat %0h", survivor_data));
