@@ -1,0 +1,84 @@
+DESIGN := meshlet_binner
+BUILD_DIR ?= build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export FLOW_HOME BUILD_DIR RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+PICTURES := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 8
+YOSYS := yosys
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+BLOCK := flow/$(DESIGN)
+COMMON := flow/common.tcl $(BLOCK)/setup.tcl
+TIMING := $(COMMON) constraints/func.sdc
+
+# A stage runs again only when the content of its inputs changes, because a fresh checkout
+# has new dates. Each key chains the previous stage's key, so a change reaches every later stage.
+define stage
+@mkdir -p $(BUILD_DIR)
+@key=$$( { echo $(2); cat $(2); } | sha256sum | cut -c1-64 ); \
+if [ -f $(BUILD_DIR)/$(1).key ] && [ -f $(3) ] && [ "$$(cat $(BUILD_DIR)/$(1).key)" = "$$key" ]; then \
+  echo "$(1): up to date"; \
+else \
+  rm -f $(BUILD_DIR)/$(1).key; \
+  echo "$(1): running, log in $(BUILD_DIR)/$(1).log"; \
+  start=$$(date +%s); \
+  { $(4); } > $(BUILD_DIR)/$(1).log 2>&1 || { tail -40 $(BUILD_DIR)/$(1).log; echo "$(1): failed"; exit 1; }; \
+  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+  echo $$key > $(BUILD_DIR)/$(1).key; \
+fi
+endef
+
+.PHONY: synth floorplan place pictures cts route final gds views signoff ci check-floorplan early clean
+
+# Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
+# a later stage leaves the netlist alone.
+synth:
+	@mkdir -p $(BUILD_DIR)
+	@sed -n '1,/^# floorplan/p' $(BLOCK)/setup.tcl > $(BUILD_DIR)/1_synth.settings
+	$(call stage,1_synth,$(RTL_FILES) flow/1_synth.tcl $(BUILD_DIR)/1_synth.settings,$(BUILD_DIR)/1_synth.v,$(YOSYS) -c flow/1_synth.tcl)
+
+floorplan: synth
+	$(call stage,2_floorplan,$(BUILD_DIR)/1_synth.key $(COMMON) flow/scan.tcl flow/2_floorplan.tcl $(BLOCK)/floorplan.tcl,$(BUILD_DIR)/2_floorplan.odb,$(OPENROAD) flow/2_floorplan.tcl)
+	$(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.key $(COMMON) flow/3_pdn.tcl,$(BUILD_DIR)/3_pdn.odb,$(OPENROAD) flow/3_pdn.tcl)
+
+place: floorplan
+	$(call stage,4_place,$(BUILD_DIR)/3_pdn.key $(TIMING) flow/scan.tcl flow/4_place.tcl $(BLOCK)/eco.tcl,$(BUILD_DIR)/4_place.odb,$(OPENROAD) flow/4_place.tcl)
+
+cts: place
+	$(call stage,5_cts,$(BUILD_DIR)/4_place.key $(TIMING) flow/5_cts.tcl $(BLOCK)/clock.tcl,$(BUILD_DIR)/5_cts.odb,$(OPENROAD) flow/5_cts.tcl)
+
+route: cts
+	$(call stage,6_route,$(BUILD_DIR)/5_cts.key $(TIMING) flow/6_route.tcl,$(BUILD_DIR)/6_route.odb,$(OPENROAD) flow/6_route.tcl)
+
+final: route
+	$(call stage,7_final,$(BUILD_DIR)/6_route.key $(TIMING) flow/7_final.tcl,$(BUILD_DIR)/7_final.odb,$(OPENROAD) flow/7_final.tcl)
+
+gds: final
+	$(call stage,8_gds,$(BUILD_DIR)/7_final.key flow/8_gds.py,$(BUILD_DIR)/7_final.gds,klayout -zz -r flow/8_gds.py)
+
+views: gds
+	$(call stage,9_views,$(BUILD_DIR)/7_final.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(BUILD_DIR)/views/$(DESIGN).lef,\
+	  $(OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl && \
+	  VIEW_CORNER=slow $(OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/9_views.tcl)
+
+pictures: place
+	PICTURE_STAGE=4_place $(PICTURES) flow/pictures.tcl > $(BUILD_DIR)/4_place.pictures.log 2>&1
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -D build=$(BUILD_DIR)
+
+signoff: views check-floorplan
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -D build=$(BUILD_DIR) --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD_DIR)

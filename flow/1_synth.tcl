@@ -1,0 +1,54 @@
+yosys -import
+source flow/meshlet_binner/setup.tcl
+set out $::env(BUILD_DIR)
+
+# cells and macros as black boxes, slow corner
+set libs [corner_libs SS]
+foreach lib $libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# coarse, flat
+synth -flatten -top $design -run :fine -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete {t:$print}
+opt -purge
+
+# Flops take the name of the register they hold, so that the layout and the proofs can find them.
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# flops on LVT
+set dont_use {}
+foreach cell $dont_use_cells {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $flop_lib {*}$dont_use
+opt
+setundef -zero
+
+# logic mapped for delay over all three flavours
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $file "set_load 3.898"
+close $file
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use -constr $constraints -D $synth_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+tee -o $out/1_synth.check.txt check
+tee -o $out/1_synth.stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# The SRAMs leave the clock net during synthesis of the tree and join its leaves
+# afterwards. Left on, they form a macro tree of their own that clocks them well
+# before the flops around them.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] eq $clock_net} {
+      $pin disconnect
+      lappend sram_clocks $pin
+    }
+  }
+}
+
+# tree
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -repair_clock_nets \
+  -dont_use_dummy_load
+
+# Leaves of the ungated tree: nets reached from the clock port through buffers alone.
+set leaves {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match SDF* $master]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops]} {
+    lappend leaves $net $flops
+  }
+}
+
+# each SRAM on the leaf whose flops lie nearest its clock pin
+foreach pin $sram_clocks {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach {net flops} $leaves {
+    foreach flop $flops {
+      lassign [centre $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  puts [format "clock: %s on %s, %.1f um from its nearest flop" [[$pin getInst] getName] [$best getName] [um $best_distance]]
+}

@@ -1,0 +1,160 @@
+# Swaps every flop for its scan twin in place. The twin keeps the flop's name,
+# so that the layout and the proofs still find the register.
+proc swap_scan_flops {} {
+  global scan_twins
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $name]} continue
+    set twin [$db findMaster [dict get $scan_twins $name]]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    set flop_name [$inst getName]
+    set location [$inst getLocation]
+    set group [$inst getGroup]
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $flop_name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
+    dict for {pin net} $connections {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Chains follow placement: flops are cut into horizontal bands of equal count from
+# south to north, one band a chain, and each chain runs east along the lower half
+# of its band and back west along the upper half, so that it starts and ends near
+# the scan pins on the west edge. The flops' QN outputs feed the next SI, so each
+# chain inverts at every stage.
+proc stitch_scan_chains {} {
+  global scan_chain_max scan_out_buffer
+  set block [ord::get_db_block]
+  set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+  set flops {}
+  foreach inst [scan_flops] {
+    lassign [centre $inst] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set count [llength $flops]
+  set length [expr {int(ceil(double($count) / $chains))}]
+  if {$length > $scan_chain_max} {
+    error "scan: $count flops in $chains chains makes chains of $length, over $scan_chain_max"
+  }
+  set longest 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set order [concat \
+      [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
+    set longest [expr {max($longest, [llength $order])}]
+
+    set previous [scan_input_net $block $chain]
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    connect_scan_output $block $chain $previous [lindex $order end 0]
+  }
+  puts "scan: $count flops stitched into $chains chains of at most $longest"
+}
+
+# The chain starts after the port buffer, where there is one.
+proc scan_input_net {block chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The RTL ties scan_out low. The port buffer, or a new one, now takes the chain's last flop.
+proc connect_scan_output {block chain net last} {
+  global scan_out_buffer
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set driver "NULL"
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        set driver $inst
+      }
+    }
+  }
+  if {$driver eq "NULL"} {
+    if {$port_net ne "NULL"} {
+      $port disconnect
+    }
+    set tie_net $port_net
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    $port connect $port_net
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    [$driver findITerm Y] connect $port_net
+    lassign [centre $last] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+  } else {
+    set tie_net [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
+  }
+  [$driver findITerm A] connect $net
+
+  # a tie left without loads goes
+  if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
+    set loads [lsearch -all -inline -not [lmap iterm [$tie_net getITerms] {$iterm getIoType}] OUTPUT]
+    if {![llength $loads]} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}

@@ -1,0 +1,39 @@
+include = "signoff/meshlet_binner.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build/meshlet_binner"
+
+[files]
+synth = "$build/1_synth.v"
+odb = "$build/7_final.odb"
+gds = "$build/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+[[fault]]
+name = "turned_macro"
+build = "openroad -no_init -no_splash -exit tests/faults/turned_macro.tcl"
+command = "make check-floorplan"
+says = "FAIL  u_vertex_ram.u_macro is upright (MX)"
+needs = ["build/meshlet_binner/4_place.odb"]
