@@ -151,9 +151,11 @@ Design review
        two-entry overflow buffer and become the first slots of the next
        batch after the replay. A token that reaches a full batch closes
        that next batch.
-     - ``+test=full_and_empty``, ``+test=back_to_back``, ``+test=tokens``,
-       ``test_overflow_lands_in_next_batch``, ``test_overflow_schedule``,
-       decision assertion in every run
+     - ``+test=full_and_empty`` (fails unless every record taken with 31
+       slots in use follows the one before by exactly 10 cycles; the fault
+       ``slot_reservation`` reads 26), ``+test=back_to_back``,
+       ``+test=tokens``, ``test_overflow_lands_in_next_batch``,
+       ``test_overflow_schedule``, decision assertion in every run
    * - A1
      - With the projection slots issued last, in cycles 10 and 11, their
        results arrive in cycles 17 and 18. The rectangle still needs an

@@ -1379,10 +1379,15 @@ decision cycle covers them and every culled record.
      - ``survivor_ready`` held low and toggled, survivor queue full,
        admission held back
    * - ``+test=replay_stall``
-     - ``replay_ready`` toggled during replays
+     - ``replay_ready`` toggled during replays, on the ``boundaries`` case:
+       records whose decision or bins change with a single rounding bit
+       (plane distances at ties and after cancellation, cone compares at
+       equality, rectangle edges within 1/256 pixel of a bin boundary)
    * - ``+test=full_and_empty``
-     - 31 slots taken and then a long run of culled records, with the record
-       interval measured, full batches with overflow, and empty batches
+     - 31 slots taken and then a long run of culled records, full batches
+       with overflow, and empty batches. The run fails unless every record
+       taken while 31 slots are in use follows the one before by exactly 10
+       cycles, and prints ``near_full_record_interval_max_cycles``
    * - ``+test=payload_order_errors``
      - Payload in random slot order, duplicate and early headers, triangle
        indices at or above the vertex count

@@ -37,3 +37,7 @@ build = "openroad -no_init -no_splash -exit tests/faults/turned_macro.tcl"
 command = "make check-floorplan"
 says = "FAIL  u_vertex_ram.u_macro is upright (MX)"
 needs = ["build/meshlet_binner/4_place.odb"]
+
+[[fault]]
+patch = "tests/faults/slot_reservation.patch"
+fails = "bench"

@@ -146,6 +146,12 @@ module meshlet_binner_tb;
   longint interval_sum;
   int interval_count;
 
+  // Records taken while 31 slots are in use must still come every ten cycles,
+  // because admission no longer reserves a slot for each record in flight.
+  bit last_slot_thirty;
+  int near_full_count;
+  int near_full_max;
+
   // cull latency
   int match_next;
   int previous_survivor_edge;
@@ -485,6 +491,12 @@ module meshlet_binner_tb;
           interval_sum += next_edge - previous_record_edge;
           interval_count++;
         end
+        if (record_meshlet[record_next] && previous_was_meshlet && record_words[record_next][271:256] == 16'd0
+            && last_slot_thirty && survivor_stall == 0) begin
+          near_full_count++;
+          if (next_edge - previous_record_edge > near_full_max)
+            near_full_max = next_edge - previous_record_edge;
+        end
         previous_record_edge = next_edge;
         recent_record_edge = next_edge;
         previous_was_meshlet = record_meshlet[record_next];
@@ -511,6 +523,7 @@ module meshlet_binner_tb;
                          survivor_words[survivors_received]));
         survivors_received++;
         previous_survivor_edge = next_edge;
+        last_slot_thirty = survivor_data[28:24] == 5'd30;
         if (survivor_data[28:24] == 5'd31) begin
           batch_full_seen = 1;
           batch_full_accept = arriving_accept;
@@ -695,6 +708,9 @@ module meshlet_binner_tb;
     payload_dropped = 0;
     interval_sum = 0;
     interval_count = 0;
+    last_slot_thirty = 0;
+    near_full_count = 0;
+    near_full_max = 0;
     match_next = 0;
     previous_survivor_edge = 0;
     arriving_accept = -1000000;
@@ -765,6 +781,13 @@ module meshlet_binner_tb;
       if (interval_count == 0)
         fail("no record interval measured");
       $display("FIGURE record_interval_cycles %0.2f", real'(interval_sum) / real'(interval_count));
+    end
+    if (test_name == "full_and_empty") begin
+      if (near_full_count < 100)
+        fail($sformatf("only %0d records measured with 31 slots in use", near_full_count));
+      else if (near_full_max != ISSUE_EDGES)
+        fail($sformatf("records with 31 slots in use came up to %0d cycles apart", near_full_max));
+      $display("FIGURE near_full_record_interval_max_cycles %0d", near_full_max);
     end
     if (survivor_stall == 0 && latency_count > 0) begin
       $display("FIGURE cull_latency_max_cycles %0d", latency_max);
