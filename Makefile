@@ -75,7 +75,7 @@ signoff: views check-floorplan
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -D build=$(BUILD_DIR) --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -D build=$(BUILD_DIR) --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -32,6 +32,8 @@ opt
 setundef -zero
 
 # logic mapped for delay over all three flavours
+# The platform's area script is used on purpose: its 'map' step is delay-driven, while the
+# speed script rebuilt the hand-written prefix adders as carry chains (run record Mapping script).
 set constraints $out/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -41,7 +43,7 @@ set lib_args {}
 foreach lib $libs {
   lappend lib_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use -constr $constraints -D $synth_period_ps
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use -constr $constraints -D $synth_period_ps
 
 splitnets
 opt_clean -purge

@@ -87,8 +87,12 @@ module mlb_descriptor_file (
   assign payload_waiting = allocated_q[payload_slot] & ~complete_q[payload_slot];
   assign payload_tri_count = tri_count[payload_slot];
   assign payload_vert_count = vert_count[payload_slot];
-  assign replay_id = id[replay_slot];
-  assign replay_tri_count = tri_count[replay_slot];
+  // The replay read is registered here, beside the file, because the replay
+  // expander sits across the die and takes the data one cycle later.
+  always_ff @(posedge clk) begin
+    replay_id <= id[replay_slot];
+    replay_tri_count <= tri_count[replay_slot];
+  end
   assign all_complete = &(~allocated_q | complete_q);
 
 endmodule

@@ -310,6 +310,29 @@ module mlb_replay_expander
   always_ff @(posedge pair_clk) begin
     pair_bin_q <= pick_bin_q;
     pair_slot_q <= pick_slot_q;
+  end
+
+  // The descriptor read is registered in the binner, so its data arrives one
+  // cycle after the pick. A launch never comes before that cycle's edge.
+  logic lookup_q;
+  logic lookup_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_q <= 1'b0;
+    end else begin
+      lookup_q <= pick_advance;
+    end
+  end
+
+  clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(lookup_q),
+    .test_enable(scan_en),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
     pair_id_q <= desc_id;
     pair_count_q <= desc_tri_count;
   end

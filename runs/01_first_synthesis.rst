@@ -16,25 +16,26 @@ against the 6,000-cell gap between them.
      - Cells
      - Flops
      - Clock gates
-     - Cell area (um2)
+     - Standard-cell area (um2)
      - LVT / RVT / SLVT cells
    * - 8
      - 65,910
      - 9,176
      - 127
-     - 13,408
+     - 8,692
      - 9,846 / 41,747 / 7,520
    * - 4
      - 59,947
      - 9,002
      - 127
-     - 12,684
+     - 7,968
      - 10,024 / 41,720 / 8,193
 
 Four testers come nearer the planned 50,000 cells, so ``mlb_pkg`` sets
 ``TESTERS = 4`` and a meshlet-bin pair takes 16 cycles. The scan chain count
 is ceil(9,002 / 450) = 21, so no chain comes near the limit of 500 flops.
-SLVT is 13.7% of the cells, inside the 25% budget.
+SLVT is 13.7% of the cells, inside the 25% budget. The areas leave out the
+4,716 um2 of the ten macros, which Yosys counts into its chip area.
 
 The estimate of 48,500 cells was low. The cull pipeline alone synthesizes to
 about 35,800 cells against 17,000 planned: its lane is about 14,000 cells, the
