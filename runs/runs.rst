@@ -2,14 +2,18 @@ Runs
 ====
 
 Slack is setup at SS and hold at FF, in ps, with total negative slack in ns.
-Every figure rests on the SRAMs' typical-only views and is an estimate.
+Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
+include the 4,716 um2 of the ten macros.
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 1      8         synthesis                                                     13,408            First synthesis
 2      8         placement    -1654.3     -5678.7   -11.9     0                14,530 (54%)      First placement
-3      4         synthesis                                                     12,558            First synthesis
+3      4         synthesis                                                     12,684            First synthesis
 4      4         placement    -316.5      -35.7     -13.5     0                13,723 (54%)      First placement
 5      4         placement    -302.6      -27.9     -11.8     0                13,691 (54%)      First placement
+6      4         clock tree   -69.5       -1.6      +6.5                       14,607 (58%)      First clock tree
+7      4         placement    -218.8      -16.6     -12.0                      14,033 (54%)      Mapping script
+8      4         placement    -189.6      -19.9     -11.7     0                13,969 (54%)      Mapping script
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

@@ -9,39 +9,41 @@ mesh shader returns, and replays each batch of up to 32 meshlets bin by bin as
 64-bit primitive masks. It is hardened flat as `meshlet_binner` on ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C), with about 60,000 cells and ten SRAM macros.
 
-<img src="runs/placement.png" width="320" alt="placed layout, run 5 of runs/runs.rst">
+<img src="runs/placement_run8.png" width="320" alt="placed layout, run 8">
 
-Placed layout of run 5 (runs/runs.rst): cull pipeline and configuration in the
+Placed layout of run 8 (runs/runs.rst): cull pipeline and configuration in the
 north-west, triangle banks against the east edge, vertex memory and bitmask
 memory on the south edge.
 
-**Status: not signed off.** The design is at its trial netlist: the RTL, bench,
+**Status: not signed off.** The design is at its trial netlist. The RTL, bench,
 model and flow through placement are in, and placed timing at SS still misses
-the clock by about 300 ps. No routed database, GDS or full `signoff run` exists
+the clock by about 190 ps. No routed database, GDS or full `signoff run` exists
 yet.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this file's landing; bench figures from
-`signoff run --only design,bench`, layout figures from run 5 of
-runs/runs.rst (placement, ideal clocks, typical-only SRAM views, so estimates).
+Bench, coverage and mutant figures come from `signoff run --only
+design,bench,coverage,mutants` on the commit that carries this file. Layout
+figures come from run 8 of runs/runs.rst (placement, ideal clocks,
+typical-only SRAM views, so estimates), synthesis figures from the run records
+named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup WNS -302.6 ps, TNS -27.9 ns at placement | run 5, First placement |
-| Hold | 8 ps uncertainty | hold WNS -11.8 ps at FF before the clock tree | run 5 |
-| Cull rate | one record every 10 cycles | 10.0 (`bench_record_interval_cycles`) | bench, workload run |
+| Clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup WNS -189.6 ps, TNS -19.9 ns at placement | run 8, Mapping script |
+| Hold | 8 ps uncertainty | hold WNS -11.7 ps at FF before the clock tree | run 8 |
+| Cull rate | one record every 10 cycles | 10.0 (`bench_record_interval_cycles`), also 10 with 31 slots in use | bench |
 | Cull latency | fixed, at most 24 cycles | 22 for every survivor (max = min) | bench |
 | Replay rate | 64 / `TESTERS` cycles a pair | 16 with `TESTERS` = 4 | bench |
-| Size | about 50,000 cells planned, 100,000 ceiling | 59,947 cells, 9,002 flops | First synthesis |
-| SLVT share | at most 25% of cells | 13.7% | First synthesis |
-| Core | 53% at the floorplan, 1.2:1 | 174.096 x 145.260 um core (25,289 um2), 176.256 x 147.420 um die, 52.9% sized, 54% placed | run 5 |
+| Size | about 50,000 cells planned, 100,000 ceiling | 66,613 cells, 8,910 flops (59,947 at the first synthesis, which set `TESTERS`) | Mapping script, First synthesis |
+| SLVT share | at most 25% of cells | 15.5% of the synthesized cells | Mapping script |
+| Core | 53% at the floorplan, 1.2:1 | core 176.688 x 147.150 um (26,000 um2), die 178.848 x 149.310 um (26,704 um2), sized at 53% with scan flops, taps and macros, 54% placed | run 8 |
 | Scan | chains of at most 500 flops | 21 chains, longest 424 | Floorplan and scan check |
-| Routing overflow | none | 0 at the placement's global-route estimate | run 5 |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | `signoff run --only coverage` |
+| Routing overflow | none | 0 at the placement's global-route estimate | run 8 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 17 of 20 | signoff mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | signoff coverage |
 | Static IR | 3% per rail | not run | |
-| Fanout after cloning | at most 32 sinks on cull registers | not measured yet | |
+| Fanout after cloning | at most 32 sinks on cull registers | not measured on a final netlist | |
 
 ## Building and testing
 
@@ -89,9 +91,11 @@ The reference model and its tests:
 
 ## Open
 
-- Placed setup timing at SS is -302.6 ps against the aim of -50 ps. The worst
-  paths run through the reciprocal units of the cull pipeline, where ABC maps
-  the prefix adders into long carry chains (First placement).
+- Placed setup timing at SS is -189.6 ps against the aim of -50 ps. The worst
+  path is the lane's alignment select, which fans out through one gate to a
+  50-bit shifter row, so its controls must be registered per group (Mapping
+  script). A clock tree with setup and hold repair on the older run 5
+  placement reached -69.5 ps (First clock tree).
 - Clock tree, routing, GDS, hand-off views and the full `signoff run` have not
   run to completion; the scripts exist.
 - Own scripts still to write: scan shift simulation through every chain,
@@ -99,3 +103,4 @@ The reference model and its tests:
   on the final netlist, clock-pin slew on the final layout.
 - The block is one flat level, so flat timing across a hierarchy does not apply.
 - RTL freeze has not been declared.
+- signoff/pending lists every known miss with its figure; no check is waived.
