@@ -174,11 +174,30 @@ Design review
      - medium
      - A cutoff of -128 disables the cone test.
      - ``test_cutoff_minus_128_keeps_zero_radius``, ``+test=fp_special``
+   * - A3
+     - The plan gave the payload input a two-entry skid buffer. The payload
+       writer takes one beat every cycle and never stalls, so the second
+       entry could never fill and would only add flops and a mux on the
+       350 ps input path.
+     - low
+     - A single input register, with ``payload_ready`` a flop that is low
+       only in reset and while a replay runs.
+     - ``+test=payload_order_errors``, ``+test=counts``, reset runs (ready
+       held low through reset and released at r0+4)
+   * - A4
+     - Registers replicated in the RTL to keep cull-pipeline fanout at 32
+       sinks are merged again by synthesis, because they hold equal values.
+       After synthesis 44 register bits drive more than 32 sinks.
+     - medium
+     - The fanout rule is met by the cloning stage after placement, which
+       splits each such register by location and is proved by equivalence.
+     - Not covered yet: the fanout check on the final netlist is still to
+       be written
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
 requirements and working each case by hand, and nothing was run for them.
-Rows A1 and A2 record later changes to the architecture and the cases that
+Rows A1 to A4 record later changes to the architecture and the cases that
 led to them. Names of the form ``+test=NAME`` are testbench runs, where
 ``+stream`` lists the resets of a reset run, and names beginning with
 ``test_`` are tests of the reference model.
