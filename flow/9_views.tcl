@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 
 # One session a corner: with several corners loaded, a timing model takes the slow
 # clock-to-output at the fast corner too.
-if {[info exists ::env(VIEW_CORNER)]} {
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
   set tag [dict get {slow SS fast FF} $::env(VIEW_CORNER)]
   foreach lib [corner_libs $tag] {
     read_liberty $lib
@@ -21,7 +21,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 read_corners
-if {[info exists ::env(VIEW_MODE)]} {
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
   set ::scan_enable_free 0
   read_sdc constraints/$::env(VIEW_MODE).sdc
   write_sdc -no_timestamp $views/$design.$::env(VIEW_MODE).sdc

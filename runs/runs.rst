@@ -16,4 +16,5 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 6      4         clock tree   -69.5       -1.6      +6.5                       14,607 (58%)      First clock tree
 7      4         placement    -218.8      -16.6     -12.0                      14,033 (54%)      Mapping script
 8      4         placement    -189.6      -19.9     -11.7     0                13,969 (54%)      Mapping script
+9      4         route        -5.6        -0.0      +10.0     0          6118  not finished      First route
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
