@@ -692,7 +692,8 @@ issued in cycle c the stages register their results as follows.
    * - c + 1
      - Partial products, through every carry-save level
    * - c + 2
-     - 48-bit product adds
+     - 48-bit product adds, alignment distances decoded into one-hot selects
+       and sticky masks
    * - c + 3
      - Alignment into the 50-bit window
    * - c + 4
@@ -1307,7 +1308,10 @@ pin.
 Inside the block the critical paths are the lane's alignment and rounding
 stage and the fanout of the plane-coefficient and slot-select registers into
 the multiplier rows. The lane's stages are set in the RTL (section `Cull
-schedule`_), and the slot select is a registered one-hot code. Registers
+schedule`_), and the slot select is a registered one-hot code. The alignment
+shift of stage c + 3 takes its byte and bit selects, its sticky masks and
+the extra place for a window without a top bit from registers of stage
+c + 2, so that no select is decoded on the shift's own path. Registers
 replicated in the RTL do not survive synthesis, which merges flops of equal
 content, so the fanout rule is met after placement instead. A scripted stage
 clones every cull-pipeline register that drives more than 32 sinks, and the
@@ -1434,3 +1438,36 @@ definitions.
      - Cutoff -128 disables the cone test
    * - ``test_overflow_lands_in_next_batch``, ``test_overflow_schedule``
      - Survivors behind a full batch become the first slots of the next
+   * - ``test_equal_cone_records``
+     - Cone records with L*L equal to cutoff^2 * v.v cull on both signs of
+       the cutoff, and the neighbours one ulp away split as the cone test
+       says
+
+The mutation check draws 30 mutants of the RTL, 20 of them in control
+logic. The mutants below survive the bench, each for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Reason it survives
+   * - ``u_radius_multiplier.a_max`` stuck at 0
+     - The first operand of that multiplier is infinite only when ``sy``
+       is infinite or a depth is zero, and either case already covers the
+       whole grid, so no decision or bin changes
+   * - ``~dec_token`` stuck at 1 in ``u_binner.survivor_in``
+     - A token decision never has ``dec_survive`` set, because both are
+       loaded together and ``survive`` already contains the inverse of the
+       token bit, so the term is redundant
+   * - ``u_reset.g_port[3].port_release_q`` stuck at 1
+     - It differs only for a reset pulse of one sampled edge, which is
+       below the minimum reset length of section Reset_
+   * - ``u_unpacker.in_valid_q`` stuck at 0 in ``items_in_flight``
+     - It starts a replay one cycle earlier when a configuration packet
+       is being applied behind the 32nd survivor. This specification does
+       not fix the cycle in which a replay starts, so the bench cannot
+       tell the two apart
+   * - ``~b_zero`` stuck at 1 in ``u_plane_compare``
+     - Proved equivalent by the mutation check (the output it changes is
+       not connected)

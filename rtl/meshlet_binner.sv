@@ -210,7 +210,7 @@ module meshlet_binner
   logic         replay_active_next;
   logic         replay_done;
   logic [255:0] occupancy;
-  logic [4:0]   replay_desc_slot;
+  logic [31:0]  replay_desc_select;
   logic [23:0]  replay_desc_id;
   logic [6:0]   replay_desc_tri_count;
   logic         binner_bitmask_ce;
@@ -255,7 +255,7 @@ module meshlet_binner
     .replay_active_next(replay_active_next),
     .replay_done(replay_done),
     .occupancy(occupancy),
-    .replay_desc_slot(replay_desc_slot),
+    .replay_desc_select(replay_desc_select),
     .replay_desc_id(replay_desc_id),
     .replay_desc_tri_count(replay_desc_tri_count),
     .bitmask_ce(binner_bitmask_ce),
@@ -320,7 +320,7 @@ module meshlet_binner
     .replay_start(replay_start),
     .replay_done(replay_done),
     .occupancy(occupancy),
-    .desc_slot(replay_desc_slot),
+    .desc_select(replay_desc_select),
     .desc_id(replay_desc_id),
     .desc_tri_count(replay_desc_tri_count),
     .bitmask_ce(replay_bitmask_ce),

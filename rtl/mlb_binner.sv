@@ -41,7 +41,7 @@ module mlb_binner
   output logic         replay_active_next,
   input  logic         replay_done,
   output logic [255:0] occupancy,
-  input  logic [4:0]   replay_desc_slot,
+  input  logic [31:0]  replay_desc_select,
   output logic [23:0]  replay_desc_id,
   output logic [6:0]   replay_desc_tri_count,
 
@@ -243,7 +243,7 @@ module mlb_binner
     .payload_waiting(payload_desc_waiting),
     .payload_tri_count(payload_desc_tri_count),
     .payload_vert_count(payload_desc_vert_count),
-    .replay_slot(replay_desc_slot),
+    .replay_select(replay_desc_select),
     .replay_id(replay_desc_id),
     .replay_tri_count(replay_desc_tri_count),
     .all_complete(all_complete)

@@ -18,7 +18,7 @@ module mlb_descriptor_file (
   output logic [6:0]  payload_tri_count,
   output logic [6:0]  payload_vert_count,
 
-  input  logic [4:0]  replay_slot,
+  input  logic [31:0] replay_select,
   output logic [23:0] replay_id,
   output logic [6:0]  replay_tri_count,
 
@@ -88,10 +88,23 @@ module mlb_descriptor_file (
   assign payload_tri_count = tri_count[payload_slot];
   assign payload_vert_count = vert_count[payload_slot];
   // The replay read is registered here, beside the file, because the replay
-  // expander sits across the die and takes the data one cycle later.
+  // expander sits across the die and takes the data one cycle later. Its slot
+  // comes one-hot, so that no select bit fans out over the whole file.
+  logic [23:0] replay_id_next;
+  logic [6:0]  replay_tri_count_next;
+
+  always_comb begin
+    replay_id_next = '0;
+    replay_tri_count_next = '0;
+    for (int s = 0; s < 32; s++) begin
+      replay_id_next = replay_id_next | (id[s] & {24{replay_select[s]}});
+      replay_tri_count_next = replay_tri_count_next | (tri_count[s] & {7{replay_select[s]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    replay_id <= id[replay_slot];
-    replay_tri_count <= tri_count[replay_slot];
+    replay_id <= replay_id_next;
+    replay_tri_count <= replay_tri_count_next;
   end
   assign all_complete = &(~allocated_q | complete_q);
 

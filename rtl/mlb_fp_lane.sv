@@ -58,6 +58,8 @@ module mlb_fp_lane (
   logic [2:0]       term_nan;
   logic [2:0]       term_inf;
   logic [2:0]       term_sign;
+  logic [2:0][7:0]  a_exponent;
+  logic [2:0][7:0]  b_exponent;
   logic [23:0]      c_significand;
   logic             c_zero;
   logic             c_nan;
@@ -84,6 +86,8 @@ module mlb_fp_lane (
     assign term_nan[m] = (a_max & ~a_fraction_zero) | (b_max & ~b_fraction_zero) | (a_max & b_zero) | (a_zero & b_max);
     assign term_inf[m] = a_max | b_max;
     assign term_sign[m] = in_a[m][31] ^ in_b[m][31];
+    assign a_exponent[m] = in_a[m][30:23];
+    assign b_exponent[m] = in_b[m][30:23];
 
     mlb_booth_encoder u_booth (
       .multiplier     (b_significand),
@@ -122,8 +126,8 @@ module mlb_fp_lane (
       issue_b_negative[m] <= b_negative[m];
       issue_b_one[m] <= b_one[m];
       issue_b_two[m] <= b_two[m];
-      issue_a_exponent[m] <= in_a[m][30:23];
-      issue_b_exponent[m] <= in_b[m][30:23];
+      issue_a_exponent[m] <= a_exponent[m];
+      issue_b_exponent[m] <= b_exponent[m];
     end
     issue_term_zero <= term_zero;
     issue_term_nan <= term_nan;
@@ -285,9 +289,38 @@ module mlb_fp_lane (
     assign at_max[t] = s1_exponent[t] == max_exponent;
   end
 
+  // The alignment shift is decoded here into one-hot selects for the byte and bit
+  // parts of the distance, and thermometer codes for the sticky mask, so that stage 3
+  // starts from registered selects.
+  logic [3:0][7:0] shift_byte;
+  logic [3:0][7:0] shift_bit;
+  logic [3:0][7:0] byte_above;
+  logic [3:0][7:0] bit_above;
+  logic [3:0]      product_msb;
+  logic            top_msb;
+
+  for (genvar t = 0; t < 4; t++) begin : g_decode
+    for (genvar v = 0; v < 8; v++) begin : g_value
+      assign shift_byte[t][v] = distance[t][5:3] == 3'(v);
+      assign shift_bit[t][v] = distance[t][2:0] == 3'(v);
+      assign byte_above[t][v] = distance[t][5:3] > 3'(v);
+      assign bit_above[t][v] = distance[t][2:0] > 3'(v);
+    end
+  end
+
+  // one more place when no maximal term reaches the top bit
+  for (genvar m = 0; m < 3; m++) begin : g_product_msb
+    assign product_msb[m] = product[m][47];
+  end
+  assign product_msb[3] = s1_c_significand[23];
+  assign top_msb = |(at_max & product_msb);
+
   logic [2:0][47:0]      s2_product;
-  logic [3:0][5:0]       s2_distance;
-  logic [3:0]            s2_at_max;
+  logic [3:0][7:0]       s2_shift_byte;
+  logic [3:0][7:0]       s2_shift_bit;
+  logic [3:0][7:0]       s2_byte_above;
+  logic [3:0][7:0]       s2_bit_above;
+  logic                  s2_top_msb;
   logic [8:0]            s2_max_exponent;
   logic [3:0]            s2_negative;
   logic [23:0]           s2_c_significand;
@@ -297,8 +330,11 @@ module mlb_fp_lane (
 
   always_ff @(posedge stage_clk[2]) begin
     s2_product <= product;
-    s2_distance <= distance;
-    s2_at_max <= at_max;
+    s2_shift_byte <= shift_byte;
+    s2_shift_bit <= shift_bit;
+    s2_byte_above <= byte_above;
+    s2_bit_above <= bit_above;
+    s2_top_msb <= top_msb;
     s2_max_exponent <= max_exponent;
     s2_negative <= s1_negative;
     s2_c_significand <= s1_c_significand;
@@ -309,8 +345,6 @@ module mlb_fp_lane (
 
   // stage 3: alignment into the 50-bit window and first compression
   logic [3:0][50:0] window_input;
-  logic [3:0]       term_msb;
-  logic             top_msb;
   logic [3:0][52:0] signed_term;
   logic [3:0]       term_sticky;
   logic [52:0]      align_sum_first;
@@ -322,42 +356,42 @@ module mlb_fp_lane (
 
   for (genvar m = 0; m < 3; m++) begin : g_window_product
     assign window_input[m] = {s2_product[m], 3'b000};
-    assign term_msb[m] = s2_product[m][47];
   end
   assign window_input[3] = {s2_c_significand, 27'd0};
-  assign term_msb[3] = s2_c_significand[23];
-
-  assign top_msb = |(s2_at_max & term_msb);
 
   for (genvar t = 0; t < 4; t++) begin : g_align
-    logic [6:0][50:0] shift_level;
-    logic [50:0]      sticky_mask;
-    logic [50:0]      aligned;
+    logic [50:0] bit_shifted;
+    logic [50:0] shifted;
+    logic [50:0] sticky_mask;
+    logic [50:0] aligned;
 
-    assign shift_level[0] = window_input[t];
-
-    // right shift by the distance
-    for (genvar level = 0; level < 6; level++) begin : g_level
-      for (genvar k = 0; k < 51; k++) begin : g_bit
-        localparam int SOURCE = k + (1 << level);
-        logic selected;
-
-        if (SOURCE < 51) begin : g_source
-          assign selected = shift_level[level][SOURCE];
-        end else begin : g_empty
-          assign selected = 1'b0;
+    // right shift by the distance, bit part then byte part
+    always_comb begin
+      bit_shifted = '0;
+      shifted = '0;
+      for (int k = 0; k < 51; k++) begin
+        for (int v = 0; v < 8; v++) begin
+          if (k + v < 51) begin
+            bit_shifted[k] = bit_shifted[k] | (s2_shift_bit[t][v] & window_input[t][k+v]);
+          end
         end
-        assign shift_level[level+1][k] = s2_distance[t][level] ? selected : shift_level[level][k];
+      end
+      for (int k = 0; k < 51; k++) begin
+        for (int v = 0; v < 7; v++) begin
+          if (k + 8 * v < 51) begin
+            shifted[k] = shifted[k] | (s2_shift_byte[t][v] & bit_shifted[k+8*v]);
+          end
+        end
       end
     end
 
+    // bits below the distance
     for (genvar k = 0; k < 51; k++) begin : g_mask
-      assign sticky_mask[k] = 6'(k) < s2_distance[t];
+      assign sticky_mask[k] = s2_byte_above[t][k/8] | (s2_shift_byte[t][k/8] & s2_bit_above[t][k%8]);
     end
 
-    // one more place when no maximal term reaches the top bit
-    assign aligned = top_msb ? {1'b0, shift_level[6][50:1]} : shift_level[6];
-    assign term_sticky[t] = (|(window_input[t] & sticky_mask)) | (top_msb & shift_level[6][0]);
+    assign aligned = s2_top_msb ? {1'b0, shifted[50:1]} : shifted;
+    assign term_sticky[t] = (|(window_input[t] & sticky_mask)) | (s2_top_msb & shifted[0]);
 
     for (genvar k = 0; k < 53; k++) begin : g_invert
       if (k < 51) begin : g_value
@@ -390,7 +424,7 @@ module mlb_fp_lane (
   assign final_carry = {((align_sum[51:0] & align_carry[51:0]) | (align_sum[51:0] & correction[51:0]) | (align_carry[51:0] & correction[51:0])), 1'b0};
 
   // exponent field of a result whose top bit is bit 51 of the window
-  assign window_exponent = {2'b00, s2_max_exponent} + 11'(top_msb) - 11'd125;
+  assign window_exponent = {2'b00, s2_max_exponent} + 11'(s2_top_msb) - 11'd125;
 
   logic [52:0] s3_sum;
   logic [52:0] s3_carry;

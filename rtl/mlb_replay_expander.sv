@@ -10,7 +10,7 @@ module mlb_replay_expander
   output logic         replay_done,
   input  logic [255:0] occupancy,
 
-  output logic [4:0]   desc_slot,
+  output logic [31:0]  desc_select,
   input  logic [23:0]  desc_id,
   input  logic [6:0]   desc_tri_count,
 
@@ -83,6 +83,7 @@ module mlb_replay_expander
   logic        pick_valid_q;
   logic [7:0]  pick_bin_q;
   logic [4:0]  pick_slot_q;
+  logic [31:0] pick_select_q;
 
   // pair state
   logic                 pair_valid_q;
@@ -282,6 +283,7 @@ module mlb_replay_expander
     if (extract) begin
       pick_bin_q <= head_bin_q;
       pick_slot_q <= encode(head_lowest);
+      pick_select_q <= head_lowest;
     end
   end
 
@@ -629,7 +631,7 @@ module mlb_replay_expander
 
   // outputs
   assign replay_done = replay_done_q;
-  assign desc_slot = pick_slot_q;
+  assign desc_select = pick_select_q;
   assign bitmask_ce = bitmask_ce_q;
   assign bitmask_addr = bitmask_addr_q;
   assign bank_ce = bank_ce_q;
