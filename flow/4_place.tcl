@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/scan.tcl
 read_stage 3_pdn
 read_constraints
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 
 # port buffers in place of synthesis buffers
 remove_buffers
@@ -31,6 +31,12 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [join $tie_low /]
 repair_tie_fanout -separation 2 [join $tie_high /]
+detailed_placement
+
+# Setup repair on placed parasitics, as after any placement. Scan flops may now be
+# resized, which the weak SDFHx1 clones of wide registers need.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes 10 -repair_tns 100
 detailed_placement
 check_placement -verbose
 optimize_mirroring

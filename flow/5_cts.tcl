@@ -1,10 +1,11 @@
 source flow/common.tcl
 read_stage 4_place
 read_constraints
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 source flow/scan.tcl
 
 source flow/meshlet_binner/clock.tcl
+stitch_scan_chains_by_leaf
 detailed_placement
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again.

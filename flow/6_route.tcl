@@ -2,11 +2,13 @@ source flow/common.tcl
 read_stage 5_cts
 set ::clock_tree_built 1
 read_constraints
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use_cells
 
 # global route and repair on its parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $build/6_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
@@ -16,7 +18,13 @@ detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/6_route.congestion.rpt
+write_guides $build/6_route.guide
+write_stage 6_global_route
+estimate_parasitics -global_routing
+report_stage 6_global_route
 
-# detailed route on the layers set above, signals on M2 to M7
-detailed_route -output_drc $build/6_route.drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route on the layers set above, signals on M2 to M7. The iterations are
+# capped so that a route that does not converge still leaves a database, whose
+# remaining violations the router's report lists.
+detailed_route -output_drc $build/6_route.drc.rpt -droute_end_iter $route_iterations -verbose 1
 write_stage 6_route

@@ -158,3 +158,114 @@ proc connect_scan_output {block chain net last} {
     }
   }
 }
+
+# After the tree, chains are stitched again by clock leaf. A link between two flops
+# of one leaf has no skew to cover, so hold repair is left with the links between
+# leaves (about one a leaf) instead of most links of the chain. Leaves are cut into
+# bands of equal flop count from south to north, and each chain runs east along the
+# lower half of its band and back west along the upper half, as at placement.
+proc stitch_scan_chains_by_leaf {} {
+  global scan_chain_max
+  set block [ord::get_db_block]
+  set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+
+  set leaves [dict create]
+  foreach inst [scan_flops] {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $inst
+  }
+  set entries {}
+  set count 0
+  dict for {name flops} $leaves {
+    set sum_x 0
+    set sum_y 0
+    set members {}
+    foreach inst $flops {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend members [list $inst $x $y]
+    }
+    set size [llength $flops]
+    lappend entries [list $members [expr {$sum_x / $size}] [expr {$sum_y / $size}] $size]
+    incr count $size
+  }
+  set entries [lsort -integer -index 2 $entries]
+
+  # whole leaves to bands, each leaf by the middle of its share of the count
+  set target [expr {double($count) / $chains}]
+  set bands [lrepeat $chains {}]
+  set before 0
+  foreach entry $entries {
+    set size [lindex $entry 3]
+    set band [expr {min($chains - 1, int(($before + $size / 2.0) / $target))}]
+    lset bands $band [concat [lindex $bands $band] [list $entry]]
+    incr before $size
+  }
+
+  set longest 0
+  set links_between 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lindex $bands $chain]
+    set half [expr {[llength $band] / 2}]
+    set order {}
+    foreach entry [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] {
+      lappend order {*}[lsort -integer -index 1 [lindex $entry 0]]
+      incr links_between
+    }
+    foreach entry [lsort -integer -decreasing -index 1 [lrange $band $half end]] {
+      lappend order {*}[lsort -integer -decreasing -index 1 [lindex $entry 0]]
+      incr links_between
+    }
+    if {[llength $order] > $scan_chain_max} {
+      error "scan: chain $chain has [llength $order] flops, over $scan_chain_max"
+    }
+    set longest [expr {max($longest, [llength $order])}]
+
+    set previous [scan_input_net $block $chain]
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    connect_scan_output $block $chain $previous [lindex $order end 0]
+  }
+  remove_unloaded_buffers $block
+  puts "scan: $count flops restitched by clock leaf into $chains chains of at most $longest, [dict size $leaves] leaves"
+}
+
+# Buffers that repair put on the old links are left without loads.
+proc remove_unloaded_buffers {block} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1 &&
+        [[lindex [$net getITerms] 0] getIoType] eq "OUTPUT" && [string match *_scan [$net getName]]} {
+      [lindex [$net getITerms] 0] disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan: $removed unloaded buffers removed"
+}

@@ -56,7 +56,7 @@ if {$sizing eq "NULL"} {
 }
 set used 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_SPACER}} continue
+  if {[[$inst getMaster] getType] in {CORE_SPACER} || [string match DECAP* [[$inst getMaster] getName]]} continue
   set used [expr {$used + [area [box $inst]]}]
 }
 set placed [expr {$used / [area $core]}]

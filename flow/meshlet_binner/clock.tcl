@@ -43,7 +43,10 @@ while {[llength $pending]} {
   }
 }
 
-# each SRAM on the leaf whose flops lie nearest its clock pin
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the
+# net that feeds the leaf whose flops lie nearest the pin. On the leaf net itself
+# the 25 fF clock pins, several to a leaf, clocked the banks 240 ps after the flops.
+set sram_index 0
 foreach pin $sram_clocks {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -60,6 +63,17 @@ foreach pin $sram_clocks {
       }
     }
   }
-  $pin connect $best
-  puts [format "clock: %s on %s, %.1f um from its nearest flop" [[$pin getInst] getName] [$best getName] [um $best_distance]]
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_sram_$sram_index"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on its own %s from %s, %.1f um from the nearest flop of leaf %s" \
+    [[$pin getInst] getName] [[$leaf_driver getMaster] getName] [$parent getName] [um $best_distance] [$best getName]]
+  incr sram_index
 }

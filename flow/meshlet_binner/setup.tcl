@@ -51,6 +51,7 @@ set macro_halo 1.0
 set utilization_placed_max 0.62
 
 # scan
+set layout_dont_use_cells [concat [lsearch -all -inline -not -exact $dont_use_cells SDF*] SDFL*]
 set scan_twins {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -72,6 +73,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 set route_adjustment 0.25
+
+# Detailed routing stalled on M2 and M3 in the rows of hold buffers, so global
+# routing leaves more of those layers free than of the upper ones.
+set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set route_iterations 30
 
 # finishing
 set fill_cells {}
