@@ -46,7 +46,7 @@ place: floorplan
 	$(call stage,4_place,$(BUILD_DIR)/3_pdn.key $(TIMING) flow/scan.tcl flow/4_place.tcl $(BLOCK)/eco.tcl,$(BUILD_DIR)/4_place.odb,$(OPENROAD) flow/4_place.tcl)
 
 cts: place
-	$(call stage,5_cts,$(BUILD_DIR)/4_place.key $(TIMING) flow/5_cts.tcl $(BLOCK)/clock.tcl,$(BUILD_DIR)/5_cts.odb,$(OPENROAD) flow/5_cts.tcl)
+	$(call stage,5_cts,$(BUILD_DIR)/4_place.key $(TIMING) flow/scan.tcl flow/5_cts.tcl $(BLOCK)/clock.tcl,$(BUILD_DIR)/5_cts.odb,$(OPENROAD) flow/5_cts.tcl)
 
 route: cts
 	$(call stage,6_route,$(BUILD_DIR)/5_cts.key $(TIMING) flow/6_route.tcl,$(BUILD_DIR)/6_route.odb,$(OPENROAD) flow/6_route.tcl)
@@ -71,8 +71,13 @@ check-floorplan: place
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -D build=$(BUILD_DIR)
 
+# The own checks run on the final layout after the sign-off run, and each failure fails the target.
 signoff: views check-floorplan
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) scan-shift reset-x-netlist fanout-slvt || status=1; \
+	exit $$status
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -D build=$(BUILD_DIR) --out build/signoff/ci
@@ -82,3 +87,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include scripts/checks.mk

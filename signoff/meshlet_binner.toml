@@ -41,3 +41,30 @@ needs = ["build/meshlet_binner/4_place.odb"]
 [[fault]]
 patch = "tests/faults/slot_reservation.patch"
 fails = "bench"
+
+[[fault]]
+name = "crossed_scan_link"
+build = "python3 tests/faults/crossed_scan_link.py"
+command = "make scan-shift"
+says = "scan shift: FAIL"
+needs = ["build/meshlet_binner/7_final.v"]
+
+[[fault]]
+name = "unbuffered_cull_fanout"
+build = "openroad -no_init -no_splash -exit tests/faults/unbuffered_cull_fanout.tcl"
+command = "make fanout-slvt"
+says = "fanout: FAIL"
+needs = ["build/meshlet_binner/7_final.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make fanout-slvt"
+says = "slvt: FAIL"
+needs = ["build/meshlet_binner/7_final.odb"]
+
+[[fault]]
+name = "unreset_error_flag"
+patch = "tests/faults/unreset_error_flag.patch"
+command = "make reset-x"
+says = "reset x: FAIL"
