@@ -808,6 +808,69 @@ def cone_record(config, rng, axis_code, cutoff, component, target):
     return None
 
 
+def equal_cone_fields(config, rng, cutoff, length, step):
+    """A view vector and radius with L = cut * sqrt(Q) exactly, L of length significant bits.
+
+    L = c * k * 2^s and Q = (128 * k * 2^s)^2 make L*L equal to cut^2*Q, with Q exact for k
+    below 2^12. step moves Q by whole ulps. The axis is -x, so L = -vx - r is exact, and the
+    depth tunes Q. Returns None when no k gives that length.
+    """
+    magnitude = abs(cutoff)
+    odd = magnitude >> ((magnitude & -magnitude).bit_length() - 1)
+    smallest = -(-(1 << (length - 1)) // odd) | 1
+    largest = min(((1 << length) - 1) // odd, (1 << 12) - 1)
+    if smallest > largest:
+        return None
+    for _ in range(200):
+        k = rng.randrange(smallest, largest + 1) | 1
+        if (odd * k).bit_length() != length or k > largest:
+            continue
+        shift = 4 - (magnitude * k).bit_length() + rng.randint(0, 2)
+        l_value = exact(Fraction(cutoff * k) * Fraction(2) ** shift)
+        q_value = exact(Fraction(128 * k) ** 2 * Fraction(4) ** shift) + step
+        l_exact = arith.to_fraction(l_value)
+        radius = Fraction(2) ** (math.floor(math.log2(abs(l_exact))) - 9)
+        view_x = -l_exact - radius
+        rest = arith.to_fraction(q_value) - view_x ** 2
+        view_y = fp(math.sqrt(0.6 * float(rest)))
+        fields = [exact(view_x), view_y, 0, exact(radius)]
+        low = fp(math.sqrt(0.4 * float(rest))) - 4096
+        high = low + 8192
+        while low < high:
+            middle = (low + high) // 2
+            if arith.lane(fields[0], fields[0], view_y, view_y, middle, middle, 0) < q_value:
+                low = middle + 1
+            else:
+                high = middle
+        fields[2] = low
+        trace = arith.cone_trace(0x80, 0, 0, cutoff, *fields, *config.camera)
+        if trace.l_value != l_value or trace.q_value != q_value:
+            continue
+        _, reason, rectangle = record_survives(config, fields, (-128, 0, 0), cutoff)
+        if reason not in ("", "cone") or rectangle.whole or rectangle.bins > 4:
+            continue
+        return fields
+    return None
+
+
+def equal_cone_section(builder, rng):
+    """Cone records at L*L = cut^2*Q exactly and one ulp of Q either side.
+
+    Equality culls on both branches. L takes every length from 8 bits up to the longest that
+    keeps Q exact for its cutoff.
+    """
+    builder.add(Camera(0, 0, 0))
+    builder.add(Projection(exact(100.0), exact(100.0), 2048, 2048, fp(0.1)))
+    builder.add(BinSize(256))
+    config = mirror_config(builder)
+    for cutoff in (1, 5, 27, 64, 100, 127, -1, -5, -27, -64, -100, -127):
+        for length in range(8, 20):
+            for step in (0, -1, 1):
+                fields = equal_cone_fields(config, rng, cutoff, length, step)
+                if fields is not None:
+                    boundary_meshlet(builder, fields, axis=(-128, 0, 0), cutoff=cutoff)
+
+
 def fixed_edges(fields, config, change=None):
     """Fixed-point edges (1/256 pixel) of a record, with one intermediate optionally changed.
 
@@ -1057,6 +1120,10 @@ def case_boundaries():
     border_section(builder, rng, 100, 24)
     builder.add(Flush())
     border_section(builder, rng, 228, 16)
+    builder.add(Flush())
+
+    # cone compares at exact equality
+    equal_cone_section(builder, rng)
     builder.add(Flush())
     stream = builder.decide()
     return builder, all_payload(builder, stream)

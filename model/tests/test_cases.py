@@ -2,7 +2,7 @@ import os
 import sys
 import unittest
 
-from model.mlb_model import binner, packets
+from model.mlb_model import arith, binner, packets
 
 MODEL = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, MODEL)
@@ -72,6 +72,30 @@ class GeneratedCases(unittest.TestCase):
         self.assertTrue(0.2 < culled < 0.4, culled)
         gaps = {word >> 256 for word in files["records"]}
         self.assertEqual(gaps, {0})
+
+    def test_equal_cone_records(self):
+        builder = generate_cases.CaseBuilder("equal_cone", 1)
+        generate_cases.equal_cone_section(builder, builder.rng)
+        config = generate_cases.mirror_config(builder)
+        outcomes = {}
+        for _, word in builder.items:
+            record = packets.decode_record(word)
+            if not isinstance(record, packets.Meshlet):
+                continue
+            fields = (record.centre_x, record.centre_y, record.centre_z, record.radius)
+            trace = arith.cone_trace(record.axis_x & 0xFF, 0, 0, record.cutoff, *fields,
+                                     *config.camera)
+            left = arith.to_fraction(trace.l_value) ** 2 * 16384
+            right = record.cutoff ** 2 * arith.to_fraction(trace.q_value)
+            side = (left > right) - (left < right)
+            outcomes.setdefault((record.cutoff, side), []).append(trace.culled)
+        cutoffs = {cutoff for cutoff, _ in outcomes}
+        self.assertEqual(len(cutoffs), 12)
+        for (cutoff, side), culled in outcomes.items():
+            if side == 0:
+                self.assertTrue(all(culled), cutoff)
+            else:
+                self.assertEqual(set(culled), {(side > 0) == (cutoff >= 0)}, (cutoff, side))
 
     def test_back_to_back_overflow(self):
         _, result = self.built["back_to_back"]
