@@ -17,4 +17,9 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 7      4         placement    -218.8      -16.6     -12.0                      14,033 (54%)      Mapping script
 8      4         placement    -189.6      -19.9     -11.7     0                13,969 (54%)      Mapping script
 9      4         route        -5.6        -0.0      +10.0     0          6118  not finished      First route
+10     4         placement    -263.2      -11.9     -11.8     0                13,986 (54%)      Placement closure
+11     4         placement    +1.8        0.0       -11.7     0                14,024 (54%)      Placement closure
+12     4         placement    +12.9       0.0       -11.7     0                13,953 (54%)      First full pass
+12     4         clock tree   0.0         0.0       +9.8                       14,518 (56%)      First full pass
+12     4         route (GR)   +0.6        0.0       +10.0     0                14,536 (56%)      First full pass
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

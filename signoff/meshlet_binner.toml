@@ -9,6 +9,13 @@ synth = "$build/1_synth.v"
 odb = "$build/7_final.odb"
 gds = "$build/7_final.gds"
 
+# Supply bumps, assumed at 43.2 um across and 50 um up for each rail and staggered
+# between the rails, on the M9 straps. The chip's bump plan is not known yet.
+[power]
+mode = "func"
+sources.VDD = [["M9", 29.88, 25.00], ["M9", 73.08, 25.00], ["M9", 116.28, 25.00], ["M9", 159.48, 25.00], ["M9", 29.88, 75.00], ["M9", 73.08, 75.00], ["M9", 116.28, 75.00], ["M9", 159.48, 75.00], ["M9", 29.88, 125.00], ["M9", 73.08, 125.00], ["M9", 116.28, 125.00], ["M9", 159.48, 125.00]]
+sources.VSS = [["M9", 5.08, 50.00], ["M9", 48.28, 50.00], ["M9", 91.48, 50.00], ["M9", 134.68, 50.00], ["M9", 177.88, 50.00], ["M9", 5.08, 100.00], ["M9", 48.28, 100.00], ["M9", 91.48, 100.00], ["M9", 134.68, 100.00], ["M9", 177.88, 100.00]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
