@@ -29,7 +29,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan place pictures cts route final gds views signoff ci check-floorplan early clean
+.PHONY: synth floorplan place pictures cts global-route route final gds views signoff ci check-floorplan early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -48,8 +48,11 @@ place: floorplan
 cts: place
 	$(call stage,5_cts,$(BUILD_DIR)/4_place.key $(TIMING) flow/scan.tcl flow/5_cts.tcl $(BLOCK)/clock.tcl,$(BUILD_DIR)/5_cts.odb,$(OPENROAD) flow/5_cts.tcl)
 
-route: cts
-	$(call stage,6_route,$(BUILD_DIR)/5_cts.key $(TIMING) flow/6_route.tcl,$(BUILD_DIR)/6_route.odb,$(OPENROAD) flow/6_route.tcl)
+global-route: cts
+	$(call stage,6_global_route,$(BUILD_DIR)/5_cts.key $(TIMING) flow/6_global_route.tcl,$(BUILD_DIR)/6_global_route.odb,$(OPENROAD) flow/6_global_route.tcl)
+
+route: global-route
+	$(call stage,6_route,$(BUILD_DIR)/6_global_route.key $(TIMING) flow/6_route.tcl,$(BUILD_DIR)/6_route.odb,$(OPENROAD) flow/6_route.tcl)
 
 final: route
 	$(call stage,7_final,$(BUILD_DIR)/6_route.key $(TIMING) flow/7_final.tcl,$(BUILD_DIR)/7_final.odb,$(OPENROAD) flow/7_final.tcl)

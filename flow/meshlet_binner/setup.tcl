@@ -77,7 +77,11 @@ set route_adjustment 0.25
 # Detailed routing stalled on M2 and M3 in the rows of hold buffers, so global
 # routing leaves more of those layers free than of the upper ones.
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
-set route_iterations 30
+# Detailed routing runs alone on the machine, so it takes more threads. Its first
+# pass showed about 24,000 violations and took 37 minutes on 8 threads, so the
+# pass count is capped to finish a first full pass.
+set route_threads 14
+set route_iterations 3
 
 # finishing
 set fill_cells {}
