@@ -56,6 +56,43 @@ if {$registers == 0} {
   puts "fanout: ok $registers cull-pipeline registers, worst $worst_name with $worst_sinks sinks (limit $fanout_limit)"
 }
 
+# Loads behind repair buffers are not the register's sinks, but they are reported,
+# because buffering and cloning both split a wide fanout.
+proc loads_through_buffers {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ni {INPUT INOUT}} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr loads [loads_through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+set buffered_over 0
+set buffered_worst 0
+set buffered_name ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match {u_cull.*} $name]} continue
+  foreach output [$inst getITerms] {
+    if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+    set loads [loads_through_buffers [$output getNet]]
+    if {$loads > $fanout_limit} {
+      incr buffered_over
+    }
+    if {$loads > $buffered_worst} {
+      set buffered_worst $loads
+      set buffered_name $name
+    }
+  }
+}
+puts "fanout: note $buffered_over cull-pipeline registers reach more than $fanout_limit loads through buffers, worst $buffered_name with $buffered_worst"
+
 # slvt share of standard cells
 set cells 0
 set slvt 0
