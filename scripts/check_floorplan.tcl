@@ -54,6 +54,10 @@ if {$sizing eq "NULL"} {
   result [expr {abs($planned - $core_utilization) <= 0.005}] \
     [format "core sized at %.1f%% with scan flops, taps and macros (target %.1f%%)" [expr {100 * $planned}] [expr {100 * $core_utilization}]]
 }
+set core_width [um [expr {$core_x1 - $core_x0}]]
+set core_height [um [expr {$core_y1 - $core_y0}]]
+result [expr {abs($core_width - $frozen_core_width) < 0.0005 && abs($core_height - $frozen_core_height) < 0.0005}] \
+  [format "core %.3f x %.3f um is the frozen outline %.3f x %.3f um" $core_width $core_height $frozen_core_width $frozen_core_height]
 set used 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] in {CORE_SPACER} || [string match DECAP* [[$inst getMaster] getName]]} continue

@@ -30,8 +30,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set rows [expr {int(ceil($core_height / $row_height))}]
   set tap_total [expr {$rows * (2 + $core_width / (2 * $tap_distance)) * $tap_area}]
 }
-set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
-set core_height [expr {$rows * $row_height}]
+
+# The outline was fixed at RTL freeze, from this sizing on the frozen netlist. The
+# check fails once a netlist no longer fits it at the planned utilization.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -48,6 +48,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set scan_flop_area 0.3645
 set macro_halo 1.0
+
+# outline fixed at RTL freeze
+set frozen_core_width 176.904
+set frozen_core_height 147.420
 set utilization_placed_max 0.62
 
 # scan
@@ -79,7 +83,7 @@ set route_adjustment 0.25
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 # Detailed routing runs alone on the machine, so it takes more threads. Its first
 # pass showed about 24,000 violations and took 37 minutes on 8 threads, so the
-# pass count is capped to finish a first full pass.
+# router stops after its iteration 3 (four passes) to finish a first full pass.
 set route_threads 14
 set route_iterations 3
 
