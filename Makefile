@@ -4,6 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export FLOW_HOME BUILD_DIR RTL_FILES
 
+# pictures need a display platform even in batch runs
+export QT_QPA_PLATFORM ?= offscreen
+
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 PICTURES := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 8
 YOSYS := yosys

@@ -98,8 +98,10 @@ proc stitch_scan_chains {} {
   puts "scan: $count flops stitched into $chains chains of at most $longest"
 }
 
-# The chain starts after the port buffer, where there is one.
+# The chain starts after the port buffer. The ports had no loads when the flow
+# buffered the ports, so the first stitching adds the buffer.
 proc scan_input_net {block chain} {
+  global scan_out_buffer
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
   if {$net eq "NULL"} {
@@ -112,7 +114,18 @@ proc scan_input_net {block chain} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_in_buffer_$chain"]
+  set chain_net [odb::dbNet_create $block "scan_in_$chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $chain_net
 }
 
 # The RTL ties scan_out low. The port buffer, or a new one, now takes the chain's last flop.
