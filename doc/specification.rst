@@ -183,7 +183,10 @@ Clocking and modes
 
 There is one clock, ``clk``, and one clock domain. No signal crosses between
 clocks, and ``rst_n`` is synchronous to ``clk``. One clock tree drives the
-flops, the clock gates and the ten SRAM macros.
+flops, the clock gates and the ten SRAM macros. Each SRAM has a leaf buffer of
+its own beside its clock pin, driven from the net that feeds the register
+leaf nearest that pin, so that its 25 fF clock pin does not slow a register
+leaf and the SRAM is clocked with the flops around it.
 
 .. list-table::
    :header-rows: 1
@@ -1041,7 +1044,10 @@ file halves, occupancy, lane stages, input registers and output buffers.
 ``scan_en`` drives the test enable of every gate.
 
 Every flop becomes a scan flop after the floorplan, and the chains are
-stitched by placement after global placement. ``scan_in`` and ``scan_out``
+stitched by placement after global placement. Once the clock tree is built
+they are stitched again by clock leaf, whole leaves to a chain, so that most
+links join two flops of one leaf and need no hold buffer. Each chain starts
+behind a port buffer. ``scan_in`` and ``scan_out``
 are declared in the RTL, with ``scan_out`` tied low there. The number of
 chains is K = ceil(flops/450), fixed at the first synthesis. Chains may hold
 500 flops, and the reserve of 50 a chain takes the register clones that the
@@ -1171,6 +1177,28 @@ At 1.2:1 the core is sqrt(1.2 x 24,323) = 170.8 um wide and 142.4 um high.
 Rounded up to whole sites and rows it is 170.86 x 142.56 um (528 rows of
 0.27 um), at 52.9%. The outline is fixed at RTL freeze and does not grow
 after it, and the macro places below scale with it.
+
+The RTL was frozen at commit 90a27bc. Its netlist (66,042 cells, 9,028
+flops) sized by this rule gave the outline below, which the floorplan script
+now takes as fixed. A later netlist that no longer fits it at 53% fails the
+floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core (546 rows)
+     - 176.904
+     - 147.420
+     - 26,079
+   * - Die (1.08 um margin)
+     - 179.064
+     - 149.580
+     - 26,784
 
 Placement
 ---------

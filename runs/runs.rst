@@ -2,6 +2,8 @@ Runs
 ====
 
 Slack is setup at SS and hold at FF, in ps, with total negative slack in ns.
+The signoff row of run 12 is the sign-off run's extracted timing on the
+routed database, and its DRC figure is the router's violation count.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -22,4 +24,5 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 12     4         placement    +12.9       0.0       -11.7     0                13,953 (54%)      First full pass
 12     4         clock tree   0.0         0.0       +9.8                       14,518 (56%)      First full pass
 12     4         route (GR)   +0.6        0.0       +10.0     0                14,536 (56%)      First full pass
+12     4         signoff      +19.1       0.0       -13.2     0          1135  14,536 (56%)      First full pass
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
