@@ -11,6 +11,7 @@ OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 PICTURES := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 8
 YOSYS := yosys
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 BLOCK := flow/$(DESIGN)
 COMMON := flow/common.tcl $(BLOCK)/setup.tcl
 TIMING := $(COMMON) constraints/func.sdc
@@ -32,7 +33,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan place pictures cts global-route route final gds views signoff ci check-floorplan early clean
+.PHONY: synth floorplan place pictures cts global-route route eco final gds views signoff ci check-floorplan early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -57,8 +58,11 @@ global-route: cts
 route: global-route
 	$(call stage,6_route,$(BUILD_DIR)/6_global_route.key $(TIMING) flow/6_route.tcl,$(BUILD_DIR)/6_route.odb,$(OPENROAD) flow/6_route.tcl)
 
-final: route
-	$(call stage,7_final,$(BUILD_DIR)/6_route.key $(TIMING) flow/7_final.tcl,$(BUILD_DIR)/7_final.odb,$(OPENROAD) flow/7_final.tcl)
+eco: route
+	$(call stage,6_eco,$(BUILD_DIR)/6_route.key $(TIMING) flow/6_eco.tcl,$(BUILD_DIR)/6_eco.odb,$(OPENROAD) flow/6_eco.tcl)
+
+final: eco
+	$(call stage,7_final,$(BUILD_DIR)/6_eco.key $(TIMING) flow/7_final.tcl,$(BUILD_DIR)/7_final.odb,$(OPENROAD) flow/7_final.tcl)
 
 gds: final
 	$(call stage,8_gds,$(BUILD_DIR)/7_final.key flow/8_gds.py,$(BUILD_DIR)/7_final.gds,klayout -zz -r flow/8_gds.py)
@@ -80,7 +84,7 @@ early: place
 # The own checks run on the final layout after the sign-off run, and each failure fails the target.
 signoff: views check-floorplan
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) scan-shift reset-x-netlist fanout-slvt || status=1; \
 	exit $$status

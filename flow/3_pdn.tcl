@@ -15,8 +15,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# M8 and M9 carry the macros' current to the bumps, so their straps are at the deck's
+# widest (2 um) and dense. At 1.6 um on a 21.6 um pitch, VSS dropped 12.9% (run 12).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.4 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.4 -pitch 7.2 -offset 4.0
 
 # Via pitches keep V6 and V8 arrays at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}

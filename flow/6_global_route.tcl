@@ -11,9 +11,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file $build/6_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes 10
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

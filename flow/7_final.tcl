@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 6_route
+read_stage 6_eco
 set ::clock_tree_built 1
 read_constraints
 

@@ -54,6 +54,14 @@ proc write_stage {name} {
   write_db $build/$name.odb
 }
 
+# Hold repair with the delay cells allowed for this step alone.
+proc repair_hold {} {
+  global hold_delay_cells hold_margin_ps
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+  set_dont_use $hold_delay_cells
+}
+
 proc um {dbu} {
   return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -81,11 +81,10 @@ set route_adjustment 0.25
 # Detailed routing stalled on M2 and M3 in the rows of hold buffers, so global
 # routing leaves more of those layers free than of the upper ones.
 set route_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
-# Detailed routing runs alone on the machine, so it takes more threads. Its first
-# pass showed about 24,000 violations and took 37 minutes on 8 threads, so the
-# router stops after its iteration 3 (four passes) to finish a first full pass.
-set route_threads 14
-set route_iterations 3
+# Detailed routing takes more threads than the other stages. Run 12 stopped after
+# iteration 3 with violations left in one hot spot, so the router now gets more passes.
+set route_threads 12
+set route_iterations 12
 
 # finishing
 set fill_cells {}
@@ -97,6 +96,12 @@ foreach tag $vt_tags {
 
 # repair
 set hold_buffer BUFx2_ASAP7_75t_L
+set slew_margin_pct 10
+
+# The delay cells are barred by the *xp* pattern of the dont-use list. Hold repair may use
+# them, because chains of BUFx2 in front of the vertex memory's write-data pins crowded
+# that window beyond what the router could clear (run 12).
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin_ps 0
 set hold_margin_ps 10
 set fanout_limit 32
