@@ -33,7 +33,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan place pictures cts global-route route eco final gds views signoff ci check-floorplan early clean
+.PHONY: synth floorplan place pictures cts global-route route eco final gds views signoff ci check-floorplan power-sources early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -74,6 +74,10 @@ views: gds
 
 pictures: place
 	PICTURE_STAGE=4_place $(PICTURES) flow/pictures.tcl > $(BUILD_DIR)/4_place.pictures.log 2>&1
+
+# sign-off sources under the assumed bumps, for the [power] table of the configuration
+power-sources: floorplan
+	@$(OPENROAD) scripts/power_sources.tcl | sed -n '/^sources/,/^\]/p'
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl

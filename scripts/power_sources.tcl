@@ -41,5 +41,9 @@ foreach {net_name centres} $bumps {
       error "power sources: no $net_name strap under the bump at ($x, $y)"
     }
   }
-  puts "sources.$net_name = \[[join $points {, }]\]"
+  puts "sources.$net_name = \["
+  foreach point $points {
+    puts "  $point,"
+  }
+  puts "\]"
 }

@@ -9,12 +9,512 @@ synth = "$build/1_synth.v"
 odb = "$build/7_final.odb"
 gds = "$build/7_final.gds"
 
-# Supply bumps, assumed at 43.2 um across and 50 um up for each rail and staggered
-# between the rails, on the M9 straps. The chip's bump plan is not known yet.
+# Supply bumps are assumed as 16 um pads, 43.2 um apart across and 50 um up for each
+# rail and staggered between the rails, since the chip's bump plan is not known yet.
+# Each pad feeds the M9 straps of its net under it. The sources below are printed by
+# scripts/power_sources.tcl from the grid (make power-sources) and pasted here.
 [power]
 mode = "func"
-sources.VDD = [["M9", 29.88, 25.00], ["M9", 73.08, 25.00], ["M9", 116.28, 25.00], ["M9", 159.48, 25.00], ["M9", 29.88, 75.00], ["M9", 73.08, 75.00], ["M9", 116.28, 75.00], ["M9", 159.48, 75.00], ["M9", 29.88, 125.00], ["M9", 73.08, 125.00], ["M9", 116.28, 125.00], ["M9", 159.48, 125.00]]
-sources.VSS = [["M9", 5.08, 50.00], ["M9", 48.28, 50.00], ["M9", 91.48, 50.00], ["M9", 134.68, 50.00], ["M9", 177.88, 50.00], ["M9", 5.08, 100.00], ["M9", 48.28, 100.00], ["M9", 91.48, 100.00], ["M9", 134.68, 100.00], ["M9", 177.88, 100.00]]
+sources.VDD = [
+  ["M9", 37.280, 18.00],
+  ["M9", 37.280, 20.00],
+  ["M9", 37.280, 22.00],
+  ["M9", 37.280, 24.00],
+  ["M9", 37.280, 26.00],
+  ["M9", 37.280, 28.00],
+  ["M9", 37.280, 30.00],
+  ["M9", 37.280, 32.00],
+  ["M9", 30.080, 18.00],
+  ["M9", 30.080, 20.00],
+  ["M9", 30.080, 22.00],
+  ["M9", 30.080, 24.00],
+  ["M9", 30.080, 26.00],
+  ["M9", 30.080, 28.00],
+  ["M9", 30.080, 30.00],
+  ["M9", 30.080, 32.00],
+  ["M9", 22.880, 18.00],
+  ["M9", 22.880, 20.00],
+  ["M9", 22.880, 22.00],
+  ["M9", 22.880, 24.00],
+  ["M9", 22.880, 26.00],
+  ["M9", 22.880, 28.00],
+  ["M9", 22.880, 30.00],
+  ["M9", 22.880, 32.00],
+  ["M9", 80.480, 18.00],
+  ["M9", 80.480, 20.00],
+  ["M9", 80.480, 22.00],
+  ["M9", 80.480, 24.00],
+  ["M9", 80.480, 26.00],
+  ["M9", 80.480, 28.00],
+  ["M9", 80.480, 30.00],
+  ["M9", 80.480, 32.00],
+  ["M9", 73.280, 18.00],
+  ["M9", 73.280, 20.00],
+  ["M9", 73.280, 22.00],
+  ["M9", 73.280, 24.00],
+  ["M9", 73.280, 26.00],
+  ["M9", 73.280, 28.00],
+  ["M9", 73.280, 30.00],
+  ["M9", 73.280, 32.00],
+  ["M9", 66.080, 18.00],
+  ["M9", 66.080, 20.00],
+  ["M9", 66.080, 22.00],
+  ["M9", 66.080, 24.00],
+  ["M9", 66.080, 26.00],
+  ["M9", 66.080, 28.00],
+  ["M9", 66.080, 30.00],
+  ["M9", 66.080, 32.00],
+  ["M9", 123.680, 18.00],
+  ["M9", 123.680, 20.00],
+  ["M9", 123.680, 22.00],
+  ["M9", 123.680, 24.00],
+  ["M9", 123.680, 26.00],
+  ["M9", 123.680, 28.00],
+  ["M9", 123.680, 30.00],
+  ["M9", 123.680, 32.00],
+  ["M9", 116.480, 18.00],
+  ["M9", 116.480, 20.00],
+  ["M9", 116.480, 22.00],
+  ["M9", 116.480, 24.00],
+  ["M9", 116.480, 26.00],
+  ["M9", 116.480, 28.00],
+  ["M9", 116.480, 30.00],
+  ["M9", 116.480, 32.00],
+  ["M9", 109.280, 18.00],
+  ["M9", 109.280, 20.00],
+  ["M9", 109.280, 22.00],
+  ["M9", 109.280, 24.00],
+  ["M9", 109.280, 26.00],
+  ["M9", 109.280, 28.00],
+  ["M9", 109.280, 30.00],
+  ["M9", 109.280, 32.00],
+  ["M9", 166.880, 18.00],
+  ["M9", 166.880, 20.00],
+  ["M9", 166.880, 22.00],
+  ["M9", 166.880, 24.00],
+  ["M9", 166.880, 26.00],
+  ["M9", 166.880, 28.00],
+  ["M9", 166.880, 30.00],
+  ["M9", 166.880, 32.00],
+  ["M9", 159.680, 18.00],
+  ["M9", 159.680, 20.00],
+  ["M9", 159.680, 22.00],
+  ["M9", 159.680, 24.00],
+  ["M9", 159.680, 26.00],
+  ["M9", 159.680, 28.00],
+  ["M9", 159.680, 30.00],
+  ["M9", 159.680, 32.00],
+  ["M9", 152.480, 18.00],
+  ["M9", 152.480, 20.00],
+  ["M9", 152.480, 22.00],
+  ["M9", 152.480, 24.00],
+  ["M9", 152.480, 26.00],
+  ["M9", 152.480, 28.00],
+  ["M9", 152.480, 30.00],
+  ["M9", 152.480, 32.00],
+  ["M9", 37.280, 68.00],
+  ["M9", 37.280, 70.00],
+  ["M9", 37.280, 72.00],
+  ["M9", 37.280, 74.00],
+  ["M9", 37.280, 76.00],
+  ["M9", 37.280, 78.00],
+  ["M9", 37.280, 80.00],
+  ["M9", 37.280, 82.00],
+  ["M9", 30.080, 68.00],
+  ["M9", 30.080, 70.00],
+  ["M9", 30.080, 72.00],
+  ["M9", 30.080, 74.00],
+  ["M9", 30.080, 76.00],
+  ["M9", 30.080, 78.00],
+  ["M9", 30.080, 80.00],
+  ["M9", 30.080, 82.00],
+  ["M9", 22.880, 68.00],
+  ["M9", 22.880, 70.00],
+  ["M9", 22.880, 72.00],
+  ["M9", 22.880, 74.00],
+  ["M9", 22.880, 76.00],
+  ["M9", 22.880, 78.00],
+  ["M9", 22.880, 80.00],
+  ["M9", 22.880, 82.00],
+  ["M9", 80.480, 68.00],
+  ["M9", 80.480, 70.00],
+  ["M9", 80.480, 72.00],
+  ["M9", 80.480, 74.00],
+  ["M9", 80.480, 76.00],
+  ["M9", 80.480, 78.00],
+  ["M9", 80.480, 80.00],
+  ["M9", 80.480, 82.00],
+  ["M9", 73.280, 68.00],
+  ["M9", 73.280, 70.00],
+  ["M9", 73.280, 72.00],
+  ["M9", 73.280, 74.00],
+  ["M9", 73.280, 76.00],
+  ["M9", 73.280, 78.00],
+  ["M9", 73.280, 80.00],
+  ["M9", 73.280, 82.00],
+  ["M9", 66.080, 68.00],
+  ["M9", 66.080, 70.00],
+  ["M9", 66.080, 72.00],
+  ["M9", 66.080, 74.00],
+  ["M9", 66.080, 76.00],
+  ["M9", 66.080, 78.00],
+  ["M9", 66.080, 80.00],
+  ["M9", 66.080, 82.00],
+  ["M9", 123.680, 68.00],
+  ["M9", 123.680, 70.00],
+  ["M9", 123.680, 72.00],
+  ["M9", 123.680, 74.00],
+  ["M9", 123.680, 76.00],
+  ["M9", 123.680, 78.00],
+  ["M9", 123.680, 80.00],
+  ["M9", 123.680, 82.00],
+  ["M9", 116.480, 68.00],
+  ["M9", 116.480, 70.00],
+  ["M9", 116.480, 72.00],
+  ["M9", 116.480, 74.00],
+  ["M9", 116.480, 76.00],
+  ["M9", 116.480, 78.00],
+  ["M9", 116.480, 80.00],
+  ["M9", 116.480, 82.00],
+  ["M9", 109.280, 68.00],
+  ["M9", 109.280, 70.00],
+  ["M9", 109.280, 72.00],
+  ["M9", 109.280, 74.00],
+  ["M9", 109.280, 76.00],
+  ["M9", 109.280, 78.00],
+  ["M9", 109.280, 80.00],
+  ["M9", 109.280, 82.00],
+  ["M9", 166.880, 68.00],
+  ["M9", 166.880, 70.00],
+  ["M9", 166.880, 72.00],
+  ["M9", 166.880, 74.00],
+  ["M9", 166.880, 76.00],
+  ["M9", 166.880, 78.00],
+  ["M9", 166.880, 80.00],
+  ["M9", 166.880, 82.00],
+  ["M9", 159.680, 68.00],
+  ["M9", 159.680, 70.00],
+  ["M9", 159.680, 72.00],
+  ["M9", 159.680, 74.00],
+  ["M9", 159.680, 76.00],
+  ["M9", 159.680, 78.00],
+  ["M9", 159.680, 80.00],
+  ["M9", 159.680, 82.00],
+  ["M9", 152.480, 68.00],
+  ["M9", 152.480, 70.00],
+  ["M9", 152.480, 72.00],
+  ["M9", 152.480, 74.00],
+  ["M9", 152.480, 76.00],
+  ["M9", 152.480, 78.00],
+  ["M9", 152.480, 80.00],
+  ["M9", 152.480, 82.00],
+  ["M9", 37.280, 118.00],
+  ["M9", 37.280, 120.00],
+  ["M9", 37.280, 122.00],
+  ["M9", 37.280, 124.00],
+  ["M9", 37.280, 126.00],
+  ["M9", 37.280, 128.00],
+  ["M9", 37.280, 130.00],
+  ["M9", 37.280, 132.00],
+  ["M9", 30.080, 118.00],
+  ["M9", 30.080, 120.00],
+  ["M9", 30.080, 122.00],
+  ["M9", 30.080, 124.00],
+  ["M9", 30.080, 126.00],
+  ["M9", 30.080, 128.00],
+  ["M9", 30.080, 130.00],
+  ["M9", 30.080, 132.00],
+  ["M9", 22.880, 118.00],
+  ["M9", 22.880, 120.00],
+  ["M9", 22.880, 122.00],
+  ["M9", 22.880, 124.00],
+  ["M9", 22.880, 126.00],
+  ["M9", 22.880, 128.00],
+  ["M9", 22.880, 130.00],
+  ["M9", 22.880, 132.00],
+  ["M9", 80.480, 118.00],
+  ["M9", 80.480, 120.00],
+  ["M9", 80.480, 122.00],
+  ["M9", 80.480, 124.00],
+  ["M9", 80.480, 126.00],
+  ["M9", 80.480, 128.00],
+  ["M9", 80.480, 130.00],
+  ["M9", 80.480, 132.00],
+  ["M9", 73.280, 118.00],
+  ["M9", 73.280, 120.00],
+  ["M9", 73.280, 122.00],
+  ["M9", 73.280, 124.00],
+  ["M9", 73.280, 126.00],
+  ["M9", 73.280, 128.00],
+  ["M9", 73.280, 130.00],
+  ["M9", 73.280, 132.00],
+  ["M9", 66.080, 118.00],
+  ["M9", 66.080, 120.00],
+  ["M9", 66.080, 122.00],
+  ["M9", 66.080, 124.00],
+  ["M9", 66.080, 126.00],
+  ["M9", 66.080, 128.00],
+  ["M9", 66.080, 130.00],
+  ["M9", 66.080, 132.00],
+  ["M9", 123.680, 118.00],
+  ["M9", 123.680, 120.00],
+  ["M9", 123.680, 122.00],
+  ["M9", 123.680, 124.00],
+  ["M9", 123.680, 126.00],
+  ["M9", 123.680, 128.00],
+  ["M9", 123.680, 130.00],
+  ["M9", 123.680, 132.00],
+  ["M9", 116.480, 118.00],
+  ["M9", 116.480, 120.00],
+  ["M9", 116.480, 122.00],
+  ["M9", 116.480, 124.00],
+  ["M9", 116.480, 126.00],
+  ["M9", 116.480, 128.00],
+  ["M9", 116.480, 130.00],
+  ["M9", 116.480, 132.00],
+  ["M9", 109.280, 118.00],
+  ["M9", 109.280, 120.00],
+  ["M9", 109.280, 122.00],
+  ["M9", 109.280, 124.00],
+  ["M9", 109.280, 126.00],
+  ["M9", 109.280, 128.00],
+  ["M9", 109.280, 130.00],
+  ["M9", 109.280, 132.00],
+  ["M9", 166.880, 118.00],
+  ["M9", 166.880, 120.00],
+  ["M9", 166.880, 122.00],
+  ["M9", 166.880, 124.00],
+  ["M9", 166.880, 126.00],
+  ["M9", 166.880, 128.00],
+  ["M9", 166.880, 130.00],
+  ["M9", 166.880, 132.00],
+  ["M9", 159.680, 118.00],
+  ["M9", 159.680, 120.00],
+  ["M9", 159.680, 122.00],
+  ["M9", 159.680, 124.00],
+  ["M9", 159.680, 126.00],
+  ["M9", 159.680, 128.00],
+  ["M9", 159.680, 130.00],
+  ["M9", 159.680, 132.00],
+  ["M9", 152.480, 118.00],
+  ["M9", 152.480, 120.00],
+  ["M9", 152.480, 122.00],
+  ["M9", 152.480, 124.00],
+  ["M9", 152.480, 126.00],
+  ["M9", 152.480, 128.00],
+  ["M9", 152.480, 130.00],
+  ["M9", 152.480, 132.00],
+]
+sources.VSS = [
+  ["M9", 12.280, 43.00],
+  ["M9", 12.280, 45.00],
+  ["M9", 12.280, 47.00],
+  ["M9", 12.280, 49.00],
+  ["M9", 12.280, 51.00],
+  ["M9", 12.280, 53.00],
+  ["M9", 12.280, 55.00],
+  ["M9", 12.280, 57.00],
+  ["M9", 5.080, 43.00],
+  ["M9", 5.080, 45.00],
+  ["M9", 5.080, 47.00],
+  ["M9", 5.080, 49.00],
+  ["M9", 5.080, 51.00],
+  ["M9", 5.080, 53.00],
+  ["M9", 5.080, 55.00],
+  ["M9", 5.080, 57.00],
+  ["M9", 55.480, 43.00],
+  ["M9", 55.480, 45.00],
+  ["M9", 55.480, 47.00],
+  ["M9", 55.480, 49.00],
+  ["M9", 55.480, 51.00],
+  ["M9", 55.480, 53.00],
+  ["M9", 55.480, 55.00],
+  ["M9", 55.480, 57.00],
+  ["M9", 48.280, 43.00],
+  ["M9", 48.280, 45.00],
+  ["M9", 48.280, 47.00],
+  ["M9", 48.280, 49.00],
+  ["M9", 48.280, 51.00],
+  ["M9", 48.280, 53.00],
+  ["M9", 48.280, 55.00],
+  ["M9", 48.280, 57.00],
+  ["M9", 41.080, 43.00],
+  ["M9", 41.080, 45.00],
+  ["M9", 41.080, 47.00],
+  ["M9", 41.080, 49.00],
+  ["M9", 41.080, 51.00],
+  ["M9", 41.080, 53.00],
+  ["M9", 41.080, 55.00],
+  ["M9", 41.080, 57.00],
+  ["M9", 98.680, 43.00],
+  ["M9", 98.680, 45.00],
+  ["M9", 98.680, 47.00],
+  ["M9", 98.680, 49.00],
+  ["M9", 98.680, 51.00],
+  ["M9", 98.680, 53.00],
+  ["M9", 98.680, 55.00],
+  ["M9", 98.680, 57.00],
+  ["M9", 91.480, 43.00],
+  ["M9", 91.480, 45.00],
+  ["M9", 91.480, 47.00],
+  ["M9", 91.480, 49.00],
+  ["M9", 91.480, 51.00],
+  ["M9", 91.480, 53.00],
+  ["M9", 91.480, 55.00],
+  ["M9", 91.480, 57.00],
+  ["M9", 84.280, 43.00],
+  ["M9", 84.280, 45.00],
+  ["M9", 84.280, 47.00],
+  ["M9", 84.280, 49.00],
+  ["M9", 84.280, 51.00],
+  ["M9", 84.280, 53.00],
+  ["M9", 84.280, 55.00],
+  ["M9", 84.280, 57.00],
+  ["M9", 141.880, 43.00],
+  ["M9", 141.880, 45.00],
+  ["M9", 141.880, 47.00],
+  ["M9", 141.880, 49.00],
+  ["M9", 141.880, 51.00],
+  ["M9", 141.880, 53.00],
+  ["M9", 141.880, 55.00],
+  ["M9", 141.880, 57.00],
+  ["M9", 134.680, 43.00],
+  ["M9", 134.680, 45.00],
+  ["M9", 134.680, 47.00],
+  ["M9", 134.680, 49.00],
+  ["M9", 134.680, 51.00],
+  ["M9", 134.680, 53.00],
+  ["M9", 134.680, 55.00],
+  ["M9", 134.680, 57.00],
+  ["M9", 127.480, 43.00],
+  ["M9", 127.480, 45.00],
+  ["M9", 127.480, 47.00],
+  ["M9", 127.480, 49.00],
+  ["M9", 127.480, 51.00],
+  ["M9", 127.480, 53.00],
+  ["M9", 127.480, 55.00],
+  ["M9", 127.480, 57.00],
+  ["M9", 177.880, 43.00],
+  ["M9", 177.880, 45.00],
+  ["M9", 177.880, 47.00],
+  ["M9", 177.880, 49.00],
+  ["M9", 177.880, 51.00],
+  ["M9", 177.880, 53.00],
+  ["M9", 177.880, 55.00],
+  ["M9", 177.880, 57.00],
+  ["M9", 170.680, 43.00],
+  ["M9", 170.680, 45.00],
+  ["M9", 170.680, 47.00],
+  ["M9", 170.680, 49.00],
+  ["M9", 170.680, 51.00],
+  ["M9", 170.680, 53.00],
+  ["M9", 170.680, 55.00],
+  ["M9", 170.680, 57.00],
+  ["M9", 12.280, 93.00],
+  ["M9", 12.280, 95.00],
+  ["M9", 12.280, 97.00],
+  ["M9", 12.280, 99.00],
+  ["M9", 12.280, 101.00],
+  ["M9", 12.280, 103.00],
+  ["M9", 12.280, 105.00],
+  ["M9", 12.280, 107.00],
+  ["M9", 5.080, 93.00],
+  ["M9", 5.080, 95.00],
+  ["M9", 5.080, 97.00],
+  ["M9", 5.080, 99.00],
+  ["M9", 5.080, 101.00],
+  ["M9", 5.080, 103.00],
+  ["M9", 5.080, 105.00],
+  ["M9", 5.080, 107.00],
+  ["M9", 55.480, 93.00],
+  ["M9", 55.480, 95.00],
+  ["M9", 55.480, 97.00],
+  ["M9", 55.480, 99.00],
+  ["M9", 55.480, 101.00],
+  ["M9", 55.480, 103.00],
+  ["M9", 55.480, 105.00],
+  ["M9", 55.480, 107.00],
+  ["M9", 48.280, 93.00],
+  ["M9", 48.280, 95.00],
+  ["M9", 48.280, 97.00],
+  ["M9", 48.280, 99.00],
+  ["M9", 48.280, 101.00],
+  ["M9", 48.280, 103.00],
+  ["M9", 48.280, 105.00],
+  ["M9", 48.280, 107.00],
+  ["M9", 41.080, 93.00],
+  ["M9", 41.080, 95.00],
+  ["M9", 41.080, 97.00],
+  ["M9", 41.080, 99.00],
+  ["M9", 41.080, 101.00],
+  ["M9", 41.080, 103.00],
+  ["M9", 41.080, 105.00],
+  ["M9", 41.080, 107.00],
+  ["M9", 98.680, 93.00],
+  ["M9", 98.680, 95.00],
+  ["M9", 98.680, 97.00],
+  ["M9", 98.680, 99.00],
+  ["M9", 98.680, 101.00],
+  ["M9", 98.680, 103.00],
+  ["M9", 98.680, 105.00],
+  ["M9", 98.680, 107.00],
+  ["M9", 91.480, 93.00],
+  ["M9", 91.480, 95.00],
+  ["M9", 91.480, 97.00],
+  ["M9", 91.480, 99.00],
+  ["M9", 91.480, 101.00],
+  ["M9", 91.480, 103.00],
+  ["M9", 91.480, 105.00],
+  ["M9", 91.480, 107.00],
+  ["M9", 84.280, 93.00],
+  ["M9", 84.280, 95.00],
+  ["M9", 84.280, 97.00],
+  ["M9", 84.280, 99.00],
+  ["M9", 84.280, 101.00],
+  ["M9", 84.280, 103.00],
+  ["M9", 84.280, 105.00],
+  ["M9", 84.280, 107.00],
+  ["M9", 141.880, 93.00],
+  ["M9", 141.880, 95.00],
+  ["M9", 141.880, 97.00],
+  ["M9", 141.880, 99.00],
+  ["M9", 141.880, 101.00],
+  ["M9", 141.880, 103.00],
+  ["M9", 141.880, 105.00],
+  ["M9", 141.880, 107.00],
+  ["M9", 134.680, 93.00],
+  ["M9", 134.680, 95.00],
+  ["M9", 134.680, 97.00],
+  ["M9", 134.680, 99.00],
+  ["M9", 134.680, 101.00],
+  ["M9", 134.680, 103.00],
+  ["M9", 134.680, 105.00],
+  ["M9", 134.680, 107.00],
+  ["M9", 127.480, 93.00],
+  ["M9", 127.480, 95.00],
+  ["M9", 127.480, 97.00],
+  ["M9", 127.480, 99.00],
+  ["M9", 127.480, 101.00],
+  ["M9", 127.480, 103.00],
+  ["M9", 127.480, 105.00],
+  ["M9", 127.480, 107.00],
+  ["M9", 177.880, 93.00],
+  ["M9", 177.880, 95.00],
+  ["M9", 177.880, 97.00],
+  ["M9", 177.880, 99.00],
+  ["M9", 177.880, 101.00],
+  ["M9", 177.880, 103.00],
+  ["M9", 177.880, 105.00],
+  ["M9", 177.880, 107.00],
+  ["M9", 170.680, 93.00],
+  ["M9", 170.680, 95.00],
+  ["M9", 170.680, 97.00],
+  ["M9", 170.680, 99.00],
+  ["M9", 170.680, 101.00],
+  ["M9", 170.680, 103.00],
+  ["M9", 170.680, 105.00],
+  ["M9", 170.680, 107.00],
+]
 
 [[mode]]
 name = "func"
