@@ -12,15 +12,7 @@ read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # coarse, flat
-synth -flatten -top $design -run :coarse
-flatten
-
-# Only register outputs keep public names. When a register's output is also a wire
-# of the RTL, the merged net could take the wire's name, and so could the flop named
-# after it later, which the comparison with the RTL could not pair.
-setattr -set register_output 1 t:*dff* {%x:+[Q]} t:*dff* %d
-yosys rename -hide w:* a:register_output %d i:* %d o:* %d
-synth -flatten -top $design -run coarse:fine -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -flatten -top $design -run :fine -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete {t:$print}
