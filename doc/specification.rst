@@ -1278,10 +1278,62 @@ Power grid
 M1 and M2 rails follow the rows. M5 and M6 carry straps across the core, and
 M8 and M9 carry straps connected down through M7. The M9 straps are the
 block's supply pins, and M8 and M9 carry no signals. Over each SRAM a macro
-grid on M5 connects the macro's M4 power pins. Static IR drop is at most 3%
-of 0.63 V, 18.9 mV, on each rail, analysed with the activity of the workload
-run and 1.5 mW for each 256x32 macro and 3 mW for the 64x256, 16.5 mW for
-the ten.
+grid on M5 connects the macro's M4 power pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Direction
+     - Connects
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rows
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical
+     - M2 rails, M6
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal
+     - M5, M7
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+     - M6, M8
+   * - M8, M9
+     - 2.0
+     - 7.2
+     - horizontal, vertical
+     - M7, the bumps
+   * - M5 over SRAMs
+     - 0.12
+     - 2.7
+     - vertical
+     - the macro's M4 pins, M6
+
+Static IR drop is at most 3% of the supply on each rail. Sign-off analyses it
+at the typical corner (0.7 V, so 21 mV) with the activity of the workload run
+and 1.5 mW added for each 256x32 macro and 3 mW for the 64x256, 16.5 mW for
+the ten. The macros draw most of the block's current, and eight of them stand
+in the bank array, so the drop is set by the M8 and M9 straps that carry it to
+the bumps. Those straps are at the deck's widest (2 um) and 7.2 um apart for
+each pair. With the run-12 grid of 1.6 um straps 21.6 um apart, VSS dropped
+12.9% there.
+
+The chip's bump plan is not known yet. Sign-off assumes 16 um pads, 43.2 um
+apart across and 50 um up for each rail and staggered between the rails, each
+feeding the M9 straps of its net under it at points 2 um apart.
+``make power-sources`` prints that list from the grid for the sign-off
+configuration.
 
 Timing
 ======
@@ -1339,12 +1391,23 @@ the multiplier rows. The lane's stages are set in the RTL (section `Cull
 schedule`_), and the slot select is a registered one-hot code. The alignment
 shift of stage c + 3 takes its byte and bit selects, its sticky masks and
 the extra place for a window without a top bit from registers of stage
-c + 2, so that no select is decoded on the shift's own path. Registers
-replicated in the RTL do not survive synthesis, which merges flops of equal
-content, so the fanout rule is met after placement instead. A scripted stage
-clones every cull-pipeline register that drives more than 32 sinks, and the
-clones are proved by equivalence. LVT is the main flavour and SLVT stays at
+c + 2, so that no select is decoded on the shift's own path. Synthesis keeps
+the registers that the RTL replicates, because it is told not to merge flops
+of equal content, which also lets the comparison with the RTL pair every
+register by name. The fanout rule itself is met after placement: a scripted
+stage clones every cull-pipeline register that still drives more than 32
+sinks, and the clones are proved by equivalence. LVT is the main flavour and SLVT stays at
 or below 25% of cells.
+
+Hold is repaired after the clock tree and again at global route with a 10 ps
+margin. The SRAMs' views ask 50 ps of hold on every input at every corner, so
+each of the vertex memory's 264 inputs needs a delay in front of its pin.
+Hold repair may use the HB delay cells for that, which the dont-use list bars
+elsewhere. One HB4xp67 gives about as much delay as three BUFx2, and chains of
+BUFx2 crowded the write-data window of the vertex memory in run 12. After
+detailed routing, an ECO stage (``6_eco``) reads extracted parasitics at both
+corners, repairs the slew and hold misses that are left, places only the new
+and resized cells and routes the nets that changed.
 
 Verification
 ============

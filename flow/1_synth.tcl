@@ -11,12 +11,41 @@ foreach lib $libs {
 read_slang --top $design --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# The steps of Yosys's synth script, with -keepdc on every opt. Flops start unknown, so
+# -keepdc keeps opt_merge from merging flops of equal content. Merged, the replicated
+# selects and bank enables left the comparison with the RTL 104 registers it could not
+# pair, and 1,537 registers downstream of them that it could not prove.
+
 # coarse, flat
-synth -flatten -top $design -run :fine -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -keepdc -nodffe -nosdff
+fsm
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+# fine
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -keepdc -fast
+hierarchy -check
+check
 chformal -remove
 delete {t:$print}
-opt -purge
+opt -keepdc -purge
 
 # Flops take the name of the register they hold, so that the layout and the proofs can find them.
 splitnets
@@ -28,7 +57,7 @@ foreach cell $dont_use_cells {
   lappend dont_use -dont_use $cell
 }
 dfflibmap -liberty $flop_lib {*}$dont_use
-opt
+opt -keepdc
 setundef -zero
 
 # logic mapped for delay over all three flavours
