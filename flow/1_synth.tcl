@@ -32,7 +32,9 @@ opt_clean
 alumacc
 share
 opt -keepdc
-memory -nomap
+
+# Without widening, the flops of an unpacked array are named element first, as in the RTL.
+memory -nomap -nowiden
 opt_clean
 
 # fine
