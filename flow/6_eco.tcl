@@ -53,19 +53,24 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # slew and hold repair
-# New nets are timed without wires until they are routed, so slew is repaired
-# to 8% under the limit.
-repair_design -slew_margin 8
+# Each repair runs only on a real miss, because any new cell makes the router take
+# every net again, at the cost of a full detailed route. New nets are timed without
+# wires until they are routed, so slew is repaired to 8% under the limit.
+if {[dict get $before slew] > 0} {
+  repair_design -slew_margin 8
+}
 # Hold is repaired with the HB delay cells, because chains of BUFx2 crowded the
 # pin window of the vertex memory. repair_timing takes BUFx2 whenever it may, so
 # the plain buffers are barred while the delay cells are freed.
-set buffers [get_lib_cells {*/BUF*}]
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set_dont_use $buffers
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
-unset_dont_use $buffers
-set_dont_use $delay_cells
+if {min([dict get $before slow hold], [dict get $before fast hold]) < 0} {
+  set buffers [get_lib_cells {*/BUF*}]
+  set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set_dont_use $buffers
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
+  unset_dont_use $buffers
+  set_dont_use $delay_cells
+}
 
 # Cells that kept their master and place are locked, so that only new and resized cells move.
 set added {}
