@@ -1,6 +1,9 @@
 source flow/common.tcl
 read_stage 6_route
 
+# The database is written before extraction, which drops the router's patches.
+write_stage 6_eco
+
 proc read_extraction {name} {
   global build platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -33,4 +36,3 @@ close $file
 # No repair is made here yet. Cells added to the routed database need an incremental
 # route, and after global_route -end_incremental the router takes every net again on
 # top of the existing wiring (815,514 violations at 30% of its first pass in run 13).
-write_stage 6_eco
