@@ -187,12 +187,16 @@ Design review
    * - A4
      - Registers replicated in the RTL to keep cull-pipeline fanout at 32
        sinks are merged again by synthesis, because they hold equal values.
-       After synthesis 44 register bits drive more than 32 sinks.
+       After synthesis 44 register bits drive more than 32 sinks. Merged,
+       they also leave the comparison with the RTL without partners for
+       104 registers.
      - medium
-     - The fanout rule is met by the cloning stage after placement, which
-       splits each such register by location and is proved by equivalence.
-     - Not covered yet: the fanout check on the final netlist is still to
-       be written
+     - Synthesis runs every optimisation with ``-keepdc``, which keeps flops
+       of equal content apart, so the replicas survive. The cloning stage
+       after placement splits each register that still drives more than 32
+       sinks by location, and the clones are proved by equivalence.
+     - ``make fanout-slvt`` on the final netlist, signoff ``equiv`` and
+       ``rtl``
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the

@@ -1406,8 +1406,10 @@ Hold repair may use the HB delay cells for that, which the dont-use list bars
 elsewhere. One HB4xp67 gives about as much delay as three BUFx2, and chains of
 BUFx2 crowded the write-data window of the vertex memory in run 12. After
 detailed routing, an ECO stage (``6_eco``) reads extracted parasitics at both
-corners, repairs the slew and hold misses that are left, places only the new
-and resized cells and routes the nets that changed.
+corners and reports the slew and hold misses that are left. It makes no
+repair yet, because the router takes every net again once cells are added to
+the routed database. A repair needs a route of the changed nets alone, with
+the other nets held as they are.
 
 Verification
 ============

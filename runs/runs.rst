@@ -2,8 +2,9 @@ Runs
 ====
 
 Slack is setup at SS and hold at FF, in ps, with total negative slack in ns.
-The signoff row of run 12 is the sign-off run's extracted timing on the
-routed database, and its DRC figure is the router's violation count.
+The signoff rows are the sign-off run's extracted timing on the routed
+database, and their DRC figure is the router's violation count. The DR row of
+run 13 is the ECO stage's extraction of the routed database.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -25,4 +26,10 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 12     4         clock tree   0.0         0.0       +9.8                       14,518 (56%)      First full pass
 12     4         route (GR)   +0.6        0.0       +10.0     0                14,536 (56%)      First full pass
 12     4         signoff      +19.1       0.0       -13.2     0          1135  14,536 (56%)      First full pass
+13     4         synthesis                                                     13,073            Second full pass
+13     4         placement    +5.8        0.0       -11.9     0                14,107 (54%)      Second full pass
+13     4         clock tree   +0.9        0.0       +9.1                       14,564 (56%)      Second full pass
+13     4         route (GR)   0.0         0.0       +10.0     0                14,577 (56%)      Second full pass
+13     4         route (DR)   +20.5       0.0       -5.7                 0     14,577 (56%)      Second full pass
+13     4         signoff      +20.5       0.0       -5.7      0          0     14,577 (56%)      Second full pass
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

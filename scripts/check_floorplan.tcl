@@ -252,7 +252,7 @@ if {$region eq "NULL"} {
     [format "%d payload flops fenced, farthest %.1f um from the nearest payload pin (limit %.0f)" $flops $worst $payload_flop_distance]
 }
 
-# scan chains, traced through the buffers that repair puts on them
+# scan chains, traced through the buffers and delay cells that repair puts on them
 proc next_in_chain {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -269,7 +269,7 @@ proc next_in_chain {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB[0-9]xp67)} [[$inst getMaster] getName]]} {
       set found [next_in_chain [[$inst findITerm Y] getNet]]
       if {[llength $found]} {
         return $found
