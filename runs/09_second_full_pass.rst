@@ -257,6 +257,13 @@ record), the same database passes: 9,320 of 9,320 flops on 21 chains, the
 longest 456, every chain ending at its ``scan_out``. So ``make signoff`` ended
 with status 1 in this run, on the check's own fault.
 
+``make signoff`` was then run on commit 4624008, which carries the fixed
+trace, with the build of run 13 in place. Every stage was up to date, the
+sign-off run gave ``SIGNOFF OPEN`` with 29 checks passed (the record check
+among them, every figure within 2% of runs/signoff.csv) and slack open, the
+floorplan check and the other own checks passed, and make ended with status
+0.
+
 Not done in this pass
 ---------------------
 

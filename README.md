@@ -150,8 +150,10 @@ project's own is needed; signoff's own slew check covers the clock tree.
   violations at 30% of the first pass). A repair needs a route of the
   changed nets alone.
 - `make signoff` ended with status 1 in run 13, because the floorplan check's
-  chain trace stopped at the delay cells on scan links. The trace now follows
-  them and passes on that database; a whole `make signoff` has not run since.
+  chain trace stopped at the delay cells on scan links. With the trace fixed,
+  `make signoff` on commit 4624008 found every stage up to date from run 13,
+  ran the sign-off again (SIGNOFF OPEN, 29 passed, the record check within 2%
+  of runs/signoff.csv) and the own checks, and ended with status 0.
 - Synthesis keeps 201 flops whose input is tied constant, because `-keepdc`
   also stops Yosys from removing them. They serve no function.
 - The bump plan is an assumption (16 um pads, about 43 by 50 um apart for each
