@@ -94,3 +94,8 @@ max = 0.0
 figure = "replay_pair_excess_cycles"
 value = "bench_replay_pair_cycles - 64.0 / bench_testers"
 max = 0.0
+
+# outline fixed at RTL freeze: die 179.064 x 149.580 um, core 176.904 x 147.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 26785.0
