@@ -55,10 +55,13 @@ proc write_stage {name} {
 }
 
 # Hold repair with the delay cells allowed for this step alone.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
   global hold_delay_cells hold_margin_ps
+  if {$margin eq ""} {
+    set margin $hold_margin_ps
+  }
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
   set_dont_use $hold_delay_cells
 }
 
