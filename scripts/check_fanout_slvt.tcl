@@ -9,7 +9,36 @@ read_db $database
 set block [ord::get_db_block]
 set failures 0
 
-# cull-pipeline registers, sinks on each output net
+# Cull-pipeline registers, sinks on each output. A buffer or inverter splits the wire
+# and not the fanout, so the sinks are the loads and ports reached through repeaters.
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+}
+
+proc sinks_through_repeaters {net} {
+  set sinks 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {OUTPUT INOUT}} {
+      incr sinks
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ni {INPUT INOUT}} continue
+    set inst [$iterm getInst]
+    if {![is_repeater $inst]} {
+      incr sinks
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        incr sinks [sinks_through_repeaters [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
 set registers 0
 set worst_sinks -1
 set worst_name ""
@@ -22,24 +51,13 @@ foreach inst [$block getInsts] {
   incr registers
   foreach output [$inst getITerms] {
     if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] in {INPUT INOUT}} {
-        incr sinks
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] in {OUTPUT INOUT}} {
-        incr sinks
-      }
-    }
+    set sinks [sinks_through_repeaters [$output getNet]]
     if {$sinks > $worst_sinks} {
       set worst_sinks $sinks
       set worst_name $name
     }
     if {$sinks > $fanout_limit} {
-      lappend over "$name ($sinks)"
+      lappend over [list $name $sinks]
     }
   }
 }
@@ -47,51 +65,14 @@ if {$registers == 0} {
   puts "fanout: FAIL no register named u_cull.* in $database"
   incr failures
 } elseif {[llength $over]} {
-  puts "fanout: FAIL [llength $over] of $registers cull-pipeline registers drive more than $fanout_limit sinks, worst $worst_name with $worst_sinks sinks"
-  foreach entry [lrange [lsort -dictionary $over] 0 9] {
-    puts "  $entry"
+  puts "fanout: FAIL [llength $over] of $registers cull-pipeline registers drive more than $fanout_limit sinks through repeaters, worst $worst_name with $worst_sinks sinks"
+  foreach entry [lrange [lsort -integer -decreasing -index 1 $over] 0 9] {
+    puts "  [lindex $entry 0] ([lindex $entry 1])"
   }
   incr failures
 } else {
-  puts "fanout: ok $registers cull-pipeline registers, worst $worst_name with $worst_sinks sinks (limit $fanout_limit)"
+  puts "fanout: ok $registers cull-pipeline registers, worst $worst_name with $worst_sinks sinks through repeaters (limit $fanout_limit)"
 }
-
-# Loads behind repair buffers are not the register's sinks, but they are reported,
-# because buffering and cloning both split a wide fanout.
-proc loads_through_buffers {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ni {INPUT INOUT}} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      incr loads [loads_through_buffers [[$inst findITerm Y] getNet]]
-    } else {
-      incr loads
-    }
-  }
-  return [expr {$loads + [llength [$net getBTerms]]}]
-}
-set buffered_over 0
-set buffered_worst 0
-set buffered_name ""
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} continue
-  set name [string map {\\ {}} [$inst getName]]
-  if {![string match {u_cull.*} $name]} continue
-  foreach output [$inst getITerms] {
-    if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-    set loads [loads_through_buffers [$output getNet]]
-    if {$loads > $fanout_limit} {
-      incr buffered_over
-    }
-    if {$loads > $buffered_worst} {
-      set buffered_worst $loads
-      set buffered_name $name
-    }
-  }
-}
-puts "fanout: note $buffered_over cull-pipeline registers reach more than $fanout_limit loads through buffers, worst $buffered_name with $buffered_worst"
 
 # slvt share of standard cells
 set cells 0
