@@ -1200,6 +1200,36 @@ floorplan check.
      - 149.580
      - 26,784
 
+Two RTL changes were made after the freeze. Neither changes what is seen at
+a port or written to a memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Reason
+     - Change
+     - Effect
+   * - Synthesis of run 13 kept 201 flops whose D input is tied to a
+       constant (``9313 2.72E+03 DFFHQNx1_ASAP7_75t_L`` in the synthesis
+       statistics), because ``opt -keepdc`` does not remove them.
+     - Registers hold only the bits that can change: triangle bank words
+       bits 24 to 0 (bits 31 to 25 are tied low at the macro), survivor
+       beats bits 28 to 0, cone axis codes as sign, exponent and six
+       fraction bits, cutoff squares without bit 1, their FP32 values
+       without the sign and fraction bits 8 to 0, adder guard bits and
+       carry bit 0, and booth rows without the bits that no digit can set.
+     - The resynthesized netlist has 65,592 cells and 9,107 flops, none with
+       a constant input, against 66,941 cells and 9,313 flops.
+   * - The RTL assertions were armed by a 4-bit register that a random start
+       state leaves at all ones in 1 of 16 starts, and that fills within 4
+       cycles when the first reset comes late.
+     - The assertions are armed only after a reset has been sampled at the
+       unit for three edges in a row, longer than the two reset flops ahead
+       of it can hold a random low value. The flags start at zero in
+       simulation.
+     - No cell, because synthesis reads no assertion.
+
 Placement
 ---------
 

@@ -268,7 +268,7 @@ module meshlet_binner
   // payload writer
   logic [7:0]   payload_bank_ce;
   logic [7:0]   payload_bank_addr;
-  logic [127:0] payload_bank_wdata;
+  logic [99:0]  payload_bank_wdata;
   logic         payload_vertex_ce;
   logic [5:0]   payload_vertex_addr;
   logic [255:0] vertex_wdata;
@@ -365,13 +365,14 @@ module meshlet_binner
     assign bank_we = ~replay_active & payload_bank_ce[b];
     assign bank_addr = replay_active ? replay_bank_addr[8*b +: 8] : payload_bank_addr;
 
+    // word bits 31 to 25 are never used, so they are tied low here
     mlb_sram_256x32 u_bank_ram (
       .clk(clk),
       .scan_en(scan_en),
       .ce(bank_ce),
       .we(bank_we),
       .addr(bank_addr),
-      .wdata(payload_bank_wdata[32*(b % 4) +: 32]),
+      .wdata({7'd0, payload_bank_wdata[25*(b % 4) +: 25]}),
       .rdata(bank_rd_data[32*b +: 32])
     );
   end

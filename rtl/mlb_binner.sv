@@ -250,17 +250,18 @@ module mlb_binner
   );
 
   // survivor output queue: output register, skid register and two entries behind
-  logic [31:0] beat;
+  // beat bits 31 to 29 are zero, so only bits 28 to 0 are held
+  logic [28:0] beat;
   logic        out_valid_q;
-  logic [31:0] out_data_q;
+  logic [28:0] out_data_q;
   logic        skid_valid_q;
-  logic [31:0] skid_data_q;
-  logic [31:0] queue_data_q [2];
+  logic [28:0] skid_data_q;
+  logic [28:0] queue_data_q [2];
   logic [1:0]  queue_count_q;
   logic        queue_read_q;
   logic        queue_write_q;
   logic        upstream_valid;
-  logic [31:0] upstream_data;
+  logic [28:0] upstream_data;
   logic        upstream_ready;
   logic        to_skid;
   logic        to_queue;
@@ -274,9 +275,9 @@ module mlb_binner
   logic [1:0]  queue_count_d;
   logic [2:0]  survivor_count_d;
 
-  assign beat = {3'd0, slot, entry.id};
+  assign beat = {slot, entry.id};
   assign survivor_valid = out_valid_q;
-  assign survivor_data = out_data_q;
+  assign survivor_data = {3'd0, out_data_q};
 
   assign upstream_ready = ~skid_valid_q;
   assign upstream_valid = (queue_count_q != 2'd0) | assign_slot;
@@ -328,7 +329,7 @@ module mlb_binner
 
   for (genvar i = 0; i < 2; i++) begin : g_queue
     logic queue_clk;
-    logic [31:0] data_q;
+    logic [28:0] data_q;
 
     clock_gate u_queue_gate (
       .clk(clk),
@@ -543,7 +544,19 @@ module mlb_binner
   assign occupancy = occupancy_q;
 
   // checks, armed once a reset has cleared the state
+  // A random start can hold the two reset flops ahead of this unit low for two edges, so
+  // only a third low sample, which comes from the pin, counts as a reset. The flags start
+  // at zero in simulation and feed nothing but the checks.
+  logic [1:0] reset_low_q = '0;
+  logic       reset_seen_q = 1'b0;
   logic [3:0] check_armed_q;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= {reset_low_q[0], ~rst_n};
+    if (!rst_n && &reset_low_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -554,7 +567,7 @@ module mlb_binner
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && &check_armed_q) begin
+    if (rst_n && reset_seen_q && &check_armed_q) begin
       assert (!(overflow_push && overflow_count_q == 2'd2));
       assert (!(survivor_in && replay_active_q));
       assert (!(inject && dec_valid));

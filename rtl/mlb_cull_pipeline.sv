@@ -81,6 +81,18 @@ module mlb_cull_pipeline (
     end
   endfunction
 
+  // A code's value has bit 30 and fraction bits 16 to 0 at zero, so only the sign,
+  // exponent bits 6 to 0 and fraction bits 22 to 17 are held.
+  function automatic logic [13:0] code_fields(input logic [7:0] code);
+    logic [31:0] value;
+    value = code_value(code);
+    code_fields = {value[31], value[29:17]};
+  endfunction
+
+  function automatic logic [31:0] code_word(input logic [13:0] fields);
+    code_word = {fields[13], 1'b0, fields[12:0], 17'd0};
+  endfunction
+
   function automatic logic [31:0] negate(input logic [31:0] value);
     negate = {~value[31], value[30:0]};
   endfunction
@@ -109,11 +121,12 @@ module mlb_cull_pipeline (
   logic [31:0] centre_y_q;
   logic [31:0] centre_z_q;
   logic [31:0] radius_q;
-  logic [31:0] axis_x_q;
-  logic [31:0] axis_y_q;
-  logic [31:0] axis_z_q;
+  logic [13:0] axis_x_q;
+  logic [13:0] axis_y_q;
+  logic [13:0] axis_z_q;
   logic [7:0]  cutoff_q;
-  logic [14:0] cut_square_q;
+  logic [14:2] cut_square_q;
+  logic [14:0] cut_square;
   logic [23:0] id_q;
   logic [6:0]  tri_count_q;
   logic [6:0]  vert_count_q;
@@ -122,6 +135,7 @@ module mlb_cull_pipeline (
   logic [8:0]  token_bin_size_q;
   logic        radius_bad_q;
   logic [7:0]  cutoff_magnitude;
+  logic [14:0] cutoff_square;
 
   clock_gate u_gate_context_a (
     .clk         (clk),
@@ -131,17 +145,21 @@ module mlb_cull_pipeline (
   );
 
   assign cutoff_magnitude = rec_cutoff[7] ? (~rec_cutoff + 8'd1) : rec_cutoff;
+  assign cutoff_square = 15'(cutoff_magnitude * cutoff_magnitude);
+
+  // a square is odd exactly when its root is, and bit 1 of a square is always zero
+  assign cut_square = {cut_square_q, 1'b0, cutoff_q[0]};
 
   always_ff @(posedge context_a_clk) begin
     centre_x_q <= rec_centre_x;
     centre_y_q <= rec_centre_y;
     centre_z_q <= rec_centre_z;
     radius_q <= rec_radius;
-    axis_x_q <= code_value(rec_axis_x);
-    axis_y_q <= code_value(rec_axis_y);
-    axis_z_q <= code_value(rec_axis_z);
+    axis_x_q <= code_fields(rec_axis_x);
+    axis_y_q <= code_fields(rec_axis_y);
+    axis_z_q <= code_fields(rec_axis_z);
     cutoff_q <= rec_cutoff;
-    cut_square_q <= 15'(cutoff_magnitude * cutoff_magnitude);
+    cut_square_q <= cutoff_square[14:2];
     id_q <= rec_id;
     tri_count_q <= rec_tri_count;
     vert_count_q <= rec_vert_count;
@@ -161,7 +179,8 @@ module mlb_cull_pipeline (
   logic [8:0]  late_token_bin_size_q;
   logic        late_radius_bad_q;
   logic [7:0]  late_cutoff_q;
-  logic [31:0] cut_square_value_q;
+  logic [30:9] cut_square_value_q;
+  logic [31:0] cut_square_word;
   logic [16:0] origin_x_right_q;
   logic [16:0] origin_x_left_q;
   logic [16:0] origin_y_right_q;
@@ -174,6 +193,9 @@ module mlb_cull_pipeline (
     .gated_clk   (context_b_clk)
   );
 
+  // the value of a square below 2^15 is positive and has fraction bits 8 to 0 at zero
+  assign cut_square_word = square_value(cut_square);
+
   always_ff @(posedge context_b_clk) begin
     late_id_q <= id_q;
     late_tri_count_q <= tri_count_q;
@@ -183,7 +205,7 @@ module mlb_cull_pipeline (
     late_token_bin_size_q <= token_bin_size_q;
     late_radius_bad_q <= radius_bad_q;
     late_cutoff_q <= cutoff_q;
-    cut_square_value_q <= square_value(cut_square_q);
+    cut_square_value_q <= cut_square_word[30:9];
     origin_x_right_q <= {1'b0, cfg_centre_x} + 17'd1;
     origin_x_left_q <= {1'b0, cfg_centre_x} - 17'd1;
     origin_y_right_q <= {1'b0, cfg_centre_y} + 17'd1;
@@ -235,9 +257,9 @@ module mlb_cull_pipeline (
   logic [31:0] lane_result;
 
   always_comb begin
-    lane_a0 = ({32{select_a0_q[0]}} & cfg_scale_x) | ({32{select_a0_q[1]}} & cfg_scale_y) | ({32{select_a0_q[8]}} & axis_x_q) | ({32{select_a0_q[9]}} & view_x_q);
-    lane_a1 = ({32{select_a1_q[6]}} & axis_y_q) | ({32{select_a1_q[7]}} & view_y_q);
-    lane_a2 = ({32{select_a2_q[6]}} & axis_z_q) | ({32{select_a2_q[7]}} & view_z_q);
+    lane_a0 = ({32{select_a0_q[0]}} & cfg_scale_x) | ({32{select_a0_q[1]}} & cfg_scale_y) | ({32{select_a0_q[8]}} & code_word(axis_x_q)) | ({32{select_a0_q[9]}} & view_x_q);
+    lane_a1 = ({32{select_a1_q[6]}} & code_word(axis_y_q)) | ({32{select_a1_q[7]}} & view_y_q);
+    lane_a2 = ({32{select_a2_q[6]}} & code_word(axis_z_q)) | ({32{select_a2_q[7]}} & view_z_q);
     lane_c = {32{select_c_q[6]}} & negate(radius_q);
     for (int plane = 0; plane < 6; plane++) begin
       lane_a0 = lane_a0 | ({32{select_a0_q[2+plane]}} & cfg_plane_nx[32*plane +: 32]);
@@ -444,7 +466,7 @@ module mlb_cull_pipeline (
   assign depth_reciprocal = near_select_q ? near_reciprocal : far_reciprocal;
   assign centre_mul_a = ({32{select_centre_a_q[0]}} & cfg_scale_x) | ({32{select_centre_a_q[1]}} & depth_reciprocal) | ({32{select_centre_a_q[2]}} & lane_result);
   assign centre_mul_b = ({32{select_centre_b_q[0]}} & radius_q) | ({32{select_centre_b_q[1]}} & numerator_x_q) | ({32{select_centre_b_q[2]}} & numerator_y_q) | ({32{select_centre_b_q[3]}} & lane_result);
-  assign radius_mul_a = ({32{select_radius_a_q[0]}} & cfg_scale_y) | ({32{select_radius_a_q[1]}} & depth_reciprocal) | ({32{select_radius_a_q[2]}} & cut_square_value_q);
+  assign radius_mul_a = ({32{select_radius_a_q[0]}} & cfg_scale_y) | ({32{select_radius_a_q[1]}} & depth_reciprocal) | ({32{select_radius_a_q[2]}} & {1'b0, cut_square_value_q, 9'd0});
   assign radius_mul_b = ({32{select_radius_b_q[0]}} & radius_q) | ({32{select_radius_b_q[1]}} & radius_term_x_q) | ({32{select_radius_b_q[2]}} & radius_term_y_q) | ({32{select_radius_b_q[3]}} & lane_result);
 
   mlb_fp_mul u_centre_multiplier (
@@ -780,9 +802,21 @@ module mlb_cull_pipeline (
   end
 
   // every accepted item is decided exactly 21 cycles after it reaches this unit
-  // the check waits for a reset, because the state before the first reset is random
+  // The check waits for a reset, because the state before the first reset is random. A
+  // random start can hold the two reset flops ahead of this unit low for two edges, so only
+  // a third low sample, which comes from the pin, counts. The flags start at zero in
+  // simulation and feed nothing but the check.
+  logic [1:0]  reset_low_q = '0;
+  logic        reset_seen_q = 1'b0;
   logic [20:0] issue_history_q;
   logic [3:0]  check_armed_q;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= {reset_low_q[0], ~rst_n};
+    if (!rst_n && &reset_low_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -791,7 +825,7 @@ module mlb_cull_pipeline (
     end else begin
       issue_history_q <= {issue_history_q[19:0], issue_valid};
       check_armed_q <= {check_armed_q[2:0], 1'b1};
-      if (&check_armed_q) begin
+      if (reset_seen_q && &check_armed_q) begin
         assert (dec_valid == issue_history_q[20]);
       end
     end

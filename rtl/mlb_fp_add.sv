@@ -114,7 +114,7 @@ module mlb_fp_add (
   assign aligned = b_larger ? a_aligned : b_aligned;
   assign sticky = b_larger ? a_sticky : b_sticky;
 
-  logic [26:0] s1_large;
+  logic [26:3] s1_large;
   logic [26:0] s1_small;
   logic [7:0]  s1_exponent;
   logic        s1_sign;
@@ -126,7 +126,7 @@ module mlb_fp_add (
   logic        s1_inf_sign;
 
   always_ff @(posedge stage_clk[0]) begin
-    s1_large <= {large_significand, 3'b000};
+    s1_large <= large_significand;
     s1_small <= {aligned[26:1], aligned[0] | sticky};
     s1_exponent <= large_exponent;
     s1_sign <= large_sign;
@@ -144,7 +144,7 @@ module mlb_fp_add (
   logic [4:0]  leading_zeros;
 
   mlb_prefix_adder #(.WIDTH(28)) u_adder (
-    .a            ({1'b0, s1_large}),
+    .a            ({1'b0, s1_large, 3'b000}),
     .b            ({1'b0, s1_small} ^ {28{s1_subtract}}),
     .carry_in     (s1_subtract),
     .sum          (sum),

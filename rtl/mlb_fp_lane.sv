@@ -222,7 +222,6 @@ module mlb_fp_lane (
     end
   end
 
-  logic [2:0][1:0][47:0] s1_rows;
   logic [3:0][8:0]       s1_exponent;
   logic [5:0]            s1_exponent_ge;
   logic [3:0]            s1_negative;
@@ -231,8 +230,30 @@ module mlb_fp_lane (
   logic                  s1_inf;
   logic                  s1_inf_sign;
 
+  // Bits 4 to 0 and 6 of a carry row are zero whatever the digits, so they are not held.
+  localparam logic [95:0] PAIR_HELD = {48'hFFFF_FFFF_FFA0, 48'hFFFF_FFFF_FFFF};
+
+  wire [2:0][1:0][47:0] s1_rows;
+
+  for (genvar m = 0; m < 3; m++) begin : g_pair
+    for (genvar k = 0; k < 2; k++) begin : g_row
+      for (genvar i = 0; i < 48; i++) begin : g_bit
+        if (PAIR_HELD[48*k+i]) begin : g_held
+          logic bit_q;
+
+          always_ff @(posedge stage_clk[1]) begin
+            bit_q <= product_pair[m][k][i];
+          end
+
+          assign s1_rows[m][k][i] = bit_q;
+        end else begin : g_fixed
+          assign s1_rows[m][k][i] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge stage_clk[1]) begin
-    s1_rows <= product_pair;
     s1_exponent <= term_exponent;
     s1_exponent_ge <= exponent_ge;
     s1_negative <= term_negative;
@@ -427,7 +448,7 @@ module mlb_fp_lane (
   assign window_exponent = {2'b00, s2_max_exponent} + 11'(s2_top_msb) - 11'd125;
 
   logic [52:0] s3_sum;
-  logic [52:0] s3_carry;
+  logic [52:1] s3_carry;
   logic        s3_sticky;
   logic [10:0] s3_exponent;
   logic        s3_nan;
@@ -436,7 +457,7 @@ module mlb_fp_lane (
 
   always_ff @(posedge stage_clk[3]) begin
     s3_sum <= final_sum;
-    s3_carry <= final_carry;
+    s3_carry <= final_carry[52:1];
     s3_sticky <= |term_sticky;
     s3_exponent <= window_exponent;
     s3_nan <= s2_nan;
@@ -452,7 +473,7 @@ module mlb_fp_lane (
 
   mlb_prefix_adder #(.WIDTH(53)) u_total_adder (
     .a            (s3_sum),
-    .b            (s3_carry),
+    .b            ({s3_carry, 1'b0}),
     .carry_in     (1'b0),
     .sum          (total_minus_one),
     .sum_plus_one (total),

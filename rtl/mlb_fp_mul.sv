@@ -77,15 +77,36 @@ module mlb_fp_mul (
   assign exponent_sum = {1'b0, in_a[30:23]} + {1'b0, in_b[30:23]};
   assign result_nan = (a_max & (in_a[22:0] != 23'd0)) | (b_max & (in_b[22:0] != 23'd0)) | (a_max & b_zero) | (a_zero & b_max);
 
-  logic [3:0][47:0] s1_rows;
   logic [8:0]       s1_exponent_sum;
   logic             s1_sign;
   logic             s1_zero;
   logic             s1_nan;
   logic             s1_inf;
 
+  // Row bits that the booth rows never set, whatever the digits, are not held. ROW_HELD
+  // marks the held bits, and the others take their value from ROW_FIXED.
+  localparam logic [191:0] ROW_HELD = {48'hFFFF_FFFA_0000, 48'hFFFF_FFFF_E800, 48'h003F_FFFF_FFE8, 48'h03FF_FFFF_FFFF};
+  localparam logic [191:0] ROW_FIXED = {48'd0, 48'd0, 48'd0, 48'h0400_0000_0000};
+
+  wire [3:0][47:0] s1_rows;
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    for (genvar i = 0; i < 48; i++) begin : g_bit
+      if (ROW_HELD[48*r+i]) begin : g_held
+        logic bit_q;
+
+        always_ff @(posedge stage_clk[0]) begin
+          bit_q <= rows[r][i];
+        end
+
+        assign s1_rows[r][i] = bit_q;
+      end else begin : g_fixed
+        assign s1_rows[r][i] = ROW_FIXED[48*r+i];
+      end
+    end
+  end
+
   always_ff @(posedge stage_clk[0]) begin
-    s1_rows <= rows;
     s1_exponent_sum <= exponent_sum;
     s1_sign <= in_a[31] ^ in_b[31];
     s1_zero <= a_zero | b_zero;

@@ -21,7 +21,7 @@ module mlb_payload_writer (
 
   output logic [7:0]   bank_ce,
   output logic [7:0]   bank_addr,
-  output logic [127:0] bank_wdata,
+  output logic [99:0]  bank_wdata,
   output logic         vertex_ce,
   output logic [5:0]   vertex_addr,
   output logic [255:0] vertex_wdata,
@@ -193,7 +193,7 @@ module mlb_payload_writer (
   always_ff @(posedge bank_clk) begin
     bank_addr_q <= {slot_q, beat_index_q[3:1]};
     for (int j = 0; j < 4; j++) begin
-      bank_wdata[32*j +: 32] <= {7'd0, ~lane_bad[j], beat_q[32*j +: 24]};
+      bank_wdata[25*j +: 25] <= {~lane_bad[j], beat_q[32*j +: 24]};
     end
   end
 

@@ -95,18 +95,21 @@ module mlb_rect_unit (
   assign pair_carry = {((addend[0][29:0] & addend[1][29:0]) | (addend[0][29:0] & offset_row[29:0]) | (addend[1][29:0] & offset_row[29:0])), 1'b0};
 
   logic [30:0] s1_sum;
-  logic [30:0] s1_carry;
+  logic [30:1] s1_carry;
+  logic [30:0] carry_row;
   logic        s1_right;
   logic        s1_saturated;
   logic        s1_special;
 
   always_ff @(posedge stage_clk[0]) begin
     s1_sum <= pair_sum;
-    s1_carry <= pair_carry;
+    s1_carry <= pair_carry[30:1];
     s1_right <= in_right;
     s1_saturated <= |saturated;
     s1_special <= |not_finite;
   end
+
+  assign carry_row = {s1_carry, 1'b0};
 
   // stage 2: pixel edge, off-grid test against 16B, clamp
   logic [30:0] edge_sum;
@@ -122,7 +125,7 @@ module mlb_rect_unit (
 
   mlb_prefix_adder #(.WIDTH(31)) u_edge_adder (
     .a            (s1_sum),
-    .b            (s1_carry),
+    .b            (carry_row),
     .carry_in     (1'b0),
     .sum          (edge_sum),
     .sum_plus_one (),
@@ -131,8 +134,8 @@ module mlb_rect_unit (
 
   // edge - 16B * 256 in parallel with the edge itself
   assign limit_row = ~{10'd0, bin_size, 12'd0};
-  assign limit_sum = s1_sum ^ s1_carry ^ limit_row;
-  assign limit_carry = {((s1_sum[29:0] & s1_carry[29:0]) | (s1_sum[29:0] & limit_row[29:0]) | (s1_carry[29:0] & limit_row[29:0])), 1'b0};
+  assign limit_sum = s1_sum ^ carry_row ^ limit_row;
+  assign limit_carry = {((s1_sum[29:0] & carry_row[29:0]) | (s1_sum[29:0] & limit_row[29:0]) | (carry_row[29:0] & limit_row[29:0])), 1'b0};
 
   mlb_prefix_adder #(.WIDTH(31)) u_limit_adder (
     .a            (limit_sum),

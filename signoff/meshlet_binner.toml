@@ -577,6 +577,11 @@ command = "make reset-x"
 says = "reset x: FAIL"
 
 [[allow]]
+what = "constant_output"
+names = ["survivor_data[29]", "survivor_data[30]", "survivor_data[31]"]
+reason = "bits 31 to 29 of the survivor beat are zero by the packet format and are tied low, not held in flops"
+
+[[allow]]
 what = "unread_input"
 names = ["record_data[196]", "record_data[197]", "record_data[198]", "record_data[199]", "record_data[200]", "record_data[201]", "record_data[202]", "record_data[203]", "record_data[204]", "record_data[205]", "record_data[206]", "record_data[207]", "record_data[208]", "record_data[209]", "record_data[210]", "record_data[211]", "record_data[212]", "record_data[213]", "record_data[214]", "record_data[215]", "record_data[216]", "record_data[217]", "record_data[218]", "record_data[219]", "record_data[220]", "record_data[221]", "record_data[222]", "record_data[223]", "record_data[224]", "record_data[225]", "record_data[226]", "record_data[227]", "record_data[228]", "record_data[229]", "record_data[230]", "record_data[231]", "record_data[232]", "record_data[233]", "record_data[234]", "record_data[235]", "record_data[236]", "record_data[237]", "record_data[238]", "record_data[239]", "record_data[243]", "record_data[244]", "record_data[245]", "record_data[246]", "record_data[247]"]
 reason = "no packet type uses record bits 239 to 196 and 247 to 243, which the packet format ignores"
