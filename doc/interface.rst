@@ -154,11 +154,13 @@ Replay stream
 
 A replay starts when the batch is closed, every record and token ahead has
 reached its decision, every bitmask update is done and every slot's payload
-is complete. It sends one beat for each meshlet-bin pair whose primitive mask
-is not zero. Bins come in ascending index (row*16 + column) and, within a
-bin, meshlets in ascending slot order. Bit t of the mask is set when triangle
-t exists, its indices are below the vertex count, and the bounding box of
-its three vertices' bins contains the bin.
+is complete. The cycle in which it starts once these hold is not specified,
+and neither is the cycle in which ``payload_ready`` falls. It sends one beat
+for each meshlet-bin pair whose primitive mask is not zero. Bins come in
+ascending index (row*16 + column) and, within a bin, meshlets in ascending
+slot order. Bit t of the mask is set when triangle t exists, its indices are
+below the vertex count, and the bounding box of its three vertices' bins
+contains the bin.
 
 With ``replay_ready`` high the replay handles one pair every 64/``TESTERS``
 cycles, 16 with the four testers of the package, pairs with a zero mask
@@ -260,6 +262,13 @@ Where requests meet
        ones.
    * - Configuration packet while the batch is closed or replaying
      - Not taken until the batch opens again.
+   * - Configuration packet applied as the replay of a full batch can
+       start
+     - The order is free. The replay starts in the cycle in which the packet
+       is applied or in the next one. The replay reads no configuration
+       register and the packet reads nothing that the replay writes, so the
+       replay beats are the same either way, and the records after the
+       replay use the new values.
    * - Bin-size token and records in flight
      - Records ahead of the token are divided with the old size and belong
        to the batch that the token closes. The new size holds from the next

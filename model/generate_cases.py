@@ -123,10 +123,12 @@ class CaseBuilder:
                 if dx * dx + dy * dy + dz * dz <= 1.0:
                     break
             x, y, z = cx + r * dx, cy + r * dy, cz + r * dz
-            if z > 1e-6 and abs(x) < 1e30 and abs(y) < 1e30:
+            finite = z > 1e-6 and abs(x) < 1e30 and abs(y) < 1e30
+            if finite:
                 px = self.centre_x + self.scale_x * x / z
                 py = self.centre_y + self.scale_y * y / z
-            else:
+                finite = math.isfinite(px) and math.isfinite(py)
+            if not finite:
                 px = rng.uniform(0, 16 * self.bin_size)
                 py = rng.uniform(0, 16 * self.bin_size)
             fx = min(max(int(math.floor(px * 16)), 0), limit)
@@ -348,6 +350,26 @@ def case_config_between():
     builder.add(Plane(5, fp(0.0), fp(0.0), fp(-1.0), fp(20.0)), gap=0)
     batch_of(8, (0,))
     builder.add(Flush())
+
+    # A packet behind the record that fills the batch, with one more record between them, is
+    # applied in the cycle after that record's decision. Slot 31's short payload is complete by
+    # then, so the replay may start in the same cycle as the packet is applied.
+    builder.add(frustum_planes(1000.0, 1000.0, 960, 540, 0.1, 1000.0)[5], gap=0)
+    for between, packet in (("culled", Projection(fp(1000.0), fp(1000.0), 900, 600, fp(0.1))),
+                            ("survivor", Camera(fp(0.25), fp(0.5), fp(-1.0))),
+                            ("culled", Projection(fp(1000.0), fp(1000.0), 960, 540, fp(0.1)))):
+        config = mirror_config(builder)
+        for _ in range(32):
+            small_meshlet(builder, config, rng, max_bins=1, cone=False, must_survive=True,
+                          triangles=rng.randint(1, 4), vertices=3)
+        if between == "culled":
+            culled_meshlet(builder, rng, "plane", triangles=1, vertices=3)
+        else:
+            small_meshlet(builder, config, rng, max_bins=1, cone=False, must_survive=True,
+                          triangles=1, vertices=3)
+        builder.add(packet, gap=0)
+        batch_of(3)
+        builder.add(Flush())
     stream = builder.decide()
     return builder, all_payload(builder, stream)
 
@@ -531,6 +553,23 @@ def case_fp_special():
     builder.meshlet((1.0, 1.0, 10.0), 0.5, triangles=4, vertices=4)
     builder.add(Projection(fp(1000.0), fp(1000.0), 960, 540, nan))
     builder.meshlet((1.0, 1.0, 10.0), 0.5, triangles=4, vertices=4)
+
+    # infinite first operands of the radius multiplier: sy times a radius below and above one,
+    # and a zero depth in front of a negative near distance, with the planes open
+    for index in range(6):
+        builder.add(Plane(index, 0, 0, 0, 0))
+    builder.add(Projection(fp(1000.0), inf, 960, 540, fp(0.1)))
+    builder.meshlet((1.0, 1.0, 10.0), 0.5, triangles=4, vertices=4)
+    builder.meshlet((1.0, 0.0, 10.0), 0.25, triangles=4, vertices=4)
+    builder.meshlet((-1.0, -2.0, 20.0), 3.0, triangles=4, vertices=4)
+    builder.add(Projection(ninf, ninf, 960, 540, fp(0.1)))
+    builder.meshlet((0.5, -0.5, 10.0), 0.125, triangles=4, vertices=4)
+    builder.add(Projection(fp(1000.0), fp(1000.0), 960, 540, fp(-1.0)))
+    builder.meshlet((1.0, 0.5, 0.5), 0.5, triangles=4, vertices=4)
+    builder.meshlet((-0.5, 0.25, -0.25), 0.25, triangles=4, vertices=4)
+    builder.meshlet((0.0, 0.0, 0.0), 0.0, triangles=4, vertices=4)
+    for plane in frustum_planes(1000.0, 1000.0, 960, 540, 0.1, 1000.0):
+        builder.add(plane)
     builder.add(Projection(fp(1000.0), fp(1000.0), 960, 540, fp(0.1)))
     builder.add(Plane(0, nan, fp(0.0), fp(0.0), fp(0.0)))
     builder.add(Plane(1, fp(0.0), fp(0.0), fp(0.0), inf))
