@@ -1517,7 +1517,9 @@ decision cycle covers them and every culled record.
      - ``replay_ready`` toggled during replays, on the ``boundaries`` case:
        records whose decision or bins change with a single rounding bit
        (plane distances at ties and after cancellation, cone compares at
-       equality, rectangle edges within 1/256 pixel of a bin boundary)
+       equality, rectangle edges within 1/256 pixel of a bin boundary), and
+       cone compares whose two 48-bit products first differ at a chosen bit,
+       for most bits and both signs of the difference
    * - ``+test=full_and_empty``
      - 31 slots taken and then a long run of culled records, full batches
        with overflow, and empty batches. The run fails unless every record

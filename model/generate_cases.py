@@ -910,6 +910,74 @@ def equal_cone_section(builder, rng):
                     boundary_meshlet(builder, fields, axis=(-128, 0, 0), cutoff=cutoff)
 
 
+def cone_fields_for(config, rng, cutoff, l_value, q_value):
+    """A view vector and radius on the -x axis that give exactly L and Q, or None."""
+    l_exact = arith.to_fraction(l_value)
+    radius = Fraction(2) ** (math.floor(math.log2(abs(l_exact))) - 9)
+    view_x = -l_exact - radius
+    rest = arith.to_fraction(q_value) - view_x ** 2
+    if rest <= 0 or arith.from_real(view_x) is None:
+        return None
+    for _ in range(20):
+        view_y = fp(math.sqrt(rng.uniform(0.3, 0.7) * float(rest)))
+        fields = [fp(view_x), view_y, 0, fp(radius)]
+        low = fp(math.sqrt(max(float(rest) - arith.to_float(view_y) ** 2, 1.0))) - 4096
+        high = low + 8192
+        while low < high:
+            middle = (low + high) // 2
+            if arith.lane(fields[0], fields[0], view_y, view_y, middle, middle, 0) < q_value:
+                low = middle + 1
+            else:
+                high = middle
+        fields[2] = low
+        trace = arith.cone_trace(0x80, 0, 0, cutoff, *fields, *config.camera)
+        if trace.l_value != l_value or trace.q_value != q_value:
+            continue
+        _, reason, rectangle = record_survives(config, fields, (-128, 0, 0), cutoff)
+        if reason not in ("", "cone") or rectangle.whole or rectangle.bins > 4:
+            continue
+        return fields
+    return None
+
+
+def near_cone_section(builder, rng):
+    """Cone records whose squared compare first differs at a chosen bit, in both directions.
+
+    L has a random significand or 2^23 + m with m a small number shifted left. Q is an FP32
+    neighbour of 2^14 L^2 / cut^2, so the two products agree down to a low bit, or lies a
+    chosen fraction away for a high bit. Each (bit, direction) is taken once, and the search
+    gives up on those that it does not find. Cutoffs whose square is a power of two leave the
+    low bits of the right-hand product clear, and the others set them.
+    """
+    config = mirror_config(builder)
+    wanted = {(bit, above) for bit in range(47) for above in (True, False)}
+    for cutoff in (64, -64, 127, -127, 5, -5, 1, -1, 100, -100):
+        sign = 1 if cutoff > 0 else -1
+        for _ in range(3000):
+            if not wanted:
+                return
+            if rng.random() < 0.5:
+                significand = (1 << 23) | (rng.randrange(1, 1 << rng.randint(1, 12))
+                                           << rng.randint(0, 11)) & ((1 << 23) - 1)
+            else:
+                significand = rng.randrange(1 << 23, 1 << 24)
+            l_value = pattern(0 if sign > 0 else 1, significand, rng.randint(-21, -19))
+            ideal = Fraction(16384) * arith.to_fraction(l_value) ** 2 / (cutoff * cutoff)
+            nearest = fp(ideal)
+            target = rng.choice(sorted(bit for bit, _ in wanted))
+            apart = fp(ideal * (1 + rng.choice((1, -1)) * Fraction(rng.randrange(1 << 16, 1 << 17),
+                                                                   1 << (16 + 47 - target))))
+            for q_value in (nearest - 1, nearest, nearest + 1, apart):
+                found = cone_class(l_value, q_value, cutoff)
+                if found is None or found not in wanted:
+                    continue
+                fields = cone_fields_for(config, rng, cutoff, l_value, q_value)
+                if fields is None:
+                    continue
+                wanted.discard(found)
+                boundary_meshlet(builder, fields, axis=(-128, 0, 0), cutoff=cutoff)
+
+
 def fixed_edges(fields, config, change=None):
     """Fixed-point edges (1/256 pixel) of a record, with one intermediate optionally changed.
 
@@ -1161,8 +1229,10 @@ def case_boundaries():
     border_section(builder, rng, 228, 16)
     builder.add(Flush())
 
-    # cone compares at exact equality
+    # cone compares at exact equality, and first differing at chosen bits
     equal_cone_section(builder, rng)
+    builder.add(Flush())
+    near_cone_section(builder, rng)
     builder.add(Flush())
     stream = builder.decide()
     return builder, all_payload(builder, stream)
