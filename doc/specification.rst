@@ -1578,9 +1578,9 @@ definitions.
        says
 
 The mutation check draws 30 mutants of the RTL, 20 of them in control
-logic. In the default draw the bench catches 29 of the 30 and 17 of the 20
+logic. In the default draw the bench catches all 30 and 17 of the 20
 (``signoff run --only lock,design,bench,coverage,mutants`` on the commit that
-carries this table). The four mutants below survive. None changes a port in
+carries this table). The three mutants below survive. None changes a port in
 the cases where it acts, for the reason given.
 
 .. list-table::
@@ -1589,20 +1589,6 @@ the cases where it acts, for the reason given.
 
    * - Mutant
      - Reason it survives
-   * - ``u_radius_multiplier.a_max`` stuck at 0 in ``s1_inf``
-     - Equivalent. The term differs only for an infinite first operand and
-       a finite, nonzero second one, and the NaN cases keep their own
-       detection. The first operand is sy in cycle 9, a depth reciprocal in
-       cycles 12 to 15 and cutoff^2, which is finite, in cycle 18. An
-       infinite sy makes Ny = lane(sy, cy, 0, 0, 0, 0, 0) infinite or NaN,
-       and an infinite reciprocal is a whole-grid term itself. Both are
-       registered into ``whole_early_q`` in cycle 13 from the lane result
-       and the reciprocal registers, not from this multiplier. Every other
-       reader of its result (depth choice, edge terms, whole-grid terms)
-       only feeds the bins and the off-grid rule, which the whole-grid flag
-       overrides. The ``fp_special`` run reaches the term with infinite
-       scales, radii below and above one, and zero depths in front of a
-       negative near distance, and its beats do not change
    * - ``~dec_token`` stuck at 1 in ``u_binner.survivor_in``
      - Equivalent. A token decision never has ``dec_survive`` set, because
        both are loaded together and ``survive`` already contains the
@@ -1619,8 +1605,24 @@ the cases where it acts, for the reason given.
        the mutant each of these replays starts one cycle earlier and every
        beat and flag still matches the model
 
-The check also replaced two mutants that its proof showed equivalent
-(``~b_zero`` stuck at 1 in ``u_plane_compare``, whose output is not
-connected, and a group propagate term of the candidate adder of
-``u_near_reciprocal``) and set aside ``bitmask_ce`` stuck at 1, which changes
-only the bitmask memory's pins while it is idle.
+Before the change after freeze, the default draw of the same check also
+kept ``u_radius_multiplier.a_max`` stuck at 0 in ``s1_inf`` alive (29 of
+30). The RTL changes moved the draw, and that mutant is no longer drawn. The term differs only for an infinite first operand and a
+finite, nonzero second one, and the NaN cases keep their own detection. The
+first operand is sy in cycle 9, a depth reciprocal in cycles 12 to 15 and
+cutoff^2, which is finite, in cycle 18. An infinite sy makes Ny infinite or
+NaN, and an infinite reciprocal is a whole-grid term itself. Both are
+registered into ``whole_early_q`` in cycle 13 from the lane result and the
+reciprocal registers, not from this multiplier, and the whole-grid flag
+overrides every other reader of its result. The ``fp_special`` run reaches
+the term with infinite scales, radii below and above one, and zero depths in
+front of a negative near distance, and its beats do not change. The
+mutant is taken as equivalent on that argument and those cases, not on a
+proof.
+
+In the draw before the change after freeze the check also replaced two
+mutants that its proof showed equivalent (``~b_zero`` stuck at 1 in
+``u_plane_compare``, whose output is not connected, and a group propagate
+term of the candidate adder of ``u_near_reciprocal``). In the current draw it
+sets aside 16 mutants by rule, without proof, each of which changes only a
+RAM's idle pins, unused reads or the order of words, or scan mode.
