@@ -33,7 +33,7 @@ else \
 fi
 endef
 
-.PHONY: synth floorplan place pictures cts global-route route eco final gds views signoff ci check-floorplan power-sources early clean
+.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-check views-check-faults signoff ci check-floorplan power-sources early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -68,9 +68,40 @@ gds: final
 	$(call stage,8_gds,$(BUILD_DIR)/7_final.key flow/8_gds.py,$(BUILD_DIR)/7_final.gds,klayout -zz -r flow/8_gds.py)
 
 views: gds
-	$(call stage,9_views,$(BUILD_DIR)/7_final.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(BUILD_DIR)/views/$(DESIGN).lef,\
+	$(call stage,9_views,$(BUILD_DIR)/7_final.key $(BUILD_DIR)/8_gds.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(BUILD_DIR)/views/$(DESIGN).lef,\
 	  $(OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl && \
 	  VIEW_CORNER=slow $(OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/9_views.tcl)
+
+# Each view is read back in the tool that takes it at the top, and every step runs even
+# after another has failed, so that one run lists every problem.
+VIEWS_CHECK := $(BUILD_DIR)/views_check
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+CHECK_STA := sta -no_init -threads 2 -exit
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@status=0; \
+	for corner in slow fast; do \
+	  for step in flat model; do \
+	    echo "views-check: $$step $$corner, log in $(VIEWS_CHECK)/$${step}_$$corner.log"; \
+	    CHECK_CORNER=$$corner $(CHECK_OPENROAD) scripts/views_$$step.tcl > $(VIEWS_CHECK)/$${step}_$$corner.log 2>&1 \
+	      || { grep -E '^(FAIL|Error)' $(VIEWS_CHECK)/$${step}_$$corner.log; echo "views-check: $$step $$corner failed"; status=1; }; \
+	  done; \
+	done; \
+	python3 scripts/views_compare.py || status=1; \
+	$${PYTHON_EXE:-python3} scripts/views_gds.py || status=1; \
+	for mode in func shift; do \
+	  echo "views-check: netlist $$mode, log in $(VIEWS_CHECK)/netlist_$$mode.log"; \
+	  CHECK_MODE=$$mode CHECK_REPORT=$(SIGNOFF_OUT)/report.json $(CHECK_STA) scripts/views_netlist.tcl > $(VIEWS_CHECK)/netlist_$$mode.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(VIEWS_CHECK)/netlist_$$mode.log; echo "views-check: netlist $$mode failed"; status=1; }; \
+	  tail -1 $(VIEWS_CHECK)/netlist_$$mode.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "views check: FAIL"; exit 1; fi; \
+	echo "views check: PASS"
+
+# each check of views-check, seen to fail on a spoilt copy of one view
+views-check-faults:
+	sh scripts/views_faults.sh
 
 pictures: place
 	PICTURE_STAGE=4_place $(PICTURES) flow/pictures.tcl > $(BUILD_DIR)/4_place.pictures.log 2>&1
