@@ -44,7 +44,7 @@ expect() {
 copy pin_side meshlet_binner.lef
 awk '/^  PIN payload_data\[0\]$/ { inside = 1 }
      inside && /LAYER M5/ { sub(/M5/, "M4") }
-     inside && /RECT/ { $0 = "        RECT  178.764 100.008 179.064 100.032 ;"; inside = 0 }
+     inside && /^ +RECT / { $0 = "        RECT  178.764 100.008 179.064 100.032 ;"; inside = 0 }
      { print }' "$views/meshlet_binner.lef" > "$faults/pin_side/meshlet_binner.lef"
 expect pin_side "FAIL  lef: payload_data[0] on east, wanted north" \
   env CHECK_VIEWS="$faults/pin_side" CHECK_OUT="$faults/pin_side" CHECK_CORNER=slow $openroad scripts/views_model.tcl
