@@ -269,7 +269,10 @@ Record packets
 ==============
 
 A record packet is 256 bits on ``record_data``. Its type is in bits
-[255:248], and bits that the type does not use are ignored.
+[255:248], and bits that the type does not use are ignored. FP32 fields are
+IEEE 754 binary32 bit patterns. Coordinates are in view space, with depth
+along +z in front of the camera, and the projection maps a point (x, y, z)
+to pixel (ox + sx*x/z, oy + sy*y/z).
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +336,7 @@ Meshlet (0x01):
      - signed 8-bit, value axis/128
    * - [159:152]
      - Cone cutoff
-     - signed 8-bit, value cutoff/128
+     - signed 8-bit, value cutoff/128; -128 (0x80) turns the cone test off
    * - [183:160]
      - Meshlet ID
      - 24 bits
@@ -387,6 +390,39 @@ Bin size (0x05) carries the bin size B in bits [8:0]. Values from 64 to 256
 pixels are valid, and any other value drops the packet with error flag 0.
 Flush (0x06) has no fields. The axis and cutoff values are exact in FP32,
 and every FP32 field is flushed as it is unpacked.
+
+A plane keeps the points p with nx*px + ny*py + nz*pz + w >= 0, so its normal
+points into the frustum. A record is culled by it when nx*cx + ny*cy + nz*cz
++ w < -r (section `Plane test`_), which is a distance in radii only for a
+normal of unit length. The camera position is used only by the cone test
+(section `Cone test`_). The scales sx and sy are in pixels for a unit of x/z
+and y/z. A sphere whose near depth z - r is at or below the near distance
+covers the whole grid (section `Screen rectangle`_). The projection packet
+is not checked.
+
+After reset every configuration register is zero and the bin size is 64,
+so a stream starts with the six planes, the camera and the projection, and
+with a bin-size packet unless 64 is wanted. Packets take effect in stream
+order (section `Admission and configuration`_). The words below are those of
+the reference model's ``encode_record``, with bit 255 first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Packet
+     - ``record_data``
+   * - Plane 4: normal (0, 0, 1), w = -0.1, the near plane at 0.1
+     - ``02040000 00000000 00000000 00000000 bdcccccd 3f800000 00000000 00000000``
+   * - Camera at the origin
+     - ``03000000 00000000 00000000 00000000 00000000 00000000 00000000 00000000``
+   * - Projection: sx = sy = 1000, ox = 960, oy = 540, near 0.1
+     - ``04000000 00000000 00000000 00000000 3dcccccd 021c03c0 447a0000 447a0000``
+   * - Bin size 128
+     - ``05000000 00000000 00000000 00000000 00000000 00000000 00000000 00000080``
+   * - Meshlet 0x001234: centre (1, -0.5, 10), r = 0.8, no cone test,
+       40 triangles, 30 vertices
+     - ``01000000 00000007 67001234 80000000 3f4ccccd 41200000 bf000000 3f800000``
 
 Beats
 =====

@@ -1,0 +1,572 @@
+=====================================
+Meshlet binner integration reference
+=====================================
+
+The meshlet binner, ``meshlet_binner``, is delivered as a hardened block of
+179.064 x 149.580 um. Each graphics processing cluster holds one instance,
+twelve in the chip. It has one clock, one synchronous reset, four
+valid/ready streams, four error flags and 21 scan chains. Signals route on M1
+to M7 inside the block, M8 and M9 carry only its power grid, and the M9
+straps are its supply pins. The block's behaviour at the ports is given in
+the Meshlet binner interface specification, and the packet and beat formats
+in the Meshlet binner specification, sections Record packets and Beats.
+
+Every figure below names the run that produced it. Run 13 is the latest full
+build in the run table (Runs), and it is not signed off: the sign-off verdict is
+SIGNOFF OPEN with hold misses on port paths (section `Open items`_). Figures
+that rest on the SRAMs' typical-only views are estimates (section
+`Estimates`_).
+
+Views
+=====
+
+``make views`` writes the views from the final database into
+``build/meshlet_binner/views``, and ``make views-check`` reads each of them
+back in the tool that takes it at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``meshlet_binner.gds``
+     - Layout, top cell ``meshlet_binner``. The ten SRAM cells
+       (``fakeram7_256x32``, ``fakeram7_64x256``) are placed but empty,
+       because the kit ships no layout for them.
+   * - ``meshlet_binner.lef``
+     - Abstract: size, signal pins, supply pins on the M9 straps, and
+       obstructions on M1 to M9 over the whole block except a band of
+       0.133 um along its south edge, which a routing halo at the top
+       should cover.
+   * - ``meshlet_binner_slow.lib``, ``meshlet_binner_fast.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF, for setup (read with
+       ``read_liberty -max``).
+   * - ``meshlet_binner_slow_early.lib``, ``meshlet_binner_fast_early.lib``
+     - The same models with each output's clock-to-output arc on its early
+       path, for hold (read with ``read_liberty -min``).
+   * - ``meshlet_binner.v``
+     - Netlist after scan insertion and layout, with the scan ports, without
+       tap, fill and decap cells.
+   * - ``meshlet_binner.spef``
+     - Parasitics of the final layout, one set for every corner.
+   * - ``meshlet_binner.func.sdc``, ``meshlet_binner.shift.sdc``
+     - Constraints of the functional and scan-shift modes as the timer
+       reads them. Port delays refer to a register clock pin inside the
+       block, so these files serve flat timing of the block's netlist.
+
+Each timing model is written in a session of its own, so that the fast model
+does not take the slow clock-to-output delays, and without a driving cell on
+any port, because the writer counts the clock port's driver into every arc.
+The inputs get a fixed transition instead: 30 ps at ``clk``, and at the data
+inputs the median transition that the specification's driver gives at their
+pins (14 ps at SS, 7 ps at FF in run 13), since the setup and hold arcs are
+single values. The Liberty header names both. The clock-to-output tables are
+set to the block's own arrival from its registers at the specified 4 fF
+load, and output pins carry no capacitance of their own, because the
+writer's arcs came out up to 12 ps high and its output pins carried the
+block's wire to the pin a second time (up to 58 ps on ``scan_out`` at SS in
+run 13). The models carry the block's clock insertion as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs on ``clk``, so a top with propagated clocks
+times the ports from the clock at the block's pin. With ideal clocks,
+OpenSTA takes that insertion out of every arc. The models carry no on-chip
+variation (section `Model accuracy`_).
+
+A top reads the models of one corner as
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max meshlet_binner_slow.lib
+   read_liberty -corner slow -min meshlet_binner_slow_early.lib
+
+Ports
+=====
+
+The handshake of each stream and the order and content of its transfers are
+given in the Meshlet binner interface specification, sections Transfers,
+Record stream, Survivor stream, Payload stream, Replay stream and Error
+flags. Signal pins are 0.024 um wide and 0.3 um deep, on M4 on the west and
+east edges and on M5 on the north edge. Positions are in um from the block's
+lower left corner, as placed in run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 8 7 17 14 14
+
+   * - Ports
+     - Dir
+     - Width
+     - Edge
+     - Layer
+     - Position (um)
+     - Max delay (ps)
+     - Peer
+   * - ``record_valid``, ``record_data``
+     - in
+     - 1, 256
+     - west
+     - M4
+     - y 96.44 to 145.60
+     - input 450
+     - dispatcher
+   * - ``record_ready``
+     - out
+     - 1
+     - west
+     - M4
+     - y 96.25
+     - output 450
+     - dispatcher
+   * - ``survivor_valid``, ``survivor_data``
+     - out
+     - 1, 32
+     - west
+     - M4
+     - y 86.94 to 93.08
+     - output 450
+     - dispatcher
+   * - ``survivor_ready``
+     - in
+     - 1
+     - west
+     - M4
+     - y 86.75
+     - input 450
+     - dispatcher
+   * - ``payload_valid``, ``payload_data``
+     - in
+     - 1, 128
+     - north
+     - M5
+     - x 77.15 to 101.72
+     - input 650
+     - dispatcher
+   * - ``payload_ready``
+     - out
+     - 1
+     - north
+     - M5
+     - x 101.92
+     - output 650
+     - dispatcher
+   * - ``replay_valid``, ``replay_data``
+     - out
+     - 1, 96
+     - east
+     - M4
+     - y 129.13 to 147.56
+     - output 500
+     - raster setup
+   * - ``replay_ready``
+     - in
+     - 1
+     - east
+     - M4
+     - y 128.94
+     - input 500
+     - raster setup
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - M4
+     - y 74.80
+     -
+     - cluster clock tree
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - M4
+     - y 74.03
+     - input 500
+     - cluster reset
+   * - ``error_flags``
+     - out
+     - 4
+     - west
+     - M4
+     - y 68.22 to 68.80
+     - output 500
+     - status
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 21
+     - west
+     - M4
+     - y 1.98 to 6.01
+     - input 500
+     - test
+   * - ``scan_out``
+     - out
+     - 21
+     - west
+     - M4
+     - y 6.20 to 10.04
+     - output 500
+     - test
+
+The delays are the specification's port budgets in mode ``func`` (Meshlet
+binner specification, section Timing). They count from the mean clock arrival at the block's registers,
+which the cluster's tree aligns with its own registers (section Clock_). An
+input delay is the latest arrival of the signal at the pin after that edge,
+so the block keeps the rest of the period. An output delay is the time that
+the receiver needs before the next edge, so the block's output must arrive
+that much before it. Every minimum delay is 0: an input must not change at
+the pin before the clock edge at the block's registers, and an output may
+change right after it. Inputs are specified with a ``BUFx4_ASAP7_75t_L``
+driver and outputs with a 4 fF load. In mode ``shift`` every port has 5,000
+ps both ways.
+
+The payload return crosses the cluster with no retiming flops. Its 650 ps
+budget leaves the block 350 ps for data and for ready, so the dispatcher's
+clock-to-output and the channel to the north pins must take at most 650 ps,
+and so must the channel back from ``payload_ready`` with the dispatcher's
+setup.
+
+Every input lands in a flop with at most one gate in front of it, and every
+output leaves a flop, so no path runs through the block from an input to an
+output. ``record_data`` bits 196 to 239 and 243 to 247 are not read by any
+packet type and have no timing arc.
+
+Clock
+=====
+
+``clk`` runs at 1.0 GHz in mode ``func`` and at 100 MHz in mode ``shift``,
+with 30 ps of setup and 8 ps of hold uncertainty. The block's tree drives
+9,330 clock pins: the flops, the clock gates and the ten SRAMs. The port
+budgets count from the mean clock arrival at the block's registers, so the
+cluster's tree must balance the block's ``clk`` pin one insertion delay
+ahead of the cluster's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (run 13)
+     - SS
+     - TT
+     - FF
+   * - Insertion delay from the ``clk`` pin to the mean register, with a
+       30 ps transition at the pin (ps)
+     - 250.5
+     -
+     - 155.6
+   * - The same with a ``BUFx4_ASAP7_75t_L`` driving the pin, as sign-off
+       measures it (ps)
+     - 269.1
+     - 200.5
+     - 162.2
+   * - Port registers, largest distance from that mean (ps)
+     - 32.6
+     - 27.4
+     - 25.4
+   * - Clock tree path in the models, rise, early to late (ps)
+     - 190.7 to 296.0
+     -
+     - 120.7 to 191.7
+   * - Capacitance of the ``clk`` pin in the models (fF)
+     - 14.1
+     -
+     - 15.0
+
+The first row comes from ``make views-check`` on run 13's layout, the second
+and third from sign-off (``clock_arrival_clk_func_*``, ``port_skew``), which
+holds the port registers within 50 ps of the mean. The clock tree path
+spans every clock pin, the SRAMs' included. The largest skew between any two
+registers of the block is 92.6 ps, and the worst clock-pin transition inside
+it is 42.3 ps at TT. The models assume a 30 ps transition at ``clk``, and
+the cluster's tree should deliver about that. A slower edge adds to the
+insertion delay, as the driver of the second row does.
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``, with a 500 ps input
+budget. It must be low for at least three consecutive sampled edges. There is
+one clock domain, so a reset clears the whole block: configuration registers
+to zero, bin size 64, batch open and empty, queues empty, ``error_flags``
+zero. The SRAM contents survive and are unused.
+
+The ports are held in reset one edge ahead of the logic behind them and
+released one edge after it, so no transfer completes while that logic is in
+reset. With e0 the first edge that samples ``rst_n`` low and r0 the first
+that samples it high again, ``record_ready``, ``payload_ready``,
+``survivor_valid`` and ``replay_valid`` are low from the cycle after e1 to
+the cycle after r0+2, transfers at e0 and e1 are lost, and the first
+transfer can complete at r0+4. The Meshlet binner interface specification,
+section Reset, and the Meshlet binner specification, section Reset, give the
+edges in full.
+
+Scan
+====
+
+Every flop is a scan flop, in 21 chains stitched by clock leaf. Each chain
+starts behind a buffer at its ``scan_in`` pin and ends at its ``scan_out``
+pin. The scan flops (``SDFHx1_ASAP7_75t_L`` and its larger sizes) have only an
+inverted output, so a chain of odd length shifts its data out inverted.
+``make scan-shift`` shifted a pattern through every chain of run 13's final
+netlist and found these lengths, 9,320 flops in all:
+
+=====  =====  ============
+Chain  Flops  Output
+=====  =====  ============
+0      445    inverted
+1      445    inverted
+2      445    inverted
+3      432    not inverted
+4      455    inverted
+5      445    inverted
+6      440    not inverted
+7      441    inverted
+8      447    inverted
+9      446    not inverted
+10     438    not inverted
+11     444    not inverted
+12     447    inverted
+13     446    not inverted
+14     446    not inverted
+15     450    not inverted
+16     442    not inverted
+17     423    inverted
+18     456    not inverted
+19     436    not inverted
+20     451    inverted
+=====  =====  ============
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths and
+inversions follow the layout and change with every run, so a test program
+takes them from the shift simulation of the run that it tests.
+
+``scan_en`` selects the mode and must be static within each: 0 in ``func``
+(functional operation and scan capture) and 1 in ``shift``, at 100 MHz.
+``scan_en`` is also the test enable of every clock gate, so all gates are
+open in shift. The block's own layout timed ``scan_en`` with ten cycles of
+the functional clock, so the top must change it only between modes, with at
+least 10 ns between the change and the next shift or capture edge. The
+SRAMs' chip enables are held low while ``scan_en`` is high. The SRAMs
+themselves are not on any chain.
+
+Above the block the chains can be joined to the cluster's chains or fed from
+a compressor. In shift the ports have 5,000 ps of budget for setup and, as
+in ``func``, none for hold: ``scan_in`` must not change before the clock
+edge at the block's registers, and a flop of the cluster that captures
+``scan_out`` is checked for hold against the early models. A cluster chain
+flop on the tree that is balanced to the block (section Clock_) needs no
+lockup latch at the boundary, but its hold is checked like any other (the
+``scan_in`` miss under `Open items`_).
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (run 13, workload run, TT)
+     - Value
+   * - Power of one instance
+     - 52.7 mW
+   * - of which the ten SRAMs
+     - 44.9 mW
+   * - of which the clock tree
+     - 2.6 mW
+   * - of which leakage
+     - 1.4 mW
+   * - Twelve instances
+     - 632.5 mW
+   * - Static IR drop, VDD
+     - 0.80% (5.6 mV)
+   * - Static IR drop, VSS
+     - 1.42% (9.96 mV)
+
+The power comes from the testbench's sustained workload run at 1.0 GHz
+(``+test=workload``), with the activity of a simulation without cell delays,
+so glitch power is left out. The SRAMs' share rests on their views and on the
+1.5 mW for each 256x32 macro and 3 mW for the 64x256 that the sign-off
+configuration assigns them, so it and the drop are estimates. The drop is measured at TT (0.7 V) and peaks at the
+triangle bank ``g_bank[2]`` in the south-east.
+
+The specification allows 3% of drop on each rail. A top's own drop adds to
+the block's, so the top's grid and bumps have 2.2% of VDD and 1.58% of VSS
+left at the block's straps, on the bump plan below.
+
+The grid is a mesh of 2.0 um straps at a 7.2 um pitch on M8 (horizontal)
+and M9 (vertical), VDD and VSS alternating, joined through M7 to straps on
+M5 and M6 and to the cell rails. The M9 straps are the supply pins, 24 of
+VDD and 25 of VSS, from y = 1.071 to 148.509 um. The M8 straps lie under an
+obstruction.
+
+The chip's bump plan is not known yet. Sign-off's IR analysis assumed 16 um
+supply pads placed directly on the M9 straps, each feeding the straps of its
+net under it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Rail
+     - Pads
+     - Pad centres x (um)
+     - Pad centres y (um)
+   * - VDD
+     - 12
+     - 30.08, 73.28, 116.48, 159.68
+     - 25, 75, 125
+   * - VSS
+     - 10
+     - 8.68, 48.28, 91.48, 134.68, 174.28
+     - 50, 100
+
+That is 43.2 um between pads across and 50 um up for each rail, with the
+rails staggered. The top must provide bumps at that density or feed the M9
+straps as well, or the drop must be analysed again with its plan.
+
+Timing exceptions
+=================
+
+The constraints hold no false path, no clock group and no disabled arc.
+Every exception is in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - Constraint
+     - Mode
+     - Reason
+     - What it asks of the top
+   * - ``set_case_analysis 0 scan_en``
+     - ``func``
+     - Functional operation and scan capture run with ``scan_en`` low.
+     - Hold ``scan_en`` at 0 throughout functional mode and capture.
+   * - ``set_case_analysis 1 scan_en``
+     - ``shift``
+     - Scan shift holds ``scan_en`` high, which selects every scan input
+       and opens every clock gate.
+     - Hold ``scan_en`` at 1 throughout shift.
+   * - ``set_multicycle_path 10 -setup``, ``9 -hold``, from ``scan_en``
+     - layout only
+     - The layout flow leaves ``scan_en`` free, so that shift paths get hold
+       repair, and gives its paths ten cycles.
+     - Change ``scan_en`` only between modes, at least 10 ns before the
+       next active edge.
+   * - ``set_timing_derate`` of 0.90 and 1.10 on the SRAM cells
+     - both
+     - The SRAM views are typical only, so their delays get 10% where the
+       cells get 5%.
+     - None. Paths through SRAMs stay inside the block.
+
+The timing models were written from the layout form of the functional
+constraints, so they carry the scan ports' arcs too. Their ``scan_en`` arcs
+are plain one-cycle checks, which the top's case analysis switches off.
+
+Model accuracy
+==============
+
+``make views-check`` times a wrapper with one instance of the block on the
+models at SS and FF, with the specification's port budgets, and compares
+every port with flat timing of the routed database at the same corner, one
+corner a session. It fails when a port's setup or hold slack or its
+clock-to-output arrival differs by more than 5 ps without derates. In run 13
+every port was within 1.6 ps at both corners.
+
+A top that applies its 5% on-chip variation to the instance scales the
+clock-to-output arcs and the clock tree path, but not the setup and hold
+arcs, which lump the block's data path and its clock path into one number.
+With the constraints' derates on both sides, the outputs still agree within
+0.1 ps, and the inputs come out optimistic. The table gives the difference
+in slack, the model less flat timing, over each group's ports (run 13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Inputs
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - ``record_valid``, ``record_data``
+     - 12.2 to 20.1
+     - 18.8 to 19.7
+     - 6.0 to 11.1
+     - 10.9 to 12.9
+   * - ``survivor_ready``
+     - 30.6
+     - 24.6
+     - 16.8
+     - 14.1
+   * - ``payload_valid``, ``payload_data``
+     - 9.5 to 17.8
+     - 17.1 to 20.5
+     - 5.8 to 10.1
+     - 10.2 to 12.7
+   * - ``replay_ready``
+     - 15.8
+     - 16.9
+     - 7.6
+     - 11.8
+   * - ``rst_n``
+     - 25.0
+     - 23.8
+     - 13.9
+     - 13.8
+   * - ``scan_in``
+     - 13.3 to 20.9
+     - 15.3 to 22.5
+     - 8.5 to 12.2
+     - 9.3 to 13.1
+
+A top that times the block from the models must therefore add margin on the
+checks at the block's inputs, for instance as clock uncertainty on the
+instance's ``clk`` pin, which reaches only those checks: 31 ps of setup and
+25 ps of hold at SS, 17 ps and 14 ps at FF. Alternatively it times the
+block flat with the netlist and SPEF. The table is in
+``build/meshlet_binner/views_check/compare.txt`` after ``make views-check``.
+
+Estimates
+=========
+
+The SRAMs' Liberty views (``fakeram7_256x32``, ``fakeram7_64x256``) are
+typical only, and sign-off scales their delays by 10% where the cells get
+5%. Every figure that rests on them is an estimate: the slack of the paths
+into and out of the SRAMs, the models' clock tree path, which spans the
+SRAMs' clock pins too, the SRAMs' power and the IR drop. The port arcs and the
+insertion delay start and end at flops and use the cells' own SS and FF
+views, with the SRAMs only as loads on the clock tree.
+
+Open items
+==========
+
+Run 13 ends SIGNOFF OPEN. Every check other than slack passes or has nothing
+to judge, and the pending list holds one row, ``meshlet_binner:slack``, for
+the hold miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 32 40
+
+   * - Corner
+     - Worst hold
+     - Endpoints
+     - Path
+   * - SS
+     - -10.8 ps
+     - 2 of 19,194
+     - ``scan_in[5]`` to the scan input of
+       ``u_binner.u_descriptors.g_slot[20].id_q[18]``
+   * - TT
+     - -4.8 ps
+     - 2
+     - the same path
+   * - FF
+     - -5.7 ps
+     - 9
+     - ``replay_ready`` to ``u_replay.pop_q``
+
+Both paths start at a port, so until they are repaired the top must deliver
+``replay_ready`` at least 5.7 ps and ``scan_in`` at least 10.8 ps after the
+clock edge at the block's registers, rather than the 0 ps of the budget.
+The ECO stage that would repair them in the layout is not written yet.
+Setup is met in both modes at every corner (worst +20.5 ps at SS).

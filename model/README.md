@@ -1,0 +1,98 @@
+# Meshlet binner reference model
+
+The reference model is a Python package, `mlb_model`, that computes what the
+meshlet binner sends on its survivor and replay streams and which error flags
+it sets, for a record stream and the payload returned for it. It follows the
+Meshlet binner specification bit for bit, in particular the sections Record
+packets, Beats, Arithmetic and Batches, and it defines the packet format
+that a driver builds. It does not model cycle timing: it gives the order and
+content of every beat, and the testbench checks the timing rules.
+
+It needs Python 3.8 or later and nothing outside the standard library. The
+commands below run from the root of the repository and need neither the
+flow nor any other tool.
+
+| File | Contents |
+|---|---|
+| `mlb_model/packets.py` | encoding and decoding of records, configuration packets and beats |
+| `mlb_model/arith.py` | FP32 operations, the dot-product lane, the plane and cone tests, the screen rectangle |
+| `mlb_model/binner.py` | cull decisions, batches, payload writer, bitmask and replay; `run_case` |
+| `generate_cases.py` | the testbench cases in `tests/cases` |
+| `tests/` | unit tests of the model and a check that `tests/cases` matches the generator |
+
+## Tests
+
+    python3 -m unittest discover -s model/tests -t .
+
+## Building packets
+
+A record is a 256-bit integer. FP32 fields are given as bit patterns, which
+`arith.from_real` makes from a Python float with the block's rounding.
+
+    python3 - <<'EOF'
+    from model.mlb_model import arith, packets
+    from model.mlb_model.packets import BinSize, Camera, Meshlet, Plane, Projection
+    fp = arith.from_real
+    stream = [
+        Plane(4, fp(0.0), fp(0.0), fp(1.0), fp(-0.1)),
+        Camera(fp(0.0), fp(0.0), fp(0.0)),
+        Projection(fp(1000.0), fp(1000.0), 960, 540, fp(0.1)),
+        BinSize(128),
+        Meshlet(fp(1.0), fp(-0.5), fp(10.0), fp(0.8), meshlet_id=0x1234, triangles=40, vertices=30),
+    ]
+    for packet in stream:
+        print("%064x" % packets.encode_record(packet))
+    EOF
+
+`packets.decode_record` turns a word back into a packet, and
+`encode_payload(slot, triangles, vertices)` gives the header, triangle and
+vertex beats of one survivor's payload, with triangles as (i0, i1, i2) and
+vertices as (x, y) in unsigned 12.4.
+
+## Running a case
+
+`binner.run_case(words, payload)` takes the record words and the payload as
+(after, beat) pairs, where a beat may be offered once `after` survivor beats
+have been taken. It returns the survivor beats, the replay beats with their
+pair indices, and the error flags. This runs the stored case `short` and
+compares it with the expected output that the testbench uses:
+
+    python3 - <<'EOF'
+    from model.mlb_model import binner
+
+    def read(name):
+        with open("tests/cases/short/%s.mem" % name) as file:
+            return [int(line, 16) for line in file if line.strip() and not line.startswith("//")]
+
+    words = [word & ((1 << 256) - 1) for word in read("records")]
+    payload = [(word >> 144, word & ((1 << 128) - 1)) for word in read("payload")]
+    result = binner.run_case(words, payload)
+    replay = [(pair << 96) | beat for pair, beat in result.replay]
+    print("survivors", len(result.survivors), result.survivors == read("survivors"))
+    print("replay beats", len(replay), replay == read("replay"))
+    print("error flags %x" % result.error_flags)
+    EOF
+
+A stream whose outcome would depend on timing, such as payload for a batch
+that is offered before that batch's first survivor beat, raises
+`binner.OrderError`.
+
+## Testbench cases
+
+    python3 model/generate_cases.py
+
+rewrites every case in `tests/cases` and prints a line for each. A case is a
+folder of hexadecimal files, one word a line, read by the testbench with
+`$readmemh`:
+
+| File | Word |
+|---|---|
+| `records.mem` | {gap[15:0], record[255:0]}: idle cycles before the record is offered, and the record |
+| `payload.mem` | {after[15:0], gap[15:0], beat[127:0]}: survivor beats to wait for, idle cycles, and the beat |
+| `survivors.mem` | expected survivor beat[31:0] |
+| `replay.mem` | {pair[15:0], beat[95:0]}: pair index within its replay, and the expected beat |
+| `meta.mem` | counts of records, payload beats, survivor beats and replay beats, then the error flags and the pair count |
+
+The generated files are committed. `tests/test_cases.py` fails when they
+differ from what the generator writes, so run the generator after every
+change to the model or to a case.
