@@ -121,7 +121,7 @@ signoff: views check-floorplan
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) scan-shift reset-x-netlist fanout-slvt || status=1; \
+	$(MAKE) -k scan-shift reset-x-netlist fanout-slvt views-check || status=1; \
 	exit $$status
 
 ci:
