@@ -1,38 +1,330 @@
 source flow/common.tcl
-read_stage 6_route
 
-# The database is written before extraction, which drops the router's patches.
-write_stage 6_eco
+# The settings stay in this stage, so that a change here leaves the earlier stages'
+# keys alone. The routed database is large, so every session of the stage keeps to
+# six threads. The hold margin covers the step from the repair's view, in which new
+# nets have no wires, to the extraction of their routing.
+set eco_threads 6
+set eco_hold_margin_ps 10
+set eco_route_attempts 4
+set_thread_count $eco_threads
+
+# Extraction rewrites every wire of the block and drops the router's patches (run 13:
+# 3.3 million wire entries became 0.6 million). It therefore runs in sessions of its
+# own, on the routed database before the repair and on the written database after it.
+proc run_session {name script} {
+  global build eco_threads
+  set file [open $build/$name.tcl w]
+  puts $file "source flow/common.tcl\nset_thread_count $eco_threads\n$script"
+  close $file
+  set status [catch {exec openroad -no_init -no_splash -threads $eco_threads -exit $build/$name.tcl >& $build/$name.log}]
+  puts "eco: session $name ended with status $status, log in $build/$name.log"
+  return $status
+}
+
+proc extract_session {name stage} {
+  global build
+  run_session $name [subst -nocommands {
+    read_db $build/$stage.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules
+    write_spef $build/$name.spef
+  }]
+}
 
 proc read_extraction {name} {
-  global build platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/$name.spef
+  global build
   read_spef -corner slow $build/$name.spef
   read_spef -corner fast $build/$name.spef
 }
 
-# extracted timing of the routed database
+proc timing_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    dict set figures $corner setup [sta::worst_slack -max -corner $corner]
+    dict set figures $corner hold [sta::worst_slack -min -corner $corner]
+    tee -quiet -variable log [list report_checks -path_delay min -scenes $corner -group_path_count 1000 -slack_max 0 -format end]
+    dict set figures $corner hold_endpoints [regexp -all {VIOLATED} $log]
+  }
+  tee -quiet -variable log {report_check_types -max_slew -violators -scenes slow}
+  dict set figures slew [regexp -all {VIOLATED} $log]
+  return $figures
+}
+
+proc report_timing {} {
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 12 -format end
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+  }
+}
+
+# extracted timing before
 # The constraints are read after the parasitics, so that the port budgets count
 # from the same clock arrivals as at sign-off.
-define_process_corner -ext_model_index 0 X
-read_extraction 6_eco
+if {[extract_session 6_eco.before 6_route]} {
+  error "eco: extraction of the routed database failed"
+}
+read_stage 6_route
+read_extraction 6_eco.before
 set ::clock_tree_built 1
 read_constraints
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-report_checks -path_delay min -scenes slow -group_path_count 10 -format end
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
-report_check_types -max_slew -violators -scenes slow
+set before [timing_figures]
+report_timing
+puts "eco: before $before"
 
-set file [open $build/6_eco.rpt w]
-foreach corner {slow fast} {
-  puts $file [format "%s setup worst slack %.1f ps, hold worst slack %.1f ps" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+# cells and nets before repair
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set placement([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-tee -quiet -variable log {report_check_types -max_slew -violators -scenes slow}
-puts $file "slow max slew violations [regexp -all {VIOLATED} $log]"
+foreach net [$block getNets] {
+  set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set connections([$net getName]) [lsort [concat $terms [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+set_dont_use $layout_dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# slew and hold repair
+# New nets are timed without wires until they are routed, so slew is repaired
+# under the limit by the stage's margin.
+if {[dict get $before slew] > 0} {
+  repair_design -slew_margin $slew_margin_pct
+}
+# Plain buffers are barred while the delay cells are freed, because repair_timing
+# takes BUFx2 whenever it may and its chains crowded the vertex memory's pins.
+set buffers [get_lib_cells {*/BUF*}]
+set_dont_use $buffers
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 2
+unset_dont_use $buffers
+set_dont_use $layout_dont_use_cells
+set_dont_use $hold_delay_cells
+
+# legalisation of new and resized cells
+set added {}
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placement($name)]} {
+    dict incr added [[$inst getMaster] getName]
+  } elseif {[lindex $placement($name) 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
+puts "eco: $added_count cells added ($added), $resized resized"
+
+# wires off changed nets
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placement($name)]
+      && $placement($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set now [lsort [concat $terms [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  if {![info exists connections($name)] || $connections($name) ne $now} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets to route: [dict keys $changed]"
+global_route -end_incremental -congestion_report_file $build/6_eco.congestion.rpt
+write_db $build/6_eco.placed.odb
+
+# detailed route
+# The router takes every regular net in each pass of a block as large as this one,
+# which costs an hour a pass on six threads even when only a few nets lack wires.
+# Every net that keeps its wires is therefore held as a special net, with its shapes
+# as special wires, so that the router sees them as fixed metal and routes only the
+# nets without wires. The path iterator leaves out the router's patches, which are
+# read from a DEF of the same database. The special wires are removed again before
+# the database is written, and the nets keep their own wires.
+# The router can stop with DRT-1231 on a pin of a net that was not changed, when
+# the wiring of the nets beside it leaves the pin no access point. Those nets lose
+# their wires too and the route starts again.
+set route_script {
+  read_db $build/6_eco.placed.odb
+  set block [ord::get_db_block]
+  foreach name $reroute {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # patches of the held nets
+  write_def $build/6_eco.held.def
+  set file [open $build/6_eco.held.def]
+  set in_nets 0
+  set net ""
+  set patches {}
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    } elseif {[regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  close $file
+  file delete $build/6_eco.held.def
+
+  # held nets as special wires
+  set tech [ord::get_db_tech]
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set element [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $element]} {
+        set shape [$element cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    set name [$net getName]
+    if {[dict exists $patches $name]} {
+      foreach patch [dict get $patches $name] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+  }
+  puts "eco: [llength $held] nets held, [llength [join [dict values $patches]]] patches"
+
+  detailed_route -output_drc $build/6_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  foreach net $held {
+    $net destroySWires
+    $net clearSpecial
+  }
+  write_db $build/6_eco.odb
+}
+set reroute {}
+set routed 0
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+  set status [run_session 6_eco.route$attempt "[list set reroute $reroute]\n$route_script"]
+  set file [open $build/6_eco.route$attempt.log]
+  set log [read $file]
+  close $file
+  puts [join [regexp -all -inline -line {^.*DRT-(?:0195|0199|1231).*$} $log] \n]
+  if {!$status} {
+    set routed 1
+    break
+  }
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\][^P\n]*Pin (\S+)} $log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $reroute} {
+      lappend blocked [[$iterm getNet] getName]
+    }
+  }
+  if {![llength $blocked]} {
+    break
+  }
+  puts "eco: route $attempt stopped on pins without access, rerouting [llength $blocked] more nets: $blocked"
+  lappend reroute {*}$blocked
+}
+if {!$routed} {
+  error "eco: detailed route failed, see $build/6_eco.route$attempt.log"
+}
+set file [open $build/6_eco.drc.rpt]
+set route_violations [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "eco: $route_violations routing violations left"
+
+# extracted timing after
+if {[extract_session 6_eco 6_eco]} {
+  error "eco: extraction of the repaired database failed"
+}
+run_session 6_eco.after [subst -nocommands {
+  read_stage 6_eco
+  read_spef -corner slow $build/6_eco.spef
+  read_spef -corner fast $build/6_eco.spef
+  set ::clock_tree_built 1
+  read_constraints
+  set figures {}
+  foreach corner {slow fast} {
+    dict set figures \$corner setup [sta::worst_slack -max -corner \$corner]
+    dict set figures \$corner hold [sta::worst_slack -min -corner \$corner]
+    tee -quiet -variable log [list report_checks -path_delay min -scenes \$corner -group_path_count 1000 -slack_max 0 -format end]
+    dict set figures \$corner hold_endpoints [regexp -all {VIOLATED} \$log]
+    report_checks -path_delay min -scenes \$corner -group_path_count 12 -format end
+    report_checks -path_delay max -scenes \$corner -group_path_count 5 -format end
+  }
+  tee -quiet -variable log {report_check_types -max_slew -violators -scenes slow}
+  dict set figures slew [regexp -all {VIOLATED} \$log]
+  set file [open $build/6_eco.after w]
+  puts \$file \$figures
+  close \$file
+}]
+set file [open $build/6_eco.after]
+set after [read $file]
 close $file
 
-# No repair is made here yet. Cells added to the routed database need an incremental
-# route, and after global_route -end_incremental the router takes every net again on
-# top of the existing wiring (815,514 violations at 30% of its first pass in run 13).
+set file [open $build/6_eco.rpt w]
+puts $file [format "%-32s %10s %10s" "" before after]
+foreach corner {slow fast} {
+  foreach check {setup hold} {
+    puts $file [format "%-32s %10.1f %10.1f" "$corner $check worst slack ps" \
+      [dict get $before $corner $check] [dict get $after $corner $check]]
+  }
+  puts $file [format "%-32s %10d %10d" "$corner hold failing endpoints" \
+    [dict get $before $corner hold_endpoints] [dict get $after $corner hold_endpoints]]
+}
+puts $file [format "%-32s %10d %10d" "slow max slew violations" [dict get $before slew] [dict get $after slew]]
+puts $file "cells added $added_count ($added), resized $resized"
+puts $file "nets routed again [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
+puts $file "routing violations $route_violations"
+close $file
+puts [exec cat $build/6_eco.rpt]
