@@ -171,7 +171,7 @@ write_db $build/6_eco.placed.odb
 # The router can stop with DRT-1231 on a pin of a net that was not changed, when
 # the wiring of the nets beside it leaves the pin no access point. Those nets lose
 # their wires too and the route starts again.
-set route_script {
+set access_script {
   read_db $build/6_eco.placed.odb
   set block [ord::get_db_block]
   foreach name $reroute {
@@ -180,6 +180,17 @@ set route_script {
       odb::dbWire_destroy $wire
     }
   }
+  pin_access
+  write_db $build/6_eco.access.odb
+}
+
+# The router crashes on writing its access points (signal 11 in
+# dbITerm::setAccessPoint) when it finds them with the held nets special, and it
+# keeps the nets of a session's pin_access as they were then. The access points
+# are therefore found in a session of their own and read by the router.
+set route_script {
+  read_db $build/6_eco.access.odb
+  set block [ord::get_db_block]
 
   # patches of the held nets
   write_def $build/6_eco.held.def
@@ -242,7 +253,7 @@ set route_script {
   }
   puts "eco: [llength $held] nets held, [llength [join [dict values $patches]]] patches"
 
-  detailed_route -output_drc $build/6_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -no_pin_access -output_drc $build/6_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
   foreach net $held {
     $net destroySWires
@@ -253,7 +264,10 @@ set route_script {
 set reroute {}
 set routed 0
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  set status [run_session 6_eco.route$attempt "[list set reroute $reroute]\n$route_script"]
+  if {[run_session 6_eco.access$attempt "[list set reroute $reroute]\n$access_script"]} {
+    error "eco: pin access failed, see $build/6_eco.access$attempt.log"
+  }
+  set status [run_session 6_eco.route$attempt $route_script]
   set file [open $build/6_eco.route$attempt.log]
   set log [read $file]
   close $file
