@@ -167,7 +167,8 @@ write_db $build/6_eco.placed.odb
 # as special wires, so that the router sees them as fixed metal and routes only the
 # nets without wires. The path iterator leaves out the router's patches, which are
 # read from a DEF of the same database. The special wires are removed again before
-# the database is written, and the nets keep their own wires.
+# the database is written. The router's writer drops the wires of special nets, so
+# each held net's own wire is detached while it routes and attached again after.
 # The router can stop with DRT-1231 on a pin of a net that was not changed, when
 # the wiring of the nets beside it leaves the pin no access point. Those nets lose
 # their wires too and the route starts again.
@@ -249,15 +250,20 @@ set route_script {
     }
     $net clearGuides
     $net setSpecial
-    lappend held $net
+    $wire detach
+    lappend held $net $wire
   }
-  puts "eco: [llength $held] nets held, [llength [join [dict values $patches]]] patches"
+  puts "eco: [expr {[llength $held] / 2}] nets held, [llength [join [dict values $patches]]] patches"
 
   detailed_route -no_pin_access -output_drc $build/6_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-  foreach net $held {
+  foreach {net wire} $held {
     $net destroySWires
     $net clearSpecial
+    $wire attach $net
+    if {[$net getWire] eq "NULL"} {
+      error "eco: [$net getName] lost its wires"
+    }
   }
   write_db $build/6_eco.odb
 }
