@@ -72,6 +72,23 @@ set before [timing_figures]
 report_timing
 puts "eco: before $before"
 
+# A routed database that meets hold and slew is passed on as it is, because the
+# route below costs about 45 minutes however few nets it takes.
+if {[dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [dict get $before slew] == 0} {
+  write_stage 6_eco
+  file copy -force $build/6_eco.before.spef $build/6_eco.spef
+  set file [open $build/6_eco.rpt w]
+  foreach corner {slow fast} {
+    puts $file [format "%s setup worst slack %.1f ps, hold worst slack %.1f ps" $corner \
+      [dict get $before $corner setup] [dict get $before $corner hold]]
+  }
+  puts $file "slow max slew violations 0"
+  puts $file "no repair: hold and slew met on the extracted routed database"
+  close $file
+  puts "eco: hold and slew met, database passed on unchanged"
+  exit
+}
+
 # cells and nets before repair
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
