@@ -4,7 +4,10 @@ Runs
 Slack is setup at SS and hold at FF, in ps, with total negative slack in ns.
 The signoff rows are the sign-off run's extracted timing on the routed
 database, and their DRC figure is the router's violation count. The DR row of
-run 13 is the ECO stage's extraction of the routed database.
+run 13 is the ECO stage's extraction of the routed database. Run 14 is the
+global-route stage alone on run 13's clock-tree database, run 15 placement
+and clock tree on run 13's floorplan, and run 17 the ECO repair of run 13's
+routed database, signed off for routing, LVS and slack alone.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -32,4 +35,14 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 13     4         route (GR)   0.0         0.0       +10.0     0                14,577 (56%)      Second full pass
 13     4         route (DR)   +20.5       0.0       -5.7                 0     14,577 (56%)      Second full pass
 13     4         signoff      +20.5       0.0       -5.7      0          0     14,577 (56%)      Second full pass
+14     4         route (GR)   0.0         0.0       +9.8      0                14,642 (56%)      Hold by class
+15     4         placement    +2.6        0.0       -11.9     0                14,156 (54%)      Cloning and constant flops
+15     4         clock tree   +1.3        0.0       +9.5                       14,604 (56%)      Cloning and constant flops
+16     4         synthesis                                                     12,923            Cloning and constant flops
+17     4         signoff      +20.5       0.0       +7.2                 0     14,584 (56%)      ECO hold repair
+18     4         synthesis                                                     12,923            Third full pass
+18     4         placement    +22.1       0.0       -11.6     0                13,897 (53%)      Third full pass
+18     4         clock tree   +1.0        0.0       +9.7                       14,371 (55%)      Third full pass
+18     4         route (GR)   +0.1        0.0       +15.0     0                14,445 (55%)      Third full pass
+18     4         route (DR)                                                    not finished      Third full pass
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
