@@ -138,6 +138,27 @@ Every timing item of sign-off passed in both modes at the three corners, and
 LVS passed. The slack check failed only on the pending row for hold, which
 then had nothing left to cover. The repair cost no setup.
 
+Worst paths of run 17 at sign-off (functional mode, slacks in ns):
+
+.. code-block:: text
+
+   SS setup  u_cull.near_select_q -> u_cull.u_radius_multiplier.s1_rows[8]/D        +0.0205
+   SS hold   scan_in[18] -> u_unpacker.in_data_q[139]/SI                            +0.0143
+   FF setup  payload_valid -> u_payload.u_input_gate.u_icg                          +0.1672
+   FF hold   payload_valid -> u_payload.beat_valid_q/D                              +0.0072
+
+   FF hold, data path
+     0.1501 v input external delay  (reference u_unpacker.in_data_q[65]/CLK)
+     0.1647 v input129/Y (BUFx2_ASAP7_75t_L)
+     0.2064 v hold9694/Y (HB4xp67_ASAP7_75t_R)
+     0.2202 v u_payload.beat_valid_q$_SDFF_PN0_/D
+   FF hold, capture
+     0.2001 ^ u_payload.beat_valid_q$_SDFF_PN0_/CLK  (six delaybuf stages, then the register tree)
+     0.2130   data required time (8 ps uncertainty, 4.8 ps library hold)
+
+The capture register is clocked 50 ps after the reference register that the
+port budget counts from, which is what the ECO stage's delay cell makes up.
+
 Not done
 --------
 
