@@ -1271,6 +1271,10 @@ a port or written to a memory.
        simulation.
      - No cell, because synthesis reads no assertion.
 
+``make row-masks`` proves with Yosys ``sat`` that every booth-row bit left out
+by ``ROW_HELD`` in ``mlb_fp_mul`` and by ``PAIR_HELD`` in ``mlb_fp_lane`` equals,
+for every input, the constant that the register stage puts in its place.
+
 Placement
 ---------
 
