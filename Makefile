@@ -126,6 +126,7 @@ signoff: views check-floorplan
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -D build=$(BUILD_DIR) --out build/signoff/ci
+	$(MAKE) row-masks
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

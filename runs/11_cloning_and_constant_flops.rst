@@ -49,8 +49,8 @@ Run 13's synthesis kept 201 flops whose D input is tied to a constant,
 because ``opt -keepdc`` does not remove them. The RTL now holds only the bits
 that can change (the specification's freeze note lists them). The booth row
 bits that were left out were each proved constant for any digits with Yosys
-``sat``; those proofs were run outside the repository and are not part of
-its checks.
+``sat``. ``make row-masks`` now repeats that proof from the RTL's own masks,
+in CI, and fails on a copy with one mask bit dropped.
 
 ====================================  ==============  ===============
 Synthesis                             Run 13          Run 16

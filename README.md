@@ -118,7 +118,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/meshlet_binner.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`,
+`make row-masks` (the proof that the multiplier row bits left out of their
+registers are constant), `signoff run --early` on the placed database, and
+`scripts/check_floorplan.tcl`,
 the project's own check of utilization, keep-outs, pin sides, macro places and
 orientations, routing layers and scan chains. It takes about 20 minutes.
 
@@ -196,9 +198,10 @@ project's own is needed; signoff's own slew check covers the clock tree.
   their clock gates and payload divide registers, up to 29 ps after the mean
   arrival at FF) come from the clock tree's balancing of gated branches, which
   is unchanged.
-- The booth row bits left out of the multiplier registers were proved
-  constant with Yosys `sat` outside the repository; the bench covers them,
-  but no committed proof does.
+- `make row-masks` proves only the multiplier row masks. The other bits
+  removed after the freeze (bank word, survivor beat, cone axis, cutoff
+  square and adder guard bits) rest on the bench and the comparison with
+  the RTL.
 - The timing models lump data and clock paths into one arc, so with the 5%
   derates on both sides a top that times the block from them reads inputs up
   to 31 ps (setup) and 25 ps (hold) optimistic at SS (doc/integration.rst).
