@@ -568,5 +568,11 @@ the hold miss:
 Both paths start at a port, so until they are repaired the top must deliver
 ``replay_ready`` at least 5.7 ps and ``scan_in`` at least 10.8 ps after the
 clock edge at the block's registers, rather than the 0 ps of the budget.
-The ECO stage that would repair them in the layout is not written yet.
 Setup is met in both modes at every corner (worst +20.5 ps at SS).
+
+The flow's ECO stage now repairs these paths with delay cells on the
+extracted routed database. On run 13's database (run 17) sign-off then
+passed every timing item, with hold at +14.3 ps at SS and +7.2 ps at FF.
+Run 18 carries that stage, the RTL changed after the freeze and the
+global-route hold margins, and its views will replace these figures once it
+has been signed off.
