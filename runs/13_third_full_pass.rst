@@ -51,8 +51,20 @@ The router holds about 29 GB at this size, and a sign-off check of run 17
 and a trial route of the ECO stage were run beside it on the same machine.
 make was started again at 17:23 from the route stage, in the same checkout
 moved to commit e37aa5d, which changes only the ECO stage, the views and
-the documents; every earlier stage was up to date. No other run shares the
-machine with the router from then on.
+the documents; every earlier stage was up to date. From then on only a CI
+trial at low priority shared the machine with the router. Started again, the
+router repeated its passes exactly and went further:
+
+=======  ============  ============
+Pass     Run 13        Run 18
+=======  ============  ============
+1        22,159        21,905
+2        3,954         4,063
+3        3,222         3,490
+=======  ============  ============
+
+Each pass took 35 to 45 minutes on twelve threads. The fourth pass was
+running at 19:21, 2 hours after the restart.
 
 Not reached
 -----------
