@@ -61,10 +61,11 @@ Pass     Run 13        Run 18
 1        22,159        21,905
 2        3,954         4,063
 3        3,222         3,490
+4        97            190
 =======  ============  ============
 
-Each pass took 35 to 45 minutes on twelve threads. The fourth pass was
-running at 19:21, 2 hours after the restart.
+The first three passes took 35 to 45 minutes each on twelve threads. The
+fifth pass was running at 19:39, 2 hours 16 minutes after the restart.
 
 Not reached
 -----------
