@@ -67,10 +67,16 @@ Pass     Run 13        Run 18
 The first three passes took 35 to 45 minutes each on twelve threads. The
 fifth pass was running at 19:39, 2 hours 16 minutes after the restart.
 
-Not reached
------------
+End of the run
+--------------
 
-The detailed route, the ECO stage, the final stage, the GDS, the views and
-the sign-off run of run 18 had not ended when this record was written, so
-no extracted timing, DRC, LVS, IR or power figure of the new RTL exists yet.
-The latest sign-off figures remain run 13's.
+The session that ran it ended at 19:39 with the router in its fifth pass,
+and the run ended with it. Its route was started once more at the next
+session's start, from the same cached global-route database, and stopped
+after a minute, in favour of run 19 (runs/14_release_run.rst): a clean
+checkout with an empty build folder, so that the release figures come from
+one uninterrupted ``make signoff``. Run 19's synthesis, placement, clock
+tree and global-route databases are byte for byte those of run 18 (compared
+with ``cmp``), so run 18's stage figures above stand for both.
+
+No extracted timing, DRC, LVS, IR or power figure came from run 18.
