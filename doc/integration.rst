@@ -233,9 +233,10 @@ Clock
 =====
 
 ``clk`` runs at 1.0 GHz in mode ``func`` and at 100 MHz in mode ``shift``,
-with 30 ps of setup and 8 ps of hold uncertainty. The block's tree drives
-9,330 clock pins: the flops, the clock gates and the ten SRAMs. The port
-budgets count from the mean clock arrival at the block's registers, so the
+with 30 ps of setup and 8 ps of hold uncertainty. In run 13 the block's tree
+drives 9,330 clock pins, those of the 9,320 flops and the ten SRAMs, which is
+the count that sign-off gives. The 127 clock gates sit inside the tree and
+are not part of that count. The port budgets count from the mean clock arrival at the block's registers, so the
 cluster's tree must balance the block's ``clk`` pin one insertion delay
 ahead of the cluster's own registers.
 
