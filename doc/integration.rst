@@ -275,9 +275,13 @@ The first row comes from ``make views-check`` on run 13's layout, the second
 and third from sign-off (``clock_arrival_clk_func_*``, ``port_skew``), which
 holds the port registers within 50 ps of the mean. The clock tree path
 spans every clock pin, the SRAMs' included. The largest skew between any two
-registers of the block is 92.6 ps, and the worst clock-pin transition inside
-it is 42.3 ps at TT. The models assume a 30 ps transition at ``clk``, and
-the cluster's tree should deliver about that. A slower edge adds to the
+registers of the block is 92.6 ps. Sign-off measures the clock transition at
+TT only, where the worst at the flops' 9,320 clock pins is 42.3 ps. Neither
+sign-off nor the project's own checks measure it at SS or FF. At those
+corners the clock pins are covered only by sign-off's general slew check,
+which holds every pin to the library's 320 ps limit. The models assume a
+30 ps transition at ``clk``, and the cluster's tree should deliver about
+that. A slower edge adds to the
 insertion delay, as the driver of the second row does.
 
 Reset
