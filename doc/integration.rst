@@ -525,8 +525,10 @@ in slack, the model less flat timing, over each group's ports (run 13):
 
 A top that times the block from the models must therefore add margin on the
 checks at the block's inputs, for instance as clock uncertainty on the
-instance's ``clk`` pin, which reaches only those checks: 31 ps of setup and
-25 ps of hold at SS, 17 ps and 14 ps at FF. Alternatively it times the
+instance's ``clk`` pin, which reaches only those checks. The margin must
+cover the largest difference in the table, rounded up to the next
+picosecond, which gives 31 ps of setup and 25 ps of hold at SS, and 17 ps
+and 15 ps at FF. Alternatively it times the
 block flat with the netlist and SPEF. The table is in
 ``build/meshlet_binner/views_check/compare.txt`` after ``make views-check``.
 
