@@ -403,29 +403,38 @@ VDD and 25 of VSS, from y = 1.071 to 148.509 um. The M8 straps lie under an
 obstruction.
 
 The chip's bump plan is not known yet. Sign-off's IR analysis assumed 16 um
-supply pads placed directly on the M9 straps, each feeding the straps of its
-net under it:
+supply pads centred as below, directly over the M9 straps. Each pad feeds
+every M9 strap of its net that lies under it, at points 2 um apart along the
+strap over the pad's height, and these points are the sources that the
+sign-off configuration gives the analysis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 36 36
+   :widths: 10 10 32 16 32
 
    * - Rail
      - Pads
      - Pad centres x (um)
      - Pad centres y (um)
+     - M9 straps fed by each pad
    * - VDD
      - 12
-     - 30.08, 73.28, 116.48, 159.68
+     - 29.88, 73.08, 116.28, 159.48
      - 25, 75, 125
+     - 3
    * - VSS
      - 10
-     - 8.68, 48.28, 91.48, 134.68, 174.28
+     - 5.08, 48.28, 91.48, 134.68, 177.88
      - 50, 100
+     - 3, and 2 at x 5.08 and 177.88
 
-That is 43.2 um between pads across and 50 um up for each rail, with the
-rails staggered. The top must provide bumps at that density or feed the M9
-straps as well, or the drop must be analysed again with its plan.
+The pad centres are 43.2 um apart across and 50 um up for each rail, with
+the rails staggered. The VSS pads at x 5.08 and 177.88 reach past the west
+and east edges of the block, so each of them feeds only two straps. Their
+sources are centred at x 8.68 and 174.28, 39.6 um from those of the next VSS
+pad, where every other pad's sources lie 43.2 um from its neighbours'. The
+top must provide bumps at that density or feed the M9 straps as well, or the
+drop must be analysed again with its plan.
 
 Timing exceptions
 =================
