@@ -16,8 +16,10 @@ configuration in the north-west, triangle banks against the east edge, vertex
 memory and bitmask memory on the south edge.
 
 **Status: not signed off.** The latest sign-off is run 13's (SIGNOFF OPEN,
-28 checks passed, hold open on 11 input-port and scan-link endpoints by up to
-10.8 ps; runs/09_second_full_pass.rst). Since then the ECO stage repairs
+28 checks passed, hold open by up to 10.8 ps on 11 endpoints, which are two
+`scan_in` port paths at SS and, at FF, the same two, the `replay_ready` input
+and six register paths in the payload writer; runs/09_second_full_pass.rst).
+Since then the ECO stage repairs
 hold on the extracted routed database and routes only the nets that it
 changed. On run 13's database that repair (run 17) gave +14.3 ps of hold at
 SS and +7.2 ps at FF, and sign-off passed every timing item in both modes
