@@ -11,11 +11,15 @@ straps are its supply pins. The block's behaviour at the ports is given in
 the Meshlet binner interface specification, and the packet and beat formats
 in the Meshlet binner specification, sections Record packets and Beats.
 
+.. run19:
+
 Every figure below names the run that produced it. Run 13 is the latest full
-build in the run table (Runs), and it is not signed off: the sign-off verdict is
-SIGNOFF OPEN with hold misses on port paths (section `Open items`_). Figures
-that rest on the SRAMs' typical-only views are estimates (section
-`Estimates`_).
+build in the run table (Runs) that reached sign-off, and it is not signed
+off. Its verdict is SIGNOFF OPEN, with hold misses at every corner (section
+`Open items`_). The release figures come from run 19, a ``make signoff``
+from a clean checkout with an empty build folder, and take the place of run
+13's in this document. Figures that rest on the SRAMs' typical-only views
+are estimates (section `Estimates`_).
 
 Views
 =====
@@ -352,6 +356,8 @@ least 10 ns between the change and the next shift or capture edge. The
 SRAMs' chip enables are held low while ``scan_en`` is high. The SRAMs
 themselves are not on any chain.
 
+.. run19:
+
 Above the block the chains can be joined to the cluster's chains or fed from
 a compressor. In shift the ports have 5,000 ps of budget for setup and, as
 in ``func``, none for hold: ``scan_in`` must not change before the clock
@@ -555,9 +561,12 @@ views, with the SRAMs only as loads on the clock tree.
 Open items
 ==========
 
-Run 13 ends SIGNOFF OPEN. Every check other than slack passes or has nothing
-to judge, and the pending list holds one row, ``meshlet_binner:slack``, for
-the hold miss:
+.. run19:
+
+Run 13 ended SIGNOFF OPEN. Every check other than slack passed or had
+nothing to judge, and hold missed at every corner:
+
+.. run19:
 
 .. list-table::
    :header-rows: 1
@@ -581,14 +590,23 @@ the hold miss:
      - 9
      - ``replay_ready`` to ``u_replay.pop_q``
 
-Both paths start at a port, so until they are repaired the top must deliver
+.. run19:
+
+Both worst paths start at a port. On run 13's layout the top must deliver
 ``replay_ready`` at least 5.7 ps and ``scan_in`` at least 10.8 ps after the
-clock edge at the block's registers, rather than the 0 ps of the budget.
-Setup is met in both modes at every corner (worst +20.5 ps at SS).
+clock edge at the block's registers, rather than the 0 ps of the budget. Six
+of the nine FF endpoints are register paths inside the payload writer
+(``u_payload.beat_q`` to its divide registers, worst -2.3 ps), which no
+input timing at the top can cover. Setup is met in both modes at every corner
+(worst +20.5 ps at SS).
+
+.. run19:
 
 The flow's ECO stage now repairs these paths with delay cells on the
 extracted routed database. On run 13's database (run 17) sign-off then
 passed every timing item, with hold at +14.3 ps at SS and +7.2 ps at FF.
-Run 18 carries that stage, the RTL changed after the freeze and the
-global-route hold margins, and its views will replace these figures once it
-has been signed off.
+These misses were the only row of the pending list, which is now empty.
+Run 19 carries the ECO stage, the RTL changed after the freeze and the
+global-route hold margins, and its sign-off gives the release figures and
+the block's open items. Run 18 was ended during its detailed route, before
+any sign-off, and run 19 replaces it.
