@@ -238,11 +238,12 @@ Clock
 
 ``clk`` runs at 1.0 GHz in mode ``func`` and at 100 MHz in mode ``shift``,
 with 30 ps of setup and 8 ps of hold uncertainty. In run 13 the block's tree
-drives 9,330 clock pins, those of the 9,320 flops and the ten SRAMs, which is
-the count that sign-off gives. The 127 clock gates sit inside the tree and
-are not part of that count. The port budgets count from the mean clock arrival at the block's registers, so the
-cluster's tree must balance the block's ``clk`` pin one insertion delay
-ahead of the cluster's own registers.
+drives 9,330 clock pins, those of the 9,320 flops and the ten SRAMs, which
+is the count that sign-off gives. The 127 clock gates sit inside the tree
+and are not part of that count. The port budgets count from the mean clock
+arrival at the block's registers, so the cluster's tree must balance the
+block's ``clk`` pin one insertion delay ahead of the cluster's own
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -277,16 +278,16 @@ ahead of the cluster's own registers.
 
 The first row comes from ``make views-check`` on run 13's layout, the second
 and third from sign-off (``clock_arrival_clk_func_*``, ``port_skew``), which
-holds the port registers within 50 ps of the mean. The clock tree path
-spans every clock pin, the SRAMs' included. The largest skew between any two
+holds the port registers within 50 ps of the mean. The clock tree path spans
+every clock pin, the SRAMs' included. The largest skew between any two
 registers of the block is 92.6 ps. Sign-off measures the clock transition at
 TT only, where the worst at the flops' 9,320 clock pins is 42.3 ps. Neither
 sign-off nor the project's own checks measure it at SS or FF. At those
 corners the clock pins are covered only by sign-off's general slew check,
 which holds every pin to the library's 320 ps limit. The models assume a
 30 ps transition at ``clk``, and the cluster's tree should deliver about
-that. A slower edge adds to the
-insertion delay, as the driver of the second row does.
+that. A slower edge adds to the insertion delay, as the driver of the second
+row does.
 
 Reset
 =====
@@ -543,9 +544,9 @@ checks at the block's inputs, for instance as clock uncertainty on the
 instance's ``clk`` pin, which reaches only those checks. The margin must
 cover the largest difference in the table, rounded up to the next
 picosecond, which gives 31 ps of setup and 25 ps of hold at SS, and 17 ps
-and 15 ps at FF. Alternatively it times the
-block flat with the netlist and SPEF. The table is in
-``build/meshlet_binner/views_check/compare.txt`` after ``make views-check``.
+and 15 ps at FF. Alternatively it times the block flat with the netlist and
+SPEF. The table is in ``build/meshlet_binner/views_check/compare.txt`` after
+``make views-check``.
 
 Estimates
 =========
