@@ -6,6 +6,7 @@ source flow/common.tcl
 # nets have no wires, to the extraction of their routing.
 set eco_threads 6
 set eco_hold_margin_ps 10
+set eco_setup_margin_ps 5
 set eco_route_attempts 4
 set_thread_count $eco_threads
 
@@ -48,6 +49,8 @@ proc timing_figures {} {
   }
   tee -quiet -variable log {report_check_types -max_slew -violators -scenes slow}
   dict set figures slew [regexp -all {VIOLATED} $log]
+  tee -quiet -variable log [list report_checks -path_delay max -scenes slow -group_path_count 1000 -slack_max 0 -format end]
+  dict set figures slow setup_endpoints [regexp -all {VIOLATED} $log]
   return $figures
 }
 
@@ -56,6 +59,8 @@ proc report_timing {} {
     report_checks -path_delay min -scenes $corner -group_path_count 12 -format end
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
   }
+  # the worst setup path in full, for the run record
+  report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1
 }
 
 # extracted timing before
@@ -72,9 +77,10 @@ set before [timing_figures]
 report_timing
 puts "eco: before $before"
 
-# A routed database that meets hold and slew is passed on as it is, because the
-# route below costs about 45 minutes however few nets it takes.
-if {[dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [dict get $before slew] == 0} {
+# A routed database that meets setup, hold and slew is passed on as it is, because
+# the route below costs about 45 minutes however few nets it takes.
+if {[dict get $before slow setup] >= 0 && [dict get $before fast setup] >= 0
+    && [dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [dict get $before slew] == 0} {
   write_stage 6_eco
   file copy -force $build/6_eco.before.spef $build/6_eco.spef
   set file [open $build/6_eco.rpt w]
@@ -83,9 +89,9 @@ if {[dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [d
       [dict get $before $corner setup] [dict get $before $corner hold]]
   }
   puts $file "slow max slew violations 0"
-  puts $file "no repair: hold and slew met on the extracted routed database"
+  puts $file "no repair: setup, hold and slew met on the extracted routed database"
   close $file
-  puts "eco: hold and slew met, database passed on unchanged"
+  puts "eco: setup, hold and slew met, database passed on unchanged"
   exit
 }
 
@@ -111,6 +117,15 @@ global_route -start_incremental
 # under the limit by the stage's margin.
 if {[dict get $before slew] > 0} {
   repair_design -slew_margin $slew_margin_pct
+}
+# Setup misses that appear only with the routed wires (run 19: three payload beat
+# registers, -2.7 ps at SS) are repaired by sizing and threshold swaps alone, which
+# keep every net's connections, so that only the resized cells' nets are routed
+# again. The repair runs before the hold repair, which then keeps the setup slack.
+if {[dict get $before slow setup] < 0 || [dict get $before fast setup] < 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap
+  puts "eco: setup after sizing [format %.1f [sta::worst_slack -max -corner slow]] ps at SS"
 }
 # Plain buffers are barred while the delay cells are freed, because repair_timing
 # takes BUFx2 whenever it may and its chains crowded the vertex memory's pins.
@@ -341,6 +356,8 @@ run_session 6_eco.after [subst -nocommands {
   }
   tee -quiet -variable log {report_check_types -max_slew -violators -scenes slow}
   dict set figures slew [regexp -all {VIOLATED} \$log]
+  tee -quiet -variable log [list report_checks -path_delay max -scenes slow -group_path_count 1000 -slack_max 0 -format end]
+  dict set figures slow setup_endpoints [regexp -all {VIOLATED} \$log]
   set file [open $build/6_eco.after w]
   puts \$file \$figures
   close \$file
@@ -359,6 +376,8 @@ foreach corner {slow fast} {
   puts $file [format "%-32s %10d %10d" "$corner hold failing endpoints" \
     [dict get $before $corner hold_endpoints] [dict get $after $corner hold_endpoints]]
 }
+puts $file [format "%-32s %10d %10d" "slow setup failing endpoints" \
+  [dict get $before slow setup_endpoints] [dict get $after slow setup_endpoints]]
 puts $file [format "%-32s %10d %10d" "slow max slew violations" [dict get $before slew] [dict get $after slew]]
 puts $file "cells added $added_count ($added), resized $resized"
 puts $file "nets routed again [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
