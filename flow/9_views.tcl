@@ -66,7 +66,21 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
       }
     }
   }
+  # An output tied to a constant cell has no arc (survivor_data[31:29], zero by the
+  # packet format). Every other output must have all four arrivals.
+  set tied {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend tied [$bterm getName]
+      }
+    }
+  }
+  puts "views: outputs tied to a constant, without arcs: [lsort -dictionary $tied]"
   foreach port [all_outputs] {
+    if {[get_full_name $port] in $tied} {
+      continue
+    }
     foreach key {max,rise max,fall min,rise min,fall} {
       if {![dict exists $arrivals [get_full_name $port] $key]} {
         error "views: [get_full_name $port] has no $key path from a register"
