@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 build = os.environ["BUILD_DIR"]
@@ -30,6 +31,27 @@ unbounded = 1e6
 
 def base(port):
     return port.split("[")[0]
+
+
+def tied_outputs():
+    """Outputs that the netlist view drives from a tie cell: they have no arc."""
+    path = os.path.join(build, "views", "meshlet_binner.v")
+    if not os.path.exists(path):
+        sys.exit("views compare: %s is missing" % path)
+    tie_nets = set()
+    assigns = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*TIE(HI|LO)\S*\s+\S+\s*\(\.(H|L)\((\S+?)\)\);", line)
+            if match:
+                tie_nets.add(match.group(3))
+            match = re.match(r"\s*assign\s+(\S+)\s*=\s*(\S+?);", line)
+            if match:
+                assigns[match.group(1)] = match.group(2)
+    return {port for port, net in assigns.items() if net in tie_nets}
+
+
+tied = tied_outputs()
 
 
 def read(path, tag):
@@ -74,6 +96,12 @@ def compare(tag, failures):
                     row += ["", "", ""]
                     continue
                 pairs = [(flat[port].get(key), model[port].get(key), port) for port in ports]
+                # An output tied to a constant has an arc in neither view; any other
+                # output without one fails, and so does a tied output with one.
+                for a, b, port in pairs:
+                    if key.startswith("arrival") and port in tied and (a is not None or b is not None):
+                        failures.append("%s: %s is tied to a constant but has %s" % (corner, port, key))
+                pairs = [(a, b, port) for a, b, port in pairs if not (port in tied and a is None and b is None)]
                 if any(a is None or b is None for a, b, _ in pairs):
                     failures.append("%s: %s lacks %s on some port" % (corner, label, key))
                     row += ["-", "-", "-"]
@@ -119,6 +147,8 @@ text = "Without derates (checked, within %.1f ps):\n%s\n\nWith the constraints' 
 text += "\nWorst slacks and arrivals of each group in ps, at the specification's budgets. The diff is the model\n"
 text += "less flat timing, from the lowest to the highest over the group's ports.\n"
 text += "Not compared: scan_en (ten cycles in the flat constraints, one in the wrapper).\n"
+text += "Outputs tied to a constant in the netlist view, without clock-to-output arcs: %s\n" % (
+    ", ".join(sorted(tied)) if tied else "none")
 print(text)
 with open(os.path.join(out, "compare.txt"), "w") as file:
     file.write(text)
