@@ -23,9 +23,12 @@ proc run_session {name script} {
   return $status
 }
 
+# The session's own script and log take the suffix .extract, since the extraction
+# of the written database is named 6_eco, and a log of that name would overwrite
+# the stage's own log while make still writes to it (run 20).
 proc extract_session {name stage} {
   global build
-  run_session $name [subst -nocommands {
+  run_session $name.extract [subst -nocommands {
     read_db $build/$stage.odb
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules
