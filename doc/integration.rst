@@ -11,15 +11,13 @@ straps are its supply pins. The block's behaviour at the ports is given in
 the Meshlet binner interface specification, and the packet and beat formats
 in the Meshlet binner specification, sections Record packets and Beats.
 
-.. run19:
-
-Every figure below names the run that produced it. Run 13 is the latest full
-build in the run table (Runs) that reached sign-off, and it is not signed
-off. Its verdict is SIGNOFF OPEN, with hold misses at every corner (section
-`Open items`_). The release figures come from run 19, a ``make signoff``
-from a clean checkout with an empty build folder, and take the place of run
-13's in this document. Figures that rest on the SRAMs' typical-only views
-are estimates (section `Estimates`_).
+Every figure below names the run that produced it. Run 20 is the latest
+full build in the run table (Runs), and the block is not signed off. Its
+verdict is SIGNOFF FAIL, because the routing and DRC checks found three M3
+corner-spacing markers (section `Open items`_). Release 1.0 is not declared,
+because run 20 did not give SIGNOFF PASS and was not one uninterrupted
+``make signoff`` from an empty build folder. Figures that rest on the SRAMs'
+typical-only views are estimates (section `Estimates`_).
 
 Views
 =====
@@ -41,8 +39,8 @@ back in the tool that takes it at the top.
    * - ``meshlet_binner.lef``
      - Abstract: size, signal pins, supply pins on the M9 straps, and
        obstructions on M1 to M9 over the whole block except a band of
-       0.133 um along its south edge, which a routing halo at the top
-       should cover.
+       0.256 um along its south edge (run 20), which a routing halo at the
+       top should cover.
    * - ``meshlet_binner_slow.lib``, ``meshlet_binner_fast.lib``
      - Timing models at SS (0.63 V, 100 C) and FF, for setup (read with
        ``read_liberty -max``).
@@ -91,7 +89,7 @@ given in the Meshlet binner interface specification, sections Transfers,
 Record stream, Survivor stream, Payload stream, Replay stream and Error
 flags. Signal pins are 0.024 um wide and 0.3 um deep, on M4 on the west and
 east edges and on M5 on the north edge. Positions are in um from the block's
-lower left corner, as placed in run 13.
+lower left corner, as placed in run 20.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +235,8 @@ Clock
 =====
 
 ``clk`` runs at 1.0 GHz in mode ``func`` and at 100 MHz in mode ``shift``,
-with 30 ps of setup and 8 ps of hold uncertainty. In run 13 the block's tree
-drives 9,330 clock pins, those of the 9,320 flops and the ten SRAMs, which
+with 30 ps of setup and 8 ps of hold uncertainty. In run 20 the block's tree
+drives 9,275 clock pins, those of the 9,265 flops and the ten SRAMs, which
 is the count that sign-off gives. The 127 clock gates sit inside the tree
 and are not part of that count. The port budgets count from the mean clock
 arrival at the block's registers, so the cluster's tree must balance the
@@ -249,7 +247,7 @@ registers.
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run 13)
+   * - Figure (run 20)
      - SS
      - TT
      - FF
@@ -260,28 +258,28 @@ registers.
      - 155.6
    * - The same with a ``BUFx4_ASAP7_75t_L`` driving the pin, as sign-off
        measures it (ps)
-     - 269.1
-     - 200.5
-     - 162.2
+     - 281.5
+     - 208.6
+     - 167.8
    * - Port registers, largest distance from that mean (ps)
-     - 32.6
-     - 27.4
-     - 25.4
+     - 28.5
+     - 20.5
+     - 16.2
    * - Clock tree path in the models, rise, early to late (ps)
-     - 190.7 to 296.0
+     - 223.7 to 320.2
      -
-     - 120.7 to 191.7
+     - 136.1 to 208.7
    * - Capacitance of the ``clk`` pin in the models (fF)
-     - 14.1
+     - 14.8
      -
-     - 15.0
+     - 15.8
 
-The first row comes from ``make views-check`` on run 13's layout, the second
+The first row comes from ``make views-check`` on run 20's layout, the second
 and third from sign-off (``clock_arrival_clk_func_*``, ``port_skew``), which
 holds the port registers within 50 ps of the mean. The clock tree path spans
 every clock pin, the SRAMs' included. The largest skew between any two
-registers of the block is 92.6 ps. Sign-off measures the clock transition at
-TT only, where the worst at the flops' 9,320 clock pins is 42.3 ps. Neither
+registers of the block is 67.4 ps. Sign-off measures the clock transition at
+TT only, where the worst at the flops' 9,265 clock pins is 49.9 ps. Neither
 sign-off nor the project's own checks measure it at SS or FF. At those
 corners the clock pins are covered only by sign-off's general slew check,
 which holds every pin to the library's 320 ps limit. The models assume a
@@ -315,33 +313,33 @@ Every flop is a scan flop, in 21 chains stitched by clock leaf. Each chain
 starts behind a buffer at its ``scan_in`` pin and ends at its ``scan_out``
 pin. The scan flops (``SDFHx1_ASAP7_75t_L`` and its larger sizes) have only an
 inverted output, so a chain of odd length shifts its data out inverted.
-``make scan-shift`` shifted a pattern through every chain of run 13's final
-netlist and found these lengths, 9,320 flops in all:
+``make scan-shift`` shifted a pattern through every chain of run 20's final
+netlist and found these lengths, 9,265 flops in all:
 
 =====  =====  ============
 Chain  Flops  Output
 =====  =====  ============
 0      445    inverted
-1      445    inverted
-2      445    inverted
-3      432    not inverted
-4      455    inverted
-5      445    inverted
-6      440    not inverted
+1      436    not inverted
+2      443    inverted
+3      440    not inverted
+4      437    inverted
+5      444    not inverted
+6      443    inverted
 7      441    inverted
-8      447    inverted
-9      446    not inverted
-10     438    not inverted
-11     444    not inverted
-12     447    inverted
-13     446    not inverted
-14     446    not inverted
-15     450    not inverted
-16     442    not inverted
-17     423    inverted
-18     456    not inverted
-19     436    not inverted
-20     451    inverted
+8      445    inverted
+9      435    inverted
+10     444    not inverted
+11     437    inverted
+12     442    not inverted
+13     443    inverted
+14     445    inverted
+15     438    not inverted
+16     440    not inverted
+17     447    inverted
+18     434    not inverted
+19     443    inverted
+20     443    inverted
 =====  =====  ============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths and
@@ -357,16 +355,15 @@ least 10 ns between the change and the next shift or capture edge. The
 SRAMs' chip enables are held low while ``scan_en`` is high. The SRAMs
 themselves are not on any chain.
 
-.. run19:
-
 Above the block the chains can be joined to the cluster's chains or fed from
 a compressor. In shift the ports have 5,000 ps of budget for setup and, as
 in ``func``, none for hold: ``scan_in`` must not change before the clock
 edge at the block's registers, and a flop of the cluster that captures
 ``scan_out`` is checked for hold against the early models. A cluster chain
 flop on the tree that is balanced to the block (section Clock_) needs no
-lockup latch at the boundary, but its hold is checked like any other (the
-``scan_in`` miss under `Open items`_).
+lockup latch at the boundary, but its hold is checked like any other. In
+run 20 the block met hold in both modes at every corner with this 0 ps
+budget, on the ``scan_in`` paths too.
 
 Power
 =====
@@ -375,29 +372,30 @@ Power
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (run 13, workload run, TT)
+   * - Figure (run 20, workload run, TT)
      - Value
    * - Power of one instance
-     - 52.7 mW
+     - 52.8 mW
    * - of which the ten SRAMs
-     - 44.9 mW
+     - 44.8 mW
    * - of which the clock tree
      - 2.6 mW
    * - of which leakage
      - 1.4 mW
    * - Twelve instances
-     - 632.5 mW
+     - 633.4 mW
    * - Static IR drop, VDD
-     - 0.80% (5.6 mV)
+     - 0.84% (5.9 mV)
    * - Static IR drop, VSS
-     - 1.42% (9.96 mV)
+     - 1.42% (9.95 mV)
 
 The power comes from the testbench's sustained workload run at 1.0 GHz
 (``+test=workload``), with the activity of a simulation without cell delays,
 so glitch power is left out. The SRAMs' share rests on their views and on the
 1.5 mW for each 256x32 macro and 3 mW for the 64x256 that the sign-off
-configuration assigns them, so it and the drop are estimates. The drop is measured at TT (0.7 V) and peaks at the
-triangle bank ``g_bank[2]`` in the south-east.
+configuration assigns them, so it and the drop are estimates. The drop is measured at TT (0.7 V). In run 20 it
+peaks in the south-east, on VDD at the clock buffer ``clkbuf_sram_0`` and on
+VSS at the triangle bank ``g_bank[2]``.
 
 The specification allows 3% of drop on each rail. A top's own drop adds to
 the block's, so the top's grid and bumps have 2.2% of VDD and 1.58% of VSS
