@@ -62,7 +62,7 @@ does not take the slow clock-to-output delays, and without a driving cell on
 any port, because the writer counts the clock port's driver into every arc.
 The inputs get a fixed transition instead: 30 ps at ``clk``, and at the data
 inputs the median transition that the specification's driver gives at their
-pins (14 ps at SS, 7 ps at FF in run 13), since the setup and hold arcs are
+pins (14 ps at SS, 7 ps at FF in run 20), since the setup and hold arcs are
 single values. The Liberty header names both. The clock-to-output tables are
 set to the block's own arrival from its registers at the specified 4 fF
 load, and output pins carry no capacitance of their own, because the
@@ -253,9 +253,9 @@ registers.
      - FF
    * - Insertion delay from the ``clk`` pin to the mean register, with a
        30 ps transition at the pin (ps)
-     - 250.5
+     - 260.9
      -
-     - 155.6
+     - 160.3
    * - The same with a ``BUFx4_ASAP7_75t_L`` driving the pin, as sign-off
        measures it (ps)
      - 281.5
@@ -487,15 +487,15 @@ Model accuracy
 models at SS and FF, with the specification's port budgets, and compares
 every port with flat timing of the routed database at the same corner, one
 corner a session. It fails when a port's setup or hold slack or its
-clock-to-output arrival differs by more than 5 ps without derates. In run 13
-every port was within 1.6 ps at both corners.
+clock-to-output arrival differs by more than 5 ps without derates. In run 20
+every port was within 2.1 ps at both corners.
 
 A top that applies its 5% on-chip variation to the instance scales the
 clock-to-output arcs and the clock tree path, but not the setup and hold
 arcs, which lump the block's data path and its clock path into one number.
 With the constraints' derates on both sides, the outputs still agree within
 0.1 ps, and the inputs come out optimistic. The table gives the difference
-in slack, the model less flat timing, over each group's ports (run 13):
+in slack, the model less flat timing, over each group's ports (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -507,41 +507,41 @@ in slack, the model less flat timing, over each group's ports (run 13):
      - FF setup (ps)
      - FF hold (ps)
    * - ``record_valid``, ``record_data``
-     - 12.2 to 20.1
-     - 18.8 to 19.7
-     - 6.0 to 11.1
-     - 10.9 to 12.9
+     - 18.6 to 26.4
+     - 18.9 to 26.2
+     - 10.5 to 14.1
+     - 11.3 to 14.2
    * - ``survivor_ready``
-     - 30.6
-     - 24.6
-     - 16.8
-     - 14.1
-   * - ``payload_valid``, ``payload_data``
-     - 9.5 to 17.8
-     - 17.1 to 20.5
-     - 5.8 to 10.1
-     - 10.2 to 12.7
-   * - ``replay_ready``
-     - 15.8
-     - 16.9
-     - 7.6
-     - 11.8
-   * - ``rst_n``
-     - 25.0
-     - 23.8
-     - 13.9
+     - 25.2
+     - 18.1
      - 13.8
+     - 11.3
+   * - ``payload_valid``, ``payload_data``
+     - 18.5 to 23.8
+     - 12.2 to 23.1
+     - 6.5 to 12.9
+     - 11.0 to 12.8
+   * - ``replay_ready``
+     - 15.1
+     - 19.2
+     - 7.0
+     - 13.3
+   * - ``rst_n``
+     - 24.8
+     - 24.2
+     - 13.4
+     - 13.4
    * - ``scan_in``
-     - 13.3 to 20.9
-     - 15.3 to 22.5
-     - 8.5 to 12.2
-     - 9.3 to 13.1
+     - 18.0 to 21.9
+     - 19.2 to 23.7
+     - 10.1 to 12.9
+     - 10.9 to 13.6
 
 A top that times the block from the models must therefore add margin on the
 checks at the block's inputs, for instance as clock uncertainty on the
 instance's ``clk`` pin, which reaches only those checks. The margin must
 cover the largest difference in the table, rounded up to the next
-picosecond, which gives 31 ps of setup and 25 ps of hold at SS, and 17 ps
+picosecond, which gives 27 ps of setup and 27 ps of hold at SS, and 15 ps
 and 15 ps at FF. Alternatively it times the block flat with the netlist and
 SPEF. The table is in ``build/meshlet_binner/views_check/compare.txt`` after
 ``make views-check``.
