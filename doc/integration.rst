@@ -65,10 +65,10 @@ inputs the median transition that the specification's driver gives at their
 pins (14 ps at SS, 7 ps at FF in run 20), since the setup and hold arcs are
 single values. The Liberty header names both. The clock-to-output tables are
 set to the block's own arrival from its registers at the specified 4 fF
-load, and output pins carry no capacitance of their own, because the
-writer's arcs came out up to 12 ps high and its output pins carried the
-block's wire to the pin a second time (up to 58 ps on ``scan_out`` at SS in
-run 13). The models carry the block's clock insertion as ``min_clock_tree_path``
+load, and output pins carry no capacitance of their own, because on run
+13's layout the writer's arcs came out up to 12 ps high and its output pins
+carried the block's wire to the pin a second time (up to 58 ps on
+``scan_out`` at SS). The models carry the block's clock insertion as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on ``clk``, so a top with propagated clocks
 times the ports from the clock at the block's pin. With ideal clocks,
 OpenSTA takes that insertion out of every arc. The models carry no on-chip
@@ -541,8 +541,8 @@ A top that times the block from the models must therefore add margin on the
 checks at the block's inputs, for instance as clock uncertainty on the
 instance's ``clk`` pin, which reaches only those checks. The margin must
 cover the largest difference in the table, rounded up to the next
-picosecond, which gives 27 ps of setup and 27 ps of hold at SS, and 15 ps
-and 15 ps at FF. Alternatively it times the block flat with the netlist and
+picosecond, which gives 27 ps of setup and hold at SS and 15 ps of each at
+FF. Alternatively it times the block flat with the netlist and
 SPEF. The table is in ``build/meshlet_binner/views_check/compare.txt`` after
 ``make views-check``.
 
@@ -560,52 +560,44 @@ views, with the SRAMs only as loads on the clock tree.
 Open items
 ==========
 
-.. run19:
+Run 20 ended SIGNOFF FAIL. Of its checks, 27 passed, among them slack,
+clocks, LVS, IR drop, power and equivalence. Routing and DRC failed, and the
+remaining checks had nothing to judge. Setup and hold are met in both modes at every
+corner, with the worst setup at +4.7 ps at SS and the worst hold at +30.7 ps
+at SS, +19.6 ps at TT and +10.4 ps at FF.
 
-Run 13 ended SIGNOFF OPEN. Every check other than slack passed or had
-nothing to judge, and hold missed at every corner:
-
-.. run19:
+Routing and DRC failed on three M3 corner-spacing markers, and the block is
+not signed off while they stand:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 32 40
+   :widths: 22 40 38
 
-   * - Corner
-     - Worst hold
-     - Endpoints
-     - Path
-   * - SS
-     - -10.8 ps
-     - 2 of 19,194
-     - ``scan_in[5]`` to the scan input of
-       ``u_binner.u_descriptors.g_slot[20].id_q[18]``
-   * - TT
-     - -4.8 ps
-     - 2
-     - the same path
-   * - FF
-     - -5.7 ps
-     - 9
-     - ``replay_ready`` to ``u_replay.pop_q``
+   * - Location (um)
+     - Nets
+     - Found by
+   * - x 81.351, y 146.491
+     - ``_003651_`` and ``net9707``
+     - routing check, DRC rule M3.S.6
+   * - x 82.863, y 146.477
+     - ``net9699`` and ``payload_data[29]``
+     - routing check, DRC rule M3.S.6
+   * - x 101.907, y 49.387
+     - ``_019147_`` and ``net10852``
+     - routing check only, outside the DRC deck's sampled windows
 
-.. run19:
+Each marker lies between a net that the ECO stage routed and its neighbour.
+Stock blocks have no M3.S.6 marker, so the DRC check counts them as errors.
+The three markers are on the pending list, in rows
+``meshlet_binner:routing`` and ``meshlet_binner:drc``.
 
-Both worst paths start at a port. On run 13's layout the top must deliver
-``replay_ready`` at least 5.7 ps and ``scan_in`` at least 10.8 ps after the
-clock edge at the block's registers, rather than the 0 ps of the budget. Six
-of the nine FF endpoints are register paths inside the payload writer
-(``u_payload.beat_q`` to its divide registers, worst -2.3 ps), which no
-input timing at the top can cover. Setup is met in both modes at every corner
-(worst +20.5 ps at SS).
+Run 20 reused run 19's stages up to detailed route, with the same content
+keys. On their extracted routed database, setup missed at SS by 2.7 ps on
+three payload beat registers, whose ``payload_data`` input paths run through
+two hold delay cells added at global route. The ECO stage repaired setup by
+sizing 27 cells, added 11 hold delay cells and routed 76 nets again, and its
+router reported 0 violations on them.
 
-.. run19:
-
-The flow's ECO stage now repairs these paths with delay cells on the
-extracted routed database. On run 13's database (run 17) sign-off then
-passed every timing item, with hold at +14.3 ps at SS and +7.2 ps at FF.
-These misses were the only row of the pending list, which is now empty.
-Run 19 carries the ECO stage, the RTL changed after the freeze and the
-global-route hold margins, and its sign-off gives the release figures and
-the block's open items. Run 18 was ended during its detailed route, before
-any sign-off, and run 19 replaces it.
+Release 1.0 is not declared. Run 20 did not give SIGNOFF PASS, and it was
+not one uninterrupted ``make signoff`` from an empty build folder, because
+it took its stages up to detailed route from run 19.
