@@ -12,8 +12,7 @@ the Meshlet binner interface specification, and the packet and beat formats
 in the Meshlet binner specification, sections Record packets and Beats.
 
 Every figure below names the run that produced it. Run 20 is the latest
-full build in the run table (Runs), and the block is not signed off. Its
-verdict is SIGNOFF FAIL, because the routing and DRC checks found three M3
+full build, and the block is not signed off. Its verdict is SIGNOFF FAIL, because the routing and DRC checks found three M3
 corner-spacing markers (section `Open items`_). Release 1.0 is not declared,
 because run 20 did not give SIGNOFF PASS and was not one uninterrupted
 ``make signoff`` from an empty build folder. Figures that rest on the SRAMs'
@@ -68,8 +67,8 @@ set to the block's own arrival from its registers at the specified 4 fF
 load, and output pins carry no capacitance of their own, because on run
 13's layout the writer's arcs came out up to 12 ps high and its output pins
 carried the block's wire to the pin a second time (up to 58 ps on
-``scan_out`` at SS). The models carry the block's clock insertion as ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs on ``clk``, so a top with propagated clocks
+``scan_out`` at SS). The models carry the block's clock insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a top with propagated clocks
 times the ports from the clock at the block's pin. With ideal clocks,
 OpenSTA takes that insertion out of every arc. The models carry no on-chip
 variation (section `Model accuracy`_).
@@ -393,9 +392,9 @@ The power comes from the testbench's sustained workload run at 1.0 GHz
 (``+test=workload``), with the activity of a simulation without cell delays,
 so glitch power is left out. The SRAMs' share rests on their views and on the
 1.5 mW for each 256x32 macro and 3 mW for the 64x256 that the sign-off
-configuration assigns them, so it and the drop are estimates. The drop is measured at TT (0.7 V). In run 20 it
-peaks in the south-east, on VDD at the clock buffer ``clkbuf_sram_0`` and on
-VSS at the triangle bank ``g_bank[2]``.
+configuration assigns them, so it and the drop are estimates. The drop is
+measured at TT (0.7 V). In run 20 it peaks in the south-east, on VDD at the
+clock buffer ``clkbuf_sram_0`` and on VSS at the triangle bank ``g_bank[2]``.
 
 The specification allows 3% of drop on each rail. A top's own drop adds to
 the block's, so the top's grid and bumps have 2.2% of VDD and 1.58% of VSS
