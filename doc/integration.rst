@@ -560,10 +560,10 @@ Open items
 ==========
 
 Run 20 ended SIGNOFF FAIL. Of its checks, 27 passed, among them slack,
-clocks, LVS, IR drop, power and equivalence. Routing and DRC failed, and the
-remaining checks had nothing to judge. Setup and hold are met in both modes at every
-corner, with the worst setup at +4.7 ps at SS and the worst hold at +30.7 ps
-at SS, +19.6 ps at TT and +10.4 ps at FF.
+clocks, LVS, IR drop, power and equivalence. Routing and DRC failed, and
+the remaining checks had nothing to judge. Setup and hold are met in both
+modes at every corner, with the worst setup at +4.7 ps at SS and the worst
+hold at +30.7 ps at SS, +19.6 ps at TT and +10.4 ps at FF.
 
 Routing and DRC failed on three M3 corner-spacing markers, and the block is
 not signed off while they stand:
