@@ -7,7 +7,11 @@ database, and their DRC figure is the router's violation count. The DR row of
 run 13 is the ECO stage's extraction of the routed database. Run 14 is the
 global-route stage alone on run 13's clock-tree database, run 15 placement
 and clock tree on run 13's floorplan, and run 17 the ECO repair of run 13's
-routed database, signed off for routing, LVS and slack alone.
+routed database, signed off for routing, LVS and slack alone. Run 19 is a
+clean ``make signoff`` that stopped at the views stage; its route and ECO rows
+are the ECO stage's extractions. Run 20 reran run 19's ECO stage and every
+later stage; its signoff DRC figure counts sign-off's routing markers, since
+the router ended at 0.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -45,4 +49,8 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 18     4         clock tree   +1.0        0.0       +9.7                       14,371 (55%)      Third full pass
 18     4         route (GR)   +0.1        0.0       +15.0     0                14,445 (55%)      Third full pass
 18     4         route (DR)                                                    not finished      Third full pass
+19     4         route (DR)   -2.7        -0.0      -4.3                 0     14,445 (55%)      Release run
+19     4         ECO          -2.8        -0.0      +10.4                0     14,446 (55%)      Release run
+20     4         ECO          +4.9        0.0       +10.4                0     14,446 (55%)      Release run
+20     4         signoff      +4.7        0.0       +10.4     0          3     14,446 (55%)      Release run
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

@@ -9,66 +9,59 @@ mesh shader returns, and replays each batch of up to 32 meshlets bin by bin as
 64-bit primitive masks. It is hardened flat as `meshlet_binner` on ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C), with about 66,000 cells and ten SRAM macros.
 
-<img src="runs/route_run13.png" width="320" alt="routed layout, run 13">
+<img src="runs/route_run20.png" width="320" alt="routed layout, run 20">
 
-Routed layout of run 13 (runs/runs.rst, Second full pass): cull pipeline and
+Routed layout of run 20 (runs/runs.rst, Release run): cull pipeline and
 configuration in the north-west, triangle banks against the east edge, vertex
 memory and bitmask memory on the south edge.
 
-**Status: not signed off.** The latest sign-off is run 13's (SIGNOFF OPEN,
-28 checks passed, hold open by up to 10.8 ps on 11 endpoints, which are two
-`scan_in` port paths at SS and, at FF, the same two, the `replay_ready` input
-and six register paths in the payload writer; runs/09_second_full_pass.rst).
-Since then the ECO stage repairs
-hold on the extracted routed database and routes only the nets that it
-changed. On run 13's database that repair (run 17) gave +14.3 ps of hold at
-SS and +7.2 ps at FF, and sign-off passed every timing item in both modes
-at SS, TT and FF, and LVS (runs/12_eco_repair.rst). The RTL was changed
-after the freeze to remove 201 flops whose input was constant, cloning now
-counts fanout through repeaters, and the global-route stage repairs hold
-with margins taken from a table of global-route against extracted slack
-(runs/10_hold_classes.rst, runs/11_cloning_and_constant_flops.rst). The
-third full pass (run 18), which carries all of these, has reached global
-route; its detailed route was killed for lack of memory and started again
-(runs/13_third_full_pass.rst). Its sign-off is the next result, and release
-1.0 waits for it.
+**Status: not signed off.** The latest sign-off is run 20's: `SIGNOFF FAIL`,
+27 checks passed, routing and drc failed on three M3 corner-spacing markers
+that the ECO stage's route left between nets that it routed again and their
+held neighbours (runs/14_release_run.rst). Every other check passed: slack
+in both modes at SS, TT and FF (setup +4.7 ps at SS, hold +10.4 ps at FF),
+LVS, IR, power, equivalence, the bench, coverage and mutants, and the
+project's own checks. Run 20 is not one uninterrupted `make signoff` from an
+empty build folder: it reused the stages up to detailed route of run 19, a
+clean run from an empty build folder on commit 507120c that stopped at the
+views stage, and its ECO stage, views stage and views check were fixed in
+between. The two markers and the routing row are on the pending list. The
+ECO stage now routes its nets with twice the layers' spacing; that change
+has not been through sign-off in this record. Release 1.0 is not declared.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL and bench of this commit.
-Synthesis, fanout and SLVT figures come from run 18 (fanout and SLVT on its
-global-route database). The other layout figures are run 13's, on the RTL
-before the change after freeze, and hold also gives run 17's repair of that
-database. Every timing figure rests on the SRAMs' typical-only views and is
-an estimate.
+Bench, coverage, mutant, size and layout figures come from run 20's
+sign-off (`signoff run`, 1.6d, on the database described above). Every
+timing figure rests on the SRAMs' typical-only views and is an estimate.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run 20) | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup met in both modes at SS, TT and FF; worst +20.5 ps at SS (func), run 13 and run 17 | signoff slack |
-| Hold | 8 ps uncertainty | run 13: -10.8 ps at SS (2 endpoints), -5.7 ps at FF (9 endpoints); run 17 (ECO stage on run 13): +14.3 ps at SS, +15.7 ps at TT, +7.2 ps at FF | signoff slack |
+| Clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup met in both modes at SS, TT and FF; worst +4.7 ps at SS (func), +112.6 ps at TT, +170.1 ps at FF | signoff slack |
+| Hold | 8 ps uncertainty | +30.7 ps at SS, +19.6 ps at TT, +10.4 ps at FF, both modes | signoff slack |
 | Cull rate | one record every 10 cycles | 10.0 (`bench_record_interval_cycles`), also 10 with 31 slots in use | bench |
 | Cull latency | fixed, at most 24 cycles | 22 for every survivor (max = min) | bench |
 | Replay rate | 64 / `TESTERS` cycles a pair | 16 with `TESTERS` = 4 | bench |
-| Size | about 50,000 cells planned, 100,000 ceiling | run 18: 65,592 cells and 9,107 flops synthesized, none with a constant input; 68,590 cells at global route | synthesis statistics |
-| SLVT share | at most 25% of cells | 13.4% of the standard cells at global route (run 18) | `make fanout-slvt` |
-| Fanout after cloning | at most 32 sinks on cull registers, counted through buffers and inverters | worst 32 over 3,408 registers at global route (run 18), 123 registers cloned into 158 clones | `make fanout-slvt` |
-| Outline | 53% at the floorplan, 1.2:1 | frozen at 179.064 x 149.580 um; 53% placed and 55% at global route (run 18) | floorplan check, stage reports |
-| Scan | chains of at most 500 flops | 21 chains, longest 447 after the clock tree (run 18); run 13's final layout shifts every chain | `make scan-shift`, scan stitching |
-| Reset | no control output unknown after reset | none unknown, on the RTL; on run 13's final netlist | `make reset-x`, `make reset-x-netlist` |
-| Routing | no violation | run 13: 0 router violations; LVS clean (metal traced to pins); DRC clean on the 54 of 270 windows that the check draws | signoff routing, drc, lvs |
-| Static IR | 3% per rail | run 13: 0.80% on VDD, 1.42% on VSS with assumed bumps | signoff ir |
-| Power | workload run at TT | run 13: 52.7 mW, of which 44.9 mW in the macros | signoff power |
-| Equivalence | clones proved | run 13: final netlist equal to the synthesized one, and the comparison with the RTL passes; on the new RTL, the comparison passes on the synthesized netlist | signoff equiv, rtl |
+| Size | about 50,000 cells planned, 100,000 ceiling | 65,582 cells and 9,107 flops synthesized, none with a constant input; 68,735 placed cells in the final layout | signoff size, design |
+| SLVT share | at most 25% of cells | 13.4% (9,210 of 68,735 standard cells) | `make fanout-slvt` |
+| Fanout after cloning | at most 32 sinks on cull registers, counted through buffers and inverters | worst 32 over 3,408 cull registers | `make fanout-slvt` |
+| Outline | 53% at the floorplan, 1.2:1 | frozen at 179.064 x 149.580 um; 55.4% in the final layout | floorplan check, signoff placement |
+| Scan | chains of at most 500 flops | 21 chains, 9,265 flops, longest 447; every chain shifts in the final netlist | `make scan-shift` |
+| Reset | no control output unknown after reset | none unknown, on the RTL and on the final netlist | `make reset-x`, `make reset-x-netlist` |
+| Routing | no violation | router 0 violations, sign-off's routing check 3 M3 corner-spacing markers (pending); LVS clean (metal traced to pins); DRC 2 markers (M3.S.6, pending) on the 54 of 270 windows that the check draws | signoff routing, drc, lvs |
+| Static IR | 3% per rail | 1.42% (9.95 mV) with assumed bumps | signoff ir |
+| Power | workload run at TT | 52.8 mW, of which 44.8 mW in the macros | signoff power |
+| Equivalence | clones proved | final netlist equal to the synthesized one; the comparison with the RTL passes | signoff equiv, rtl |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | 99.2% lines, 98.5% branches | signoff coverage |
 
 ## Release
 
-Release 1.0 is not declared. It needs the figures of one `make signoff`
-from a clean checkout with an empty build folder on the release commit, and
-run 18 has not finished. `make views` writes the hand-off views of the final
-database into `build/meshlet_binner/views/`:
+Release 1.0 is not declared. It needs `SIGNOFF PASS` and every own check
+passing from one `make signoff` in a clean checkout with an empty build
+folder on the release commit (about four hours at this size, two and a half
+of them in detailed route); run 20 meets neither. `make views` writes the
+hand-off views of the final database into `build/meshlet_binner/views/`:
 
 | File | View |
 |---|---|
@@ -82,8 +75,10 @@ database into `build/meshlet_binner/views/`:
 
 `make views-check` reads each view back in the tool that takes it and
 compares the timing models with the block's flat timing (doc/integration.rst,
-which gives run 13's figures). The reference model and its packet format
-are described in model/README.md and in the specification.
+with run 20's figures). The outputs `survivor_data[31:29]`, zero by the
+packet format, are tied low and have no clock-to-output arc. The reference
+model and its packet format are described in model/README.md and in the
+specification.
 
 ## RTL freeze
 
@@ -103,8 +98,8 @@ sized at 53.6% on the frozen outline, and run 13 ended at 55.9% in the final
 layout, fill aside. Two RTL changes were made after the freeze, each with the
 report line or failing case behind it in the specification's freeze note:
 the 201 flops with a constant input were removed at their cause, and the
-RTL assertions are armed by a sampled reset. Run 18 placed the new netlist
-at 53% and reached 55% at global route.
+RTL assertions are armed by a sampled reset. Runs 18 and 19 placed the new
+netlist at 53% and reached 55% at global route; run 20 ended at 55.4%.
 
 ## Building and testing
 
@@ -147,13 +142,15 @@ it is never committed. The hand-off views are written to
 
 The ECO stage extracts the routed database in a session of its own and
 times it at both corners with the constraints read after the parasitics. A
-database that meets hold and slew goes on unchanged. Otherwise hold is
-repaired with delay cells (10 ps margin) and slew by repair_design, only the
-new cells are legalised, the changed nets lose their wires, and the router
-routes those nets alone while every other net is held as fixed metal. The
-stage then extracts the result again and writes `6_eco.rpt` (before and
-after, cells added, nets routed, router violations). That route takes about
-45 minutes at this size.
+database that meets setup, hold and slew goes on unchanged. Otherwise setup
+is repaired by sizing and threshold swaps alone (5 ps margin), hold with
+delay cells (10 ps margin) and slew by repair_design; only the new and
+resized cells are legalised, the changed nets lose their wires, and the
+router routes those nets alone, with twice the layers' spacing, while every
+other net is held as fixed metal. The stage then extracts the result again
+and writes `6_eco.rpt` (before and after, failing endpoints, cells added and
+resized, nets routed, router violations). In run 20 the whole stage took 20
+minutes, its route of 76 nets 4.5 of them.
 
 The sign-off configuration feeds static IR from assumed bumps (16 um pads, about
 43 by 50 um apart for each rail). `make power-sources` prints that list for
@@ -179,23 +176,30 @@ project's own is needed; signoff's own slew check covers the clock tree.
 | `tests/cases/` | generated bench cases; `tests/faults/` the planted faults of the project's checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow stages; `flow/meshlet_binner/` setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration, the locked limits and the pending list (signoff/pending) |
 | `scripts/` | the project's own checks, the view read-back and the hold table |
 | `doc/` | specification, interface, integration reference, design review |
 | `runs/` | run table, run records, layout pictures |
 
 ## Open
 
-- No sign-off of the current RTL and flow yet. Run 18 has passed global
-  route (setup +0.1 ps at SS, hold +33.5 ps at SS and +15.0 ps at FF, overflow
-  0). Its detailed route was killed for lack of memory in the router's third
-  pass, while other runs shared the machine, and was started again.
-- Hold: run 13's sign-off misses (-10.8 ps at SS, -5.7 ps at FF on input-port
-  and scan-input paths) stay on the pending list until a sign-off run shows
-  them closed. The ECO stage closed them on run 13's database (run 17), run
-  in parts with the stage's own commands; it has not yet run from start to
-  end inside `make`. Its route of the changed nets has not met a DRT-1231
-  stop, so the retry on such a stop has not run.
+- Not signed off: run 20's sign-off failed routing and drc on three M3
+  corner-spacing markers between nets that the ECO stage routed again and
+  held neighbours (signoff/pending, rows `meshlet_binner:routing` and
+  `meshlet_binner:drc`). The ECO route now keeps twice the layers' spacing
+  on its nets; no sign-off of that change is recorded here.
+- No release run: the release figures need one uninterrupted `make signoff`
+  from an empty build folder on the release commit. Run 19 was one, on
+  507120c, and stopped at the views stage; run 20 reused its stages up to
+  detailed route.
+- Setup at SS is +4.7 ps after the ECO stage's sizing (run 20), on payload
+  input paths that the global-route stage's 25 ps hold margin for ports
+  slowed with two delay cells each; the margin was +20.5 ps in run 13.
+- The final stage's own timing report read setup +11.2 ps at SS on run 19's
+  database where the ECO stage's extraction read -2.8 ps; the difference has
+  not been traced, and only sign-off's figures are used.
+- The ECO route has not met a DRT-1231 stop, so its retry on such a stop has
+  not run.
 - The late capture clocks behind the hold misses (descriptor slots behind
   their clock gates and payload divide registers, up to 29 ps after the mean
   arrival at FF) come from the clock tree's balancing of gated branches, which
@@ -206,9 +210,10 @@ project's own is needed; signoff's own slew check covers the clock tree.
   the RTL.
 - The timing models lump data and clock paths into one arc, so with the 5%
   derates on both sides a top that times the block from them reads inputs up
-  to 31 ps (setup) and 25 ps (hold) optimistic at SS (doc/integration.rst).
+  to 27 ps (setup and hold) optimistic at SS in run 20 (doc/integration.rst).
 - The bump plan is an assumption (16 um pads, about 43 by 50 um apart for each
   rail), and the static IR figure rests on it.
 - Mutant survivors and their reasons are in the specification's verification
   section.
-- signoff/pending lists every known miss with its figure; no check is waived.
+- signoff/pending lists every known miss of the latest sign-off with its
+  figure; no check is waived.
