@@ -290,27 +290,8 @@ set route_script {
   }
   puts "eco: [expr {[llength $held] / 2}] nets held, [llength [join [dict values $patches]]] patches"
 
-  # The router does not judge corner spacing against the held special wires: run 20
-  # left three M3 corner-spacing markers, each between a routed net and a held
-  # neighbour, with the router at 0 violations. The routed nets therefore keep twice
-  # the layers' spacing, above the corner-spacing rules (M2 and M3 0.020 um, M4 to M6
-  # 0.040 um), while they route; the rule is taken off again afterwards.
-  create_ndr -name eco_spacing -spacing {M2:M3 0.036 M4:M5 0.048 M6:M7 0.064}
-  set spaced {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
-        && [$net getNonDefaultRule] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      assign_ndr -ndr eco_spacing -net [$net getName]
-      lappend spaced $net
-    }
-  }
-  puts "eco: [llength $spaced] nets routed with twice the spacing"
-
   detailed_route -no_pin_access -output_drc $build/6_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-  foreach net $spaced {
-    $net setNonDefaultRule NULL
-  }
   foreach {net wire} $held {
     $net destroySWires
     $net clearSpecial
