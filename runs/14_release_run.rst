@@ -7,8 +7,9 @@ is ``make signoff SIGNOFF_ARGS=--record`` in a second checkout whose build
 folder held a copy of run 19's stages up to detailed route; its ECO stage and
 everything after it ran again with the fixes below. Neither is signed off:
 run 20 ends ``SIGNOFF FAIL`` with 27 checks passed and routing and drc failed
-on three M3 corner-spacing markers that its ECO route left. Release 1.0 is
-not declared.
+on three M3 corner-spacing markers that its ECO route left. Run 21 tried a
+wider spacing on the ECO route and was stopped when its route did not
+converge. Release 1.0 is not declared.
 
 Run 19
 ------
@@ -187,13 +188,45 @@ fanout-slvt`` (worst 32 sinks over 3,408 cull registers; 13.4% SLVT) and
 ``make views-check`` (every port within 5 ps of flat timing, GDS and
 netlist read back).
 
+Run 21: twice the spacing on the ECO route
+------------------------------------------
+
+Run 21 is ``make signoff`` in a third checkout (b665a8c) with run 19's
+stages up to detailed route copied in, started at 00:12. Its ECO stage gave
+the 76 nets that it routed a non-default rule of twice the layers' spacing
+(0.036 um on M2 and M3, 0.048 um on M4 and M5, 0.064 um on M6 and M7), above
+the corner-spacing rules, to be taken off after the route. Up to the route it
+repeated run 20 exactly. The route did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 171.
+   [INFO DRT-0199]   Number of violations = 98.
+   [INFO DRT-0199]   Number of violations = 77.
+   Viol/Layer          M2     M3     M4
+   Metal Spacing       19     31      5
+   Short                9      9      1
+   eolKeepOut           0      3      0
+   [INFO DRT-0199]   Number of violations = 54.
+   [INFO DRT-0199]   Number of violations = 54.
+
+Without the rule, run 20's route had 9 violations after the first pass and
+0 after the second. The wider spacing leaves the nets no room beside the
+held metal at the dense pins, so the run was stopped at 00:58 in the sixth
+pass and the rule taken out again (cb82f23). It reached no sign-off.
+
+Markers and next step
+---------------------
+
 The three markers each pair a net that the ECO stage routed again
 (``net9707`` and ``net9699``, payload input nets of resized cells, and
 ``net10852``, a new hold cell's net) with a neighbour that was held as
 fixed metal. The ECO router ended at 0 violations, so it did not judge
 corner spacing against the held special wires. They are on the pending
-list (rows ``meshlet_binner:routing`` and ``meshlet_binner:drc``). The next
-ECO route is to leave the neighbours of the changed nets unheld so that the
-router checks them, and the release run has to be one uninterrupted ``make
-signoff`` from an empty build folder on the release commit, which takes
-about four hours at this size.
+list (rows ``meshlet_binner:routing`` and ``meshlet_binner:drc``). Twice
+the spacing did not serve (run 21). Not yet tried: leaving the nets that
+share the changed nets' route guides unheld, so that the router routes and
+checks them as regular nets, or routing again, in a second held route, the
+nets on both sides of each marker. The release run has to be one
+uninterrupted ``make signoff`` from an empty build folder on the release
+commit, which takes about four hours at this size.

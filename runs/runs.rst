@@ -11,7 +11,8 @@ routed database, signed off for routing, LVS and slack alone. Run 19 is a
 clean ``make signoff`` that stopped at the views stage; its route and ECO rows
 are the ECO stage's extractions. Run 20 reran run 19's ECO stage and every
 later stage; its signoff DRC figure counts sign-off's routing markers, since
-the router ended at 0.
+the router ended at 0. Run 21's ECO route row gives the router's count
+when the run was stopped.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -53,4 +54,5 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 19     4         ECO          -2.8        -0.0      +10.4                0     14,446 (55%)      Release run
 20     4         ECO          +4.9        0.0       +10.4                0     14,446 (55%)      Release run
 20     4         signoff      +4.7        0.0       +10.4     0          3     14,446 (55%)      Release run
+21     4         ECO route                                                54    not finished      Release run
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

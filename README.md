@@ -25,9 +25,10 @@ project's own checks. Run 20 is not one uninterrupted `make signoff` from an
 empty build folder: it reused the stages up to detailed route of run 19, a
 clean run from an empty build folder on commit 507120c that stopped at the
 views stage, and its ECO stage, views stage and views check were fixed in
-between. The two markers and the routing row are on the pending list. The
-ECO stage now routes its nets with twice the layers' spacing; that change
-has not been through sign-off in this record. Release 1.0 is not declared.
+between. The markers are on the pending list. Run 21 routed the ECO stage's
+nets with twice the layers' spacing, and its route did not converge (54
+violations after five passes); that rule was taken out again. Release 1.0
+is not declared.
 
 ## Targets and results
 
@@ -146,8 +147,8 @@ database that meets setup, hold and slew goes on unchanged. Otherwise setup
 is repaired by sizing and threshold swaps alone (5 ps margin), hold with
 delay cells (10 ps margin) and slew by repair_design; only the new and
 resized cells are legalised, the changed nets lose their wires, and the
-router routes those nets alone, with twice the layers' spacing, while every
-other net is held as fixed metal. The stage then extracts the result again
+router routes those nets alone while every other net is held as fixed
+metal. The stage then extracts the result again
 and writes `6_eco.rpt` (before and after, failing endpoints, cells added and
 resized, nets routed, router violations). In run 20 the whole stage took 20
 minutes, its route of 76 nets 4.5 of them.
@@ -186,8 +187,9 @@ project's own is needed; signoff's own slew check covers the clock tree.
 - Not signed off: run 20's sign-off failed routing and drc on three M3
   corner-spacing markers between nets that the ECO stage routed again and
   held neighbours (signoff/pending, rows `meshlet_binner:routing` and
-  `meshlet_binner:drc`). The ECO route now keeps twice the layers' spacing
-  on its nets; no sign-off of that change is recorded here.
+  `meshlet_binner:drc`). The router does not judge corner spacing against
+  the held metal; twice the spacing on the routed nets did not converge
+  (run 21), and the next fix is still to be found.
 - No release run: the release figures need one uninterrupted `make signoff`
   from an empty build folder on the release commit. Run 19 was one, on
   507120c, and stopped at the views stage; run 20 reused its stages up to
