@@ -12,8 +12,8 @@ the Meshlet binner interface specification, and the packet and beat formats
 in the Meshlet binner specification, sections Record packets and Beats.
 
 Every figure below names the run that produced it. Run 20 is the latest
-full build, and the block is not signed off. Its verdict is SIGNOFF FAIL, because the routing and DRC checks found three M3
-corner-spacing markers (section `Open items`_). Release 1.0 is not declared,
+full build, and the block is not signed off. Its verdict is SIGNOFF FAIL,
+because the routing and DRC checks found three M3 corner-spacing markers (section `Open items`_). Release 1.0 is not declared,
 because run 20 did not give SIGNOFF PASS and was not one uninterrupted
 ``make signoff`` from an empty build folder. Figures that rest on the SRAMs'
 typical-only views are estimates (section `Estimates`_).
@@ -71,7 +71,10 @@ carried the block's wire to the pin a second time (up to 58 ps on
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a top with propagated clocks
 times the ports from the clock at the block's pin. With ideal clocks,
 OpenSTA takes that insertion out of every arc. The models carry no on-chip
-variation (section `Model accuracy`_).
+variation (section `Model accuracy`_). The outputs ``survivor_data[31:29]``,
+zero by the packet format, are driven by tie cells and have no
+clock-to-output arc; the views stage lists them, and ``make views-check``
+fails if either view gives them an arc.
 
 A top reads the models of one corner as
 
