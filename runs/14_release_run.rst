@@ -186,7 +186,9 @@ make after sign-off, all passed: the floorplan check, ``make scan-shift``
 (21 chains, 9,265 flops, longest 447), ``make reset-x-netlist``, ``make
 fanout-slvt`` (worst 32 sinks over 3,408 cull registers; 13.4% SLVT) and
 ``make views-check`` (every port within 5 ps of flat timing, GDS and
-netlist read back).
+netlist read back). ``make views-check-faults`` on run 20's build folder,
+after the run, caught every spoilt view (pin side, late arc, moved macro,
+unmatched SDC) with the changed comparison.
 
 Run 21: twice the spacing on the ECO route
 ------------------------------------------
