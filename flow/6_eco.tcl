@@ -7,7 +7,7 @@ source flow/common.tcl
 set eco_threads 6
 set eco_hold_margin_ps 10
 set eco_setup_margin_ps 5
-set eco_route_attempts 4
+set eco_route_attempts 6
 set_thread_count $eco_threads
 
 # Extraction rewrites every wire of the block and drops the router's patches (run 13:
@@ -302,8 +302,59 @@ set route_script {
   }
   write_db $build/6_eco.odb
 }
+# The router does not judge corner spacing between the nets that it routes and the
+# held special wires (run 20: three M3 corner-spacing markers, each between a routed
+# net and a held neighbour, after a route that reported 0 violations). The router's
+# own design-rule check therefore reads the written database, with every net
+# regular, in a box around each routed net. A marker that names a routed net brings
+# every net that it names into the next route as a regular net, and the route starts
+# again from the placed database, so that the router sees both sides of the marker.
+set check_script {
+  read_db $build/6_eco.odb
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $routed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: routed net $name has no wires"
+    }
+    set xs {}
+    set ys {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set element [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $element]} {
+        set box [[$element cget -shape] getBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    if {![llength $xs]} {
+      error "eco: routed net $name has no shapes"
+    }
+    # one micron around the net covers every spacing rule of the signal layers
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - 1000}] [expr {[tcl::mathfunc::min {*}$ys] - 1000}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + 1000}] [expr {[tcl::mathfunc::max {*}$ys] + 1000}]]
+  }
+  set file [open $build/6_eco.markers$attempt.rpt w]
+  set index 0
+  foreach box $boxes {
+    incr index
+    drt::check_drc -box $box -output_file $build/6_eco.check.rpt -marker_name eco$index
+    set report [open $build/6_eco.check.rpt]
+    puts -nonewline $file [read $report]
+    close $report
+  }
+  close $file
+  file delete $build/6_eco.check.rpt
+  puts "eco: checked [llength $boxes] boxes"
+}
+
 set reroute {}
-set routed 0
+set marker_nets {}
+set markers_left -1
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   if {[run_session 6_eco.access$attempt "[list set reroute $reroute]\n$access_script"]} {
     error "eco: pin access failed, see $build/6_eco.access$attempt.log"
@@ -314,8 +365,61 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   close $file
   puts [join [regexp -all -inline -line {^.*DRT-(?:0195|0199|1231).*$} $log] \n]
   if {!$status} {
-    set routed 1
-    break
+    # design-rule check of the written database around the routed nets
+    set routed_nets [lsort -unique [concat [dict keys $changed] $reroute]]
+    set script "[list set routed_nets $routed_nets]\n[list set attempt $attempt]\n$check_script"
+    if {[run_session 6_eco.check$attempt $script]} {
+      error "eco: design-rule check failed, see $build/6_eco.check$attempt.log"
+    }
+    set file [open $build/6_eco.markers$attempt.rpt]
+    set report [read $file]
+    close $file
+    set markers {}
+    set neighbours {}
+    set single_net_markers 0
+    foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
+      set names {}
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend names [string map {\\ {}} [string range $source 4 end]]
+      }
+      set touches 0
+      foreach name $names {
+        if {$name in $routed_nets} {
+          set touches 1
+        }
+      }
+      # A marker on one net alone is the router's own to judge, and its count is
+      # given for the record; the markers between two nets are the ones that the
+      # held wires hide from the router.
+      if {!$touches} {
+        continue
+      }
+      if {[llength [lsort -unique $names]] < 2} {
+        incr single_net_markers
+        continue
+      }
+      lappend markers "$type: [join $names { and }]"
+      foreach name $names {
+        if {$name ni $routed_nets && $name ni $neighbours} {
+          lappend neighbours $name
+        }
+      }
+    }
+    set markers [lsort -unique $markers]
+    set markers_left [llength $markers]
+    puts "eco: route $attempt left [llength $markers] markers between a routed net and another net: [join $markers {; }]"
+    puts "eco: route $attempt left $single_net_markers markers on a routed net alone (not acted on)"
+    if {![llength $markers]} {
+      break
+    }
+    if {![llength $neighbours]} {
+      puts "eco: every net of the markers was routed already; the markers stay"
+      break
+    }
+    puts "eco: route $attempt is repeated with [llength $neighbours] neighbours routed too: $neighbours"
+    lappend marker_nets {*}$neighbours
+    lappend reroute {*}$neighbours
+    continue
   }
   set blocked {}
   foreach {line pin} [regexp -all -inline {DRT-1231\][^P\n]*Pin (\S+)} $log] {
@@ -325,13 +429,16 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     }
   }
   if {![llength $blocked]} {
-    break
+    error "eco: detailed route failed, see $build/6_eco.route$attempt.log"
   }
   puts "eco: route $attempt stopped on pins without access, rerouting [llength $blocked] more nets: $blocked"
   lappend reroute {*}$blocked
 }
-if {!$routed} {
-  error "eco: detailed route failed, see $build/6_eco.route$attempt.log"
+if {$markers_left < 0} {
+  error "eco: detailed route did not end in $eco_route_attempts attempts"
+}
+if {$attempt > $eco_route_attempts} {
+  set attempt $eco_route_attempts
 }
 set file [open $build/6_eco.drc.rpt]
 set route_violations [regexp -all -line {^violation type} [read $file]]
@@ -385,5 +492,7 @@ puts $file [format "%-32s %10d %10d" "slow max slew violations" [dict get $befor
 puts $file "cells added $added_count ($added), resized $resized"
 puts $file "nets routed again [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
 puts $file "routing violations $route_violations"
+puts $file "design-rule markers between a routed net and another net after the last route $markers_left, on a routed net alone $single_net_markers"
+puts $file "neighbours routed again for markers [llength $marker_nets]"
 close $file
 puts [exec cat $build/6_eco.rpt]
