@@ -12,7 +12,10 @@ clean ``make signoff`` that stopped at the views stage; its route and ECO rows
 are the ECO stage's extractions. Run 20 reran run 19's ECO stage and every
 later stage; its signoff DRC figure counts sign-off's routing markers, since
 the router ended at 0. Run 21's ECO route row gives the router's count
-when the run was stopped.
+when the run was stopped. Run 22 reran the ECO stage and every later stage
+up to GDS on run 20's routed stages with the marker check, and was signed
+off for routing and drc alone; its DRC figure counts sign-off's routing
+markers.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -55,4 +58,6 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 20     4         ECO          +4.9        0.0       +10.4                0     14,446 (55%)      Release run
 20     4         signoff      +4.7        0.0       +10.4     0          3     14,446 (55%)      Release run
 21     4         ECO route                                                54    not finished      Release run
+22     4         ECO          +5.0        0.0       +10.4                0     14,446 (55%)      Corner spacing
+22     4         signoff                                                 0     14,446 (55%)      Corner spacing
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
