@@ -15,7 +15,10 @@ the router ended at 0. Run 21's ECO route row gives the router's count
 when the run was stopped. Run 22 reran the ECO stage and every later stage
 up to GDS on run 20's routed stages with the marker check, and was signed
 off for routing and drc alone; its DRC figure counts sign-off's routing
-markers.
+markers. Run 23 is the release run, a clean ``make signoff`` on 46f41b6
+whose stages up to detailed route equal run 19's byte for byte (its GR and
+DR rows repeat run 18's and run 19's figures for that reason) and whose ECO
+stage equals run 22's; it ended ``SIGNOFF PASS``.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -60,4 +63,9 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 21     4         ECO route                                                54    not finished      Release run
 22     4         ECO          +5.0        0.0       +10.4                0     14,446 (55%)      Corner spacing
 22     4         signoff                                                 0     14,446 (55%)      Corner spacing
+23     4         synthesis                                                     12,923            Release run 1.0
+23     4         route (GR)   +0.1        0.0       +15.0     0                14,445 (55%)      Release run 1.0
+23     4         route (DR)   -2.7        -0.0      -4.3                 0     14,445 (55%)      Release run 1.0
+23     4         ECO          +5.0        0.0       +10.4                0     14,446 (55%)      Release run 1.0
+23     4         signoff      +4.7        0.0       +10.4     0          0     14,446 (55%)      Release run 1.0
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

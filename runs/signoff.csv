@@ -13,9 +13,9 @@ meshlet_binner,excepted_endpoints,0
 meshlet_binner,exceptions,2
 meshlet_binner,hold_slack_ns,0.010445
 meshlet_binner,period_ns,1
-meshlet_binner,power_mw,52.787
+meshlet_binner,power_mw,52.7869
 meshlet_binner,replay_pair_excess_cycles,0
-meshlet_binner,setup_slack_ns,0.004682
+meshlet_binner,setup_slack_ns,0.00467
 meshlet_binner,synth_cells,65582
 meshlet_binner,timed_endpoints,38784
-meshlet_binner,wire_length_um,430672
+meshlet_binner,wire_length_um,430673
