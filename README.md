@@ -9,47 +9,41 @@ mesh shader returns, and replays each batch of up to 32 meshlets bin by bin as
 64-bit primitive masks. It is hardened flat as `meshlet_binner` on ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C), with about 66,000 cells and ten SRAM macros.
 
-<img src="runs/route_run20.png" width="320" alt="routed layout, run 20">
+<img src="runs/route_run23.png" width="320" alt="routed layout, run 23">
 
-Routed layout of run 20 (runs/runs.rst, Release run): cull pipeline and
+Routed layout of run 23 (runs/16_release_1_0.rst, release 1.0): cull pipeline and
 configuration in the north-west, triangle banks against the east edge, vertex
 memory and bitmask memory on the south edge.
 
-**Status: not signed off.** The latest sign-off is run 20's: `SIGNOFF FAIL`,
-27 checks passed, routing and drc failed on three M3 corner-spacing markers
-that the ECO stage's route left between nets that it routed again and their
-held neighbours (runs/14_release_run.rst). Every other check passed: slack
-in both modes at SS, TT and FF (setup +4.7 ps at SS, hold +10.4 ps at FF),
-LVS, IR, power, equivalence, the bench, coverage and mutants, and the
-project's own checks. Run 20 is not one uninterrupted `make signoff` from an
-empty build folder: it reused the stages up to detailed route of run 19, a
-clean run from an empty build folder on commit 507120c that stopped at the
-views stage, and its ECO stage, views stage and views check were fixed in
-between. The markers are on the pending list. Run 21 routed the ECO stage's
-nets with twice the layers' spacing, and its route did not converge (54
-violations after five passes); that rule was taken out again. Release 1.0
-is not declared.
+**Status: signed off, release 1.0.** Run 23, one `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit 46f41b6 with an empty
+build folder (26 December 2026, 4 h 28 min), ended `SIGNOFF PASS` with 29
+checks passed and 5 not applicable (frozen, antenna, rebuilt, levels,
+record), and every own check passed (make exited 0). The pending list is
+empty. Setup is met in both modes at SS, TT and FF with +4.7 ps at SS, and
+hold with +10.4 ps at FF (runs/16_release_1_0.rst).
 
 ## Targets and results
 
-Bench, coverage, mutant, size and layout figures come from run 20's
-sign-off (`signoff run`, 1.6d, on the database described above). Every
+The figures come from run 23, the release run: sign-off (`signoff run`,
+1.6d) and the own checks that `make signoff` runs after it. Two are not
+written by that run and say so in the row. Every
 timing figure rests on the SRAMs' typical-only views and is an estimate.
 
-| Target | Specification | Measured (run 20) | Source |
+| Target | Specification | Measured (run 23) | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup met in both modes at SS, TT and FF; worst +4.7 ps at SS (func), +112.6 ps at TT, +170.1 ps at FF | signoff slack |
+| Clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup met in both modes at SS, TT and FF; worst +4.7 ps at SS (func), +113.8 ps at TT, +170.1 ps at FF | signoff slack |
 | Hold | 8 ps uncertainty | +30.7 ps at SS, +19.6 ps at TT, +10.4 ps at FF, both modes | signoff slack |
 | Cull rate | one record every 10 cycles | 10.0 (`bench_record_interval_cycles`), also 10 with 31 slots in use | bench |
 | Cull latency | fixed, at most 24 cycles | 22 for every survivor (max = min) | bench |
 | Replay rate | 64 / `TESTERS` cycles a pair | 16 with `TESTERS` = 4 | bench |
-| Size | about 50,000 cells planned, 100,000 ceiling | 65,582 cells and 9,107 flops synthesized, none with a constant input; 68,735 placed cells in the final layout | signoff size, design |
+| Size | about 50,000 cells planned, 100,000 ceiling | 65,582 cells and 9,107 flops synthesized; none with a constant input by the query of runs/11_cloning_and_constant_flops.rst on run 18's netlist, which run 23's equals byte for byte; 68,735 placed cells in the final layout | signoff size, design |
 | SLVT share | at most 25% of cells | 13.4% (9,210 of 68,735 standard cells) | `make fanout-slvt` |
 | Fanout after cloning | at most 32 sinks on cull registers, counted through buffers and inverters | worst 32 over 3,408 cull registers | `make fanout-slvt` |
 | Outline | 53% at the floorplan, 1.2:1 | frozen at 179.064 x 149.580 um; 55.4% in the final layout | floorplan check, signoff placement |
 | Scan | chains of at most 500 flops | 21 chains, 9,265 flops, longest 447; every chain shifts in the final netlist | `make scan-shift` |
-| Reset | no control output unknown after reset | none unknown, on the RTL and on the final netlist | `make reset-x`, `make reset-x-netlist` |
-| Routing | no violation | router 0 violations, sign-off's routing check 3 M3 corner-spacing markers (pending); LVS clean (metal traced to pins); DRC 2 markers (M3.S.6, pending) on the 54 of 270 windows that the check draws | signoff routing, drc, lvs |
+| Reset | no control output unknown after reset | none unknown on run 23's final netlist; on the RTL by `make reset-x`, which `make signoff` does not run | `make reset-x-netlist`, `make reset-x` |
+| Routing | no violation | router 0 violations, sign-off's routing check 0 markers; LVS clean (metal traced to pins); DRC clean on the 54 of 270 windows that the check draws | signoff routing, drc, lvs |
 | Static IR | 3% per rail | 1.42% (9.95 mV) with assumed bumps | signoff ir |
 | Power | workload run at TT | 52.8 mW, of which 44.8 mW in the macros | signoff power |
 | Equivalence | clones proved | final netlist equal to the synthesized one; the comparison with the RTL passes | signoff equiv, rtl |
@@ -58,11 +52,17 @@ timing figure rests on the SRAMs' typical-only views and is an estimate.
 
 ## Release
 
-Release 1.0 is not declared. It needs `SIGNOFF PASS` and every own check
-passing from one `make signoff` in a clean checkout with an empty build
-folder on the release commit (about four hours at this size, two and a half
-of them in detailed route); run 20 meets neither. `make views` writes the
-hand-off views of the final database into `build/meshlet_binner/views/`:
+Release 1.0 is commit 46f41b6. Every figure of the release comes from run
+23, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of that
+commit with an empty build folder, which ended `SIGNOFF PASS` on 26 December
+2026 with every own check passing (runs/16_release_1_0.rst, with its log
+excerpt). Later commits change only this README, doc/ and runs/. Closed:
+timing in both modes at every corner, routing, DRC on the sampled windows,
+LVS, IR, power, equivalence, the RTL comparison, the bench, coverage and
+mutants, scan shift, reset, fanout, the SLVT share and the views check.
+Open: the items under Open below, none of which is a failing check. `make
+views` writes the hand-off views of the final database into
+`build/meshlet_binner/views/`:
 
 | File | View |
 |---|---|
@@ -76,7 +76,7 @@ hand-off views of the final database into `build/meshlet_binner/views/`:
 
 `make views-check` reads each view back in the tool that takes it and
 compares the timing models with the block's flat timing (doc/integration.rst,
-with run 20's figures). The outputs `survivor_data[31:29]`, zero by the
+with run 23's figures). The outputs `survivor_data[31:29]`, zero by the
 packet format, are tied low and have no clock-to-output arc. The reference
 model and its packet format are described in model/README.md and in the
 specification.
@@ -100,7 +100,7 @@ layout, fill aside. Two RTL changes were made after the freeze, each with the
 report line or failing case behind it in the specification's freeze note:
 the 201 flops with a constant input were removed at their cause, and the
 RTL assertions are armed by a sampled reset. Runs 18 and 19 placed the new
-netlist at 53% and reached 55% at global route; run 20 ended at 55.4%.
+netlist at 53% and reached 55% at global route; run 23 ended at 55.4%.
 
 ## Building and testing
 
@@ -148,10 +148,15 @@ is repaired by sizing and threshold swaps alone (5 ps margin), hold with
 delay cells (10 ps margin) and slew by repair_design; only the new and
 resized cells are legalised, the changed nets lose their wires, and the
 router routes those nets alone while every other net is held as fixed
-metal. The stage then extracts the result again
-and writes `6_eco.rpt` (before and after, failing endpoints, cells added and
-resized, nets routed, router violations). In run 20 the whole stage took 20
-minutes, its route of 76 nets 4.5 of them.
+metal. Since the router does not judge corner spacing against held metal,
+the router's own design-rule check then reads the written database around
+each routed net, and a marker between a routed net and another net brings
+that neighbour into a repeated route as a regular net (at most six routes).
+The stage then extracts the result again and writes `6_eco.rpt` (before and
+after, failing endpoints, cells added and resized, nets routed, route
+attempts, router violations, markers left). In run 22 the route took two
+attempts: 76 nets with three corner-spacing markers left, then 79 nets
+with none (runs/15_corner_spacing.rst).
 
 The sign-off configuration feeds static IR from assumed bumps (16 um pads, about
 43 by 50 um apart for each rail). `make power-sources` prints that list for
@@ -177,29 +182,22 @@ project's own is needed; signoff's own slew check covers the clock tree.
 | `tests/cases/` | generated bench cases; `tests/faults/` the planted faults of the project's checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow stages; `flow/meshlet_binner/` setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configuration, the locked limits and the pending list (signoff/pending) |
+| `signoff/` | sign-off configuration and the locked limits; a pending list (signoff/pending) holds any miss that stays, and is empty at release 1.0 |
 | `scripts/` | the project's own checks, the view read-back and the hold table |
 | `doc/` | specification, interface, integration reference, design review |
 | `runs/` | run table, run records, layout pictures |
 
 ## Open
 
-- Not signed off: run 20's sign-off failed routing and drc on three M3
-  corner-spacing markers between nets that the ECO stage routed again and
-  held neighbours (signoff/pending, rows `meshlet_binner:routing` and
-  `meshlet_binner:drc`). The router does not judge corner spacing against
-  the held metal; twice the spacing on the routed nets did not converge
-  (run 21), and the next fix is still to be found.
-- No release run: the release figures need one uninterrupted `make signoff`
-  from an empty build folder on the release commit. Run 19 was one, on
-  507120c, and stopped at the views stage; run 20 reused its stages up to
-  detailed route.
-- Setup at SS is +4.7 ps after the ECO stage's sizing (run 20), on payload
+- Setup at SS is +4.7 ps after the ECO stage's sizing (run 23), on payload
   input paths that the global-route stage's 25 ps hold margin for ports
   slowed with two delay cells each; the margin was +20.5 ps in run 13.
-- The final stage's own timing report read setup +11.2 ps at SS on run 19's
-  database where the ECO stage's extraction read -2.8 ps; the difference has
-  not been traced, and only sign-off's figures are used.
+- The final stage's own timing report reads the constraints before the
+  parasitics, so its port budgets count from the clock arrivals before
+  extraction: on run 22's final database it read setup +11.2 ps at SS where
+  the same session with the SPEF read first read +5.0 ps, the ECO stage's
+  figure (runs/15_corner_spacing.rst). The stage's file is unchanged, and
+  only sign-off's figures are used.
 - The ECO route has not met a DRT-1231 stop, so its retry on such a stop has
   not run.
 - The late capture clocks behind the hold misses (descriptor slots behind
@@ -212,10 +210,20 @@ project's own is needed; signoff's own slew check covers the clock tree.
   the RTL.
 - The timing models lump data and clock paths into one arc, so with the 5%
   derates on both sides a top that times the block from them reads inputs up
-  to 27 ps (setup and hold) optimistic at SS in run 20 (doc/integration.rst).
+  to 27 ps (setup and hold) optimistic at SS in run 23 (doc/integration.rst).
 - The bump plan is an assumption (16 um pads, about 43 by 50 um apart for each
   rail), and the static IR figure rests on it.
 - Mutant survivors and their reasons are in the specification's verification
   section.
-- signoff/pending lists every known miss of the latest sign-off with its
-  figure; no check is waived.
+- What sign-off does not cover, from its notes on run 23: DRC ran on 54 of
+  the die's 270 windows (the others were not checked); the SRAMs carry no
+  layout and were taken as their LEF pins in DRC and LVS; LVS traced the
+  GDS's metal and vias to the cells' pins and extracted no device, since the
+  kit has no LVS deck; equivalence and the RTL comparison ran with `scan_en`
+  at 0, so the scan outputs were not compared there (`make scan-shift`
+  shifts every chain instead).
+- The ECO stage's marker check acts only on markers that name a routed net
+  and another net. Markers on one net alone, and markers between held nets,
+  are counted or left; in run 22 it listed six such markers that sign-off's
+  routing check does not report.
+- No check is waived, and the pending list is empty.
