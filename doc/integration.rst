@@ -11,12 +11,11 @@ straps are its supply pins. The block's behaviour at the ports is given in
 the Meshlet binner interface specification, and the packet and beat formats
 in the Meshlet binner specification, sections Record packets and Beats.
 
-Every figure below names the run that produced it. Run 20 is the latest
-full build, and the block is not signed off. Its verdict is SIGNOFF FAIL,
-because the routing and DRC checks found three M3 corner-spacing markers (section `Open items`_). Release 1.0 is not declared,
-because run 20 did not give SIGNOFF PASS and was not one uninterrupted
-``make signoff`` from an empty build folder. Figures that rest on the SRAMs'
-typical-only views are estimates (section `Estimates`_).
+Every figure below names the run that produced it. Run 23 is the release
+run of release 1.0: one ``make signoff`` in a clean checkout of commit
+46f41b6 with an empty build folder, whose sign-off verdict is SIGNOFF PASS
+and whose own checks all passed (section `Open items`_). Figures that rest
+on the SRAMs' typical-only views are estimates (section `Estimates`_).
 
 Views
 =====
@@ -38,7 +37,7 @@ back in the tool that takes it at the top.
    * - ``meshlet_binner.lef``
      - Abstract: size, signal pins, supply pins on the M9 straps, and
        obstructions on M1 to M9 over the whole block except a band of
-       0.256 um along its south edge (run 20), which a routing halo at the
+       0.256 um along its south edge (run 23), which a routing halo at the
        top should cover.
    * - ``meshlet_binner_slow.lib``, ``meshlet_binner_fast.lib``
      - Timing models at SS (0.63 V, 100 C) and FF, for setup (read with
@@ -61,7 +60,7 @@ does not take the slow clock-to-output delays, and without a driving cell on
 any port, because the writer counts the clock port's driver into every arc.
 The inputs get a fixed transition instead: 30 ps at ``clk``, and at the data
 inputs the median transition that the specification's driver gives at their
-pins (14 ps at SS, 7 ps at FF in run 20), since the setup and hold arcs are
+pins (14 ps at SS, 7 ps at FF in run 23), since the setup and hold arcs are
 single values. The Liberty header names both. The clock-to-output tables are
 set to the block's own arrival from its registers at the specified 4 fF
 load, and output pins carry no capacitance of their own, because on run
@@ -91,7 +90,7 @@ given in the Meshlet binner interface specification, sections Transfers,
 Record stream, Survivor stream, Payload stream, Replay stream and Error
 flags. Signal pins are 0.024 um wide and 0.3 um deep, on M4 on the west and
 east edges and on M5 on the north edge. Positions are in um from the block's
-lower left corner, as placed in run 20.
+lower left corner, as placed in run 23.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +236,7 @@ Clock
 =====
 
 ``clk`` runs at 1.0 GHz in mode ``func`` and at 100 MHz in mode ``shift``,
-with 30 ps of setup and 8 ps of hold uncertainty. In run 20 the block's tree
+with 30 ps of setup and 8 ps of hold uncertainty. In run 23 the block's tree
 drives 9,275 clock pins, those of the 9,265 flops and the ten SRAMs, which
 is the count that sign-off gives. The 127 clock gates sit inside the tree
 and are not part of that count. The port budgets count from the mean clock
@@ -249,7 +248,7 @@ registers.
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Figure (run 20)
+   * - Figure (run 23)
      - SS
      - TT
      - FF
@@ -268,19 +267,19 @@ registers.
      - 20.5
      - 16.2
    * - Clock tree path in the models, rise, early to late (ps)
-     - 223.7 to 320.2
+     - 223.7 to 320.0
      -
-     - 136.1 to 208.7
+     - 136.1 to 208.6
    * - Capacitance of the ``clk`` pin in the models (fF)
      - 14.8
      -
      - 15.8
 
-The first row comes from ``make views-check`` on run 20's layout, the second
+The first row comes from ``make views-check`` on run 23's layout, the second
 and third from sign-off (``clock_arrival_clk_func_*``, ``port_skew``), which
 holds the port registers within 50 ps of the mean. The clock tree path spans
 every clock pin, the SRAMs' included. The largest skew between any two
-registers of the block is 67.4 ps. Sign-off measures the clock transition at
+registers of the block is 67.2 ps. Sign-off measures the clock transition at
 TT only, where the worst at the flops' 9,265 clock pins is 49.9 ps. Neither
 sign-off nor the project's own checks measure it at SS or FF. At those
 corners the clock pins are covered only by sign-off's general slew check,
@@ -315,7 +314,7 @@ Every flop is a scan flop, in 21 chains stitched by clock leaf. Each chain
 starts behind a buffer at its ``scan_in`` pin and ends at its ``scan_out``
 pin. The scan flops (``SDFHx1_ASAP7_75t_L`` and its larger sizes) have only an
 inverted output, so a chain of odd length shifts its data out inverted.
-``make scan-shift`` shifted a pattern through every chain of run 20's final
+``make scan-shift`` shifted a pattern through every chain of run 23's final
 netlist and found these lengths, 9,265 flops in all:
 
 =====  =====  ============
@@ -364,7 +363,7 @@ edge at the block's registers, and a flop of the cluster that captures
 ``scan_out`` is checked for hold against the early models. A cluster chain
 flop on the tree that is balanced to the block (section Clock_) needs no
 lockup latch at the boundary, but its hold is checked like any other. In
-run 20 the block met hold in both modes at every corner with this 0 ps
+run 23 the block met hold in both modes at every corner with this 0 ps
 budget, on the ``scan_in`` paths too.
 
 Power
@@ -374,7 +373,7 @@ Power
    :header-rows: 1
    :widths: 60 40
 
-   * - Figure (run 20, workload run, TT)
+   * - Figure (run 23, workload run, TT)
      - Value
    * - Power of one instance
      - 52.8 mW
@@ -396,7 +395,7 @@ The power comes from the testbench's sustained workload run at 1.0 GHz
 so glitch power is left out. The SRAMs' share rests on their views and on the
 1.5 mW for each 256x32 macro and 3 mW for the 64x256 that the sign-off
 configuration assigns them, so it and the drop are estimates. The drop is
-measured at TT (0.7 V). In run 20 it peaks in the south-east, on VDD at the
+measured at TT (0.7 V). In run 23 it peaks in the south-east, on VDD at the
 clock buffer ``clkbuf_sram_0`` and on VSS at the triangle bank ``g_bank[2]``.
 
 The specification allows 3% of drop on each rail. A top's own drop adds to
@@ -489,7 +488,7 @@ Model accuracy
 models at SS and FF, with the specification's port budgets, and compares
 every port with flat timing of the routed database at the same corner, one
 corner a session. It fails when a port's setup or hold slack or its
-clock-to-output arrival differs by more than 5 ps without derates. In run 20
+clock-to-output arrival differs by more than 5 ps without derates. In run 23
 every port was within 2.1 ps at both corners.
 
 A top that applies its 5% on-chip variation to the instance scales the
@@ -497,7 +496,7 @@ clock-to-output arcs and the clock tree path, but not the setup and hold
 arcs, which lump the block's data path and its clock path into one number.
 With the constraints' derates on both sides, the outputs still agree within
 0.1 ps, and the inputs come out optimistic. The table gives the difference
-in slack, the model less flat timing, over each group's ports (run 20):
+in slack, the model less flat timing, over each group's ports (run 23):
 
 .. list-table::
    :header-rows: 1
@@ -509,35 +508,35 @@ in slack, the model less flat timing, over each group's ports (run 20):
      - FF setup (ps)
      - FF hold (ps)
    * - ``record_valid``, ``record_data``
-     - 18.6 to 26.4
+     - 18.6 to 26.5
      - 18.9 to 26.2
      - 10.5 to 14.1
-     - 11.3 to 14.2
+     - 11.3 to 14.3
    * - ``survivor_ready``
      - 25.2
      - 18.1
      - 13.8
      - 11.3
    * - ``payload_valid``, ``payload_data``
-     - 18.5 to 23.8
-     - 12.2 to 23.1
+     - 18.6 to 23.9
+     - 12.1 to 23.1
      - 6.5 to 12.9
      - 11.0 to 12.8
    * - ``replay_ready``
-     - 15.1
+     - 15.2
      - 19.2
-     - 7.0
-     - 13.3
+     - 7.1
+     - 13.4
    * - ``rst_n``
      - 24.8
-     - 24.2
+     - 24.1
      - 13.4
      - 13.4
    * - ``scan_in``
-     - 18.0 to 21.9
+     - 18.1 to 22.0
      - 19.2 to 23.7
-     - 10.1 to 12.9
-     - 10.9 to 13.6
+     - 10.2 to 13.0
+     - 11.0 to 13.7
 
 A top that times the block from the models must therefore add margin on the
 checks at the block's inputs, for instance as clock uncertainty on the
@@ -562,44 +561,40 @@ views, with the SRAMs only as loads on the clock tree.
 Open items
 ==========
 
-Run 20 ended SIGNOFF FAIL. Of its checks, 27 passed, among them slack,
-clocks, LVS, IR drop, power and equivalence. Routing and DRC failed, and
-the remaining checks had nothing to judge. Setup and hold are met in both
-modes at every corner, with the worst setup at +4.7 ps at SS and the worst
-hold at +30.7 ps at SS, +19.6 ps at TT and +10.4 ps at FF.
+Run 23 ended SIGNOFF PASS: 29 checks passed and 5 had nothing to judge
+(frozen, antenna, rebuilt, levels, record), and the pending list is empty.
+Setup and hold are met in both modes at every corner, with the worst setup
+at +4.7 ps at SS and the worst hold at +30.7 ps at SS, +19.6 ps at TT and
++10.4 ps at FF. The project's own checks after sign-off (floorplan, scan
+shift, reset on the netlist, fanout and SLVT share, views check) all
+passed.
 
-Routing and DRC failed on three M3 corner-spacing markers, and the block is
-not signed off while they stand:
+What sign-off did not cover, from its notes on run 23:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
+- DRC ran on 54 of the die's 270 windows; the other windows were not
+  checked.
+- The SRAMs carry no layout and were taken as their LEF pins in DRC and LVS.
+  LVS traced the GDS's metal and vias to the cells' pins and extracted no
+  device, since the kit has no LVS deck.
+- Equivalence and the RTL comparison ran with ``scan_en`` at 0, so they did
+  not compare the scan outputs; ``make scan-shift`` shifted every chain of
+  the final netlist instead.
+- Power and IR drop take the SRAMs' power from their Liberty views, and the
+  activity from a run without cell delays, so glitch power is left out.
 
-   * - Location (um)
-     - Nets
-     - Found by
-   * - x 81.351, y 146.491
-     - ``_003651_`` and ``net9707``
-     - routing check, DRC rule M3.S.6
-   * - x 82.863, y 146.477
-     - ``net9699`` and ``payload_data[29]``
-     - routing check, DRC rule M3.S.6
-   * - x 101.907, y 49.387
-     - ``_019147_`` and ``net10852``
-     - routing check only, outside the DRC deck's sampled windows
+What the integrating team should know beyond sign-off:
 
-Each marker lies between a net that the ECO stage routed and its neighbour.
-Stock blocks have no M3.S.6 marker, so the DRC check counts them as errors.
-The three markers are on the pending list, in rows
-``meshlet_binner:routing`` and ``meshlet_binner:drc``.
+- The setup slack at SS is +4.7 ps, on ``payload_data`` input paths that run
+  through two hold delay cells each, added for the ports' hold margin at
+  global route. A top that misses its ``payload_data`` budget at the block's
+  edge takes it from this margin.
+- The timing models are optimistic at the inputs under derates, by up to
+  27 ps at SS and 15 ps at FF (section `Model accuracy`_).
+- The bump plan behind the IR figure is an assumption that the top must
+  meet (section `Power`_).
 
-Run 20 reused run 19's stages up to detailed route, with the same content
-keys. On their extracted routed database, setup missed at SS by 2.7 ps on
-three payload beat registers, whose ``payload_data`` input paths run through
-two hold delay cells added at global route. The ECO stage repaired setup by
-sizing 27 cells, added 11 hold delay cells and routed 76 nets again, and its
-router reported 0 violations on them.
-
-Release 1.0 is not declared. Run 20 did not give SIGNOFF PASS, and it was
-not one uninterrupted ``make signoff`` from an empty build folder, because
-it took its stages up to detailed route from run 19.
+Run 20, before the release, failed sign-off on three M3 corner-spacing
+markers that the ECO stage's route left beside held neighbours; the ECO
+stage now
+checks the routed nets' surroundings with the router's own design-rule check
+and routes the neighbours again, and run 23's ECO route left none.
