@@ -562,7 +562,7 @@ Open items
 ==========
 
 Run 23 ended SIGNOFF PASS: 29 checks passed and 5 had nothing to judge
-(frozen, antenna, rebuilt, levels, record), and the pending list is empty.
+(frozen, antenna, rebuilt, levels, record), and no item is pending.
 Setup and hold are met in both modes at every corner, with the worst setup
 at +4.7 ps at SS and the worst hold at +30.7 ps at SS, +19.6 ps at TT and
 +10.4 ps at FF. The project's own checks after sign-off (floorplan, scan

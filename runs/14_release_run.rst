@@ -232,3 +232,8 @@ checks them as regular nets, or routing again, in a second held route, the
 nets on both sides of each marker. The release run has to be one
 uninterrupted ``make signoff`` from an empty build folder on the release
 commit, which takes about four hours at this size.
+
+The second of these was tried next, with the neighbours found by the
+router's own design-rule check after the held route, as run 22
+(runs/15_corner_spacing.rst), and the release run followed as run 23
+(runs/16_release_1_0.rst).

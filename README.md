@@ -19,8 +19,8 @@ memory and bitmask memory on the south edge.
 SIGNOFF_ARGS=--record` in a clean checkout of commit 46f41b6 with an empty
 build folder (26 December 2026, 4 h 28 min), ended `SIGNOFF PASS` with 29
 checks passed and 5 not applicable (frozen, antenna, rebuilt, levels,
-record), and every own check passed (make exited 0). The pending list is
-empty. Setup is met in both modes at SS, TT and FF with +4.7 ps at SS, and
+record), and every own check passed (make exited 0). No item is pending
+(signoff/pending is absent). Setup is met in both modes at SS, TT and FF with +4.7 ps at SS, and
 hold with +10.4 ps at FF (runs/16_release_1_0.rst).
 
 ## Targets and results
@@ -182,7 +182,7 @@ project's own is needed; signoff's own slew check covers the clock tree.
 | `tests/cases/` | generated bench cases; `tests/faults/` the planted faults of the project's checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow stages; `flow/meshlet_binner/` setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configuration and the locked limits; a pending list (signoff/pending) holds any miss that stays, and is empty at release 1.0 |
+| `signoff/` | sign-off configuration and the locked limits; a pending list (signoff/pending) holds any miss that stays; there is none at release 1.0 and the file is absent |
 | `scripts/` | the project's own checks, the view read-back and the hold table |
 | `doc/` | specification, interface, integration reference, design review |
 | `runs/` | run table, run records, layout pictures |
@@ -226,4 +226,4 @@ project's own is needed; signoff's own slew check covers the clock tree.
   and another net. Markers on one net alone, and markers between held nets,
   are counted or left; in run 22 it listed six such markers that sign-off's
   routing check does not report.
-- No check is waived, and the pending list is empty.
+- No check is waived, and no item is pending.
