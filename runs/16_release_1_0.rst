@@ -191,3 +191,18 @@ exited 0 at 06:23 UTC:
    views check: PASS
 
 The run took 4 hours 28 minutes. The routed layout is runs/route_run23.png.
+
+Release bars
+------------
+
+After make ended, ``signoff run signoff/meshlet_binner.toml --release``
+read run 23's build folder again in the same checkout, with its own output
+folder, and compared the figures with runs/signoff.csv as written by run
+23:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS meshlet_binner: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check gave the same result as in run 23's own sign-off.

@@ -19,7 +19,9 @@ memory and bitmask memory on the south edge.
 SIGNOFF_ARGS=--record` in a clean checkout of commit 46f41b6 with an empty
 build folder (26 December 2026, 4 h 28 min), ended `SIGNOFF PASS` with 29
 checks passed and 5 not applicable (frozen, antenna, rebuilt, levels,
-record), and every own check passed (make exited 0). No item is pending
+record), and every own check passed (make exited 0). `signoff run --release`
+on the same build folder then also gave `SIGNOFF PASS`, 30 checks passed,
+with the record check comparing its figures with runs/signoff.csv. No item is pending
 (signoff/pending is absent). Setup is met in both modes at SS, TT and FF with +4.7 ps at SS, and
 hold with +10.4 ps at FF (runs/16_release_1_0.rst).
 
