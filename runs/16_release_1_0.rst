@@ -5,7 +5,7 @@ Run 23 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 46f41b6 with an empty build folder, started on 26 December 2026 at 01:55
 UTC and run through without a stop or a change to the checkout. It is the
 run behind the figures of release 1.0. The commits after 46f41b6 change only the README, doc/ and
-runs/.
+runs/, and remove an unused file from model/.
 
 Stages
 ------

@@ -58,7 +58,8 @@ Release 1.0 is commit 46f41b6. Every figure of the release comes from run
 23, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of that
 commit with an empty build folder, which ended `SIGNOFF PASS` on 26 December
 2026 with every own check passing (runs/16_release_1_0.rst, with its log
-excerpt). Later commits change only this README, doc/ and runs/. Closed:
+excerpt). Later commits change only this README, doc/ and runs/, and remove an unused
+file from model/. Closed:
 timing in both modes at every corner, routing, DRC on the sampled windows,
 LVS, IR, power, equivalence, the RTL comparison, the bench, coverage and
 mutants, scan shift, reset, fanout, the SLVT share and the views check.
