@@ -18,20 +18,22 @@ TIMING := $(COMMON) constraints/func.sdc
 
 # A stage runs again only when the content of its inputs changes, because a fresh checkout
 # has new dates. Each key chains the previous stage's key, so a change reaches every later stage.
-define stage
-@mkdir -p $(BUILD_DIR)
-@key=$$( { echo $(2); cat $(2); } | sha256sum | cut -c1-64 ); \
-if [ -f $(BUILD_DIR)/$(1).key ] && [ -f $(3) ] && [ "$$(cat $(BUILD_DIR)/$(1).key)" = "$$key" ]; then \
-  echo "$(1): up to date"; \
+define stage_in
+@mkdir -p $(1)
+@key=$$( { echo $(3); cat $(3); } | sha256sum | cut -c1-64 ); \
+if [ -f $(1)/$(2).key ] && [ -f $(4) ] && [ "$$(cat $(1)/$(2).key)" = "$$key" ]; then \
+  echo "$(2): up to date"; \
 else \
-  rm -f $(BUILD_DIR)/$(1).key; \
-  echo "$(1): running, log in $(BUILD_DIR)/$(1).log"; \
+  rm -f $(1)/$(2).key; \
+  echo "$(2): running, log in $(1)/$(2).log"; \
   start=$$(date +%s); \
-  { $(4); } > $(BUILD_DIR)/$(1).log 2>&1 || { tail -40 $(BUILD_DIR)/$(1).log; echo "$(1): failed"; exit 1; }; \
-  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-  echo $$key > $(BUILD_DIR)/$(1).key; \
+  { $(5); } > $(1)/$(2).log 2>&1 || { tail -40 $(1)/$(2).log; echo "$(2): failed"; exit 1; }; \
+  echo "$(2): done in $$(( $$(date +%s) - start )) s"; \
+  echo $$key > $(1)/$(2).key; \
 fi
 endef
+
+stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3),$(4))
 
 .PHONY: synth floorplan place pictures cts global-route route eco final gds views views-check views-check-faults signoff ci check-floorplan power-sources early clean
 
@@ -71,6 +73,75 @@ views: gds
 	$(call stage,9_views,$(BUILD_DIR)/7_final.key $(BUILD_DIR)/8_gds.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(BUILD_DIR)/views/$(DESIGN).lef,\
 	  $(OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl && \
 	  VIEW_CORNER=slow $(OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/9_views.tcl)
+
+# Release 1.1 is a functional ECO on the release 1.0 final database. The patch in eco/
+# applies to a copy of the sources in its own build folder, and the patched RTL is
+# synthesized with the release 1.0 script and settings. The cone stage writes a routed
+# database under the routed stage's name, and the release 1.0 ECO, final, GDS and views
+# scripts then run on it unchanged.
+ECO1 := $(DESIGN)_eco1
+ECO1_DIR ?= build/$(ECO1)
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+ECO1_SIGNOFF_OUT ?= build/signoff/$(ECO1)
+ECO1_OPENROAD := BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
+
+.PHONY: eco1-source eco1-bench-1.0 eco1-synth eco1-route eco1-eco eco1-final eco1-gds eco1-views eco1-views-check eco1-lef-check eco1-checks
+
+eco1-source:
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb tests design.json $(ECO1_SRC)/
+	@patch -s -p1 -d $(ECO1_SRC) < eco/eco1.patch
+	@python3 scripts/eco_design.py $(ECO1_SRC)
+	@python3 model/generate_cases.py --release 1.1 --cases $(ECO1_SRC)/tests/cases --check
+	@echo "eco1-source: eco/eco1.patch applied in $(ECO1_SRC)"
+
+# every release 1.0 bench run on the patched RTL
+eco1-bench-1.0: eco1-source
+	signoff run signoff/$(ECO1).toml --only design,bench -D design_file=design_1_0.json -D eco=$(ECO1_DIR) --out build/signoff/$(ECO1)-bench-1.0
+
+eco1-synth: eco1-source
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)"
+
+eco1-route: eco1-synth final
+	$(call stage_in,$(ECO1_DIR),6_route,$(ECO1_DIR)/1_synth.key $(BUILD_DIR)/7_final.key $(TIMING) flow/eco1.tcl scripts/eco_cone.py,$(ECO1_DIR)/6_route.odb,ECO_START=$(BUILD_DIR)/7_final.odb $(ECO1_OPENROAD) flow/eco1.tcl)
+
+eco1-eco: eco1-route
+	$(call stage_in,$(ECO1_DIR),6_eco,$(ECO1_DIR)/6_route.key $(TIMING) flow/6_eco.tcl,$(ECO1_DIR)/6_eco.odb,$(ECO1_OPENROAD) flow/6_eco.tcl)
+
+eco1-final: eco1-eco
+	$(call stage_in,$(ECO1_DIR),7_final,$(ECO1_DIR)/6_eco.key $(TIMING) flow/7_final.tcl,$(ECO1_DIR)/7_final.odb,$(ECO1_OPENROAD) flow/7_final.tcl)
+
+eco1-gds: eco1-final
+	$(call stage_in,$(ECO1_DIR),8_gds,$(ECO1_DIR)/7_final.key flow/8_gds.py,$(ECO1_DIR)/7_final.gds,BUILD_DIR=$(ECO1_DIR) klayout -zz -r flow/8_gds.py)
+
+eco1-views: eco1-gds views
+	$(call stage_in,$(ECO1_DIR),9_views,$(ECO1_DIR)/7_final.key $(ECO1_DIR)/8_gds.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(ECO1_DIR)/views/$(DESIGN).lef,\
+	  $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(ECO1_OPENROAD) flow/9_views.tcl && \
+	  VIEW_CORNER=slow $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(ECO1_OPENROAD) flow/9_views.tcl)
+
+# The views of release 1.1 are read back as those of release 1.0, and integration keeps
+# the release 1.0 LEF, so the two must be equal.
+eco1-views-check:
+	@status=0; \
+	$(MAKE) --no-print-directory views-check BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco1-lef-check || status=1; \
+	exit $$status
+
+eco1-lef-check:
+	@test -f $(BUILD_DIR)/views/$(DESIGN).lef -a -f $(ECO1_DIR)/views/$(DESIGN).lef \
+	  || { echo "views check: FAIL, a LEF of release 1.0 or 1.1 is missing"; exit 1; }
+	@cmp -s $(BUILD_DIR)/views/$(DESIGN).lef $(ECO1_DIR)/views/$(DESIGN).lef \
+	  || { echo "views check: FAIL, release 1.1 LEF differs from release 1.0 LEF"; exit 1; }
+	@echo "views check: release 1.1 LEF equals release 1.0 LEF"
+
+eco1-checks:
+	@status=0; \
+	CHECK_DB=$(ECO1_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) -k --no-print-directory scan-shift reset-x-netlist fanout-slvt BUILD_DIR=$(ECO1_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco1-views-check || status=1; \
+	exit $$status
 
 # Each view is read back in the tool that takes it at the top, and every step runs even
 # after another has failed, so that one run lists every problem.
@@ -116,17 +187,24 @@ check-floorplan: place
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -D build=$(BUILD_DIR)
 
-# The own checks run on the final layout after the sign-off run, and each failure fails the target.
-signoff: views check-floorplan
+# Both releases are signed off in one run. The own checks run on each final layout after
+# its sign-off run, and each failure fails the target.
+signoff: views check-floorplan eco1-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k scan-shift reset-x-netlist fanout-slvt views-check || status=1; \
+	signoff run signoff/$(ECO1).toml -D build=$(BUILD_DIR) -D eco=$(ECO1_DIR) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-bench-1.0 || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -D build=$(BUILD_DIR) --out build/signoff/ci
 	$(MAKE) row-masks
+	$(MAKE) eco1-source
+	signoff run signoff/$(ECO1).toml --only lock,design,bench -D eco=$(ECO1_DIR) --out build/signoff/ci-$(ECO1)
+	$(MAKE) eco1-bench-1.0
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -10,6 +10,11 @@ replay on the east edge. The formats of packets and beats and the arithmetic
 that decides each record are given in the Meshlet binner specification,
 sections Record packets, Beats and Arithmetic.
 
+Release 1.1 adds one record packet, clear flags, which clears chosen error
+flags without a reset (section `Clearing the flags`_). Everything else seen
+at the ports is the same in releases 1.0 and 1.1, and text that holds for
+release 1.1 only says so.
+
 Ports
 =====
 
@@ -64,7 +69,7 @@ Ports
    * - ``error_flags``
      - out
      - 4
-     - Sticky error flags
+     - Error flags, sticky until reset or, in release 1.1, a clear
    * - ``scan_en``
      - in
      - 1
@@ -92,14 +97,14 @@ follows h.
 Record stream
 =============
 
-The record stream carries meshlet records, configuration packets and tokens
-in one order, and packets take effect in that order. ``record_ready`` is
-low in the cycle after every transfer. After a meshlet record or a token
-(flush or valid bin-size packet) is taken at edge h, the next packet of any
-type is taken at edge h + 10 at the earliest. Configuration packets and
-dropped packets take no such window of their own. With records offered in
-every cycle and nothing else holding them back, one record is taken every
-ten cycles.
+The record stream carries meshlet records, configuration packets, tokens
+and, in release 1.1, clears in one order, and packets take effect in that
+order. ``record_ready`` is low in the cycle after every transfer. After a
+meshlet record or a token (flush or valid bin-size packet) is taken at edge
+h, the next packet of any type is taken at edge h + 10 at the earliest.
+Configuration packets, dropped packets and clears take no such window of
+their own. With records offered in every cycle and nothing else holding them
+back, one record is taken every ten cycles.
 
 ``record_ready`` is the same for every packet type, and it is high only when
 
@@ -119,6 +124,13 @@ packet behind it, the packet is applied in cycle 23 of the record,
 h + 25 at the earliest. With nothing in flight the packet is applied at
 once, and the next packet can be taken at the second edge after it at the
 earliest, as after a dropped packet.
+
+A clear (release 1.1) is taken under the same conditions as any other
+packet. Like a dropped packet it holds ``record_ready`` low only in the
+cycle after its transfer, so the next packet can be taken at the second edge
+after it at the earliest. A clear offered while a replay runs or while a
+closed batch waits for its replay is taken at the first edge at which
+``record_ready`` is high again.
 
 Survivor stream
 ===============
@@ -172,30 +184,93 @@ is not specified.
 Error flags
 ===========
 
-Each flag bit is set by its first cause and stays set until reset. The
-testbench compares ``error_flags`` after the last transfer of a run, and the
-cycle at which a flag rises is not specified.
+Each flag bit is set by its first cause. It stays set until reset, or in
+release 1.1 until a clear whose mask names it. A flag caused by a record
+packet taken at edge h is raised at edge h + 1, and one caused by a payload
+beat taken at edge P is raised at edge P + 1. ``error_flags`` is driven from
+the flag flops, so it shows a change in the cycle after the edge. The
+release 1.0 testbench compares ``error_flags`` after the last transfer of a
+run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 56 36
+   :widths: 8 46 30 16
 
    * - Bit
      - Cause
      - What happens to the item
+     - Raised at
    * - 0
      - Record packet of unknown type, plane index 6 or 7, or bin size
        outside 64 to 256
      - Packet dropped
+     - h + 1
    * - 1
      - Meshlet record with a NaN radius, or a negative one that is not zero
      - Record culled
+     - h + 1
    * - 2
      - Payload header naming a slot that is not waiting for payload
      - Beat dropped
+     - P + 1
    * - 3
      - Triangle index at or above the meshlet's vertex count
      - Triangle stored invalid
+     - P + 1
+
+Clearing the flags
+------------------
+
+This section holds for release 1.1 only. In release 1.0 the packet below is
+of unknown type, and it is dropped with error flag 0.
+
+A clear is a record packet with type 0x07 in bits [255:248] and a mask in
+bits [3:0], in which bit i names ``error_flags[i]``. Every other bit is
+ignored. A clear transferred at edge T acts at edge T + 1. Every flag whose
+mask bit is 1 reads 0 after T + 1, unless its cause raises it at T + 1, and
+the other flags keep their values. A flag raised at the edge at which the
+clear acts stays set, so no error is lost. The clear raises no flag and
+changes no configuration register or batch.
+
+For flags 0 and 1 stream order decides. A packet sent before the clear has
+raised its flag by T - 1 and is cleared, and one sent after it raises its
+flag at T + 3 or later and stays. This includes a bad record that is still
+in flight when the clear acts. For flags 2 and 3 the acting edge decides,
+because the payload stream has no order against the record stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 32
+
+   * - Flag
+     - Cause transferred at
+     - Flag after T + 1, mask bit 1
+   * - 0, 1
+     - Edge T - 2 or earlier, before the clear
+     - Cleared
+   * - 0, 1
+     - Edge T + 2 or later, after the clear
+     - Set from T + 3 or later
+   * - 2, 3
+     - Edge P = T - 1 or earlier
+     - Cleared
+   * - 2, 3
+     - Edge P = T, raised at T + 1
+     - Set
+   * - 2, 3
+     - Edge P = T + 1 or later
+     - Set from P + 1
+
+A driver that clears the flags it has seen reads ``error_flags`` and then
+sends a clear whose mask holds the bits that it read. A flag that read 0 is
+not named, so an error that raises it before the clear acts is kept. A
+second error behind a flag that read 1 is merged with the first, as it would
+be without the clear. The driver knows T from its own transfer, and
+``error_flags`` shows the result from the cycle after T + 1. A clear can be
+held at the port for the length of a replay (section `Record stream`_).
+
+``scan_en`` must be low in functional operation. With ``scan_en`` high the
+flag flops shift scan data and a clear has no defined effect.
 
 Configuration registers
 =======================
@@ -238,7 +313,9 @@ consecutive sampled edges. ``record_ready``, ``payload_ready``,
 ``survivor_valid`` and ``replay_valid`` are low from the cycle after e1 to
 the cycle after r0+2, and ``error_flags`` is zero from the cycle after e2 at
 the latest. In the cycle after r0+3 ``record_ready`` and ``payload_ready``
-are high, so an offer made then completes at r0+4.
+are high, so an offer made then completes at r0+4. In release 1.1 a clear
+offered from the end of reset is therefore taken at r0+4 and acts at r0+5.
+No flag can be raised before r0+5, so that clear changes nothing.
 
 Where requests meet
 ===================
@@ -307,6 +384,26 @@ Where requests meet
        written.
    * - Two error causes in one cycle
      - Both flag bits are set.
+   * - Clear while the batch is closed or replaying (release 1.1)
+     - Not taken until the batch opens again, and then taken at the first
+       edge with ``record_ready`` high. It clears the flags that its mask
+       names, including flag 2 raised by a beat taken at the edge at which
+       the replay started.
+   * - Clear and the replay start (release 1.1)
+     - A clear never delays a replay. It is taken only while the batch is
+       open and is done at the edge after its transfer, before that batch
+       can start its replay.
+   * - Clear and error causes on the record stream (release 1.1)
+     - Stream order decides. Flags of packets sent before the clear are
+       cleared, and those of packets sent after it stay.
+   * - Clear and error causes on the payload stream (release 1.1)
+     - The acting edge decides. With the clear taken at T, a beat taken at
+       T - 1 or earlier has its flag cleared, and a beat taken at T or later
+       keeps it.
+   * - Clear and a flag raised at the acting edge (release 1.1)
+     - The flag stays set. Only flag 2 or 3 can be raised at T + 1, by a
+       payload beat taken at T, because the record packet taken at T is the
+       clear itself.
    * - Reset and the record stream
      - Packets taken at e0 or e1 are lost. No packet is taken from e2 to
        r0+3.

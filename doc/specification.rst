@@ -64,6 +64,14 @@ because the package then declares an array of negative size and the replay
 expander instantiates a module that does not exist. ``SCAN_CHAINS``, the
 width of the scan ports, is 21 (section `Clock gating and scan`_).
 
+This specification describes releases 1.0 and 1.1. Release 1.0 is the block
+as first signed off. Release 1.1 adds one record packet, clear flags (type
+0x07), which clears chosen error flags without a reset (section `Error
+flags`_). It is made as a functional ECO on the release 1.0 layout, so the
+ports, pins, outline and clock tree are those of release 1.0 (sections `Core
+size`_ and `Release 1.1 ECO`_). Text that holds for one release only names
+it.
+
 Ports
 =====
 
@@ -300,9 +308,13 @@ to pixel (ox + sx*x/z, oy + sy*y/z).
    * - 0x06
      - flush
      - Token that closes the current batch
+   * - 0x07
+     - clear flags
+     - Clears the error flags that its mask names (release 1.1)
    * - other
      -
-     - Dropped, error flag 0
+     - Dropped, error flag 0. These are types 0x00 and 0x08 to 0xFF in
+       release 1.1, and 0x07 as well in release 1.0
 
 Meshlet (0x01):
 
@@ -391,6 +403,22 @@ pixels are valid, and any other value drops the packet with error flag 0.
 Flush (0x06) has no fields. The axis and cutoff values are exact in FP32,
 and every FP32 field is flushed as it is unpacked.
 
+Clear flags (0x07, release 1.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Bits
+     - Field
+     - Format
+   * - [3:0]
+     - Mask, bit i for ``error_flags[i]``
+     - Write one to clear
+   * - [247:4]
+     - Unused
+     - Ignored
+
 A plane keeps the points p with nx*px + ny*py + nz*pz + w >= 0, so its normal
 points into the frustum. A record is culled by it when nx*cx + ny*cy + nz*cz
 + w < -r (section `Plane test`_), which is a distance in radii only for a
@@ -423,6 +451,8 @@ the reference model's ``encode_record``, with bit 255 first:
    * - Meshlet 0x001234: centre (1, -0.5, 10), r = 0.8, no cone test,
        40 triangles, 30 vertices
      - ``01000000 00000007 67001234 80000000 3f4ccccd 41200000 bf000000 3f800000``
+   * - Clear flags 0 and 2 (release 1.1)
+     - ``07000000 00000000 00000000 00000000 00000000 00000000 00000000 00000005``
 
 Beats
 =====
@@ -794,9 +824,9 @@ Admission and configuration
 low in the cycle after every transfer on the record stream and does not
 depend on the packet's type. After a record or token is accepted at edge h,
 the next packet of any type can be accepted at edge h + 10 at the earliest.
-Configuration packets and dropped packets take no issue window of their
-own. With records offered in every cycle and nothing else holding them back,
-records are accepted every ten cycles.
+Configuration packets, dropped packets and clears take no issue window of
+their own. With records offered in every cycle and nothing else holding them
+back, records are accepted every ten cycles.
 
 A packet is admitted only when
 
@@ -822,6 +852,14 @@ stable while anything is in flight.
 A packet of unknown type, a plane packet with index 6 or 7 and a bin-size
 packet outside 64 to 256 are dropped at once and set error flag 0.
 
+A clear (release 1.1) is admitted like any other packet. It stays in the
+input register for one cycle, as a dropped packet does, and acts on the
+error flags as it leaves (section `Error flags`_). It is never in flight, so
+the next packet can be accepted at the second edge after it at the
+earliest. A clear offered while a replay runs or while a closed batch waits
+for its replay is held at the port, because the batch is not open, and is
+accepted at the first admission after it.
+
 Flush and valid bin-size packets become tokens. A token takes an issue window
 and travels the schedule to cycle 22. A bin-size token writes the division
 stage's bin size as it passes that stage, so the records ahead of it are
@@ -846,7 +884,11 @@ binner also waits while a packet is in the input register, so a
 configuration packet taken before the 32nd decision and applied in the first
 cycle in which these conditions hold delays the start by one cycle. The
 replay reads no configuration register and the packet reads nothing that the
-replay writes, so both orders give the same beats. When the replay ends, the
+replay writes, so both orders give the same beats. A clear cannot delay the
+start. It is accepted only while the batch is open and leaves the input
+register at the edge after its transfer. That edge comes before a closing
+token reaches the binner, and before the last slot of a full batch can have
+its payload complete. When the replay ends, the
 occupancy flops and the slot states are cleared and the batch opens again,
 unless a token has already closed it. A batch closed by a token before its
 first survivor is empty. It closes without a replay and opens again at once.
@@ -1000,33 +1042,88 @@ pair that has started always finds room for its beat.
 Error flags
 ===========
 
-The flags are sticky and cleared only by reset.
+The flags are sticky. In release 1.0 only a reset clears them, and in
+release 1.1 a clear packet can clear them too. A flag is raised at the edge
+after the transfer of the packet or beat that causes it, h + 1 for a record
+packet taken at edge h and P + 1 for a payload beat taken at edge P.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 24 16
+   :widths: 8 44 20 14 14
 
    * - Bit
      - Cause
      - Effect
      - Set in
+     - Raised at
    * - 0
      - Unknown packet type, plane index 6 or 7, or bin size outside 64 to
        256
      - Packet dropped
      - ``u_unpacker``
+     - h + 1
    * - 1
      - Radius NaN, or negative and nonzero
      - Record culled
      - ``u_unpacker``
+     - h + 1
    * - 2
      - Payload header for a slot that is not waiting for payload
      - Beat dropped
      - ``u_payload``
+     - P + 1
    * - 3
      - Triangle index at or above the vertex count
      - Triangle stored invalid
      - ``u_payload``
+     - P + 1
+
+Clear (release 1.1)
+-------------------
+
+A clear transferred at edge T acts at edge T + 1. Every flag whose mask bit
+is 1 reads 0 after T + 1 unless its cause raises it at T + 1, and the other
+flags keep their values. A flag raised at the edge at which the clear acts
+stays set, so no error is lost. The clear raises no flag, and it changes no
+configuration register, batch state or memory.
+
+Flags 0 and 1 follow stream order. Record transfers are at least two edges
+apart, so a packet taken before the clear was taken at T - 2 or earlier and
+has raised its flag by T - 1, and the clear removes it. A packet taken after
+the clear is taken at T + 2 or later and raises its flag at T + 3 or later,
+so the flag stays. This holds for a bad record still in flight when the
+clear acts, because flag 1 is raised at the first edge of the record and not
+at its decision. Flags 2 and 3 come from the payload stream, which has no
+order against the record stream, so the acting edge decides them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 32
+
+   * - Flag
+     - Cause transferred at
+     - Flag after T + 1, mask bit 1
+   * - 0, 1
+     - Edge T - 2 or earlier, before the clear
+     - Cleared
+   * - 0, 1
+     - Edge T + 2 or later, after the clear
+     - Set from T + 3 or later
+   * - 2, 3
+     - Edge P = T - 1 or earlier
+     - Cleared
+   * - 2, 3
+     - Edge P = T, raised at T + 1
+     - Set
+   * - 2, 3
+     - Edge P = T + 1 or later
+     - Set from P + 1
+
+After a reset the first clear can be taken at r0+4, the edge after
+``record_ready`` first rises, and it acts at r0+5 (section Reset_). No flag
+can be raised before r0+5, so that clear changes nothing. ``scan_en`` must
+be low in functional operation. With ``scan_en`` high the flag flops shift
+scan data and a clear has no defined effect.
 
 Memories
 ========
@@ -1241,8 +1338,8 @@ floorplan check.
      - 149.580
      - 26,784
 
-Two RTL changes were made after the freeze. Neither changes what is seen at
-a port or written to a memory.
+Two RTL changes were made after the freeze for release 1.0. Neither changes
+what is seen at a port or written to a memory.
 
 .. list-table::
    :header-rows: 1
@@ -1274,6 +1371,18 @@ a port or written to a memory.
 ``make row-masks`` proves with Yosys ``sat`` that every booth-row bit left out
 by ``ROW_HELD`` in ``mlb_fp_mul`` and by ``PAIR_HELD`` in ``mlb_fp_lane`` equals,
 for every input, the constant that the register stage puts in its place.
+
+Release 1.1 adds the clear packet after the release 1.0 sign-off. In release
+1.0 a driver that sees a flag can clear it only by resetting the block,
+which loses the batch in flight. The change is made as an ECO on the release
+1.0 database (section `Release 1.1 ECO`_). ``rtl/`` keeps the release 1.0
+RTL, and the release 1.1 RTL change is the patch ``eco/eco1.patch``, which
+make applies to a copy in the build folder. Only the next-state logic of
+four registers changes: ``error_packet`` and ``error_radius`` in
+``u_unpacker``, and ``error_header`` and ``error_index`` in ``u_payload``. No
+register, port or pin is added. The change adds one path, a one-cycle path
+from the unpacker's input register across the die to the payload writer's
+flag flops, which carries the mask bits of flags 2 and 3.
 
 Placement
 ---------
@@ -1479,12 +1588,54 @@ margin. The SRAMs' views ask 50 ps of hold on every input at every corner, so
 each of the vertex memory's 264 inputs needs a delay in front of its pin.
 Hold repair may use the HB delay cells for that, which the dont-use list bars
 elsewhere. One HB4xp67 gives about as much delay as three BUFx2, and chains of
-BUFx2 crowded the write-data window of the vertex memory in run 12. After
-detailed routing, an ECO stage (``6_eco``) reads extracted parasitics at both
-corners and reports the slew and hold misses that are left. It makes no
-repair yet, because the router takes every net again once cells are added to
-the routed database. A repair needs a route of the changed nets alone, with
-the other nets held as they are.
+BUFx2 crowded the write-data window of the vertex memory in run 12.
+
+After detailed routing, an ECO stage (``6_eco``) times the routed database
+at both corners with extracted parasitics, and passes it on unchanged when
+setup, hold and slew are met. Otherwise it repairs slew, then setup by
+sizing and threshold swaps alone, which keep the connections of every net,
+and then hold with the HB delay cells and a 10 ps margin. New and resized
+cells are legalized with every other cell locked. Only the nets whose cells
+or connections changed are routed again, and every other net is held as
+fixed metal, because the router would otherwise take every net of the block
+in each pass. The router does not judge corner spacing between the nets that
+it routes and the held wires, so its own design-rule check then reads the
+database around each routed net. A marker between a routed net and a
+neighbour brings that neighbour into a repeated route, with at most six
+routes in all. The stage ends by timing the database again at both corners
+with a new extraction.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 starts from the release 1.0 final database. The patched RTL is
+synthesized with the release 1.0 script and settings, and a cone stage
+(``flow/eco1.tcl`` with ``scripts/eco_cone.py``) copies the fan-in cones of
+the four flag registers from that netlist into the database, back to
+register outputs. The cones have 245 inputs, all of them register outputs
+and none a port. Register names match between the two netlists while gate
+and net names do not, so each cone input joins the net of the register
+output of the same name in the database. The flag flops keep their cells,
+places, clock and scan connections, and only their D inputs move to the new
+cones. Gates that are then left driving nothing are removed, repeatedly.
+
+The release 1.0 database is filled, so fill and decap are taken out before
+the new cells are placed. Each new cell is placed at the mean of the pins
+that it reaches and legalized alone, with every other cell locked. The
+changed nets are then routed with the held route and marker check of the ECO
+stage. The cone stage writes its result as the routed database of the
+release 1.1 build, and the release 1.0 ECO, final, GDS and views scripts run
+on it unchanged. The final stage puts fill and decap back, and the release
+1.1 LEF must equal the release 1.0 LEF.
+
+Release 1.1 has its own sign-off configuration with the limits of release
+1.0 and a frozen table that keeps the ports, pins, outline, clock tree and
+placement of the release 1.0 final database. Its exceptions are the fill and
+decap cells and the cells of the old cones that the stage removes. The
+equivalence check compares the netlist of the release 1.1 layout with the
+netlist of the patched RTL, and the RTL comparison compares that layout
+netlist with the patched RTL, so the layout itself is checked against the
+release 1.1 function.
 
 Verification
 ============
@@ -1666,3 +1817,16 @@ mutants that its proof showed equivalent (``~b_zero`` stuck at 1 in
 term of the candidate adder of ``u_near_reciprocal``). In the current draw it
 sets aside 16 mutants by rule, without proof, each of which changes only a
 RAM's idle pins, unused reads or the order of words, or scan mode.
+
+Release 1.1 tests
+-----------------
+
+The patch adds a clear run to the testbench. Its directed scenarios place
+clears against the causes of every flag on both streams, and the bench
+checks ``error_flags`` cycle by cycle at the acting edge (section `Error
+flags`_). The model has no cycle timing, so it gives flags 0 and 1 after a
+clear, and the bench predicts flags 2 and 3 from the acting edge. The
+patched cases are those of release 1.0 with the clear run's case added,
+except that the payload-order case uses unknown type 0x08 where release 1.0
+uses 0x07, which is a clear in release 1.1. Every release 1.0 bench run is
+also repeated on the patched RTL with the release 1.0 testbench and cases.

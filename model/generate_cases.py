@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import argparse
+import functools
 import math
 import os
 import random
@@ -8,8 +10,8 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mlb_model import arith, binner, packets  # noqa: E402
-from mlb_model.packets import (BinSize, Camera, Flush, Meshlet, Plane, Projection,  # noqa: E402
-                               Unknown)
+from mlb_model.packets import (BinSize, Camera, Clear, Flush, Meshlet, Plane,  # noqa: E402
+                               Projection, Unknown)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -60,6 +62,8 @@ class CaseBuilder:
         self.bin_size = 64
         self.next_id = self.rng.randrange(1 << 20)
         self.payload_filler = False
+        self.release = "1.0"
+        self.alignments = []
 
     # record stream
     def add(self, packet, gap=0, unused=0):
@@ -160,7 +164,7 @@ class CaseBuilder:
         return [word for _, word in self.items]
 
     def decide(self):
-        return binner.decide(self.words())
+        return binner.decide(self.words(), self.release)
 
 
 def cone_code(rng, cutoff_low=0.0, cutoff_high=0.9, disabled=0.4):
@@ -204,7 +208,7 @@ def small_meshlet(builder, config, rng, max_bins=4, cone=True, must_survive=Fals
 
 def mirror_config(builder):
     """Configuration after the items so far (for choosing spheres)."""
-    return binner.decide(builder.words()).config
+    return builder.decide().config
 
 
 def culled_meshlet(builder, rng, kind, **options):
@@ -223,14 +227,15 @@ def culled_meshlet(builder, rng, kind, **options):
     return builder.meshlet(centre, z * 0.001, axis=axis, cutoff=round(127 * 0.5), **options)
 
 
-def finish(builder, payload):
+def finish(builder, payload, release="1.0"):
     """Run the model and return the files of a case."""
-    result = binner.run_case(builder.words(), [(after, beat) for after, _, beat in payload])
+    result = binner.run_case(builder.words(), [(after, beat) for after, _, beat in payload],
+                             release)
     records = [packets.record_mem_word(gap, word) for gap, word in builder.items]
     payload_words = [packets.payload_mem_word(after, gap, beat) for after, gap, beat in payload]
     replay_words = [packets.replay_mem_word(pair, beat) for pair, beat in result.replay]
     meta = [len(records), len(payload_words), len(result.survivors), len(replay_words),
-            result.error_flags, result.pairs]
+            result.error_flags | result.unpredicted << 4, result.pairs]
     sizes = {"records": len(records), "payload": len(payload_words),
              "survivors": len(result.survivors), "replay": len(replay_words)}
     for key, limit in LIMITS.items():
@@ -239,8 +244,12 @@ def finish(builder, payload):
                                                                     limit))
     if result.pairs >= 1 << 16:
         raise ValueError("%s: pair index overflows 16 bits" % builder.name)
-    return {"records": records, "payload": payload_words, "survivors": result.survivors,
-            "replay": replay_words, "meta": meta}, result
+    files = {"records": records, "payload": payload_words, "survivors": result.survivors,
+             "replay": replay_words, "meta": meta}
+    if builder.alignments:
+        meta.append(len(builder.alignments))
+        files["align"] = [packets.align_mem_word(*alignment) for alignment in builder.alignments]
+    return files, result
 
 
 def all_payload(builder, stream):
@@ -402,7 +411,7 @@ def case_full_and_empty():
     return builder, all_payload(builder, stream)
 
 
-def case_payload_order_errors():
+def case_payload_order_errors(unknown_type=0x07):
     builder = CaseBuilder("payload_order_errors", 1006)
     rng = builder.rng
     builder.setup()
@@ -419,7 +428,7 @@ def case_payload_order_errors():
     for size in (63, 257, 0):
         builder.add(BinSize(size))
         records(1)
-    builder.add(Unknown(0x07 << 248 | rng.getrandbits(248)))
+    builder.add(Unknown(unknown_type << 248 | rng.getrandbits(248)))
     builder.add(Unknown(0x00 << 248))
     records(1)
     builder.add(Unknown(0xFF << 248 | rng.getrandbits(248)))
@@ -1238,6 +1247,122 @@ def case_boundaries():
     return builder, all_payload(builder, stream)
 
 
+# release 1.1: clear packets
+ALIGN_PAIR = 1
+ALIGN_REPLAY_START = 2
+REFUSED_SLOT = 31
+
+
+def entry_of(builder, item):
+    """Slot entry of the record at an item index."""
+    for batch in builder.decide().batches:
+        for entry in batch.slots:
+            if entry.item == item:
+                return entry
+    raise ValueError("%s: item %d does not survive" % (builder.name, item))
+
+
+def case_clear():
+    """Clears against flags from both streams, timed by the testbench from align.mem.
+
+    A pair entry puts payload beat p the given number of edges after the clear at
+    record r. A replay-start entry puts beat p on the edge at which a replay starts
+    and offers clear r from the next cycle, during the replay.
+    """
+    builder = CaseBuilder("clear", 1011)
+    builder.release = "1.1"
+    rng = builder.rng
+    payload = []
+
+    def clear(mask):
+        return builder.add(Clear(mask), unused=rng.getrandbits(256))
+
+    def unknown(kind):
+        builder.add(Unknown(kind << 248 | rng.getrandbits(248)))
+
+    def bad_radius():
+        builder.meshlet(None, None, raw_fields=(fp(0.0), fp(0.0), fp(10.0), arith.NAN),
+                        triangles=1, vertices=3)
+
+    def refused():
+        after = len(builder.decide().survivors)
+        payload.append((after, 0, packets.encode_header(REFUSED_SLOT)))
+        return len(payload) - 1
+
+    def survivor(triangles, vertices, bad=()):
+        config = mirror_config(builder)
+        item = small_meshlet(builder, config, rng, cone=False, must_survive=True,
+                             triangles=triangles, vertices=vertices)
+        shapes = builder.geometry[item][0]
+        for number, triangle in enumerate(bad):
+            corners = list(shapes[triangle])
+            corners[rng.randrange(3)] = (vertices, 255, vertices + 1)[number % 3]
+            shapes[triangle] = tuple(corners)
+        entry = entry_of(builder, item)
+        header = len(payload)
+        payload.extend(builder.payload_of(entry, entry.survivor_count))
+        return header
+
+    def pair(record, beat, offset):
+        builder.alignments.append((ALIGN_PAIR, offset, record, beat))
+
+    def delay_last_beat(gap):
+        after, _, beat = payload[-1]
+        payload[-1] = (after, gap, beat)
+
+    # first cycle after reset, with a refused header taken on the same edge
+    clear(0xF)
+    refused()
+    builder.setup()
+
+    # flags 0 and 1 follow stream order
+    unknown(0x08)
+    clear(0x1)
+    clear(0x1)
+    unknown(0xFF)
+    bad_radius()
+    clear(0x2)
+    clear(0x2)
+    bad_radius()
+
+    # flag 2 raised one edge before, on and one edge after the acting edge
+    clear(0x4)
+    for offset in (-1, 0, 1):
+        pair(clear(0x4), refused(), offset)
+
+    # flag 3 likewise, from triangle beats 2, 5 and 8 of one meshlet
+    header = survivor(64, 16, bad=(9, 23, 32))
+    for offset, beat in zip((-1, 0, 1), (2, 5, 8)):
+        pair(clear(0x8), header + 1 + beat, offset)
+
+    # every flag set ahead of each mask
+    for mask in (0x0, 0x1, 0x2, 0x4, 0x8, 0xF):
+        refused()
+        header = survivor(8, 4, bad=(5,))
+        unknown(0x08)
+        bad_radius()
+        pair(clear(mask), header + 2, -2)
+
+    # The last beat of this batch and of the next comes long after the flush, so
+    # that the replay waits for it. The bench times the first replay start from its
+    # last beat and puts the extra beat on the second one's.
+    builder.add(Flush())
+    delay_last_beat(60)
+    survivor(8, 6)
+    builder.add(Flush())
+    delay_last_beat(60)
+    builder.alignments.append((ALIGN_REPLAY_START, 0, clear(0x4), refused()))
+
+    # one more batch, ending with flag 0 set and flag 1 clear
+    survivor(12, 9)
+    survivor(5, 7)
+    unknown(0x08)
+    bad_radius()
+    clear(0x2)
+    builder.add(Flush())
+    return builder, payload
+
+
 CASE_BUILDERS = [
     ("workload", case_workload),
     ("back_to_back", case_back_to_back),
@@ -1252,35 +1377,87 @@ CASE_BUILDERS = [
 ]
 
 
-def write_case(name, files):
-    folder = os.path.join(CASES, name)
-    os.makedirs(folder, exist_ok=True)
+def case_builders(release="1.0"):
+    """(name, function) of every case of a release, in writing order."""
+    packets.check_release(release)
+    if release == "1.0":
+        return CASE_BUILDERS
+
+    # type 0x07 is a clear from 1.1 on, so the drop test takes another unknown type
+    builders = []
+    for name, function in CASE_BUILDERS:
+        if name == "payload_order_errors":
+            function = functools.partial(case_payload_order_errors, 0x08)
+        builders.append((name, function))
+    return builders + [("clear", case_clear)]
+
+
+def case_text(files):
+    """File name and text of each file of a case."""
+    texts = {}
     for key, words in files.items():
         digits = packets.MEM_DIGITS[key]
         lines = [BANNER] + ["%0*x" % (digits, word) for word in words]
-        with open(os.path.join(folder, key + ".mem"), "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+        texts[key + ".mem"] = "\n".join(lines) + "\n"
+    return texts
 
 
-def build(name):
-    for case_name, function in CASE_BUILDERS:
+def write_case(name, files, cases=CASES):
+    folder = os.path.join(cases, name)
+    os.makedirs(folder, exist_ok=True)
+    for file_name, text in case_text(files).items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(text)
+
+
+def differing_files(name, files, cases=CASES):
+    """Files of a case that are missing from a folder or differ from the generator."""
+    differing = []
+    for file_name, text in case_text(files).items():
+        path = os.path.join(cases, name, file_name)
+        if not os.path.exists(path):
+            differing.append(path)
+            continue
+        with open(path) as handle:
+            if handle.read() != text:
+                differing.append(path)
+    return differing
+
+
+def build(name, release="1.0"):
+    for case_name, function in case_builders(release):
         if case_name == name:
             builder, payload = function()
-            return finish(builder, payload)
+            return finish(builder, payload, release)
     raise KeyError(name)
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases of a release.")
+    parser.add_argument("--release", choices=packets.RELEASES, default="1.0")
+    parser.add_argument("--cases", default=CASES, help="case folder (default tests/cases)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the folder with the generator and write nothing")
+    options = parser.parse_args()
+
     print("%-22s %8s %8s %9s %7s %6s %6s %7s" % ("case", "records", "payload", "survivors",
                                                  "replay", "pairs", "flags", "batches"))
-    for name, function in CASE_BUILDERS:
+    differing = []
+    for name, function in case_builders(options.release):
         builder, payload = function()
-        files, result = finish(builder, payload)
-        write_case(name, files)
+        files, result = finish(builder, payload, options.release)
+        if options.check:
+            differing += differing_files(name, files, options.cases)
+        else:
+            write_case(name, files, options.cases)
         batches = sum(1 for batch in result.stream.batches if batch.slots)
         meta = files["meta"]
         print("%-22s %8d %8d %9d %7d %6d %6x %7d" % (name, meta[0], meta[1], meta[2], meta[3],
                                                      meta[5], meta[4], batches))
+    for path in differing:
+        print("differs from the generator: %s" % path)
+    if differing:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 from . import arith
-from .packets import (BinSize, Camera, Flush, Meshlet, Plane, Projection,
+from .packets import (BinSize, Camera, Clear, Flush, Meshlet, Plane, Projection,
                       decode_header, decode_record, decode_triangle_lane, decode_vertex_lane,
                       encode_replay, encode_survivor)
 
@@ -15,6 +15,7 @@ ERROR_PACKET = 1 << 0
 ERROR_RADIUS = 1 << 1
 ERROR_HEADER = 1 << 2
 ERROR_INDEX = 1 << 3
+PAYLOAD_FLAGS = ERROR_HEADER | ERROR_INDEX
 
 
 class OrderError(Exception):
@@ -95,6 +96,7 @@ class StreamResult:
     survivors: list
     error_flags: int
     config: Config
+    cleared: int = 0
 
 
 def cull(meshlet, config, bin_size):
@@ -118,22 +120,31 @@ def cull(meshlet, config, bin_size):
     return True, "", rectangle
 
 
-def decide(words):
+def decide(words, release="1.0"):
     """Walk the record stream in order and build decisions, batches and survivor beats.
 
     Survivors behind the 32nd of a batch start the next batch in order, whether
     they were in flight (overflow) or accepted after the replay, so batch and
-    slot depend on stream order only.
+    slot depend on stream order only. A clear acts on flags 0 and 1 in stream
+    order, and the masks of all clears are kept for the payload flags.
     """
     config = Config()
     error_flags = 0
+    cleared = 0
     decisions = []
     batches = [Batch(0)]
     survivors = []
 
     for item, word in enumerate(words):
-        packet = decode_record(word)
+        packet = decode_record(word, release)
         batch = batches[-1]
+
+        # clear
+        if isinstance(packet, Clear):
+            error_flags &= ~packet.mask
+            cleared |= packet.mask
+            decisions.append(Decision(item, "clear"))
+            continue
 
         # meshlet records
         if isinstance(packet, Meshlet):
@@ -185,7 +196,7 @@ def decide(words):
 
     if not batches[-1].slots and not batches[-1].closed_by:
         batches.pop()
-    return StreamResult(decisions, batches, survivors, error_flags, config)
+    return StreamResult(decisions, batches, survivors, error_flags, config, cleared)
 
 
 class Memories:
@@ -225,6 +236,14 @@ class PayloadWriter:
 
     def complete(self):
         return all(state == "complete" for state in self.states) and self.expect == "header"
+
+    def refuses(self, beat):
+        """True for a header naming a slot that the batch never assigns.
+
+        Such a beat is refused in every batch that it can meet, so it needs no
+        survivor beat ahead of it.
+        """
+        return self.expect == "header" and decode_header(beat) >= len(self.batch.slots)
 
     def slot_state(self, slot, after):
         if slot >= len(self.batch.slots):
@@ -349,17 +368,22 @@ class CaseResult:
     error_flags: int
     pairs: int
     batch_of_payload: list
+    unpredicted: int = 0
 
 
-def run_case(words, payload):
+def run_case(words, payload, release="1.0"):
     """Run a whole case.
 
     words are 256-bit record words, payload a list of (after, beat). Each payload
     beat is applied to the oldest batch that has not been replayed; a batch is
     replayed as soon as its last slot is complete. Inputs whose outcome would
     depend on timing raise OrderError.
+
+    The payload stream has no order against the record stream, so a payload flag
+    that a clear's mask covers is left out of error_flags and set in unpredicted
+    once a beat has raised it.
     """
-    stream = decide(words)
+    stream = decide(words, release)
     memories = Memories()
     writer = PayloadWriter(memories)
     pending = [batch for batch in stream.batches if batch.slots]
@@ -387,7 +411,7 @@ def run_case(words, payload):
             raise OrderError("payload beat after the last replay")
         batch = pending[0]
         first = batch.slots[0].survivor_count
-        if batch is not stream.batches[0] and after < first:
+        if batch is not stream.batches[0] and after < first and not writer.refuses(beat):
             raise OrderError("payload beat for batch %d offered before its first survivor beat"
                              % batch.number)
         writer.beat(beat, after)
@@ -395,11 +419,13 @@ def run_case(words, payload):
         advance()
     if pending:
         raise OrderError("batch %d never completes its payload" % pending[0].number)
-    return CaseResult(stream, stream.survivors, replay_beats,
-                      stream.error_flags | writer.error_flags, pairs, batch_of_payload)
+    unpredicted = stream.cleared & writer.error_flags & PAYLOAD_FLAGS
+    error_flags = (stream.error_flags | writer.error_flags) & ~unpredicted
+    return CaseResult(stream, stream.survivors, replay_beats, error_flags, pairs,
+                      batch_of_payload, unpredicted)
 
 
-def admission_schedule(words, gaps, reopen_delay=None):
+def admission_schedule(words, gaps, reopen_delay=None, release="1.0"):
     """Estimated acceptance edges of the record stream items.
 
     Models the ten-cycle issue window, the gaps, the close of a batch at its 32nd
@@ -411,7 +437,7 @@ def admission_schedule(words, gaps, reopen_delay=None):
     if reopen_delay is None:
         def reopen_delay(number):
             return 1
-    stream = decide(words)
+    stream = decide(words, release)
     edges = []
     previous = -1
     window = 0

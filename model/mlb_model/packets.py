@@ -6,6 +6,9 @@ TYPE_CAMERA = 0x03
 TYPE_PROJECTION = 0x04
 TYPE_BIN_SIZE = 0x05
 TYPE_FLUSH = 0x06
+TYPE_CLEAR = 0x07
+
+RELEASES = ("1.0", "1.1")
 
 RECORD_BITS = 256
 SURVIVOR_BITS = 32
@@ -80,6 +83,13 @@ class Flush:
 
 
 @dataclass
+class Clear:
+    """Write-one-to-clear mask over error_flags[3:0], a packet of release 1.1."""
+
+    mask: int
+
+
+@dataclass
 class Unknown:
     """Any other packet type, kept with its raw word."""
 
@@ -134,14 +144,24 @@ def encode_record(packet, unused=0):
         word = 0
         used = 0
         kind = TYPE_FLUSH
+    elif isinstance(packet, Clear):
+        word = _put(packet.mask, 0, 4)
+        used = 0xF
+        kind = TYPE_CLEAR
     else:
         raise TypeError("not a record packet: %r" % (packet,))
     used |= 0xFF << 248
     return word | (unused & ~used & ((1 << RECORD_BITS) - 1)) | (kind << 248)
 
 
-def decode_record(word):
-    """Packet of a 256-bit record word."""
+def check_release(release):
+    if release not in RELEASES:
+        raise ValueError("unknown release %r" % (release,))
+
+
+def decode_record(word, release="1.0"):
+    """Packet of a 256-bit record word; type 0x07 is a clear from release 1.1 on."""
+    check_release(release)
     kind = _field(word, 248, 8)
 
     def s8(low):
@@ -164,6 +184,8 @@ def decode_record(word):
         return BinSize(_field(word, 0, 9))
     if kind == TYPE_FLUSH:
         return Flush()
+    if kind == TYPE_CLEAR and release != "1.0":
+        return Clear(_field(word, 0, 4))
     return Unknown(word)
 
 
@@ -260,4 +282,12 @@ def replay_mem_word(pair_index, beat):
     return _put(pair_index, 96, 16) | _put(beat, 0, 96)
 
 
-MEM_DIGITS = {"records": 68, "payload": 40, "survivors": 8, "replay": 28, "meta": 8}
+def align_mem_word(kind, offset, record, payload):
+    """align.mem word {kind[7:0], offset[7:0], record[15:0], payload[15:0]}; offset is signed."""
+    if not -128 <= offset <= 127:
+        raise ValueError("offset out of range: %d" % offset)
+    return (_put(kind, 40, 8) | _put(offset & 0xFF, 32, 8) | _put(record, 16, 16)
+            | _put(payload, 0, 16))
+
+
+MEM_DIGITS = {"records": 68, "payload": 40, "survivors": 8, "replay": 28, "meta": 8, "align": 12}

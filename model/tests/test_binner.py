@@ -1,8 +1,8 @@
 import unittest
 
 from model.mlb_model import arith, binner, packets
-from model.mlb_model.packets import (BinSize, Camera, Flush, Meshlet, Plane, Projection,
-                                     Unknown, encode_record)
+from model.mlb_model.packets import (BinSize, Camera, Clear, Flush, Meshlet, Plane,
+                                     Projection, Unknown, encode_record)
 
 
 def fp(value):
@@ -23,6 +23,17 @@ def visible(meshlet_id, x=0.0, y=0.0, z=10.0, r=0.2, triangles=2, vertices=3):
 
 def hidden(meshlet_id):
     return encode_record(Meshlet(fp(0.0), fp(0.0), fp(-10.0), fp(0.2), meshlet_id=meshlet_id))
+
+
+def bad_radius(meshlet_id):
+    return encode_record(Meshlet(fp(0.0), fp(0.0), fp(10.0), arith.NAN, meshlet_id=meshlet_id))
+
+
+def clear(mask):
+    return encode_record(Clear(mask))
+
+
+UNKNOWN = 0x08 << 248
 
 
 def payload_for(result_stream, geometry=None, order=None):
@@ -261,6 +272,87 @@ class PayloadAndReplay(unittest.TestCase):
         self.assertEqual(arith.vertex_bin(127 * 16 + 15, 128), 0)
         self.assertEqual(arith.vertex_bin(128 * 16, 128), 1)
         self.assertEqual(arith.vertex_bin(199 * 16, 100), 1)
+
+
+class Clears(unittest.TestCase):
+
+    def test_packet(self):
+        word = encode_record(Clear(0xA), unused=(1 << 256) - 1)
+        self.assertEqual(word >> 248, 0x07)
+        self.assertEqual(word & 0xF, 0xA)
+        self.assertEqual(packets.decode_record(word, "1.1"), Clear(0xA))
+        self.assertIsInstance(packets.decode_record(word), Unknown)
+        with self.assertRaises(ValueError):
+            packets.decode_record(word, "1.2")
+
+    def test_release_10_drops_type_07(self):
+        self.assertEqual(binner.decide([clear(0x3)]).error_flags, binner.ERROR_PACKET)
+        self.assertEqual(binner.decide([clear(0x3)], "1.1").error_flags, 0)
+
+    def test_other_types_stay_unknown(self):
+        for kind in (0x00, 0x08, 0x09, 0x80, 0xFF):
+            stream = binner.decide([kind << 248], "1.1")
+            self.assertEqual(stream.error_flags, binner.ERROR_PACKET, hex(kind))
+            self.assertEqual(stream.decisions[0].kind, "dropped")
+
+    def test_order_against_records(self):
+        streams = [
+            ([bad_radius(1), clear(0x2)], 0),
+            ([clear(0x2), bad_radius(1)], binner.ERROR_RADIUS),
+            ([UNKNOWN, clear(0x1)], 0),
+            ([clear(0x1), UNKNOWN], binner.ERROR_PACKET),
+            ([UNKNOWN, bad_radius(1), clear(0x1)], binner.ERROR_RADIUS),
+            ([UNKNOWN, clear(0x3), bad_radius(1)], binner.ERROR_RADIUS),
+            ([clear(0xF), encode_record(BinSize(300)), clear(0x2)], binner.ERROR_PACKET),
+        ]
+        for words, flags in streams:
+            self.assertEqual(binner.decide(words, "1.1").error_flags, flags)
+
+    def test_every_mask(self):
+        for mask in range(16):
+            words = [UNKNOWN, bad_radius(1), clear(mask)]
+            stream = binner.decide(words, "1.1")
+            self.assertEqual(stream.error_flags, 0x3 & ~mask, mask)
+            self.assertEqual(stream.cleared, mask)
+
+    def test_clear_takes_no_slot_and_closes_nothing(self):
+        words = setup_words() + [visible(1), clear(0xF), visible(2), encode_record(Flush())]
+        stream = binner.decide(words, "1.1")
+        filled = [batch for batch in stream.batches if batch.slots]
+        self.assertEqual([len(batch.slots) for batch in filled], [2])
+        self.assertEqual(stream.decisions[4].kind, "clear")
+
+    def test_payload_flags_under_a_clear(self):
+        words = setup_words() + [visible(index) for index in range(3)] + [
+            encode_record(Flush())]
+        stream = binner.decide(words)
+        beats = payload_for(stream)
+        beats.insert(len(beats) // 3, (3, packets.encode_header(7)))
+        geometry = {1: ([(0, 1, 3), (0, 1, 2)], None)}
+        index_beats = payload_for(stream, geometry)
+        for extra, beat_list, flag in ((clear(0x4), beats, binner.ERROR_HEADER),
+                                       (clear(0x8), index_beats, binner.ERROR_INDEX)):
+            result = binner.run_case(words[:-1] + [extra, words[-1]], beat_list, "1.1")
+            self.assertEqual(result.unpredicted, flag)
+            self.assertEqual(result.error_flags, 0)
+
+        # a mask without the flag, or a flag that no beat raises, is still predicted
+        result = binner.run_case(words[:-1] + [clear(0xB), words[-1]], beats, "1.1")
+        self.assertEqual((result.error_flags, result.unpredicted), (binner.ERROR_HEADER, 0))
+        result = binner.run_case(words[:-1] + [clear(0xF), words[-1]], payload_for(stream),
+                                 "1.1")
+        self.assertEqual((result.error_flags, result.unpredicted), (0, 0))
+
+    def test_unassigned_header_needs_no_survivor_beat(self):
+        words = setup_words() + [visible(index) for index in range(3)] + [
+            encode_record(Flush())]
+        stream = binner.decide(words)
+        beats = [(0, packets.encode_header(31))] + payload_for(stream)
+        result = binner.run_case(words, beats)
+        self.assertEqual(result.error_flags, binner.ERROR_HEADER)
+        beats[0] = (0, packets.encode_header(2))
+        with self.assertRaises(binner.OrderError):
+            binner.run_case(words, beats)
 
 
 if __name__ == "__main__":

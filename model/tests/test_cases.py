@@ -1,5 +1,6 @@
 import os
 import sys
+import tempfile
 import unittest
 
 from model.mlb_model import arith, binner, packets
@@ -97,12 +98,88 @@ class GeneratedCases(unittest.TestCase):
             else:
                 self.assertEqual(set(culled), {(side > 0) == (cutoff >= 0)}, (cutoff, side))
 
+    def test_only_the_drop_case_uses_type_07(self):
+        for name, (files, _) in self.built.items():
+            types = {word >> 248 & 0xFF for word in files["records"]}
+            self.assertEqual(0x07 in types, name == "payload_order_errors", name)
+
     def test_back_to_back_overflow(self):
         _, result = self.built["back_to_back"]
         filled = [batch for batch in result.stream.batches if batch.slots]
         self.assertEqual([len(batch.slots) for batch in filled], [32, 8])
         ids = [packets.decode_survivor(beat) for beat in result.survivors]
         self.assertEqual([slot for _, slot in ids], list(range(32)) + list(range(8)))
+
+
+class Release11Cases(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.clear_files, cls.clear_result = generate_cases.build("clear", "1.1")
+
+    def test_case_list(self):
+        names = [name for name, _ in generate_cases.case_builders("1.1")]
+        self.assertEqual(names, [name for name, _ in generate_cases.CASE_BUILDERS] + ["clear"])
+
+    def test_drop_case_takes_type_08(self):
+        old, _ = generate_cases.build("payload_order_errors", "1.0")
+        new, _ = generate_cases.build("payload_order_errors", "1.1")
+        for key in old:
+            if key != "records":
+                self.assertEqual(old[key], new[key], key)
+        changed = [(a, b) for a, b in zip(old["records"], new["records"]) if a != b]
+        self.assertEqual(len(changed), 1)
+        (a, b), = changed
+        self.assertEqual((a >> 248 & 0xFF, b >> 248 & 0xFF), (0x07, 0x08))
+        self.assertEqual(a ^ b, 0x0F << 248)
+
+    def test_clear_case_flags(self):
+        meta = self.clear_files["meta"]
+        self.assertEqual(meta[4] & 0xF, binner.ERROR_PACKET)
+        self.assertEqual(meta[4] >> 4, binner.ERROR_HEADER | binner.ERROR_INDEX)
+        self.assertEqual(meta[6], len(self.clear_files["align"]))
+
+    def test_clear_case_alignments(self):
+        records = self.clear_files["records"]
+        payload = self.clear_files["payload"]
+        pairs = []
+        replay_starts = []
+        for word in self.clear_files["align"]:
+            kind, offset = word >> 40, (word >> 32 & 0xFF) - ((word >> 32 & 0x80) << 1)
+            record, beat = word >> 16 & 0xFFFF, word & 0xFFFF
+            self.assertEqual(records[record] >> 248 & 0xFF, 0x07)
+            self.assertLess(beat, len(payload))
+            if kind == generate_cases.ALIGN_PAIR:
+                pairs.append((records[record] & 0xF, offset))
+            else:
+                self.assertEqual(kind, generate_cases.ALIGN_REPLAY_START)
+                replay_starts.append(beat)
+        self.assertEqual([pair for pair in pairs if pair[0] == 0x4], [(0x4, -1), (0x4, 0), (0x4, 1),
+                                                                      (0x4, -2)])
+        self.assertEqual([pair for pair in pairs if pair[0] == 0x8], [(0x8, -1), (0x8, 0), (0x8, 1),
+                                                                      (0x8, -2)])
+        self.assertEqual({mask for mask, offset in pairs if offset == -2},
+                         {0x0, 0x1, 0x2, 0x4, 0x8, 0xF})
+        self.assertEqual(len(replay_starts), 1)
+
+    def test_clear_case_starts_with_a_clear(self):
+        self.assertEqual(self.clear_files["records"][0] >> 248 & 0xFF, 0x07)
+        self.assertEqual(self.clear_files["records"][0] & 0xF, 0xF)
+        first = self.clear_files["payload"][0]
+        self.assertEqual((first >> 144, first & ((1 << 128) - 1)),
+                         (0, packets.encode_header(generate_cases.REFUSED_SLOT)))
+
+    def test_check_of_a_folder(self):
+        with tempfile.TemporaryDirectory() as folder:
+            self.assertEqual(len(generate_cases.differing_files("clear", self.clear_files, folder)),
+                             len(self.clear_files))
+            generate_cases.write_case("clear", self.clear_files, folder)
+            self.assertEqual(generate_cases.differing_files("clear", self.clear_files, folder), [])
+            path = os.path.join(folder, "clear", "align.mem")
+            with open(path, "a") as handle:
+                handle.write("000000000000\n")
+            self.assertEqual(generate_cases.differing_files("clear", self.clear_files, folder),
+                             [path])
 
 
 if __name__ == "__main__":

@@ -1,0 +1,510 @@
+source flow/common.tcl
+
+# Release 1.1 functional change on the release 1.0 final database. The next-state
+# logic of the four error flags is taken from the netlist of the patched RTL and
+# copied in. Its routed database takes the name of the routed stage, so that the
+# release 1.0 ECO, final, GDS and views scripts run on it unchanged.
+set start $::env(ECO_START)
+set eco_registers {
+  error_packet$_SDFF_PN0_
+  error_radius$_SDFF_PN0_
+  error_header$_SDFF_PN0_
+  error_index$_SDFF_PN0_
+}
+set eco_threads 6
+set eco_route_attempts 6
+set_thread_count $eco_threads
+
+proc run_session {name script} {
+  global build eco_threads
+  set file [open $build/$name.tcl w]
+  puts $file "source flow/common.tcl\nset_thread_count $eco_threads\n$script"
+  close $file
+  set status [catch {exec openroad -no_init -no_splash -threads $eco_threads -exit $build/$name.tcl >& $build/$name.log}]
+  puts "eco1: session $name ended with status $status, log in $build/$name.log"
+  return $status
+}
+
+# cones of the patched netlist
+set lefs [concat $cell_lefs $macro_lefs]
+puts [exec python3 scripts/eco_cone.py $build/1_synth.v $build/eco1.cone.tcl {*}$eco_registers -- {*}$lefs]
+source $build/eco1.cone.tcl
+
+read_db $start
+read_corners
+set block [ord::get_db_block]
+set db [ord::get_db]
+set start_cells [llength [$block getInsts]]
+
+# fill and decap out
+# The released database is filled, so the new cells would find no free site.
+# filler_placement puts them back after the route.
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "eco1: $fill_removed fill and decap cells removed"
+
+# connections before the change
+foreach net [$block getNets] {
+  set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set connections([$net getName]) [lsort [concat $terms [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# nets that enter the cones
+foreach entry $cone_inputs {
+  lassign $entry name kind driver pin
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} {
+    error "eco1: $kind $driver of cone input $name is not in the database"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block eco1_[string map {\\ {} [ _ ] _ . _ $ _} $driver]_$pin]
+    $iterm connect $net
+  }
+  set net_map($name) $net
+}
+
+# cone cells
+set added {}
+set index 0
+foreach entry $cone_cells {
+  lassign $entry name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco1: no master $master_name for cone cell $name"
+  }
+  set inst [odb::dbInst_create $block $master eco1_cell_$index]
+  incr index
+  lappend added $inst
+  foreach {pin name} $pins {
+    if {![info exists net_map($name)]} {
+      set net_map($name) [odb::dbNet_create $block eco1_net_[llength [array names net_map]]]
+    }
+    [$inst findITerm $pin] connect $net_map($name)
+  }
+}
+
+# flag registers onto the new cones, and the old cones out
+set dead {}
+foreach entry $cone_roots {
+  lassign $entry register name
+  set inst [$block findInst $register]
+  if {$inst eq "NULL"} {
+    error "eco1: register $register is not in the database"
+  }
+  set iterm [$inst findITerm D]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net_map($name)
+  lappend dead $old
+}
+set removed {}
+while {[llength $dead]} {
+  set net [lindex $dead 0]
+  set dead [lrange $dead 1 end]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach inst $drivers {
+    if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set still_used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set still_used 1
+      }
+    }
+    if {$still_used} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+    lappend dead {*}$inputs
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco1: [llength $added] cone cells added, [llength $removed] cells of the old cones removed"
+set file [open $build/eco1.removed w]
+foreach entry [lsort $removed] {
+  puts $file [join $entry]
+}
+close $file
+global_connect
+
+# new cells at the mean of the pins that they reach, then legalized alone
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach inst $added {
+  set placed($inst) 0
+}
+set is_added [dict create]
+foreach inst $added {
+  dict set is_added $inst 1
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[info exists placed($neighbour)] && !$placed($neighbour)} {
+          continue
+        }
+        lassign [pin_centre $other] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      set placed($inst) 1
+    }
+  }
+}
+foreach inst $added {
+  if {!$placed($inst)} {
+    error "eco1: cone cell [$inst getName] reaches no placed cell"
+  }
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_added $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed lose their wires
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set now [lsort [concat $terms [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  if {![info exists connections($name)] || $connections($name) ne $now} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco1: [dict size $changed] nets to route"
+global_route -end_incremental -congestion_report_file $build/eco1.congestion.rpt
+write_db $build/eco1.placed.odb
+
+# detailed route
+# The router takes every regular net in each pass of a block as large as this one,
+# which costs an hour a pass on six threads even when only a few nets lack wires.
+# Every net that keeps its wires is therefore held as a special net, with its shapes
+# as special wires, so that the router sees them as fixed metal and routes only the
+# nets without wires. The path iterator leaves out the router's patches, which are
+# read from a DEF of the same database. The special wires are removed again before
+# the database is written. The router's writer drops the wires of special nets, so
+# each held net's own wire is detached while it routes and attached again after.
+# The router can stop with DRT-1231 on a pin of a net that was not changed, when
+# the wiring of the nets beside it leaves the pin no access point. Those nets lose
+# their wires too and the route starts again.
+set access_script {
+  read_db $build/eco1.placed.odb
+  set block [ord::get_db_block]
+  foreach name $reroute {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  pin_access
+  write_db $build/eco1.access.odb
+}
+
+# The router crashes on writing its access points (signal 11 in
+# dbITerm::setAccessPoint) when it finds them with the held nets special, and it
+# keeps the nets of a session's pin_access as they were then. The access points
+# are therefore found in a session of their own and read by the router.
+set route_script {
+  read_db $build/eco1.access.odb
+  set block [ord::get_db_block]
+
+  # patches of the held nets
+  write_def $build/eco1.held.def
+  set file [open $build/eco1.held.def]
+  set in_nets 0
+  set net ""
+  set patches {}
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    } elseif {[regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  close $file
+  file delete $build/eco1.held.def
+
+  # held nets as special wires
+  set tech [ord::get_db_tech]
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set element [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $element]} {
+        set shape [$element cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    set name [$net getName]
+    if {[dict exists $patches $name]} {
+      foreach patch [dict get $patches $name] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    $net clearGuides
+    $net setSpecial
+    $wire detach
+    lappend held $net $wire
+  }
+  puts "eco1: [expr {[llength $held] / 2}] nets held, [llength [join [dict values $patches]]] patches"
+
+  detailed_route -no_pin_access -output_drc $build/eco1.drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    if {[$net getWire] eq "NULL"} {
+      error "eco1: [$net getName] lost its wires"
+    }
+  }
+  write_db $build/6_route.odb
+}
+# The router does not judge corner spacing between the nets that it routes and the
+# held special wires (run 20: three M3 corner-spacing markers, each between a routed
+# net and a held neighbour, after a route that reported 0 violations). The router's
+# own design-rule check therefore reads the written database, with every net
+# regular, in a box around each routed net. A marker that names a routed net brings
+# every net that it names into the next route as a regular net, and the route starts
+# again from the placed database, so that the router sees both sides of the marker.
+set check_script {
+  read_db $build/6_route.odb
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $routed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco1: routed net $name has no wires"
+    }
+    set xs {}
+    set ys {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set element [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $element]} {
+        set box [[$element cget -shape] getBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    if {![llength $xs]} {
+      error "eco1: routed net $name has no shapes"
+    }
+    # one micron around the net covers every spacing rule of the signal layers
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - 1000}] [expr {[tcl::mathfunc::min {*}$ys] - 1000}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + 1000}] [expr {[tcl::mathfunc::max {*}$ys] + 1000}]]
+  }
+  set file [open $build/eco1.markers$attempt.rpt w]
+  set index 0
+  foreach box $boxes {
+    incr index
+    drt::check_drc -box $box -output_file $build/eco1.check.rpt -marker_name eco$index
+    set report [open $build/eco1.check.rpt]
+    puts -nonewline $file [read $report]
+    close $report
+  }
+  close $file
+  file delete $build/eco1.check.rpt
+  puts "eco1: checked [llength $boxes] boxes"
+}
+
+set reroute {}
+set marker_nets {}
+set markers_left -1
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+  if {[run_session eco1.access$attempt "[list set reroute $reroute]\n$access_script"]} {
+    error "eco1: pin access failed, see $build/eco1.access$attempt.log"
+  }
+  set status [run_session eco1.route$attempt $route_script]
+  set file [open $build/eco1.route$attempt.log]
+  set log [read $file]
+  close $file
+  puts [join [regexp -all -inline -line {^.*DRT-(?:0195|0199|1231).*$} $log] \n]
+  if {!$status} {
+    # design-rule check of the written database around the routed nets
+    set routed_nets [lsort -unique [concat [dict keys $changed] $reroute]]
+    set script "[list set routed_nets $routed_nets]\n[list set attempt $attempt]\n$check_script"
+    if {[run_session eco1.check$attempt $script]} {
+      error "eco1: design-rule check failed, see $build/eco1.check$attempt.log"
+    }
+    set file [open $build/eco1.markers$attempt.rpt]
+    set report [read $file]
+    close $file
+    set markers {}
+    set neighbours {}
+    set single_net_markers 0
+    foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
+      set names {}
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        lappend names [string map {\\ {}} [string range $source 4 end]]
+      }
+      set touches 0
+      foreach name $names {
+        if {$name in $routed_nets} {
+          set touches 1
+        }
+      }
+      # A marker on one net alone is the router's own to judge, and its count is
+      # given for the record; the markers between two nets are the ones that the
+      # held wires hide from the router.
+      if {!$touches} {
+        continue
+      }
+      if {[llength [lsort -unique $names]] < 2} {
+        incr single_net_markers
+        continue
+      }
+      lappend markers "$type: [join $names { and }]"
+      foreach name $names {
+        if {$name ni $routed_nets && $name ni $neighbours} {
+          lappend neighbours $name
+        }
+      }
+    }
+    set markers [lsort -unique $markers]
+    set markers_left [llength $markers]
+    puts "eco1: route $attempt left [llength $markers] markers between a routed net and another net: [join $markers {; }]"
+    puts "eco1: route $attempt left $single_net_markers markers on a routed net alone (not acted on)"
+    if {![llength $markers]} {
+      break
+    }
+    if {![llength $neighbours]} {
+      puts "eco1: every net of the markers was routed already; the markers stay"
+      break
+    }
+    puts "eco1: route $attempt is repeated with [llength $neighbours] neighbours routed too: $neighbours"
+    lappend marker_nets {*}$neighbours
+    lappend reroute {*}$neighbours
+    continue
+  }
+  set blocked {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\][^P\n]*Pin (\S+)} $log] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $reroute} {
+      lappend blocked [[$iterm getNet] getName]
+    }
+  }
+  if {![llength $blocked]} {
+    error "eco1: detailed route failed, see $build/eco1.route$attempt.log"
+  }
+  puts "eco1: route $attempt stopped on pins without access, rerouting [llength $blocked] more nets: $blocked"
+  lappend reroute {*}$blocked
+}
+if {$markers_left < 0} {
+  error "eco1: detailed route did not end in $eco_route_attempts attempts"
+}
+if {$attempt > $eco_route_attempts} {
+  set attempt $eco_route_attempts
+}
+set file [open $build/eco1.drc.rpt]
+set route_violations [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "eco1: $route_violations routing violations left"
+
+
+# report
+set file [open $build/eco1.rpt w]
+puts $file "cone cells [llength $cone_cells], cone inputs [llength $cone_inputs], registers [llength $cone_roots]"
+puts $file "cells added [llength $added], cells of the old cones removed [llength $removed]"
+puts $file "fill and decap cells removed $fill_removed"
+puts $file "nets routed [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
+puts $file "routing violations $route_violations"
+puts $file "design-rule markers between a routed net and another net after the last route $markers_left, on a routed net alone $single_net_markers"
+puts $file "neighbours routed again for markers [llength $marker_nets]"
+close $file
+puts [exec cat $build/eco1.rpt]

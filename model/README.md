@@ -17,7 +17,7 @@ flow nor any other tool.
 | `mlb_model/packets.py` | encoding and decoding of records, configuration packets and beats |
 | `mlb_model/arith.py` | FP32 operations, the dot-product lane, the plane and cone tests, the screen rectangle |
 | `mlb_model/binner.py` | cull decisions, batches, payload writer, bitmask and replay; `run_case` |
-| `generate_cases.py` | the testbench cases in `tests/cases` |
+| `generate_cases.py` | the testbench cases of either release |
 | `tests/` | unit tests of the model and a check that `tests/cases` matches the generator |
 
 ## Tests
@@ -49,12 +49,27 @@ A record is a 256-bit integer. FP32 fields are given as bit patterns, which
 vertex beats of one survivor's payload, with triangles as (i0, i1, i2) and
 vertices as (x, y) in unsigned 12.4.
 
+| Type | Packet | Fields |
+|---|---|---|
+| 0x01 | `Meshlet` | centre and radius (FP32), cone axis and cutoff (signed 8-bit), meshlet ID, triangle and vertex counts |
+| 0x02 | `Plane` | index, normal and offset (FP32) |
+| 0x03 | `Camera` | position (FP32) |
+| 0x04 | `Projection` | scales and near distance (FP32), screen centre in pixels |
+| 0x05 | `BinSize` | bin size in pixels |
+| 0x06 | `Flush` | none |
+| 0x07 | `Clear` | mask in bits [3:0], from release 1.1 |
+| other | `Unknown` | the raw word |
+
+The type is in bits [255:248], and `encode_record(packet, unused)` ORs
+`unused` into the bits that the type leaves free, which the block ignores.
+
 ## Running a case
 
-`binner.run_case(words, payload)` takes the record words and the payload as
-(after, beat) pairs, where a beat may be offered once `after` survivor beats
-have been taken. It returns the survivor beats, the replay beats with their
-pair indices, and the error flags. This runs the stored case `short` and
+`binner.run_case(words, payload, release)` takes the record words and the
+payload as (after, beat) pairs, where a beat may be offered once `after`
+survivor beats have been taken. It returns the survivor beats, the replay
+beats with their pair indices, and the error flags. `release` is "1.0"
+(the default) or "1.1". This runs the stored case `short` and
 compares it with the expected output that the testbench uses:
 
     python3 - <<'EOF'
@@ -75,15 +90,22 @@ compares it with the expected output that the testbench uses:
 
 A stream whose outcome would depend on timing, such as payload for a batch
 that is offered before that batch's first survivor beat, raises
-`binner.OrderError`.
+`binner.OrderError`. A header naming a slot that its batch never assigns is
+refused in any batch that it meets, so it may come at any point.
 
 ## Testbench cases
 
     python3 model/generate_cases.py
 
-rewrites every case in `tests/cases` and prints a line for each. A case is a
-folder of hexadecimal files, one word a line, read by the testbench with
-`$readmemh`:
+rewrites every case of release 1.0 in `tests/cases` and prints a line for
+each. `--release 1.1` gives the cases of release 1.1, `--cases FOLDER` writes
+them to another folder, and `--check` compares the folder with the generator,
+writes nothing and exits with 1 on a difference:
+
+    python3 model/generate_cases.py --release 1.1 --cases FOLDER --check
+
+A case is a folder of hexadecimal files, one word a line, read by the
+testbench with `$readmemh`:
 
 | File | Word |
 |---|---|
@@ -91,8 +113,39 @@ folder of hexadecimal files, one word a line, read by the testbench with
 | `payload.mem` | {after[15:0], gap[15:0], beat[127:0]}: survivor beats to wait for, idle cycles, and the beat |
 | `survivors.mem` | expected survivor beat[31:0] |
 | `replay.mem` | {pair[15:0], beat[95:0]}: pair index within its replay, and the expected beat |
-| `meta.mem` | counts of records, payload beats, survivor beats and replay beats, then the error flags and the pair count |
+| `meta.mem` | counts of records, payload beats, survivor beats and replay beats, then the error flags and the pair count, and the count of `align.mem` words where there is one |
+| `align.mem` | {kind[7:0], offset[7:0], record[15:0], beat[15:0]}: a clear and a payload beat that the testbench times against each other |
+
+Bits [3:0] of the error-flags word are the flags at the end of the case, and
+bits [7:4] mark flags that the model does not predict. In `align.mem`, kind 1
+puts the payload beat `offset` edges after the clear (a negative offset puts
+it before), and kind 2 puts the beat on the edge at which a replay starts and
+offers the clear from the next cycle.
 
 The generated files are committed. `tests/test_cases.py` fails when they
 differ from what the generator writes, so run the generator after every
 change to the model or to a case.
+
+## Release 1.1
+
+Release 1.1 adds packet type 0x07, clear flags. Bits [3:0] are a
+write-one-to-clear mask over `error_flags[3:0]` and every other bit is
+ignored. In release 1.0 the same word is an unknown type, dropped with flag
+0, so `decode_record`, `decide` and `run_case` take the release.
+
+The model clears flags 0 and 1 in stream order. This holds in the block
+because records and packets are taken at least two edges apart, so the flag
+of one taken before a clear has risen by the time the clear acts. Flags 2 and
+3 come from the payload stream, which has no order against the record
+stream, so the clock edge at which a clear acts decides them. The model
+leaves such a flag out of `error_flags` and sets it in the result's
+`unpredicted` when a clear's mask covers it and some beat raises it, and the
+testbench predicts it from the timing.
+
+The cases of release 1.1 are those of 1.0 with two changes. The drop case
+`payload_order_errors` uses unknown type 0x08 where 1.0 uses 0x07, and the
+case `clear` holds the stream of the testbench's clear run, with an
+`align.mem` that puts clears on the edges of chosen payload beats. Only the
+1.0 cases are kept in `tests/cases`. Those of 1.1 reach the build through
+the ECO patch, and the `--check` form above confirms a patched copy against
+the generator.
