@@ -197,11 +197,122 @@ Design review
        sinks by location, and the clones are proved by equivalence.
      - ``make fanout-slvt`` on the final netlist, signoff ``equiv`` and
        ``rtl``
+   * - E1
+     - The released database is filled, and the release 1.0 ECO stage locks
+       every placed cell before it legalizes, so the copied cone cells find
+       no free site. Taking fill out also removes start cells that the
+       frozen placement check counts.
+     - high
+     - The cone stage takes fill and decap out before it places the new
+       cells, and the final stage puts them back after the last route.
+       Fill, decap and the removed gates are listed as frozen exceptions
+       with their reasons, and fill is left out of the cell-count goals.
+     - Release 1.1 ECO run (run 24), sign-off ``frozen`` and ``placement``
+       of the release 1.1 configuration
+   * - E2
+     - Goals set from the cone's own figures fail on the stage's own
+       additions. In release 1.0 the marker check added three neighbours
+       to a second route (76 nets became 79), and hold repair and sizing
+       add cells and nets.
+     - medium
+     - Each goal is the cone's figure plus a stated allowance for repair
+       cells, the nets of resized cells and the marker check's neighbours,
+       set before the first sign-off run of release 1.1.
+     - Goals ``cells_added``, ``cells_removed`` and ``nets_rerouted`` of the
+       release 1.1 configuration
+   * - E3
+     - A clear taken ten cycles after a record acts several cycles after
+       its transfer. A refused payload header in those cycles sets flag 2
+       before, with or after the clear, and the model, which has no cycle
+       timing, cannot say which.
+     - medium
+     - The specification gives the acting edge (a clear taken at edge T
+       acts at T + 1) and the edges at which flags rise. The testbench
+       predicts flags 2 and 3 from them, and the model checks flags 0
+       and 1.
+     - ``+test=clear`` (flags checked after every edge),
+       ``test_every_mask``, ``test_payload_flags_under_a_clear``
+   * - E4
+     - Admission is low during a replay and while a closed batch waits, so
+       a clear offered then is held at the port. A run named for a clear
+       during a replay would test only a clear taken after it.
+     - medium
+     - The specification states that a clear is admitted like every other
+       packet. The run offers a clear during a replay, sees it held through
+       the replay and taken at the first admission after it, and sees it
+       clear flag 2 raised by the beat taken at the replay's first edge.
+     - ``+test=clear``
+   * - E5
+     - The payload-order case sends type 0x07 to test the drop with flag 0.
+       In release 1.1 it is a clear with mask 0xE, and the run passes on
+       both releases while testing neither behaviour.
+     - medium
+     - In the patched cases the payload-order case takes type 0x08. The
+       clear is tested only by its own run, and the release 1.0 cases are
+       kept as they are.
+     - ``+test=payload_order_errors`` on the patched cases, release 1.0
+       bench on the patched RTL (``make eco1-bench-1.0``)
+   * - C1
+     - The change plan relied on the release 1.0 ECO stage's held route,
+       repair and marker check, while the Timing section of the
+       specification still said that the stage made no repair and that the
+       router took every net again.
+     - high
+     - The Timing section describes the ECO stage as it is since run 22
+       (repair on the extracted layout, held route, marker check), and the
+       release 1.1 cone stage uses the same held route and marker check.
+     - Release 1.1 ECO run (run 24), figure ``nets_rerouted``
+   * - C2
+     - If the cone copy joined a cone input to the wrong register (mask
+       bits 2 and 3 swapped, say), a check of the patched netlist against
+       the patched RTL alone would still pass, and the GDS would carry the
+       fault.
+     - high
+     - Sign-off's ``equiv`` of the release 1.1 configuration compares the
+       netlist of the ECO layout with the patched netlist, ``rtl`` compares
+       it with the patched RTL, and ``gatesim`` runs every bench run,
+       ``+test=clear`` included, on the ECO layout's netlist.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of the release 1.1
+       configuration
+   * - C3
+     - If the input register or the ready prediction read the drop
+       condition, a clear would stay in the input register after T + 1,
+       clear every later flag and stop the next replay.
+     - none
+     - Neither the input register's valid bit nor the ready prediction
+       reads the drop condition, so a clear leaves after one cycle exactly
+       as a dropped packet does. A missed register in the cone list would
+       fail sign-off's ``equiv``.
+     - ``+test=clear`` (``record_ready`` high two cycles after each
+       clear), sign-off ``equiv``
+   * - C4
+     - Fill put back after the cone's route but before the repair leaves
+       the repair's buffers no free site, and resizing a release 1.0 cell
+       breaks the frozen placement.
+     - medium
+     - Fill and decap go back in the final stage, after the release 1.0
+       ECO stage's repair and its route. Cells that the repair resizes or
+       adds are counted against the goals and listed as exceptions where
+       the frozen check names them.
+     - Release 1.1 ECO run (run 24), sign-off ``frozen``
+   * - C5
+     - The model gives only end flags, and whether a header is refused can
+       depend on timing, so flags 2 and 3 around a clear cannot be
+       predicted for generated traffic.
+     - low
+     - The clear run is built from directed scenarios whose beats and
+       clears are aligned by the case's alignment file, and the bench
+       checks that each pair lands the intended number of edges apart.
+       Other runs check flags at the end only, as in release 1.0.
+     - ``+test=clear``
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
 requirements and working each case by hand, and nothing was run for them.
 Rows A1 to A4 record later changes to the architecture and the cases that
-led to them. Names of the form ``+test=NAME`` are testbench runs, where
+led to them. Rows E1 to E5 come from the review of the release 1.1 change
+plan and rows C1 to C5 from a second review of the specification's change
+and the ECO plan, which worked cases of order, reset, replay, scan and the
+new path across the die by hand; its other cases showed no fault. Names of the form ``+test=NAME`` are testbench runs, where
 ``+stream`` lists the resets of a reset run, and names beginning with
 ``test_`` are tests of the reference model.

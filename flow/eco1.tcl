@@ -25,6 +25,55 @@ proc run_session {name script} {
   return $status
 }
 
+# Nets of release 1.0 have no route guides left in its final database, so a net that
+# loses its wires gets guides from them: each shape's gcells and their neighbours, on
+# the shape's layer or on both layers of a via.
+set guide_proc {
+  proc wire_guides {net} {
+    set block [$net getBlock]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set die [$block getDieArea]
+    set boxes {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set element [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $element]} {
+        set shape [$element cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$shape getTechLayer]]
+        }
+        set box [$shape getBox]
+        set x1 [expr {max([$die xMin], ([$box xMin] / $step - 1) * $step)}]
+        set y1 [expr {max([$die yMin], ([$box yMin] / $step - 1) * $step)}]
+        set x2 [expr {min([$die xMax], ([$box xMax] / $step + 2) * $step)}]
+        set y2 [expr {min([$die yMax], ([$box yMax] / $step + 2) * $step)}]
+        foreach layer $layers {
+          dict set boxes [list $layer $x1 $y1 $x2 $y2] 1
+        }
+      }
+    }
+    foreach key [dict keys $boxes] {
+      lassign $key layer x1 y1 x2 y2
+      set rect [odb::Rect]
+      $rect init $x1 $y1 $x2 $y2
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+eval $guide_proc
+
 # cones of the patched netlist
 set lefs [concat $cell_lefs $macro_lefs]
 puts [exec python3 scripts/eco_cone.py $build/1_synth.v $build/eco1.cone.tcl {*}$eco_registers -- {*}$lefs]
@@ -211,6 +260,10 @@ foreach inst $added {
   }
   $inst setPlacementStatus PLACED
 }
+# A free site on each side of every new cell leaves the router room to reach its pins
+# between the held wires of its neighbours (run 24: 162 violations, mostly M2 shorts
+# and end-of-line keep-outs at new cells, after four passes without it).
+set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $is_added $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -242,8 +295,80 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# The new cells stand on sites that held fill when release 1.0 was routed, so the wires
+# of other nets cross them on M1 and M2 and leave their pins no access (run 24: 42
+# shorts on M2 at new cells after twelve router passes). Nets with a shape on M1, V1
+# or M2 over a new cell lose their wires too and are routed with the cones.
+set cell_rows {}
+foreach inst $added {
+  set box [$inst getBBox]
+  dict lappend cell_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set row_height [[[lindex $added 0] getMaster] getHeight]
+set row_origin [expr {[[[lindex $added 0] getBBox] yMin] % $row_height}]
+set crossing {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $changed [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set path [odb::dbWirePath]
+  set element [odb::dbWirePathShape]
+  set hit 0
+  while {!$hit && [$iterator getNextPath $path]} {
+    while {!$hit && [$iterator getNextShape $element]} {
+      set shape [$element cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {M1 M2}} {
+        continue
+      }
+      set box [$shape getBox]
+      set row [expr {$row_origin + ([$box yMin] - $row_origin) / $row_height * $row_height}]
+      foreach base [list [expr {$row - $row_height}] $row [expr {$row + $row_height}]] {
+        if {![dict exists $cell_rows $base]} {
+          continue
+        }
+        foreach cell [dict get $cell_rows $base] {
+          lassign $cell x1 x2 y2
+          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $base && [$box yMin] < $y2} {
+            set hit 1
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set crossing [$net getName] $net
+  }
+}
+puts "eco1: [dict size $crossing] nets cross a new cell on M1 or M2"
+
+dict for {name net} $crossing {
+  wire_guides $net
+  dict set changed $name $net
+}
 puts "eco1: [dict size $changed] nets to route"
 global_route -end_incremental -congestion_report_file $build/eco1.congestion.rpt
+set unguided {}
+dict for {name net} $changed {
+  if {![llength [$net getGuides]]} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  error "eco1: no route guides for [llength $unguided] nets: [lrange $unguided 0 9]"
+}
 write_db $build/eco1.placed.odb
 
 # detailed route
@@ -262,9 +387,9 @@ set access_script {
   read_db $build/eco1.placed.odb
   set block [ord::get_db_block]
   foreach name $reroute {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      wire_guides $net
     }
   }
   pin_access
@@ -407,7 +532,7 @@ set reroute {}
 set marker_nets {}
 set markers_left -1
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  if {[run_session eco1.access$attempt "[list set reroute $reroute]\n$access_script"]} {
+  if {[run_session eco1.access$attempt "$guide_proc\n[list set reroute $reroute]\n$access_script"]} {
     error "eco1: pin access failed, see $build/eco1.access$attempt.log"
   }
   set status [run_session eco1.route$attempt $route_script]

@@ -520,16 +520,39 @@ sources.VSS = [
 ]
 
 # Release 1.1 is an ECO on the release 1.0 final database: ports, pins and their order,
-# the outline, the clock tree and the place of every release 1.0 cell are kept.
+# the outline, the clock tree and the place of every release 1.0 cell are kept. The fill
+# and decap cells are taken out before the new cells are legalized and put back in the
+# final stage; sign-off leaves them out of the comparison, and an exception naming them
+# fails as matching no change (run 24).
 [frozen]
 start = "$build/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "FILLER_*",
   "_114988_", "_115051_", "_115052_", "_115053_", "_115054_", "_115055_", "_115057_",
   "_117087_", "_117088_", "_117089_", "_117090_", "_117091_", "place7210",
 ]
-reason = "The fill and decap cells (FILLER_*) are taken out before the new cells are legalized and put back after the route, since the released database is filled. The other cells are the gates and the one buffer of the release 1.0 error-flag logic that drive nothing once the flags take the new logic; the cone stage lists them in its removed-cell file."
+reason = "These are the gates and the one buffer of the release 1.0 error-flag logic that drive nothing once the flag registers take the new cones; the cone stage removes them and lists them in eco1.removed."
+
+# Goals of the ECO on the frozen figures, set before the first sign-off run of release 1.1
+# from the cone stage of the patched netlist (422 cone cells, 13 release 1.0 cells
+# that drive nothing afterwards, 689 nets whose pins change and 625 nets whose wires
+# cross a new cell on M1 or M2), each with a stated allowance. Fill is not counted.
+# cells added: the cone, and up to 40 hold, slew and setup repair cells (the release
+# 1.0 ECO stage added 11 on the whole block)
+[[goal]]
+figure = "cells_added"
+max = 462.0
+
+# cells removed: the 13 dead gates, and 2 for buffers that a slew repair may take out
+[[goal]]
+figure = "cells_removed"
+max = 15.0
+
+# nets routed again: 1,314 by the cone stage, 60 marker neighbours over at most six
+# routes, and 170 for the repair (two nets a new cell, three a resized cell)
+[[goal]]
+figure = "nets_rerouted"
+max = 1544.0
 
 [[mode]]
 name = "func"
