@@ -29,7 +29,7 @@ proc run_session {name script} {
 # loses its wires gets guides from them: each shape's gcells and their neighbours, on
 # the shape's layer or on both layers of a via.
 set guide_proc {
-  proc wire_guides {net} {
+  proc wire_guides {net {destroy 1}} {
     set block [$net getBlock]
     set grid [$block getGCellGrid]
     set xs [$grid getGridX]
@@ -69,7 +69,9 @@ set guide_proc {
       $rect init $x1 $y1 $x2 $y2
       odb::dbGuide_create $net $layer $layer $rect 0
     }
-    odb::dbWire_destroy [$net getWire]
+    if {$destroy} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 eval $guide_proc
@@ -384,7 +386,7 @@ write_db $build/eco1.placed.odb
 # the wiring of the nets beside it leaves the pin no access point. Those nets lose
 # their wires too and the route starts again.
 set access_script {
-  read_db $build/eco1.placed.odb
+  read_db $build/$source.odb
   set block [ord::get_db_block]
   foreach name $reroute {
     set net [$block findNet $name]
@@ -478,24 +480,23 @@ set route_script {
   }
   write_db $build/6_route.odb
 }
-# The router does not judge corner spacing between the nets that it routes and the
-# held special wires (run 20: three M3 corner-spacing markers, each between a routed
-# net and a held neighbour, after a route that reported 0 violations). The router's
-# own design-rule check therefore reads the written database, with every net
-# regular, in a box around each routed net. A marker that names a routed net brings
-# every net that it names into the next route as a regular net, and the route starts
-# again from the placed database, so that the router sees both sides of the marker.
+# The router does not judge corner spacing or end-of-line rules between the nets that
+# it routes and the held special wires. The router's own design-rule check therefore
+# reads each written database with every net regular, in a session of its own. With
+# some 1,300 routed nets a box around each net took four seconds a box, and one box
+# over the die took 38 GB (run 24), so the check runs on 30 um tiles that a routed
+# net reaches. Every net named by a marker that touches a routed net loses its wires
+# and is routed again from the last route's database, while all other nets stay held.
 set check_script {
   read_db $build/6_route.odb
   set block [ord::get_db_block]
-  set boxes {}
+  set tile 30000
+  set tiles {}
   foreach name $routed_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "eco1: routed net $name has no wires"
     }
-    set xs {}
-    set ys {}
     set iterator [odb::dbWirePathItr]
     $iterator begin [$net getWire]
     set path [odb::dbWirePath]
@@ -503,112 +504,114 @@ set check_script {
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $element]} {
         set box [[$element cget -shape] getBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
+        for {set x [expr {([$box xMin] - 1000) / $tile}]} {$x <= ([$box xMax] + 1000) / $tile} {incr x} {
+          for {set y [expr {([$box yMin] - 1000) / $tile}]} {$y <= ([$box yMax] + 1000) / $tile} {incr y} {
+            dict set tiles "$x $y" 1
+          }
+        }
       }
     }
-    if {![llength $xs]} {
-      error "eco1: routed net $name has no shapes"
-    }
-    # one micron around the net covers every spacing rule of the signal layers
-    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - 1000}] [expr {[tcl::mathfunc::min {*}$ys] - 1000}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + 1000}] [expr {[tcl::mathfunc::max {*}$ys] + 1000}]]
   }
   set file [open $build/eco1.markers$attempt.rpt w]
-  set index 0
-  foreach box $boxes {
-    incr index
-    drt::check_drc -box $box -output_file $build/eco1.check.rpt -marker_name eco$index
+  foreach key [lsort [dict keys $tiles]] {
+    lassign $key x y
+    # one micron past the tile covers every spacing rule of the signal layers
+    set box [list [expr {$x * $tile - 1000}] [expr {$y * $tile - 1000}] \
+      [expr {($x + 1) * $tile + 1000}] [expr {($y + 1) * $tile + 1000}]]
+    drt::check_drc -box $box -output_file $build/eco1.check.rpt -marker_name eco1
     set report [open $build/eco1.check.rpt]
     puts -nonewline $file [read $report]
     close $report
   }
   close $file
   file delete $build/eco1.check.rpt
-  puts "eco1: checked [llength $boxes] boxes"
+  puts "eco1: checked [dict size $tiles] tiles"
 }
 
+set source eco1.placed
 set reroute {}
+set routed_nets [lsort -unique [dict keys $changed]]
 set marker_nets {}
 set markers_left -1
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  if {[run_session eco1.access$attempt "$guide_proc\n[list set reroute $reroute]\n$access_script"]} {
+  set script "$guide_proc\n[list set source $source]\n[list set reroute $reroute]\n$access_script"
+  if {[run_session eco1.access$attempt $script]} {
     error "eco1: pin access failed, see $build/eco1.access$attempt.log"
   }
   set status [run_session eco1.route$attempt $route_script]
   set file [open $build/eco1.route$attempt.log]
   set log [read $file]
   close $file
-  puts [join [regexp -all -inline -line {^.*DRT-(?:0195|0199|1231).*$} $log] \n]
-  if {!$status} {
-    # design-rule check of the written database around the routed nets
-    set routed_nets [lsort -unique [concat [dict keys $changed] $reroute]]
-    set script "[list set routed_nets $routed_nets]\n[list set attempt $attempt]\n$check_script"
-    if {[run_session eco1.check$attempt $script]} {
-      error "eco1: design-rule check failed, see $build/eco1.check$attempt.log"
-    }
-    set file [open $build/eco1.markers$attempt.rpt]
-    set report [read $file]
-    close $file
-    set markers {}
-    set neighbours {}
-    set single_net_markers 0
-    foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
-      set names {}
-      foreach source [regexp -all -inline {net:\S+} $sources] {
-        lappend names [string map {\\ {}} [string range $source 4 end]]
-      }
-      set touches 0
-      foreach name $names {
-        if {$name in $routed_nets} {
-          set touches 1
-        }
-      }
-      # A marker on one net alone is the router's own to judge, and its count is
-      # given for the record; the markers between two nets are the ones that the
-      # held wires hide from the router.
-      if {!$touches} {
-        continue
-      }
-      if {[llength [lsort -unique $names]] < 2} {
-        incr single_net_markers
-        continue
-      }
-      lappend markers "$type: [join $names { and }]"
-      foreach name $names {
-        if {$name ni $routed_nets && $name ni $neighbours} {
-          lappend neighbours $name
-        }
+  puts [join [regexp -all -inline -line {^.*DRT-(?:0199|1231).*$} $log] \n]
+  if {$status} {
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\][^P\n]*Pin (\S+)} $log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $reroute} {
+        lappend blocked [[$iterm getNet] getName]
       }
     }
-    set markers [lsort -unique $markers]
-    set markers_left [llength $markers]
-    puts "eco1: route $attempt left [llength $markers] markers between a routed net and another net: [join $markers {; }]"
-    puts "eco1: route $attempt left $single_net_markers markers on a routed net alone (not acted on)"
-    if {![llength $markers]} {
-      break
+    if {![llength $blocked]} {
+      error "eco1: detailed route failed, see $build/eco1.route$attempt.log"
     }
-    if {![llength $neighbours]} {
-      puts "eco1: every net of the markers was routed already; the markers stay"
-      break
-    }
-    puts "eco1: route $attempt is repeated with [llength $neighbours] neighbours routed too: $neighbours"
-    lappend marker_nets {*}$neighbours
-    lappend reroute {*}$neighbours
+    puts "eco1: route $attempt stopped on pins without access, rerouting [llength $blocked] more nets: $blocked"
+    lappend reroute {*}$blocked
     continue
   }
-  set blocked {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\][^P\n]*Pin (\S+)} $log] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $reroute} {
-      lappend blocked [[$iterm getNet] getName]
+
+  # design-rule check of the written database
+  set script "[list set routed_nets $routed_nets]\n[list set attempt $attempt]\n$check_script"
+  if {[run_session eco1.check$attempt $script]} {
+    error "eco1: design-rule check failed, see $build/eco1.check$attempt.log"
+  }
+  set file [open $build/eco1.markers$attempt.rpt]
+  set report [read $file]
+  close $file
+  set markers {}
+  set next {}
+  set other_markers 0
+  foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
+    set names {}
+    foreach source_name [regexp -all -inline {net:\S+} $sources] {
+      lappend names [string map {\\ {}} [string range $source_name 4 end]]
+    }
+    set names [lsort -unique $names]
+    set touches 0
+    foreach name $names {
+      if {$name in $routed_nets} {
+        set touches 1
+      }
+    }
+    # markers between held nets alone were there before the change
+    if {!$touches} {
+      incr other_markers
+      continue
+    }
+    lappend markers "$type: [join $names { and }]"
+    foreach name $names {
+      if {$name ni $next} {
+        lappend next $name
+      }
     }
   }
-  if {![llength $blocked]} {
-    error "eco1: detailed route failed, see $build/eco1.route$attempt.log"
+  set markers [lsort -unique $markers]
+  set markers_left [llength $markers]
+  puts "eco1: route $attempt left [llength $markers] markers on routed nets: [join [lrange $markers 0 19] {; }]"
+  puts "eco1: route $attempt left $other_markers markers between held nets alone (not acted on)"
+  if {![llength $markers]} {
+    break
   }
-  puts "eco1: route $attempt stopped on pins without access, rerouting [llength $blocked] more nets: $blocked"
-  lappend reroute {*}$blocked
+  set neighbours {}
+  foreach name $next {
+    if {$name ni $routed_nets} {
+      lappend neighbours $name
+    }
+  }
+  puts "eco1: route $attempt is repeated for [llength $next] nets of the markers, [llength $neighbours] of them held until now"
+  lappend marker_nets {*}$neighbours
+  set routed_nets [lsort -unique [concat $routed_nets $next]]
+  set reroute $next
+  set source 6_route
 }
 if {$markers_left < 0} {
   error "eco1: detailed route did not end in $eco_route_attempts attempts"
@@ -627,9 +630,9 @@ set file [open $build/eco1.rpt w]
 puts $file "cone cells [llength $cone_cells], cone inputs [llength $cone_inputs], registers [llength $cone_roots]"
 puts $file "cells added [llength $added], cells of the old cones removed [llength $removed]"
 puts $file "fill and decap cells removed $fill_removed"
-puts $file "nets routed [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
+puts $file "nets routed [llength $routed_nets], route attempts $attempt"
 puts $file "routing violations $route_violations"
-puts $file "design-rule markers between a routed net and another net after the last route $markers_left, on a routed net alone $single_net_markers"
+puts $file "design-rule markers on routed nets after the last route $markers_left, between held nets alone $other_markers"
 puts $file "neighbours routed again for markers [llength $marker_nets]"
 close $file
 puts [exec cat $build/eco1.rpt]
