@@ -624,6 +624,25 @@ set route_violations [regexp -all -line {^violation type} [read $file]]
 close $file
 puts "eco1: $route_violations routing violations left"
 
+# Every net gets guides from its wires, as in a routed stage's database, so that the
+# release 1.0 ECO stage can route any net again (run 24: a net of a resized cell had
+# none, was left without wires by the router, and stopped that stage's check).
+set guide_script {
+  read_db $build/6_route.odb
+  set made 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
+      wire_guides $net 0
+      incr made
+    }
+  }
+  puts "eco1: guides from the wires of $made nets"
+  write_db $build/6_route.odb
+}
+if {[run_session eco1.guides "$guide_proc\n$guide_script"]} {
+  error "eco1: guides of the routed database failed, see $build/eco1.guides.log"
+}
+
 
 # report
 set file [open $build/eco1.rpt w]
