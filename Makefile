@@ -74,8 +74,8 @@ views: gds
 	  $(OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl && \
 	  VIEW_CORNER=slow $(OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/9_views.tcl)
 
-# Release 1.1 is a functional ECO on the release 1.0 final database. The patch in eco/
-# applies to a copy of the sources in its own build folder, and the patched RTL is
+# Release 1.1 is a functional ECO on the release 1.0 final database. The patches in eco/
+# apply to a copy of the sources in its own build folder, and the patched RTL is
 # synthesized with the release 1.0 script and settings. The cone stage writes a routed
 # database under the routed stage's name, and the release 1.0 ECO, final, GDS and views
 # scripts then run on it unchanged.
@@ -93,6 +93,9 @@ eco1-source:
 	@mkdir -p $(ECO1_SRC)
 	@cp -r rtl tb tests design.json $(ECO1_SRC)/
 	@patch -s -p1 -d $(ECO1_SRC) < eco/eco1.patch
+	@mkdir -p $(ECO1_SRC)/flow
+	@cp flow/6_eco.tcl $(ECO1_SRC)/flow/
+	@patch -s -p1 -d $(ECO1_SRC) < eco/eco1_flow.patch
 	@python3 scripts/eco_design.py $(ECO1_SRC)
 	@python3 model/generate_cases.py --release 1.1 --cases $(ECO1_SRC)/tests/cases --check
 	@echo "eco1-source: eco/eco1.patch applied in $(ECO1_SRC)"
@@ -107,8 +110,10 @@ eco1-synth: eco1-source
 eco1-route: eco1-synth final
 	$(call stage_in,$(ECO1_DIR),6_route,$(ECO1_DIR)/1_synth.key $(BUILD_DIR)/7_final.key $(TIMING) flow/eco1.tcl scripts/eco_cone.py,$(ECO1_DIR)/6_route.odb,ECO_START=$(BUILD_DIR)/7_final.odb $(ECO1_OPENROAD) flow/eco1.tcl)
 
+# The release 1.0 ECO stage's marker check took the escapes out of net names, which
+# loses a bracketed neighbour (run 24); release 1.1 runs a copy with eco/eco1_flow.patch.
 eco1-eco: eco1-route
-	$(call stage_in,$(ECO1_DIR),6_eco,$(ECO1_DIR)/6_route.key $(TIMING) flow/6_eco.tcl,$(ECO1_DIR)/6_eco.odb,$(ECO1_OPENROAD) flow/6_eco.tcl)
+	$(call stage_in,$(ECO1_DIR),6_eco,$(ECO1_DIR)/6_route.key $(TIMING) $(ECO1_SRC)/flow/6_eco.tcl,$(ECO1_DIR)/6_eco.odb,$(ECO1_OPENROAD) $(ECO1_SRC)/flow/6_eco.tcl)
 
 eco1-final: eco1-eco
 	$(call stage_in,$(ECO1_DIR),7_final,$(ECO1_DIR)/6_eco.key $(TIMING) flow/7_final.tcl,$(ECO1_DIR)/7_final.odb,$(ECO1_OPENROAD) flow/7_final.tcl)

@@ -571,9 +571,12 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   set next {}
   set other_markers 0
   foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
+    # names keep the database's escapes (u_x.q\[2\]), so that findNet and the
+    # routed list match them (run 24: the release 1.0 ECO stage lost a bracketed
+    # neighbour by taking the escapes out)
     set names {}
     foreach source_name [regexp -all -inline {net:\S+} $sources] {
-      lappend names [string map {\\ {}} [string range $source_name 4 end]]
+      lappend names [string range $source_name 4 end]
     }
     set names [lsort -unique $names]
     set touches 0

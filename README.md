@@ -117,7 +117,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/meshlet_binner.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement (which stops on an unconstrained endpoint, a
+the release 1.1 patch's checks (below), the flow through placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 `make row-masks` (the proof that the multiplier row bits left out of their
 registers are constant), `signoff run --early` on the placed database, and
@@ -166,10 +166,27 @@ The sign-off configuration feeds static IR from assumed bumps (16 um pads, about
 the power grid as built, to be pasted into the configuration when the grid
 changes.
 
+Release 1.1 is built by the same `make signoff` after release 1.0 (section
+Release 1.1). Its targets, in build order:
+
+| Target | Step |
+|---|---|
+| `make eco1-source` | copies `rtl/`, `tb/`, `tests/` and `design.json` to `build/meshlet_binner_eco1/src/`, applies `eco/eco1.patch` and checks the patched cases against the model's release 1.1 cases |
+| `make eco1-bench-1.0` | every release 1.0 bench run on the patched RTL (`signoff run --only design,bench`) |
+| `make eco1-synth` | the patched RTL through the release 1.0 synthesis script and settings |
+| `make eco1-route` | the cone stage, `flow/eco1.tcl`, on release 1.0's final database |
+| `make eco1-eco`, `eco1-final`, `eco1-gds`, `eco1-views` | the release 1.0 ECO, final, GDS and views scripts on the cone stage's database |
+| `make eco1-checks` | the own checks on the release 1.1 layout, and `make eco1-lef-check` (the release 1.1 LEF equals release 1.0's) |
+
+CI also applies the patch and runs `signoff run signoff/meshlet_binner_eco1.toml
+--only lock,design,bench` and `make eco1-bench-1.0`, so that the patch cannot
+go stale.
+
 The reference model and its tests:
 
     python3 -m unittest discover -s model/tests -t .
-    python3 model/generate_cases.py      # rewrites tests/cases
+    python3 model/generate_cases.py      # rewrites tests/cases (release 1.0)
+    python3 model/generate_cases.py --release 1.1 --cases DIR   # the patched cases
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 The SDC sets no slew limit on clock paths, so no clock-pin slew script of the
@@ -185,7 +202,8 @@ project's own is needed; signoff's own slew check covers the clock tree.
 | `tests/cases/` | generated bench cases; `tests/faults/` the planted faults of the project's checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow stages; `flow/meshlet_binner/` setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configuration and the locked limits; a pending list (signoff/pending) holds any miss that stays; there is none at release 1.0 and the file is absent |
+| `signoff/` | sign-off configurations of release 1.0 (`meshlet_binner.toml`) and release 1.1 (`meshlet_binner_eco1.toml`) with their locked limits, and the pending list (signoff/pending) |
+| `eco/` | `eco1.patch`, the RTL and test change of release 1.1, applied to a copy in the build folder |
 | `scripts/` | the project's own checks, the view read-back and the hold table |
 | `doc/` | specification, interface, integration reference, design review |
 | `runs/` | run table, run records, layout pictures |
