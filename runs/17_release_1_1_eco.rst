@@ -100,3 +100,52 @@ because twenty times as many nets were routed against held neighbours.
 Each repeated route now starts from the last route's database and routes
 again every net that a marker names, the held neighbour with the routed
 net, with guides from their wires, at most six routes.
+
+Later stages
+------------
+
+The later stages ran on the third attempt's first route, which was stopped
+in its marker check, so run 24's database carries that route's markers. The
+cone stage's last step, guides from the wires of every net (68,633 nets),
+was run on it by hand with the same code. The release 1.0 ECO stage then ran
+on it unchanged, in a first try:
+
+.. code-block:: text
+
+   eco: before slow {setup -10.233 ... setup_endpoints 1} fast {setup 172.86 hold 10.35 ...} slew 0
+   eco: setup after sizing 7.9 ps at SS
+   eco: 0 cells added (), 2 resized
+   eco: 4 nets to route: net7431 _025316_ _037764_ _037765_
+
+The failing path starts at ``payload_desc_slot[0]``, whose buffer tree now
+also feeds the copied refused-header logic, and ends at
+``u_payload.tri_count_q[2]``. Before the guides step the router left
+``_025316_``, a net of a resized cell, without wires (it had no guides) and
+reported 0 violations; the marker check stopped on it. With the guides, the
+first route left two corner-spacing markers, one naming
+``u_binner.u_descriptors.replay_id_next\[2\]``. The stage's marker check
+takes the escapes out of net names, so the repeated route's pin access found
+no such net and stopped. Release 1.1 therefore runs a copy of the stage with
+``eco/eco1_flow.patch``, which keeps the names as the database has them
+(release 1.0's markers named no bracketed net, so its result is the same).
+With the copy the stage ended clean:
+
+.. code-block:: text
+
+                                        before      after
+   slow setup worst slack ps             -10.2        7.9
+   slow hold worst slack ps               29.7       29.7
+   fast setup worst slack ps             172.9      172.9
+   fast hold worst slack ps               10.3       10.3
+   cells added 0 (), resized 2
+   nets routed again 6, route attempts 2
+   routing violations 0
+   design-rule markers between a routed net and another net after the last route 0, on a routed net alone 0
+   neighbours routed again for markers 2
+
+The final, GDS and views stages then ran unchanged. The release 1.1 LEF
+equals release 1.0's byte for byte (``make eco1-lef-check``). The cone's
+cells, highlighted on the final layout (runs/eco1_cells_run24.png), lie in
+a band down the middle of the die, from a cluster below the north edge,
+where the payload enters, to the vertex memory on the south edge, with a few
+in the west.
