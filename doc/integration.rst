@@ -558,6 +558,46 @@ SRAMs' clock pins too, the SRAMs' power and the IR drop. The port arcs and the
 insertion delay start and end at flops and use the cells' own SS and FF
 views, with the SRAMs only as loads on the clock tree.
 
+Release 1.1
+===========
+
+Release 1.1 adds one record packet, type 0x07, which clears the error flags
+in band (Meshlet binner interface specification, section Clearing the
+flags). Nothing else changes at the ports: the same ports, pins, pin order,
+outline, clock tree and scan chains, so integration keeps the release 1.0
+LEF, and ``make eco1-lef-check`` compares the two files byte for byte. A
+release 1.0 driver that never sends type 0x07 sees no difference, except
+that a packet of that type no longer sets flag 0 and instead clears the
+flags that its bits 3 to 0 select.
+
+The change is an ECO on the release 1.0 final database. The cone stage
+replaced the next-state logic of the four flag registers with 422 cells from
+the patched netlist and removed 13 cells of the old logic, in the unpacker
+and the payload writer and on the path between them (run 24). It routed
+1,314 nets again on M2 to M7, the cones' own nets and the release 1.0 nets
+whose M1 or M2 wires crossed the new cells; every other wire, the power grid
+and the macros are unchanged. The release 1.0 ECO stage then sized two cells
+on a setup path that the new load on ``payload_desc_slot[0]`` slowed by
+about 15 ps.
+
+The timing models differ from release 1.0's where the copied logic loads a
+register that drives a port. ``scripts/eco1_lib_diff.py`` compares every arc
+of the two releases' views (run 24 against run 23). At SS with the smallest
+load, the clock-to-output arcs of ``error_flags[2]`` and ``error_flags[3]``
+are 61.6 and 59.1 ps slower, because the flag registers now also feed their
+copied next-state logic, and ``scan_out[20]`` is 63.7 ps slower, because its
+chain ends at ``payload_desc_slot[4]``, which the refused-header logic now
+reads too. ``error_flags[1]`` is 10.6 ps slower and ``error_flags[0]`` 3.7
+ps. Every other arc moved by at most 7.6 ps at SS and 5.9 ps at FF (the
+payload inputs most), and the clock tree path by at most 2.0 ps. Sign-off of
+run 24 still met every output budget, with +184 ps of output setup slack at
+SS at the worst port (``scan_out[20]``).
+
+Run 24 is a development build of release 1.1 and is not signed off: its
+routing and DRC checks fail on corner-spacing markers between nets that the
+ECO routed and their held neighbours (section `Open items`_). The views
+above are therefore not for hand-off yet.
+
 Open items
 ==========
 
@@ -598,3 +638,15 @@ markers that the ECO stage's route left beside held neighbours; the ECO
 stage now
 checks the routed nets' surroundings with the router's own design-rule check
 and routes the neighbours again, and run 23's ECO route left none.
+
+Release 1.1 is not signed off. Run 24, its first build, ended SIGNOFF FAIL
+with 28 checks passed (slack, frozen, goals, equivalence with the patched
+netlist, the RTL comparison with the patched RTL, gate simulation, LVS, IR
+and power among them), and failed routing (257 corner-spacing and 4
+end-of-line markers) and DRC (100 corner-spacing errors in the sampled
+windows), with no recorded figures yet. Setup was +7.1 ps at SS and hold
++10.3 ps at FF. The markers lie between nets that the ECO routed and
+neighbours held as fixed metal, which the router does not judge, and the
+cone stage's marker loop, which routes both nets of each marker again, had
+not run on that database. These items stand in the pending list, and
+release 1.0 stays the release for integration.

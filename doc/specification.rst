@@ -1612,30 +1612,40 @@ Release 1.1 starts from the release 1.0 final database. The patched RTL is
 synthesized with the release 1.0 script and settings, and a cone stage
 (``flow/eco1.tcl`` with ``scripts/eco_cone.py``) copies the fan-in cones of
 the four flag registers from that netlist into the database, back to
-register outputs. The cones have 245 inputs, all of them register outputs
-and none a port. Register names match between the two netlists while gate
-and net names do not, so each cone input joins the net of the register
+register outputs. In run 24 the cones had 422 cells and 245 inputs, all of
+them register outputs and none a port. Register names match between the two
+netlists while gate and net names do not, so each cone input joins the net of the register
 output of the same name in the database. The flag flops keep their cells,
 places, clock and scan connections, and only their D inputs move to the new
 cones. Gates that are then left driving nothing are removed, repeatedly.
 
 The release 1.0 database is filled, so fill and decap are taken out before
 the new cells are placed. Each new cell is placed at the mean of the pins
-that it reaches and legalized alone, with every other cell locked. The
-changed nets are then routed with the held route and marker check of the ECO
-stage. The cone stage writes its result as the routed database of the
-release 1.1 build, and the release 1.0 ECO, final, GDS and views scripts run
-on it unchanged. The final stage puts fill and decap back, and the release
-1.1 LEF must equal the release 1.0 LEF.
+that it reaches and legalized alone, with every other cell locked. The new
+cells stand on former fill sites that release 1.0 wires cross on M1 and M2,
+so every net with such a shape over a new cell is routed again with the
+changed nets. Nets of release 1.0 have no route guides left in its final
+database, so such a net gets guides from the gcells of its old wire. The
+route holds every other net as fixed metal, as the ECO stage does. Its
+design-rule check then runs on 30 um tiles around the routed nets, and every
+net named by a marker on a routed net, the held neighbour with it, is routed
+again from the last route's database, with at most six routes. The stage
+ends by giving every net guides from its wires and writes its result as the
+routed database of the release 1.1 build. The release 1.0 ECO, final, GDS
+and views scripts run on it, the ECO stage as a copy with
+``eco/eco1_flow.patch``, which keeps escaped net names in its marker check.
+The final stage puts fill and decap back, and the release 1.1 LEF must equal
+the release 1.0 LEF.
 
 Release 1.1 has its own sign-off configuration with the limits of release
-1.0 and a frozen table that keeps the ports, pins, outline, clock tree and
-placement of the release 1.0 final database. Its exceptions are the fill and
-decap cells and the cells of the old cones that the stage removes. The
-equivalence check compares the netlist of the release 1.1 layout with the
-netlist of the patched RTL, and the RTL comparison compares that layout
-netlist with the patched RTL, so the layout itself is checked against the
-release 1.1 function.
+1.0 and a frozen table that keeps the ports, pins, pin order, outline, clock
+tree and placement of the release 1.0 final database. Its exceptions are the
+cells of the old cones that the stage removes; sign-off leaves fill and decap
+out of the comparison. Goals bound the cells added and removed and the nets
+routed again. The equivalence check compares the netlist of the release 1.1
+layout with the netlist of the patched RTL, and the RTL comparison compares
+that layout netlist with the patched RTL, so the layout itself is checked
+against the release 1.1 function.
 
 Verification
 ============

@@ -149,3 +149,79 @@ cells, highlighted on the final layout (runs/eco1_cells_run24.png), lie in
 a band down the middle of the die, from a cluster below the north edge,
 where the payload enters, to the vertex memory on the south edge, with a few
 in the west.
+
+Sign-off
+--------
+
+``signoff run signoff/meshlet_binner_eco1.toml`` on run 24's build folder
+(without ``--record``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 266 s
+   PASS  frozen       7 of 7 items passed, 405 s
+   PASS  equiv        6 of 6 items passed, 510 s
+   PASS  gatesim      24 of 24 items passed, 563 s
+   PASS  rtl          6 of 6 items passed, 949 s
+   FAIL  drc          3 of 5 items passed, 986 s
+           fail rule/M2.S.6: 23 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 77 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  routing      5 of 10 items passed, 1315 s
+           fail rules/Corner_Spacing/M2: 65 ...
+           fail rules/Corner_Spacing/M3: 187 ...
+           fail rules/Corner_Spacing/M4: 5 ...
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 2 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL meshlet_binner_eco1 (not signed off): 28 passed; failed: routing, drc, record; not applicable: antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 23 (release 1.0)
+     - Run 24 (release 1.1)
+   * - Setup at SS, TT, FF (ps)
+     - +4.7, +113.8, +170.1
+     - +7.1, +115.8, +172.5
+   * - Hold at SS, TT, FF (ps)
+     - +30.7, +19.6, +10.4
+     - +29.7, +19.0, +10.3
+   * - Cells added, removed, resized, moved
+     -
+     - 422, 13, 2, 0
+   * - Nets routed again
+     -
+     - 1,319
+   * - Routing markers
+     - 0
+     - 261
+   * - Static IR (VSS), power
+     - 1.42%, 52.8 mW
+     - 1.42%, 52.8 mW
+
+The own checks on run 24's layout passed: floorplan check, scan shift (21
+chains, 9,265 flops, longest 447), reset on the netlist, fanout (worst 32
+sinks) and SLVT share (13.4%), the LEF comparison with release 1.0, and the
+views check of release 1.1 (``make eco1-views-check``, run after sign-off,
+since its netlist step reads sign-off's report): every port of the timing
+models within 5.0 ps of flat timing without derates, and every view read
+back. Every release 1.0 bench run passed on the patched RTL
+(``make eco1-bench-1.0``), and the clear run failed on the release 1.0 RTL
+(``BENCH FAIL error_flags 5 after edge 9, expected 4``), as it must.
+
+Every marker of the routing check lies between a net that the ECO routed
+and a neighbour that was held. The fix in the flow, the repeated route of
+both nets of each marker from the last route's database, had not run on
+this database: a trial of its second route, on the same first route, found
+252 markers on routed nets (and 597 between held nets alone, which sign-off
+does not report and the loop leaves) and was to route 419 nets again, 230
+of them held before, when its pin access stopped on the escaped names that
+the cone stage now keeps. Whether the loop converges within six routes is
+open, since every repeated route again meets held neighbours. The routing,
+drc and record items stand in signoff/pending with these figures.
+
+Not run: the release run of 1.1 (one clean ``make signoff`` that rebuilds
+release 1.0, the cone stage with its marker loop and every later stage), and
+``--record`` for release 1.1.

@@ -18,7 +18,12 @@ off for routing and drc alone; its DRC figure counts sign-off's routing
 markers. Run 23 is the release run, a clean ``make signoff`` on 46f41b6
 whose stages up to detailed route equal run 19's byte for byte (its GR and
 DR rows repeat run 18's and run 19's figures for that reason) and whose ECO
-stage equals run 22's; it ended ``SIGNOFF PASS``.
+stage equals run 22's; it ended ``SIGNOFF PASS``. Run 24 is the first build
+of release 1.1 on a copy of run 23's build folder: its ECO route row is the
+cone stage's first route (third attempt), carried by hand through the ECO,
+final, GDS and views stages, and its signoff row is the sign-off run of the
+release 1.1 configuration, whose DRC figure counts sign-off's routing
+markers.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -68,4 +73,8 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 23     4         route (DR)   -2.7        -0.0      -4.3                 0     14,445 (55%)      Release run 1.0
 23     4         ECO          +5.0        0.0       +10.4                0     14,446 (55%)      Release run 1.0
 23     4         signoff      +4.7        0.0       +10.4     0          0     14,446 (55%)      Release run 1.0
+24     4         synthesis                                                     12,997            Release 1.1 ECO
+24     4         ECO route                                               9                       Release 1.1 ECO
+24     4         ECO          +7.9        0.0       +10.3                0     14,481 (56%)      Release 1.1 ECO
+24     4         signoff      +7.1        0.0       +10.3     0          261   14,481 (56%)      Release 1.1 ECO
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

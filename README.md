@@ -8,6 +8,8 @@ into a 16 x 16 grid, stores the triangles and vertex bin coordinates that the
 mesh shader returns, and replays each batch of up to 32 meshlets bin by bin as
 64-bit primitive masks. It is hardened flat as `meshlet_binner` on ASAP7 at
 1.0 GHz (SS, 0.63 V, 100 C), with about 66,000 cells and ten SRAM macros.
+Release 1.1 adds an in-band clear of the error flags (record packet type
+0x07), made as a functional ECO on the release 1.0 layout.
 
 <img src="runs/route_run23.png" width="320" alt="routed layout, run 23">
 
@@ -24,6 +26,13 @@ on the same build folder then also gave `SIGNOFF PASS`, 30 checks passed,
 with the record check comparing its figures with runs/signoff.csv. No item is pending
 (signoff/pending is absent). Setup is met in both modes at SS, TT and FF with +4.7 ps at SS, and
 hold with +10.4 ps at FF (runs/16_release_1_0.rst).
+
+**Release 1.1: built, not signed off.** Run 24, the first build of the ECO
+on run 23's database, ended `SIGNOFF FAIL` for `meshlet_binner_eco1` with 28
+checks passed and routing, drc and record failed: 257 corner-spacing and 4
+end-of-line markers between nets that the ECO routed and neighbours held as
+fixed metal (section Release 1.1). The three items stand in signoff/pending,
+and release 1.0 stays the signed-off release.
 
 ## Targets and results
 
@@ -83,6 +92,48 @@ with run 23's figures). The outputs `survivor_data[31:29]`, zero by the
 packet format, are tied low and have no clock-to-output arc. The reference
 model and its packet format are described in model/README.md and in the
 specification.
+
+## Release 1.1
+
+Release 1.1 clears the error flags in band: a record packet of type 0x07
+clears the flags that its bits 3 to 0 select, at the edge after its
+transfer, and a flag raised at that edge stays set (Meshlet binner interface
+specification, section Clearing the flags). Ports, pins, outline, clock tree
+and scan chains are those of release 1.0, so the LEF is the same. The
+change is made as an ECO: the release 1.0 RTL, constraints and flow are
+unchanged and still build release 1.0, and `eco/eco1.patch` holds the RTL
+and test change, which make applies to a copy in `build/meshlet_binner_eco1/`.
+The cone stage (`flow/eco1.tcl`) copies the fan-in cones of the four flag
+registers from the patched netlist into release 1.0's final database,
+removes the gates that then drive nothing, routes the changed nets and the
+nets that cross the new cells with every other net held, and checks the
+routed nets' surroundings with the router's design-rule check. The release
+1.0 ECO (as a patched copy, `eco/eco1_flow.patch`), final, GDS and views
+scripts then run on its database, and `signoff/meshlet_binner_eco1.toml`
+signs it off with the same limits, a `[frozen]` table against release 1.0's
+final database and goals on the cells and nets that the ECO changes.
+
+Run 24 (runs/17_release_1_1_eco.rst) is its first build, on a copy of run
+23's build folder, with the cone stage's first route carried to sign-off
+before the marker loop had run on it. It is not a release run, and no
+commit is release 1.1 yet.
+
+| Target | Specification | Measured (run 24) | Source |
+|---|---|---|---|
+| Clock | 1.0 GHz at SS | setup met in both modes; +7.1 ps at SS, +115.8 ps at TT, +172.5 ps at FF | signoff slack |
+| Hold | 8 ps uncertainty | +29.7 ps at SS, +19.0 ps at TT, +10.3 ps at FF | signoff slack |
+| Ports, pins, outline, clock tree, placement | as release 1.0 | unchanged; LEF equal byte for byte | signoff frozen, `make eco1-lef-check` |
+| Cells added | cone of 422 and 40 for repair | 422 | signoff goals |
+| Cells removed | 13 dead gates and 2 | 13 | signoff goals |
+| Nets routed again | 1,314 and 230 | 1,319 | signoff goals |
+| Equivalence | ECO layout against the patched netlist and RTL | both pass | signoff equiv, rtl |
+| Bench | release 1.0 runs and the clear run on the patched RTL and the ECO netlist | 12 of 12 patched runs, 12 of 12 release 1.0 runs, gate simulation 24 of 24 | signoff bench, gatesim; `make eco1-bench-1.0` |
+| Mutants, coverage | as release 1.0 | 30 of 30 and 17 of 20; 99.1% lines, 98.5% branches | signoff mutants, coverage |
+| Routing | no violation | 257 corner-spacing and 4 end-of-line markers | signoff routing (pending) |
+| DRC | clean | 100 corner-spacing errors in the sampled windows | signoff drc (pending) |
+| Static IR, power | 3% per rail | 1.42% (VSS); 52.8 mW | signoff ir, power |
+| Scan, reset, fanout, SLVT | as release 1.0 | 21 chains shift; no unknown control output; worst 32 sinks; 13.4% SLVT | own checks on run 24's layout |
+| Views | read back, models within 5 ps of flat timing | pass; LEF equal to release 1.0's | `make eco1-views-check` |
 
 ## RTL freeze
 
@@ -247,4 +298,35 @@ project's own is needed; signoff's own slew check covers the clock tree.
   and another net. Markers on one net alone, and markers between held nets,
   are counted or left; in run 22 it listed six such markers that sign-off's
   routing check does not report.
-- No check is waived, and no item is pending.
+- No check of release 1.0 is waived, and no item of release 1.0 is pending.
+
+Release 1.1 (runs/17_release_1_1_eco.rst):
+
+- Routing, drc and record of `meshlet_binner_eco1` are pending. The held
+  route of the ECO leaves corner-spacing and end-of-line markers against
+  held neighbours, because the router does not judge those rules against
+  fixed metal. The cone stage's marker loop (30 um tiles, both nets of each
+  marker routed again, at most six routes) has been written but has not yet
+  run to its end: a trial of its second route stopped on the escaped-name
+  fault since mended, and run 24's database is the loop's first route. The
+  loop may not converge, since each repeated route again meets held
+  neighbours (252 markers on routed nets after the first route).
+- The release run of 1.1 (one clean `make signoff` that rebuilds release
+  1.0 and the ECO) has not been made; run 24's later stages ran by hand on
+  the cone stage's first route, and the key of that stage was not written.
+- The cone is the whole fan-in of the four flag registers (422 cells), not
+  a minimal patch, since the patched netlist's gates match release 1.0's
+  only in part; it adds load on `payload_desc_slot` and the flag registers,
+  which slowed `error_flags[3:2]` and `scan_out[20]` by about 60 ps at SS
+  (doc/integration.rst, section Release 1.1).
+- The release 1.0 ECO stage loses a neighbour whose name holds brackets
+  (it takes the escapes out of marker names). Release 1.0's markers named
+  none, and release 1.1 runs a copy patched by `eco/eco1_flow.patch`; the
+  release 1.0 file is unchanged.
+- The clear run's replay-start scenario times its beat from the previous
+  replay's start delay, which the specification does not fix; a change of
+  that delay would fail the run as a misaligned scenario.
+- The patched bench holds eleven of the twelve release 1.0 runs (the
+  twelve-run limit leaves one slot for the clear run); the survivor-stall
+  run is repeated on the patched RTL by `make eco1-bench-1.0`, which runs
+  every release 1.0 run there.
