@@ -67,8 +67,10 @@ Release 1.0 is commit 46f41b6. Every figure of the release comes from run
 23, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of that
 commit with an empty build folder, which ended `SIGNOFF PASS` on 26 December
 2026 with every own check passing (runs/16_release_1_0.rst, with its log
-excerpt). Later commits change only this README, doc/ and runs/, and remove an unused
-file from model/. Closed:
+excerpt). Later commits leave release 1.0's RTL, constraints, flow stages and
+sign-off configuration as they are, so that make still builds release 1.0
+from them; they add release 1.1 (section Release 1.1), the model's release
+option and documents, and remove an unused file from model/. Closed:
 timing in both modes at every corner, routing, DRC on the sampled windows,
 LVS, IR, power, equivalence, the RTL comparison, the bench, coverage and
 mutants, scan shift, reset, fanout, the SLVT share and the views check.
@@ -193,7 +195,12 @@ at global route against the extracted layout, by class. Each
 stage writes its database to `build/meshlet_binner/` and runs again only when
 the content of its inputs changes. `build/` may be a link to a cache folder;
 it is never committed. The hand-off views are written to
-`build/meshlet_binner/views/` (section Release).
+`build/meshlet_binner/views/` (section Release). After release 1.0's
+sign-off and checks, `make signoff` goes on with release 1.1: the patched
+sources, the cone stage and the later stages in `build/meshlet_binner_eco1/`,
+`signoff run signoff/meshlet_binner_eco1.toml`, every release 1.0 bench run
+on the patched RTL, and the own checks on the release 1.1 layout, and it
+fails when either release fails.
 
 The ECO stage extracts the routed database in a session of its own and
 times it at both corners with the constraints read after the parasitics. A
