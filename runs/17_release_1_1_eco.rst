@@ -201,6 +201,18 @@ Sign-off
      - 1.42%, 52.8 mW
      - 1.42%, 52.8 mW
 
+Slack by mode and corner, in ps, before the ECO (run 23's sign-off of
+release 1.0) and after it (run 24's sign-off of release 1.1):
+
+=====  ======  ============  ============  ============  ============
+Mode   Corner  Setup before  Setup after   Hold before   Hold after
+=====  ======  ============  ============  ============  ============
+func   SS      +4.7          +7.1          +30.7         +29.7
+func   FF      +170.1        +172.5        +10.4         +10.3
+shift  SS      +4596.6       +4596.5       +30.7         +29.7
+shift  FF      +4769.3       +4769.5       +10.4         +10.3
+=====  ======  ============  ============  ============  ============
+
 The own checks on run 24's layout passed: floorplan check, scan shift (21
 chains, 9,265 flops, longest 447), reset on the netlist, fanout (worst 32
 sinks) and SLVT share (13.4%), the LEF comparison with release 1.0, and the
