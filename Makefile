@@ -35,7 +35,7 @@ endef
 
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3),$(4))
 
-.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-check views-check-faults signoff ci check-floorplan power-sources early clean
+.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-1.0 views-check views-check-1.0 views-check-faults signoff ci check-floorplan power-sources early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -69,7 +69,10 @@ final: eco
 gds: final
 	$(call stage,8_gds,$(BUILD_DIR)/7_final.key flow/8_gds.py,$(BUILD_DIR)/7_final.gds,klayout -zz -r flow/8_gds.py)
 
-views: gds
+# make views writes the views of both releases, and make views-check reads both back.
+views: views-1.0 eco1-views
+
+views-1.0: gds
 	$(call stage,9_views,$(BUILD_DIR)/7_final.key $(BUILD_DIR)/8_gds.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(BUILD_DIR)/views/$(DESIGN).lef,\
 	  $(OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl && \
 	  VIEW_CORNER=slow $(OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/9_views.tcl)
@@ -121,7 +124,7 @@ eco1-final: eco1-eco
 eco1-gds: eco1-final
 	$(call stage_in,$(ECO1_DIR),8_gds,$(ECO1_DIR)/7_final.key flow/8_gds.py,$(ECO1_DIR)/7_final.gds,BUILD_DIR=$(ECO1_DIR) klayout -zz -r flow/8_gds.py)
 
-eco1-views: eco1-gds views
+eco1-views: eco1-gds views-1.0
 	$(call stage_in,$(ECO1_DIR),9_views,$(ECO1_DIR)/7_final.key $(ECO1_DIR)/8_gds.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(ECO1_DIR)/views/$(DESIGN).lef,\
 	  $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(ECO1_OPENROAD) flow/9_views.tcl && \
 	  VIEW_CORNER=slow $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(ECO1_OPENROAD) flow/9_views.tcl)
@@ -130,7 +133,7 @@ eco1-views: eco1-gds views
 # the release 1.0 LEF, so the two must be equal.
 eco1-views-check:
 	@status=0; \
-	$(MAKE) --no-print-directory views-check BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views-check-1.0 BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco1-lef-check || status=1; \
 	exit $$status
 
@@ -155,6 +158,12 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 CHECK_STA := sta -no_init -threads 2 -exit
 
 views-check:
+	@status=0; \
+	$(MAKE) --no-print-directory views-check-1.0 || status=1; \
+	$(MAKE) --no-print-directory eco1-views-check || status=1; \
+	exit $$status
+
+views-check-1.0:
 	@mkdir -p $(VIEWS_CHECK)
 	@status=0; \
 	for corner in slow fast; do \
@@ -194,11 +203,11 @@ early: place
 
 # Both releases are signed off in one run. The own checks run on each final layout after
 # its sign-off run, and each failure fails the target.
-signoff: views check-floorplan eco1-views
+signoff: views check-floorplan
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k scan-shift reset-x-netlist fanout-slvt views-check || status=1; \
+	$(MAKE) -k scan-shift reset-x-netlist fanout-slvt views-check-1.0 || status=1; \
 	signoff run signoff/$(ECO1).toml -D build=$(BUILD_DIR) -D eco=$(ECO1_DIR) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-bench-1.0 || status=1; \
 	$(MAKE) eco1-checks || status=1; \

@@ -236,6 +236,10 @@ Release 1.1). Its targets, in build order:
 | `make eco1-eco`, `eco1-final`, `eco1-gds`, `eco1-views` | the release 1.0 ECO, final, GDS and views scripts on the cone stage's database |
 | `make eco1-checks` | the own checks on the release 1.1 layout, and `make eco1-lef-check` (the release 1.1 LEF equals release 1.0's) |
 
+`make views` writes the views of both releases (`views-1.0` and
+`eco1-views`), and `make views-check` reads both back (`views-check-1.0`
+and `eco1-views-check`, which also compares the two LEFs).
+
 CI also applies the patch and runs `signoff run signoff/meshlet_binner_eco1.toml
 --only lock,design,bench` and `make eco1-bench-1.0`, so that the patch cannot
 go stale.
