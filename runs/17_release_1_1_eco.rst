@@ -230,9 +230,15 @@ this database: a trial of its second route, on the same first route, found
 252 markers on routed nets (and 597 between held nets alone, which sign-off
 does not report and the loop leaves) and was to route 419 nets again, 230
 of them held before, when its pin access stopped on the escaped names that
-the cone stage now keeps. Whether the loop converges within six routes is
-open, since every repeated route again meets held neighbours. The routing,
-drc and record items stand in signoff/pending with these figures.
+the cone stage now keeps. A second trial with the names mended, started by hand from the same first
+route with the cone stage's own access, route and check scripts, routed
+those 455 nets again (1,651, 181, 138, 12 and 0 router violations after
+passes 0 to 4, 0 at the end), and its tile check then found 211 markers on
+routed nets (556 between held nets alone) and was to route 327 nets again,
+148 of them held before. It was stopped there at the end of the session.
+From 252 to 211 markers a route, the loop does not converge within six
+routes: each repeated route meets new held neighbours. The routing, drc and
+record items stand in signoff/pending with these figures.
 
 Not run: the release run of 1.1 (one clean ``make signoff`` that rebuilds
 release 1.0, the cone stage with its marker loop and every later stage), and

@@ -317,11 +317,12 @@ Release 1.1 (runs/17_release_1_1_eco.rst):
   route of the ECO leaves corner-spacing and end-of-line markers against
   held neighbours, because the router does not judge those rules against
   fixed metal. The cone stage's marker loop (30 um tiles, both nets of each
-  marker routed again, at most six routes) has been written but has not yet
-  run to its end: a trial of its second route stopped on the escaped-name
-  fault since mended, and run 24's database is the loop's first route. The
-  loop may not converge, since each repeated route again meets held
-  neighbours (252 markers on routed nets after the first route).
+  marker routed again, at most six routes) has not run to its end on a
+  database that was signed off: run 24's database is the loop's first
+  route. A trial of its second route, by hand on the same first route,
+  routed 455 nets clean and left 211 markers on routed nets, against 252
+  after the first route, so the loop does not converge within six routes:
+  each repeated route meets new held neighbours (runs/17_release_1_1_eco.rst).
 - The release run of 1.1 (one clean `make signoff` that rebuilds release
   1.0 and the ECO) has not been made; run 24's later stages ran by hand on
   the cone stage's first route, and the key of that stage was not written.
