@@ -35,7 +35,7 @@ endef
 
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3),$(4))
 
-.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-1.0 views-check views-check-1.0 views-check-faults signoff ci check-floorplan power-sources early clean
+.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-1.0 views-check views-check-1.0 views-check-faults signoff signoff-1.0 signoff-eco1 ci check-floorplan power-sources early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -202,16 +202,33 @@ early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -D build=$(BUILD_DIR)
 
 # Both releases are signed off in one run. The own checks run on each final layout after
-# its sign-off run, and each failure fails the target.
-signoff: views check-floorplan
-	status=0; \
+# its sign-off run, and each failure fails the target. Release 1.0 is signed off while
+# the ECO of release 1.1 runs, and the sign-off of release 1.1 follows that of 1.0, so
+# that the two sign-off runs never write the run table at once. Each part writes its
+# status, and the target fails if either part failed or did not end.
+signoff:
+	@rm -f $(BUILD_DIR)/signoff.status $(ECO1_DIR)/signoff.status
+	@$(MAKE) --no-print-directory -j2 -k signoff-1.0 signoff-eco1 || true
+	@s10=$$(cat $(BUILD_DIR)/signoff.status 2>/dev/null || echo missing); \
+	s11=$$(cat $(ECO1_DIR)/signoff.status 2>/dev/null || echo missing); \
+	echo "signoff: release 1.0 status $$s10, release 1.1 status $$s11"; \
+	test "$$s10" = 0 -a "$$s11" = 0
+
+signoff-1.0: views-1.0 check-floorplan
+	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k scan-shift reset-x-netlist fanout-slvt views-check-1.0 || status=1; \
+	$(MAKE) -j1 -k scan-shift reset-x-netlist fanout-slvt views-check-1.0 || status=1; \
+	echo $$status > $(BUILD_DIR)/signoff.status; \
+	echo "signoff-1.0: status $$status"
+
+signoff-eco1: eco1-views | signoff-1.0
+	@status=0; \
 	signoff run signoff/$(ECO1).toml -D build=$(BUILD_DIR) -D eco=$(ECO1_DIR) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-bench-1.0 || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	exit $$status
+	$(MAKE) -j1 eco1-bench-1.0 || status=1; \
+	$(MAKE) -j1 eco1-checks || status=1; \
+	echo $$status > $(ECO1_DIR)/signoff.status; \
+	echo "signoff-eco1: status $$status"
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -D build=$(BUILD_DIR) --out build/signoff/ci

@@ -646,7 +646,11 @@ and power among them), and failed routing (257 corner-spacing and 4
 end-of-line markers) and DRC (100 corner-spacing errors in the sampled
 windows), with no recorded figures yet. Setup was +7.1 ps at SS and hold
 +10.3 ps at FF. The markers lie between nets that the ECO routed and
-neighbours held as fixed metal, which the router does not judge, and the
-cone stage's marker loop, which routes both nets of each marker again, had
-not run on that database. These items stand in the pending list, and
-release 1.0 stays the release for integration.
+neighbours held as fixed metal, which the router judges in some
+arrangements only. The cone stage's marker loop had not run on that
+database; in run 25, the cone stage alone with the loop's present form (the
+routed net of each marker routed again, the held net given the marker's box
+as fixed metal), the markers fell from 279 to 153 and 91 in three routes,
+short of 0 within the loop's six routes (runs/18_eco_marker_boxes.rst).
+These items stand in the pending list, and release 1.0 stays the release
+for integration.

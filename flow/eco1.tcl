@@ -429,9 +429,46 @@ set route_script {
   close $file
   file delete $build/eco1.held.def
 
+  # Only held shapes near the nets to route are given to the router: the gcells of
+  # their guides and two gcells around them. A router pass visits every region of
+  # the die, and one with fixed shapes everywhere took eleven minutes for 608 nets
+  # (run 24). A route that strays further is caught by the check that follows.
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set near {}
+  set to_route 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || ![llength [$net getGuides]]} {
+      continue
+    }
+    incr to_route
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $step - 2}]} {$x <= [$box xMax] / $step + 2} {incr x} {
+        for {set y [expr {[$box yMin] / $step - 2}]} {$y <= [$box yMax] / $step + 2} {incr y} {
+          dict set near "$x $y" 1
+        }
+      }
+    }
+  }
+  proc is_near {near step x1 y1 x2 y2} {
+    for {set x [expr {$x1 / $step}]} {$x <= $x2 / $step} {incr x} {
+      for {set y [expr {$y1 / $step}]} {$y <= $y2 / $step} {incr y} {
+        if {[dict exists $near "$x $y"]} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  puts "eco1: $to_route nets to route, [dict size $near] gcells near them"
+
   # held nets as special wires
   set tech [ord::get_db_tech]
   set held {}
+  set held_shapes 0
+  set far_shapes 0
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} {
@@ -445,30 +482,48 @@ set route_script {
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $element]} {
         set shape [$element cget -shape]
+        set box [$shape getBox]
+        if {![is_near $near $step [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          incr far_shapes
+          continue
+        }
+        incr held_shapes
         if {[$shape isVia]} {
           lassign [$shape getViaXY] x y
           odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
         } else {
-          set box [$shape getBox]
           odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         }
       }
     }
     set name [$net getName]
+    set extra {}
     if {[dict exists $patches $name]} {
-      foreach patch [dict get $patches $name] {
-        lassign $patch layer x1 y1 x2 y2
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      lappend extra {*}[dict get $patches $name]
+    }
+    # The router does not judge every corner-spacing and end-of-line keep-out
+    # against fixed metal: a route's corner 18 nm beside a held net's corner
+    # passed the router and failed the check (run 24). Where the check found such
+    # a marker, its box joins the held net here, so that the route keeps its plain
+    # spacing from it. These boxes leave with the special wires.
+    if {[dict exists $augment $name]} {
+      lappend extra {*}[dict get $augment $name]
+    }
+    foreach patch $extra {
+      lassign $patch layer x1 y1 x2 y2
+      if {![is_near $near $step $x1 $y1 $x2 $y2]} {
+        continue
       }
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
     }
     $net clearGuides
     $net setSpecial
     $wire detach
     lappend held $net $wire
   }
-  puts "eco1: [expr {[llength $held] / 2}] nets held, [llength [join [dict values $patches]]] patches"
+  puts "eco1: [expr {[llength $held] / 2}] nets held with $held_shapes shapes near the nets to route ($far_shapes further away left out), [llength [join [dict values $patches]]] patches, [llength [join [dict values $augment]]] marker boxes"
 
-  detailed_route -no_pin_access -output_drc $build/eco1.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -no_pin_access -output_drc $build/eco1.drc.rpt -droute_end_iter $iterations -verbose 1
 
   foreach {net wire} $held {
     $net destroySWires
@@ -480,19 +535,24 @@ set route_script {
   }
   write_db $build/6_route.odb
 }
-# The router does not judge corner spacing or end-of-line rules between the nets that
-# it routes and the held special wires. The router's own design-rule check therefore
-# reads each written database with every net regular, in a session of its own. With
-# some 1,300 routed nets a box around each net took four seconds a box, and one box
-# over the die took 38 GB (run 24), so the check runs on 30 um tiles that a routed
-# net reaches. Every net named by a marker that touches a routed net loses its wires
-# and is routed again from the last route's database, while all other nets stay held.
+# The router does not judge every corner-spacing and end-of-line rule between the
+# nets that it routes and the held special wires: with the same two shapes, a corner
+# marker was found with one net held and not with the other (run 25). The router's
+# own design-rule check therefore reads each written database with every net regular,
+# in a session of its own. With some 1,300 routed nets a box around each net took four
+# seconds a box, and one box over the die took 38 GB (run 24), so the check runs on
+# 30 um tiles that the nets of the last route reach. For each marker that touches a
+# routed net, the net that the last route laid is routed again from that route's
+# database, and the held net takes the marker's box as fixed metal (see the route
+# session); a pair whose marker comes back, or a marker of routed nets alone, routes
+# every net of the marker again. Run 24's loop routed both nets of every marker
+# again, which took in new held neighbours at every route and did not converge.
 set check_script {
   read_db $build/6_route.odb
   set block [ord::get_db_block]
   set tile 30000
   set tiles {}
-  foreach name $routed_nets {
+  foreach name $check_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "eco1: routed net $name has no wires"
@@ -533,16 +593,38 @@ set reroute {}
 set routed_nets [lsort -unique [dict keys $changed]]
 set marker_nets {}
 set markers_left -1
+set augment {}
+set augmented_pairs {}
+set route_history {}
+set dbu [$block getDbUnitsPerMicron]
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  set script "$guide_proc\n[list set source $source]\n[list set reroute $reroute]\n$access_script"
-  if {[run_session eco1.access$attempt $script]} {
-    error "eco1: pin access failed, see $build/eco1.access$attempt.log"
+  # ECO1_RESUME names a folder with the first route of an earlier run of the same
+  # inputs (its 6_route.odb, eco1.drc.rpt, eco1.route1.log and eco1.markers1.rpt),
+  # which then stands for this run's first route and check. It saves about forty
+  # minutes when only the handling of markers changed.
+  set resumed [expr {$attempt == 1 && [info exists ::env(ECO1_RESUME)] && $::env(ECO1_RESUME) ne ""}]
+  if {$resumed} {
+    foreach name {6_route.odb eco1.drc.rpt eco1.route1.log eco1.markers1.rpt} {
+      file copy -force $::env(ECO1_RESUME)/$name $build/$name
+    }
+    puts "eco1: route 1 and its check taken from $::env(ECO1_RESUME)"
+    set status 0
+  } else {
+    set script "$guide_proc\n[list set source $source]\n[list set reroute $reroute]\n$access_script"
+    if {[run_session eco1.access$attempt $script]} {
+      error "eco1: pin access failed, see $build/eco1.access$attempt.log"
+    }
+    # A repeated route takes the router's first passes only: in the loop's second
+    # route (206 nets), passes 7, 9 and 11 (the stubborn-tile passes) took 12 to 13
+    # minutes each and left 34 violations as they found them, most of them against
+    # the marker boxes, which the check that follows does not see.
+    set iterations [expr {$attempt == 1 ? $route_iterations : min($route_iterations, 7)}]
+    set status [run_session eco1.route$attempt "[list set augment $augment]\n[list set iterations $iterations]\n$route_script"]
   }
-  set status [run_session eco1.route$attempt $route_script]
   set file [open $build/eco1.route$attempt.log]
   set log [read $file]
   close $file
-  puts [join [regexp -all -inline -line {^.*DRT-(?:0199|1231).*$} $log] \n]
+  puts [join [regexp -all -inline -line {^.*(?:DRT-(?:0199|1231)|eco1:).*$} $log] \n]
   if {$status} {
     set blocked {}
     foreach {line pin} [regexp -all -inline {DRT-1231\][^P\n]*Pin (\S+)} $log] {
@@ -556,12 +638,19 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     }
     puts "eco1: route $attempt stopped on pins without access, rerouting [llength $blocked] more nets: $blocked"
     lappend reroute {*}$blocked
+    set routed_nets [lsort -unique [concat $routed_nets $blocked]]
     continue
   }
+  # nets that this route laid
+  if {$source eq "eco1.placed"} {
+    set last_routed [lsort -unique [concat [dict keys $changed] $reroute]]
+  } else {
+    set last_routed [lsort -unique $reroute]
+  }
 
-  # design-rule check of the written database
-  set script "[list set routed_nets $routed_nets]\n[list set attempt $attempt]\n$check_script"
-  if {[run_session eco1.check$attempt $script]} {
+  # design-rule check of the written database, on the tiles of the nets just routed
+  set script "[list set check_nets $last_routed]\n[list set attempt $attempt]\n$check_script"
+  if {!$resumed && [run_session eco1.check$attempt $script]} {
     error "eco1: design-rule check failed, see $build/eco1.check$attempt.log"
   }
   set file [open $build/eco1.markers$attempt.rpt]
@@ -569,8 +658,12 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   close $file
   set markers {}
   set next {}
+  set new_pairs {}
+  set boxes 0
   set other_markers 0
-  foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
+  set unparsed [expr {[regexp -all -line {^violation type} $report]}]
+  foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+    incr unparsed -1
     # names keep the database's escapes (u_x.q\[2\]), so that findNet and the
     # routed list match them (run 24: the release 1.0 ECO stage lost a bracketed
     # neighbour by taking the escapes out)
@@ -591,16 +684,64 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
       continue
     }
     lappend markers "$type: [join $names { and }]"
+    # The net that this route laid is routed again; the other net stays held and
+    # takes the marker's box, one unit wider on each side, as fixed metal. A net
+    # that no route laid last is routed again only if it was routed before. A
+    # pair whose marker came back after that, or a marker of routed nets alone,
+    # routes every net of the marker again.
+    set fresh {}
+    set others {}
     foreach name $names {
+      if {$name in $last_routed} {
+        lappend fresh $name
+      } else {
+        lappend others $name
+      }
+    }
+    if {![llength $fresh]} {
+      foreach name $others {
+        if {$name in $routed_nets} {
+          lappend fresh $name
+        }
+      }
+      set held_names {}
+      foreach name $others {
+        if {$name ni $fresh} {
+          lappend held_names $name
+        }
+      }
+      set others $held_names
+    }
+    # (one pair can give several markers in one check, such as a corner and an
+    # end-of-line marker: only a pair from an earlier check counts as come back)
+    set pair [join $names " "]
+    if {![llength $others] || $pair in $augmented_pairs} {
+      set fresh $names
+      set others {}
+    } else {
+      lappend new_pairs $pair
+    }
+    foreach name $others {
+      set box [list $layer [expr {round($x1 * $dbu) - 1}] [expr {round($y1 * $dbu) - 1}] \
+        [expr {round($x2 * $dbu) + 1}] [expr {round($y2 * $dbu) + 1}]]
+      dict lappend augment $name $box
+      incr boxes
+    }
+    foreach name $fresh {
       if {$name ni $next} {
         lappend next $name
       }
     }
   }
+  if {$unparsed} {
+    error "eco1: $unparsed markers of $build/eco1.markers$attempt.rpt were not read"
+  }
+  lappend augmented_pairs {*}[lsort -unique $new_pairs]
   set markers [lsort -unique $markers]
   set markers_left [llength $markers]
   puts "eco1: route $attempt left [llength $markers] markers on routed nets: [join [lrange $markers 0 19] {; }]"
   puts "eco1: route $attempt left $other_markers markers between held nets alone (not acted on)"
+  lappend route_history "route $attempt: [llength $last_routed] nets routed, [llength $markers] markers on routed nets"
   if {![llength $markers]} {
     break
   }
@@ -610,7 +751,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
       lappend neighbours $name
     }
   }
-  puts "eco1: route $attempt is repeated for [llength $next] nets of the markers, [llength $neighbours] of them held until now"
+  puts "eco1: route $attempt is repeated for [llength $next] nets of the markers, [llength $neighbours] of them held until now; $boxes marker boxes added to held nets"
   lappend marker_nets {*}$neighbours
   set routed_nets [lsort -unique [concat $routed_nets $next]]
   set reroute $next
@@ -656,5 +797,7 @@ puts $file "nets routed [llength $routed_nets], route attempts $attempt"
 puts $file "routing violations $route_violations"
 puts $file "design-rule markers on routed nets after the last route $markers_left, between held nets alone $other_markers"
 puts $file "neighbours routed again for markers [llength $marker_nets]"
+puts $file "marker boxes given to held nets [llength [join [dict values $augment]]]"
+puts $file [join $route_history \n]
 close $file
 puts [exec cat $build/eco1.rpt]

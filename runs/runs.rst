@@ -23,7 +23,10 @@ of release 1.1 on a copy of run 23's build folder: its ECO route row is the
 cone stage's first route (third attempt), carried by hand through the ECO,
 final, GDS and views stages, and its signoff row is the sign-off run of the
 release 1.1 configuration, whose DRC figure counts sign-off's routing
-markers.
+markers. Run 25 is the cone stage of release 1.1 alone, again on a copy of
+run 23's build folder: its ECO route row gives the router's count at the
+end of the stage's third route, whose tile check found 91 markers on routed
+nets.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -77,4 +80,5 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 24     4         ECO route                                               9                       Release 1.1 ECO
 24     4         ECO          +7.9        0.0       +10.3                0     14,481 (56%)      Release 1.1 ECO
 24     4         signoff      +7.1        0.0       +10.3     0          261   14,481 (56%)      Release 1.1 ECO
+25     4         ECO route                                               12                      Marker boxes
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

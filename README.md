@@ -31,8 +31,12 @@ hold with +10.4 ps at FF (runs/16_release_1_0.rst).
 on run 23's database, ended `SIGNOFF FAIL` for `meshlet_binner_eco1` with 28
 checks passed and routing, drc and record failed: 257 corner-spacing and 4
 end-of-line markers between nets that the ECO routed and neighbours held as
-fixed metal (section Release 1.1). The three items stand in signoff/pending,
-and release 1.0 stays the signed-off release.
+fixed metal (section Release 1.1). Run 25's marker loop, with each marker's
+box added to the held net, brought the markers from 279 to 153 and 91 in
+three routes, short of 0 within the loop's six routes. After four approaches
+to the ECO's routing the miss stands in signoff/pending with the other two
+items, release 1.1 is not signed off, and release 1.0 stays the signed-off
+release.
 
 ## Targets and results
 
@@ -118,7 +122,15 @@ final database and goals on the cells and nets that the ECO changes.
 Run 24 (runs/17_release_1_1_eco.rst) is its first build, on a copy of run
 23's build folder, with the cone stage's first route carried to sign-off
 before the marker loop had run on it. It is not a release run, and no
-commit is release 1.1 yet.
+commit is release 1.1 yet. Run 25 (runs/18_eco_marker_boxes.rst) ran the
+cone stage alone with its present marker loop: a probe showed that the
+router's check finds a corner-spacing error between a routed and a held
+shape in some arrangements only, so the loop now routes again only the net
+that the last route laid, and gives the held net the marker's box as fixed
+metal. Its markers on routed nets fell from 279 to 153 and 91 in three
+routes (run 24's loop: 252, 211), but at about 40% a route not to 0 within
+six routes, and each route takes 35 to 77 minutes. The table below keeps
+run 24's figures, the only sign-off of release 1.1.
 
 | Target | Specification | Measured (run 24) | Source |
 |---|---|---|---|
@@ -195,12 +207,15 @@ at global route against the extracted layout, by class. Each
 stage writes its database to `build/meshlet_binner/` and runs again only when
 the content of its inputs changes. `build/` may be a link to a cache folder;
 it is never committed. The hand-off views are written to
-`build/meshlet_binner/views/` (section Release). After release 1.0's
-sign-off and checks, `make signoff` goes on with release 1.1: the patched
-sources, the cone stage and the later stages in `build/meshlet_binner_eco1/`,
-`signoff run signoff/meshlet_binner_eco1.toml`, every release 1.0 bench run
-on the patched RTL, and the own checks on the release 1.1 layout, and it
-fails when either release fails.
+`build/meshlet_binner/views/` (section Release). `make signoff` also builds
+release 1.1: once release 1.0's final database is written, the patched
+sources, the cone stage and the later stages in `build/meshlet_binner_eco1/`
+run beside release 1.0's GDS, views, sign-off and own checks (two jobs,
+`make -j2` inside the target), then `signoff run
+signoff/meshlet_binner_eco1.toml` (after release 1.0's sign-off run, so the
+two never write runs/signoff.csv at once), every release 1.0 bench run on the
+patched RTL, and the own checks on the release 1.1 layout. Each part writes
+its status, and the target fails when either release fails or does not end.
 
 The ECO stage extracts the routed database in a session of its own and
 times it at both corners with the constraints read after the parasitics. A
@@ -232,7 +247,7 @@ Release 1.1). Its targets, in build order:
 | `make eco1-source` | copies `rtl/`, `tb/`, `tests/` and `design.json` to `build/meshlet_binner_eco1/src/`, applies `eco/eco1.patch` and checks the patched cases against the model's release 1.1 cases |
 | `make eco1-bench-1.0` | every release 1.0 bench run on the patched RTL (`signoff run --only design,bench`) |
 | `make eco1-synth` | the patched RTL through the release 1.0 synthesis script and settings |
-| `make eco1-route` | the cone stage, `flow/eco1.tcl`, on release 1.0's final database |
+| `make eco1-route` | the cone stage, `flow/eco1.tcl`, on release 1.0's final database (`ECO1_RESUME=DIR` takes its first route and that route's check from DIR, an earlier run of the same inputs, for work on the marker loop; a release run leaves it unset) |
 | `make eco1-eco`, `eco1-final`, `eco1-gds`, `eco1-views` | the release 1.0 ECO, final, GDS and views scripts on the cone stage's database |
 | `make eco1-checks` | the own checks on the release 1.1 layout, and `make eco1-lef-check` (the release 1.1 LEF equals release 1.0's) |
 
@@ -313,19 +328,35 @@ project's own is needed; signoff's own slew check covers the clock tree.
 
 Release 1.1 (runs/17_release_1_1_eco.rst):
 
-- Routing, drc and record of `meshlet_binner_eco1` are pending. The held
-  route of the ECO leaves corner-spacing and end-of-line markers against
-  held neighbours, because the router does not judge those rules against
-  fixed metal. The cone stage's marker loop (30 um tiles, both nets of each
-  marker routed again, at most six routes) has not run to its end on a
-  database that was signed off: run 24's database is the loop's first
-  route. A trial of its second route, by hand on the same first route,
-  routed 455 nets clean and left 211 markers on routed nets, against 252
-  after the first route, so the loop does not converge within six routes:
-  each repeated route meets new held neighbours (runs/17_release_1_1_eco.rst).
+- Routing, drc and record of `meshlet_binner_eco1` are pending, and
+  release 1.1 is not signed off. The held route of the ECO leaves
+  corner-spacing and end-of-line markers against held neighbours, because
+  the router judges corner spacing against fixed metal in some arrangements
+  only (run 25's probe: the same two shapes gave the marker with one net
+  held and not with the other). Four approaches have not removed them: cone
+  nets alone (42 router violations), padding (60), nets crossing the new
+  cells routed too with both nets of each marker routed again (252 then 211
+  markers, runs/17_release_1_1_eco.rst), and the present loop with marker
+  boxes on held nets (279, 153, 91 in three routes,
+  runs/18_eco_marker_boxes.rst), which at its rate ends six routes with
+  some 20 to 30 markers. Not tried: new cells placed only on sites that no
+  held M1 or M2 wire crosses, so that fewer nets route again; a
+  line-end patch on the routed net at each corner marker (a first script on
+  route 2's report placed 22 patches and skipped 168 corner markers, where
+  not exactly one net was routed or no corner of the routed net met the
+  marker's box; it was not checked or taken further).
+- Run 25's database was not carried through the later stages or signed
+  off, and the stage was stopped during its fourth route.
 - The release run of 1.1 (one clean `make signoff` that rebuilds release
   1.0 and the ECO) has not been made; run 24's later stages ran by hand on
   the cone stage's first route, and the key of that stage was not written.
+  Its length here: run 23's `make signoff` took 4 h 28 min for release 1.0
+  alone, and the cone stage takes 35 to 77 minutes a route; `make signoff`
+  now signs off release 1.0 while the ECO runs. A clean rebuild of release
+  1.0 started in run 25's session at 7f1b9f3 was ended by the kernel's
+  out-of-memory kill in its detailed route (29 GB beside a 23 GB ECO route on
+  this 47 GB machine), so it gave no figures; its router's first pass left
+  21,905 violations, as run 23's did.
 - The cone is the whole fan-in of the four flag registers (422 cells), not
   a minimal patch, since the patched netlist's gates match release 1.0's
   only in part; it adds load on `payload_desc_slot` and the flag registers,
