@@ -99,7 +99,11 @@ other way, and its stubborn-tile passes 7, 9 and 11 took 12 to 13 minutes
 each (23 GB at their peak) without changing the count. Repeated routes now
 stop after pass 6 (``-droute_end_iter 7``); the check after each route judges
 the real shapes, without the boxes. Routes 2 and 3 ran with the earlier
-setting of twelve passes; CAP_RESULT
+setting of twelve passes. A third start of the stage as committed (again
+with route 1 taken by ``ECO1_RESUME``) ran route 2 with seven passes: 1,196,
+194, 168, 81, 52, 41 and 41 router violations, 43 min, and its check found
+152 markers on routed nets (113 nets to route again, 20 of them held
+before), against 153 after twelve passes in 77 min.
 
 Of route 2's markers on routed nets, corner spacing on M3 between pairs that
 route 1 had not marked makes the largest share (119 of the 230 corner-spacing
@@ -117,7 +121,7 @@ Result
 The marker boxes make the loop converge where run 24's did not (279, 153,
 91 against 252, 211), and it routes far fewer neighbours again (21 and 5
 held nets brought in, against 148 in run 24's second route), but not to 0
-markers in six routes, and each route takes 35 to 77 minutes whatever its
+markers in six routes, and each route takes 33 to 43 minutes whatever its
 number of nets, because the router's first passes visit every region of
 the die. This is the fourth approach to the routing of the ECO (after cone
 nets alone, padding, and crossing nets with both nets of each marker routed

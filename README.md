@@ -129,7 +129,7 @@ shape in some arrangements only, so the loop now routes again only the net
 that the last route laid, and gives the held net the marker's box as fixed
 metal. Its markers on routed nets fell from 279 to 153 and 91 in three
 routes (run 24's loop: 252, 211), but at about 40% a route not to 0 within
-six routes, and each route takes 35 to 77 minutes. The table below keeps
+six routes, and each route takes 33 to 43 minutes. The table below keeps
 run 24's figures, the only sign-off of release 1.1.
 
 | Target | Specification | Measured (run 24) | Source |
@@ -351,7 +351,7 @@ Release 1.1 (runs/17_release_1_1_eco.rst):
   1.0 and the ECO) has not been made; run 24's later stages ran by hand on
   the cone stage's first route, and the key of that stage was not written.
   Its length here: run 23's `make signoff` took 4 h 28 min for release 1.0
-  alone, and the cone stage takes 35 to 77 minutes a route; `make signoff`
+  alone, and the cone stage takes 33 to 43 minutes a route (and about 10 minutes a check); `make signoff`
   now signs off release 1.0 while the ECO runs. A clean rebuild of release
   1.0 started in run 25's session at 7f1b9f3 was ended by the kernel's
   out-of-memory kill in its detailed route (29 GB beside a 23 GB ECO route on
