@@ -103,31 +103,38 @@ setting of twelve passes. A third start of the stage as committed (again
 with route 1 taken by ``ECO1_RESUME``) ran route 2 with seven passes: 1,196,
 194, 168, 81, 52, 41 and 41 router violations, 43 min, and its check found
 152 markers on routed nets (113 nets to route again, 20 of them held
-before), against 153 after twelve passes in 77 min.
+before), against 153 after twelve passes in 77 min. Its route 3 (113 nets,
+seven passes, 31 min, 12 router violations at the end) left 95 markers on
+routed nets (61 nets to route again, 7 of them held before, 89 more
+boxes), against 91 in the second start, and it was stopped there. The
+second start's route 4 (60 nets) reached 24 router violations after pass 10
+and was then ended by the kernel's out-of-memory kill during pass 11 (22 GB,
+beside the third start's route), so the stage stopped with an error and no
+check of route 4 ran.
 
 Of route 2's markers on routed nets, corner spacing on M3 between pairs that
 route 1 had not marked makes the largest share (119 of the 230 corner-spacing
 markers of the report, pairs between held nets included): each route moves
 a net's line ends next to other held line ends on the neighbouring tracks,
 and the router again misses some of them. The markers fell by 45% from route
-1 to route 2 and by 41% from route 2 to route 3 (279, 153, 91). At that
-rate the loop ends its six routes with some 20 to 30 markers left, not 0.
-Route 3's check repeated 60 nets, 5 of them held until then, with 81 more
-boxes.
+1 to route 2 and by 41% from route 2 to route 3 (279, 153, 91; the third start, with
+seven passes, 279, 152, 95). At that rate the loop ends its six routes with some 20 to 30 markers left, not 0.
+In the second start, route 3's check repeated 60 nets, 5 of them held
+until then, with 81 more boxes.
 
 Result
 ------
 
-The marker boxes make the loop converge where run 24's did not (279, 153,
-91 against 252, 211), and it routes far fewer neighbours again (21 and 5
+The marker boxes make the markers fall faster than in run 24's loop (279,
+153, 91 against 252, 211), and it routes far fewer neighbours again (21 and 5
 held nets brought in, against 148 in run 24's second route), but not to 0
 markers in six routes, and each route takes 33 to 43 minutes whatever its
 number of nets, because the router's first passes visit every region of
 the die. This is the fourth approach to the routing of the ECO (after cone
 nets alone, padding, and crossing nets with both nets of each marker routed
 again); its cause, the router's partial judgement of corner spacing against
-fixed metal, is not removed by any of them. The stage was stopped during
-route 4 at the end of the session.
+fixed metal, is not removed by any of them. Neither start reached its
+fourth check.
 
 The routing, drc and record items of ``meshlet_binner_eco1`` stay in
 signoff/pending with run 24's figures. Not run: the later stages and

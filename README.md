@@ -346,7 +346,9 @@ Release 1.1 (runs/17_release_1_1_eco.rst):
   not exactly one net was routed or no corner of the routed net met the
   marker's box; it was not checked or taken further).
 - Run 25's database was not carried through the later stages or signed
-  off, and the stage was stopped during its fourth route.
+  off. Neither of its starts reached a fourth check: one was stopped after
+  its third check (95 markers), and the other's fourth route was ended by
+  an out-of-memory kill beside it.
 - The release run of 1.1 (one clean `make signoff` that rebuilds release
   1.0 and the ECO) has not been made; run 24's later stages ran by hand on
   the cone stage's first route, and the key of that stage was not written.
