@@ -588,6 +588,252 @@ set check_script {
   puts "eco1: checked [dict size $tiles] tiles"
 }
 
+# Line-end patches. The router cannot see a corner-spacing error where the corner
+# belongs to a held net: on twelve sampled markers of run 25's first route, the
+# router's check found each of them with every net regular and none of them with
+# the held net special (run 26). The marker loop's routes therefore bring new
+# corner markers next to other held line ends (run 25: 279, 153, 91). Each corner
+# marker between a routed net and another net is mended on the routed net alone:
+# the routed shape whose corner is nearest the other net's shape, across the gap
+# of the marker, is lengthened along its layer's direction until it runs 1 nm
+# beside that shape, so that the two shapes face each other over their plain
+# spacing, which the layer allows, and no longer corner to corner. The patch
+# overlaps the shape that it lengthens and is written as a rectangle of the
+# routed net's wire, as the router writes its own patches. A patch is made only
+# where the shapes stand at least the layer's plain spacing apart across the
+# lengthening and the lengthened shape has the layer's minimum width. The check
+# that follows judges every patch; a marker that a patch makes, or one that no
+# patch mends, goes to the next route as before. Held nets keep their wires.
+set patch_rules {M2 {20 18 18} M3 {20 18 18} M4 {40 24 24} M5 {40 24 24}}
+set patch_script {
+  read_db $build/6_route.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set routed {}
+  foreach name $routed_nets {
+    dict set routed $name 1
+  }
+  set last {}
+  foreach name $last_routed {
+    dict set last $name 1
+  }
+  # router patches of every net, which the path iterator leaves out
+  write_def $build/eco1.patch.def
+  set file [open $build/eco1.patch.def]
+  set in_nets 0
+  set net ""
+  set def_patches {}
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net $name
+    } elseif {[regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend def_patches $net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  close $file
+  file delete $build/eco1.patch.def
+
+  # a net's metal on one layer: wires, via enclosures and router patches
+  proc layer_boxes {net layer def_patches} {
+    set boxes {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set element [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $element]} {
+        set shape [$element cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            error "eco1: a block via on [$net getName]"
+          }
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+              lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $layer} {
+          set box [$shape getBox]
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {[dict exists $def_patches [$net getName]]} {
+      foreach patch [dict get $def_patches [$net getName]] {
+        if {[lindex $patch 0] eq [$layer getName]} {
+          lappend boxes [lrange $patch 1 end]
+        }
+      }
+    }
+    return $boxes
+  }
+  proc gap {a1 a2 b1 b2} {
+    return [expr {max($b1 - $a2, $a1 - $b2)}]
+  }
+
+  set report [read [set file [open $markers_file]]]
+  close $file
+  set made {}
+  set patched_nets {}
+  set skipped {}
+  set corner_markers 0
+  foreach {all type sources x1 y1 x2 y2 layer_name} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+    set names {}
+    foreach source_name [regexp -all -inline {net:\S+} $sources] {
+      lappend names [string range $source_name 4 end]
+    }
+    set names [lsort -unique $names]
+    if {$type ne "Corner Spacing" || [llength $names] != 2} {
+      continue
+    }
+    lassign $names a b
+    # the routed net is lengthened; of two routed nets, the last route's first
+    set order {}
+    foreach name [list $a $b] other [list $b $a] {
+      if {[dict exists $routed $name]} {
+        if {[dict exists $last $name]} {
+          set order [linsert $order 0 [list $name $other]]
+        } else {
+          lappend order [list $name $other]
+        }
+      }
+    }
+    if {![llength $order]} {
+      continue
+    }
+    incr corner_markers
+    if {![dict exists $patch_rules $layer_name]} {
+      lappend skipped "$layer_name $names: no patch rule for the layer"
+      continue
+    }
+    lassign [dict get $patch_rules $layer_name] corner_spacing spacing width
+    set layer [$tech findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set MX1 [expr {round($x1 * $dbu)}]
+    set MY1 [expr {round($y1 * $dbu)}]
+    set MX2 [expr {round($x2 * $dbu)}]
+    set MY2 [expr {round($y2 * $dbu)}]
+    set X1 [expr {round($x1 * $dbu) - 100}]
+    set Y1 [expr {round($y1 * $dbu) - 100}]
+    set X2 [expr {round($x2 * $dbu) + 100}]
+    set Y2 [expr {round($y2 * $dbu) + 100}]
+    set patch {}
+    set reason "no pair of shapes corner to corner"
+    foreach pair $order {
+      lassign $pair r h
+      set rnet [$block findNet $r]
+      set hnet [$block findNet $h]
+      if {$rnet eq "NULL" || $hnet eq "NULL" || [$rnet getWire] eq "NULL" || [$hnet getWire] eq "NULL"} {
+        error "eco1: net $r or $h of a marker has no wires"
+      }
+      set best {}
+      set best_gap 1000000
+      set best_score 1000000
+      set hboxes [layer_boxes $hnet $layer $def_patches]
+      foreach rbox [layer_boxes $rnet $layer $def_patches] {
+        lassign $rbox rx1 ry1 rx2 ry2
+        if {$rx2 < $X1 || $rx1 > $X2 || $ry2 < $Y1 || $ry1 > $Y2} {
+          continue
+        }
+        foreach hbox $hboxes {
+          lassign $hbox hx1 hy1 hx2 hy2
+          set gx [gap $rx1 $rx2 $hx1 $hx2]
+          set gy [gap $ry1 $ry2 $hy1 $hy2]
+          if {$gx < 0 || $gy < 0 || $gx >= $corner_spacing || $gy >= $corner_spacing} {
+            continue
+          }
+          # the pair whose gap is the marker's box, or else the nearest to it
+          set score [expr {abs(min($rx2, $hx2) - $MX1) + abs(max($rx1, $hx1) - $MX2) + abs(min($ry2, $hy2) - $MY1) + abs(max($ry1, $hy1) - $MY2)}]
+          if {$score < $best_score || ($score == $best_score && max($gx, $gy) < $best_gap)} {
+            set best_score $score
+            set best_gap [expr {max($gx, $gy)}]
+            set best [list $rbox $hbox $gx $gy]
+          }
+        }
+      }
+      if {![llength $best]} {
+        continue
+      }
+      lassign $best rbox hbox gx gy
+      lassign $rbox rx1 ry1 rx2 ry2
+      lassign $hbox hx1 hy1 hx2 hy2
+      if {$vertical} {
+        set across $gx
+        set shape_width [expr {$rx2 - $rx1}]
+      } else {
+        set across $gy
+        set shape_width [expr {$ry2 - $ry1}]
+      }
+      if {$across < $spacing} {
+        set reason "$across nm across, under the spacing of $spacing"
+        continue
+      }
+      if {$shape_width != $width} {
+        set reason "shape $shape_width nm wide"
+        continue
+      }
+      if {$vertical} {
+        if {$hy1 >= $ry2} {
+          set patch [list $r $rx1 [expr {max($ry1, $ry2 - $width)}] $rx2 [expr {$hy1 + 1}]]
+        } else {
+          set patch [list $r $rx1 [expr {$hy2 - 1}] $rx2 [expr {min($ry2, $ry1 + $width)}]]
+        }
+      } else {
+        if {$hx1 >= $rx2} {
+          set patch [list $r [expr {max($rx1, $rx2 - $width)}] $ry1 [expr {$hx1 + 1}] $ry2]
+        } else {
+          set patch [list $r [expr {$hx2 - 1}] $ry1 [expr {min($rx2, $rx1 + $width)}] $ry2]
+        }
+      }
+      set patch [linsert $patch 1 $layer_name]
+      break
+    }
+    if {![llength $patch]} {
+      lappend skipped "$layer_name $names: $reason"
+      continue
+    }
+    if {$patch in $made} {
+      continue
+    }
+    lappend made $patch
+    lassign $patch r layer_name px1 py1 px2 py2
+    set rnet [$block findNet $r]
+    # the patch's point lies on the shape that it lengthens
+    set cx [expr {($px1 + $px2) / 2}]
+    set cy [expr {($py1 + $py2) / 2}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$rnet getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $cx $cy
+    $encoder addRect [expr {$px1 - $cx}] [expr {$py1 - $cy}] [expr {$px2 - $cx}] [expr {$py2 - $cy}]
+    $encoder end
+    if {$r ni $patched_nets} {
+      lappend patched_nets $r
+    }
+  }
+  set file [open $build/eco1.patches$attempt.txt w]
+  puts $file "# line-end patches after route $attempt: net layer x1 y1 x2 y2 (database units)"
+  foreach patch $made {
+    puts $file $patch
+  }
+  foreach line $skipped {
+    puts $file "# not patched: $line"
+  }
+  close $file
+  puts "eco1: $corner_markers corner markers on routed nets, [llength $made] patches on [llength $patched_nets] nets, [llength $skipped] markers not patched"
+  write_db $build/6_route.odb
+}
+
 set source eco1.placed
 set reroute {}
 set routed_nets [lsort -unique [dict keys $changed]]
@@ -596,6 +842,21 @@ set markers_left -1
 set augment {}
 set augmented_pairs {}
 set route_history {}
+set patches_total 0
+# markers of a check that touch a routed net, one for each type and pair of nets
+proc count_routed_markers {report routed_nets} {
+  set found {}
+  foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n} $report] {
+    set names [lsort -unique [lmap name [regexp -all -inline {net:\S+} $sources] {string range $name 4 end}]]
+    foreach name $names {
+      if {$name in $routed_nets} {
+        dict set found "$type: [join $names { and }]" 1
+        break
+      }
+    }
+  }
+  return [dict size $found]
+}
 set dbu [$block getDbUnitsPerMicron]
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   # ECO1_RESUME names a folder with the first route of an earlier run of the same
@@ -656,6 +917,37 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   set file [open $build/eco1.markers$attempt.rpt]
   set report [read $file]
   close $file
+  set markers_before [count_routed_markers $report $routed_nets]
+
+  # line-end patches on the routed nets' corner markers, then the check again on
+  # the tiles of the nets just routed and of the nets patched
+  set script "[list set routed_nets $routed_nets]\n[list set last_routed $last_routed]\n[list set markers_file $build/eco1.markers$attempt.rpt]\n[list set attempt $attempt]\n[list set patch_rules $patch_rules]\n$patch_script"
+  if {[run_session eco1.patch$attempt $script]} {
+    error "eco1: line-end patches failed, see $build/eco1.patch$attempt.log"
+  }
+  set file [open $build/eco1.patches$attempt.txt]
+  set patches_made 0
+  set patched {}
+  foreach line [split [read $file] \n] {
+    if {[string match "#*" $line] || ![llength $line]} {
+      continue
+    }
+    incr patches_made
+    lappend patched [lindex $line 0]
+  }
+  close $file
+  set patched [lsort -unique $patched]
+  incr patches_total $patches_made
+  puts "eco1: route $attempt: $patches_made line-end patches on [llength $patched] nets"
+  if {$patches_made} {
+    set script "[list set check_nets [lsort -unique [concat $last_routed $patched]]]\n[list set attempt ${attempt}p]\n$check_script"
+    if {[run_session eco1.check${attempt}p $script]} {
+      error "eco1: design-rule check after the patches failed, see $build/eco1.check${attempt}p.log"
+    }
+    set file [open $build/eco1.markers${attempt}p.rpt]
+    set report [read $file]
+    close $file
+  }
   set markers {}
   set next {}
   set new_pairs {}
@@ -741,7 +1033,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   set markers_left [llength $markers]
   puts "eco1: route $attempt left [llength $markers] markers on routed nets: [join [lrange $markers 0 19] {; }]"
   puts "eco1: route $attempt left $other_markers markers between held nets alone (not acted on)"
-  lappend route_history "route $attempt: [llength $last_routed] nets routed, [llength $markers] markers on routed nets"
+  lappend route_history "route $attempt: [llength $last_routed] nets routed, $markers_before markers on routed nets in the check, $patches_made line-end patches on [llength $patched] nets, [llength $markers] markers on routed nets after them"
   if {![llength $markers]} {
     break
   }
@@ -798,6 +1090,7 @@ puts $file "routing violations $route_violations"
 puts $file "design-rule markers on routed nets after the last route $markers_left, between held nets alone $other_markers"
 puts $file "neighbours routed again for markers [llength $marker_nets]"
 puts $file "marker boxes given to held nets [llength [join [dict values $augment]]]"
+puts $file "line-end patches on routed nets $patches_total"
 puts $file [join $route_history \n]
 close $file
 puts [exec cat $build/eco1.rpt]
