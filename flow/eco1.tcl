@@ -594,9 +594,9 @@ set check_script {
 # the held net special (run 26). The marker loop's routes therefore bring new
 # corner markers next to other held line ends (run 25: 279, 153, 91). Each corner
 # marker between a routed net and another net is mended on the routed net alone:
-# the routed shape whose corner is nearest the other net's shape, across the gap
-# of the marker, is lengthened along its layer's direction until it runs 1 nm
-# beside that shape, so that the two shapes face each other over their plain
+# of the two nets' shapes that stand corner to corner, the pair whose gap is the
+# marker's box (or else the nearest to it) is taken, and the routed shape is
+# lengthened along its layer's direction until it runs 1 nm beside the other, so that the two shapes face each other over their plain
 # spacing, which the layer allows, and no longer corner to corner. The patch
 # overlaps the shape that it lengthens and is written as a rectangle of the
 # routed net's wire, as the router writes its own patches. A patch is made only
@@ -604,6 +604,8 @@ set check_script {
 # lengthening and the lengthened shape has the layer's minimum width. The check
 # that follows judges every patch; a marker that a patch makes, or one that no
 # patch mends, goes to the next route as before. Held nets keep their wires.
+# corner spacing, plain spacing and minimum width of each layer in nm, from the
+# kit's technology LEF (LEF58_CORNERSPACING, SPACING, WIDTH)
 set patch_rules {M2 {20 18 18} M3 {20 18 18} M4 {40 24 24} M5 {40 24 24}}
 set patch_script {
   read_db $build/6_route.odb
@@ -841,6 +843,8 @@ set marker_nets {}
 set markers_left -1
 set augment {}
 set augmented_pairs {}
+set marked_last {}
+set partners {}
 set route_history {}
 set patches_total 0
 # markers of a check that touch a routed net, one for each type and pair of nets
@@ -951,8 +955,10 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   set markers {}
   set next {}
   set new_pairs {}
+  set marked_now {}
   set boxes 0
   set other_markers 0
+  set single_net_markers {}
   set unparsed [expr {[regexp -all -line {^violation type} $report]}]
   foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
     incr unparsed -1
@@ -973,6 +979,14 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     # markers between held nets alone were there before the change
     if {!$touches} {
       incr other_markers
+      continue
+    }
+    # A marker of one routed net alone is listed and not acted on, as in the release
+    # 1.0 ECO stage: sign-off's routing check reported none of the 6 such markers of
+    # run 22 and none of those of run 24's first route, and a route again laid the
+    # same shapes (run 26: two nets in three routes).
+    if {[llength $names] == 1} {
+      lappend single_net_markers "$type: [lindex $names 0]"
       continue
     }
     lappend markers "$type: [join $names { and }]"
@@ -1004,10 +1018,38 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
       }
       set others $held_names
     }
+    # A routed net that had a marker in the last check too routes again with every
+    # held net that it has met in a marker so far, and these take no box: in run 26
+    # one net met a new held neighbour at the same cell's pins in each of three
+    # routes, since the pins of their cell left room for all of them only when
+    # they were routed together.
+    set returning 0
+    foreach name $fresh {
+      if {$name in $marked_last} {
+        set returning 1
+      }
+      foreach other $others {
+        dict set partners $name $other 1
+      }
+      lappend marked_now $name
+    }
     # (one pair can give several markers in one check, such as a corner and an
     # end-of-line marker: only a pair from an earlier check counts as come back)
     set pair [join $names " "]
-    if {![llength $others] || $pair in $augmented_pairs} {
+    if {$returning} {
+      set all $names
+      foreach name $fresh {
+        if {[dict exists $partners $name]} {
+          foreach other [dict keys [dict get $partners $name]] {
+            if {$other ni $all} {
+              lappend all $other
+            }
+          }
+        }
+      }
+      set fresh $all
+      set others {}
+    } elseif {![llength $others] || $pair in $augmented_pairs} {
       set fresh $names
       set others {}
     } else {
@@ -1026,13 +1068,16 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     }
   }
   if {$unparsed} {
-    error "eco1: $unparsed markers of $build/eco1.markers$attempt.rpt were not read"
+    error "eco1: $unparsed markers of the check after route $attempt were not read"
   }
   lappend augmented_pairs {*}[lsort -unique $new_pairs]
+  set marked_last [lsort -unique $marked_now]
   set markers [lsort -unique $markers]
   set markers_left [llength $markers]
   puts "eco1: route $attempt left [llength $markers] markers on routed nets: [join [lrange $markers 0 19] {; }]"
   puts "eco1: route $attempt left $other_markers markers between held nets alone (not acted on)"
+  set single_net_markers [lsort -unique $single_net_markers]
+  puts "eco1: route $attempt left [llength $single_net_markers] markers on a routed net alone (not acted on): [join $single_net_markers {; }]"
   lappend route_history "route $attempt: [llength $last_routed] nets routed, $markers_before markers on routed nets in the check, $patches_made line-end patches on [llength $patched] nets, [llength $markers] markers on routed nets after them"
   if {![llength $markers]} {
     break
@@ -1087,7 +1132,10 @@ puts $file "cells added [llength $added], cells of the old cones removed [llengt
 puts $file "fill and decap cells removed $fill_removed"
 puts $file "nets routed [llength $routed_nets], route attempts $attempt"
 puts $file "routing violations $route_violations"
-puts $file "design-rule markers on routed nets after the last route $markers_left, between held nets alone $other_markers"
+puts $file "design-rule markers on routed nets after the last route $markers_left, between held nets alone $other_markers, on a routed net alone [llength $single_net_markers]"
+foreach marker $single_net_markers {
+  puts $file "  on a routed net alone (not acted on): $marker"
+}
 puts $file "neighbours routed again for markers [llength $marker_nets]"
 puts $file "marker boxes given to held nets [llength [join [dict values $augment]]]"
 puts $file "line-end patches on routed nets $patches_total"
