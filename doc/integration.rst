@@ -573,30 +573,38 @@ flags that its bits 3 to 0 select.
 The change is an ECO on the release 1.0 final database. The cone stage
 replaced the next-state logic of the four flag registers with 422 cells from
 the patched netlist and removed 13 cells of the old logic, in the unpacker
-and the payload writer and on the path between them (run 24). It routed
-1,314 nets again on M2 to M7, the cones' own nets and the release 1.0 nets
-whose M1 or M2 wires crossed the new cells; every other wire, the power grid
-and the macros are unchanged. The release 1.0 ECO stage then sized two cells
-on a setup path that the new load on ``payload_desc_slot[0]`` slowed by
-about 15 ps.
+and the payload writer and on the path between them. In run 27, the latest
+build (a development run, runs/19_eco_line_end_patches.rst), it routed
+1,316 nets again on M2 to M7: the cones' own nets, the release 1.0 nets whose
+M1 or M2 wires crossed the new cells, and 2 neighbours of one of them. It
+lengthened routed wires at 274 line ends (75 on M2, 194 on M3, 5 on M4, by
+at most 18 nm on M2 and M3 and 39 nm on M4) where they stood corner to
+corner with a held wire. Every other wire, the power grid and the macros
+are unchanged. The release 1.0 ECO stage then mended a setup miss of -6.4 ps
+at SS on ``payload_data[126]`` by giving three cells their SLVT twins, one of
+them a hold delay cell replaced by a BUFx4, and routed 11 nets again.
 
 The timing models differ from release 1.0's where the copied logic loads a
-register that drives a port. ``scripts/eco1_lib_diff.py`` compares every arc
-of the two releases' views (run 24 against run 23). At SS with the smallest
-load, the clock-to-output arcs of ``error_flags[2]`` and ``error_flags[3]``
-are 61.6 and 59.1 ps slower, because the flag registers now also feed their
-copied next-state logic, and ``scan_out[20]`` is 63.7 ps slower, because its
-chain ends at ``payload_desc_slot[4]``, which the refused-header logic now
-reads too. ``error_flags[1]`` is 10.6 ps slower and ``error_flags[0]`` 3.7
-ps. Every other arc moved by at most 7.6 ps at SS and 5.9 ps at FF (the
-payload inputs most), and the clock tree path by at most 2.0 ps. Sign-off of
-run 24 still met every output budget, with +184 ps of output setup slack at
-SS at the worst port (``scan_out[20]``).
+register that drives a port, and at two payload inputs. ``scripts/eco1_lib_diff.py``
+compares every arc of the two releases' views (run 27 against run 23). At
+SS, the clock-to-output arcs of ``error_flags[3]`` and ``error_flags[2]``
+are up to 71.7 and 70.3 ps slower, because the flag registers now also feed
+their copied next-state logic, and ``scan_out[20]`` up to 61.4 ps slower,
+because its chain ends at ``payload_desc_slot[4]``, which the refused-header
+logic now reads too (run 24: 61.6, 59.1 and 63.7 ps). ``error_flags[1]`` is
+up to 14.1 ps slower. ``payload_data[10]`` asks for up to 78.4 ps more hold
+and 84.1 ps less setup at SS (32.6 and 35.1 ps at FF), and
+``payload_data[1]`` up to 12.5 ps more hold and 14.4 ps less setup; these
+two were not traced to a cell (run 24's models moved no payload input by
+more than 7.6 ps). Every other arc moved by at most 7.5 ps at SS and 6.0 ps
+at FF, and the clock tree path by at most 1.9 ps. Sign-off of run 27 met
+every port budget in both modes, with the worst setup at +5.6 ps at SS
+(``payload_data[126]``) and the worst hold at +10.3 ps at FF.
 
-Run 24 is a development build of release 1.1 and is not signed off: its
-routing and DRC checks fail on corner-spacing markers between nets that the
-ECO routed and their held neighbours (section `Open items`_). The views
-above are therefore not for hand-off yet.
+Run 27 passed every check of release 1.1's sign-off configuration but its
+record, which only the release run writes (section `Open items`_). It is a
+development build, not the release, so the views above are not for hand-off
+yet.
 
 Open items
 ==========
@@ -640,17 +648,16 @@ checks the routed nets' surroundings with the router's own design-rule check
 and routes the neighbours again, and run 23's ECO route left none.
 
 Release 1.1 is not signed off. Run 24, its first build, ended SIGNOFF FAIL
-with 28 checks passed (slack, frozen, goals, equivalence with the patched
-netlist, the RTL comparison with the patched RTL, gate simulation, LVS, IR
-and power among them), and failed routing (257 corner-spacing and 4
-end-of-line markers) and DRC (100 corner-spacing errors in the sampled
-windows), with no recorded figures yet. Setup was +7.1 ps at SS and hold
-+10.3 ps at FF. The markers lie between nets that the ECO routed and
-neighbours held as fixed metal, which the router judges in some
-arrangements only. The cone stage's marker loop had not run on that
-database; in run 25, the cone stage alone with the loop's present form (the
-routed net of each marker routed again, the held net given the marker's box
-as fixed metal), the markers fell from 279 to 153 and 91 in three routes,
-short of 0 within the loop's six routes (runs/18_eco_marker_boxes.rst).
-These items stand in the pending list, and release 1.0 stays the release
-for integration.
+on routing (257 corner-spacing and 4 end-of-line markers between nets that
+the ECO routed and neighbours held as fixed metal) and DRC (100
+corner-spacing errors in the sampled windows). The router's check does not
+see corner errors against a held net's fixed metal (run 26's probe), so the
+cone stage now lengthens the routed wire at each corner marker after the
+route and checks again. Run 27, a development build with that stage, passed
+every check of release 1.1's configuration but the record: routing and DRC
+clean, setup +5.6 ps at SS and hold +10.3 ps at FF, frozen ports, pins,
+outline, clock tree and placement, and every goal met (422 cells added, 13
+removed, 1,324 nets routed again); the own checks on its layout passed. The
+release run of 1.1, one clean ``make signoff`` of both releases, has not been
+made, its record stays pending, and release 1.0 stays the release for
+integration.

@@ -26,7 +26,13 @@ release 1.1 configuration, whose DRC figure counts sign-off's routing
 markers. Run 25 is the cone stage of release 1.1 alone, again on a copy of
 run 23's build folder: its ECO route row gives the router's count at the
 end of the stage's third route, whose tile check found 91 markers on routed
-nets.
+nets. Runs 26 and 27 are the cone stage with line-end patches on another copy
+of run 23's build folder, both with run 25's first route: run 26's ECO route
+row gives the router's count at the end of its third route (it was stopped in
+its fourth), and run 27's the count at the end of its last route; run 27 was
+carried through the ECO, final, GDS and views stages by make and signed off
+without ``--record``, and its signoff DRC figure counts sign-off's routing
+markers.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -81,4 +87,8 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 24     4         ECO          +7.9        0.0       +10.3                0     14,481 (56%)      Release 1.1 ECO
 24     4         signoff      +7.1        0.0       +10.3     0          261   14,481 (56%)      Release 1.1 ECO
 25     4         ECO route                                               12                      Marker boxes
+26     4         ECO route                                               7                       Line-end patches
+27     4         ECO route                                               0                       Line-end patches
+27     4         ECO          +5.8        0.0       +10.3                0     14,481 (56%)      Line-end patches
+27     4         signoff      +5.6        0.0       +10.3     0          0     14,481 (56%)      Line-end patches
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

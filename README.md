@@ -27,16 +27,18 @@ with the record check comparing its figures with runs/signoff.csv. No item is pe
 (signoff/pending is absent). Setup is met in both modes at SS, TT and FF with +4.7 ps at SS, and
 hold with +10.4 ps at FF (runs/16_release_1_0.rst).
 
-**Release 1.1: built, not signed off.** Run 24, the first build of the ECO
-on run 23's database, ended `SIGNOFF FAIL` for `meshlet_binner_eco1` with 28
-checks passed and routing, drc and record failed: 257 corner-spacing and 4
-end-of-line markers between nets that the ECO routed and neighbours held as
-fixed metal (section Release 1.1). Run 25's marker loop, with each marker's
-box added to the held net, brought the markers from 279 to 153 and 91 in
-three routes, short of 0 within the loop's six routes. After four approaches
-to the ECO's routing the miss stands in signoff/pending with the other two
-items, release 1.1 is not signed off, and release 1.0 stays the signed-off
-release.
+**Release 1.1: built and passing sign-off in a development run, not
+released.** Run 27 (runs/19_eco_line_end_patches.rst), the cone stage with
+line-end patches on a copy of run 23's build folder, carried by make through
+the ECO, final, GDS and views stages, passed every check of `signoff run
+signoff/meshlet_binner_eco1.toml` except three: routing (0 violations) and
+drc (0 judged markers) failed only on their pending rows, which no longer
+held a miss and were taken out of signoff/pending; a second run of those two
+checks then passed both. The record stays open until release 1.1's release
+run writes its figures. The release run of 1.1,
+one clean `make signoff` that rebuilds release 1.0 and signs off both, has
+not been made, so release 1.1 is not signed off, and release 1.0 stays the
+signed-off release.
 
 ## Targets and results
 
@@ -119,35 +121,42 @@ scripts then run on its database, and `signoff/meshlet_binner_eco1.toml`
 signs it off with the same limits, a `[frozen]` table against release 1.0's
 final database and goals on the cells and nets that the ECO changes.
 
-Run 24 (runs/17_release_1_1_eco.rst) is its first build, on a copy of run
-23's build folder, with the cone stage's first route carried to sign-off
-before the marker loop had run on it. It is not a release run, and no
-commit is release 1.1 yet. Run 25 (runs/18_eco_marker_boxes.rst) ran the
-cone stage alone with its present marker loop: a probe showed that the
-router's check finds a corner-spacing error between a routed and a held
-shape in some arrangements only, so the loop now routes again only the net
-that the last route laid, and gives the held net the marker's box as fixed
-metal. Its markers on routed nets fell from 279 to 153 and 91 in three
-routes (run 24's loop: 252, 211), but at about 40% a route not to 0 within
-six routes, and each route takes 33 to 43 minutes. The table below keeps
-run 24's figures, the only sign-off of release 1.1.
+Run 24 (runs/17_release_1_1_eco.rst) was its first build, on a copy of run
+23's build folder: sign-off failed on 261 corner-spacing and end-of-line
+markers between nets that the cone stage routed and neighbours that it held
+as fixed metal, and the marker loops of runs 24 and 25
+(runs/18_eco_marker_boxes.rst) did not bring them to 0. Run 26's probe found
+the cause: with the held net as fixed metal, the router's design-rule check
+finds none of twelve sampled corner errors that it finds with every net
+regular, so the router cannot avoid them. The cone stage now mends each
+corner marker on the routed net after the route, by lengthening the routed
+shape along its layer until it runs beside the held shape at plain spacing
+(a line-end patch, 263 of them after the first route), checks again, and
+routes again only what is left; a net whose markers come back routes with
+the held nets that it met, and markers of one routed net alone are listed and
+left, as in the release 1.0 ECO stage. Run 27 (runs/19_eco_line_end_patches.rst),
+on another copy of run 23's build folder with run 25's first route, ended
+the cone stage with 0 markers between a routed net and another net after
+three routes (1,314, 7 and 3 nets), and make carried it through the ECO,
+final, GDS and views stages. It is a development run, not a release run,
+and no commit is release 1.1 yet. Its figures:
 
-| Target | Specification | Measured (run 24) | Source |
+| Target | Specification | Measured (run 27, development) | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | setup met in both modes; +7.1 ps at SS, +115.8 ps at TT, +172.5 ps at FF | signoff slack |
+| Clock | 1.0 GHz at SS | setup met in both modes; +5.6 ps at SS, +115.5 ps at TT, +169.7 ps at FF | signoff slack |
 | Hold | 8 ps uncertainty | +29.7 ps at SS, +19.0 ps at TT, +10.3 ps at FF | signoff slack |
 | Ports, pins, outline, clock tree, placement | as release 1.0 | unchanged; LEF equal byte for byte | signoff frozen, `make eco1-lef-check` |
 | Cells added | cone of 422 and 40 for repair | 422 | signoff goals |
 | Cells removed | 13 dead gates and 2 | 13 | signoff goals |
-| Nets routed again | 1,314 and 230 | 1,319 | signoff goals |
+| Nets routed again | 1,314 and 230 | 1,324 | signoff goals |
 | Equivalence | ECO layout against the patched netlist and RTL | both pass | signoff equiv, rtl |
 | Bench | release 1.0 runs and the clear run on the patched RTL and the ECO netlist | 12 of 12 patched runs, 12 of 12 release 1.0 runs, gate simulation 24 of 24 | signoff bench, gatesim; `make eco1-bench-1.0` |
 | Mutants, coverage | as release 1.0 | 30 of 30 and 17 of 20; 99.1% lines, 98.5% branches | signoff mutants, coverage |
-| Routing | no violation | 257 corner-spacing and 4 end-of-line markers | signoff routing (pending) |
-| DRC | clean | 100 corner-spacing errors in the sampled windows | signoff drc (pending) |
+| Routing | no violation | router 0 violations; sign-off's routing check 0 markers, no short, no open | signoff routing |
+| DRC | clean | 0 judged markers on the 54 of 270 windows that the check draws | signoff drc |
 | Static IR, power | 3% per rail | 1.42% (VSS); 52.8 mW | signoff ir, power |
-| Scan, reset, fanout, SLVT | as release 1.0 | 21 chains shift; no unknown control output; worst 32 sinks; 13.4% SLVT | own checks on run 24's layout |
-| Views | read back, models within 5 ps of flat timing | pass; LEF equal to release 1.0's | `make eco1-views-check` |
+| Scan, reset, fanout, SLVT | as release 1.0 | 21 chains shift; no unknown control output; worst 32 sinks; 13.4% SLVT | own checks on run 27's layout |
+| Views | read back, models within 5 ps of flat timing | pass, every port within 5.0 ps; LEF equal to release 1.0's | `make eco1-views-check` |
 
 ## RTL freeze
 
@@ -326,39 +335,48 @@ project's own is needed; signoff's own slew check covers the clock tree.
   routing check does not report.
 - No check of release 1.0 is waived, and no item of release 1.0 is pending.
 
-Release 1.1 (runs/17_release_1_1_eco.rst):
+Release 1.1 (runs/17_release_1_1_eco.rst, runs/18_eco_marker_boxes.rst,
+runs/19_eco_line_end_patches.rst):
 
-- Routing, drc and record of `meshlet_binner_eco1` are pending, and
-  release 1.1 is not signed off. The held route of the ECO leaves
-  corner-spacing and end-of-line markers against held neighbours, because
-  the router judges corner spacing against fixed metal in some arrangements
-  only (run 25's probe: the same two shapes gave the marker with one net
-  held and not with the other). Four approaches have not removed them: cone
-  nets alone (42 router violations), padding (60), nets crossing the new
-  cells routed too with both nets of each marker routed again (252 then 211
-  markers, runs/17_release_1_1_eco.rst), and the present loop with marker
-  boxes on held nets (279, 153, 91 in three routes,
-  runs/18_eco_marker_boxes.rst), which at its rate ends six routes with
-  some 20 to 30 markers. Not tried: new cells placed only on sites that no
-  held M1 or M2 wire crosses, so that fewer nets route again; a
-  line-end patch on the routed net at each corner marker (a first script on
-  route 2's report placed 22 patches and skipped 168 corner markers, where
-  not exactly one net was routed or no corner of the routed net met the
-  marker's box; it was not checked or taken further).
-- Run 25's database was not carried through the later stages or signed
-  off. Neither of its starts reached a fourth check: one was stopped after
-  its third check (95 markers), and the other's fourth route was ended by
-  an out-of-memory kill beside it.
-- The release run of 1.1 (one clean `make signoff` that rebuilds release
-  1.0 and the ECO) has not been made; run 24's later stages ran by hand on
-  the cone stage's first route, and the key of that stage was not written.
-  Its length here: run 23's `make signoff` took 4 h 28 min for release 1.0
-  alone, and the cone stage takes 33 to 43 minutes a route (and about 10 minutes a check); `make signoff`
-  now signs off release 1.0 while the ECO runs. A clean rebuild of release
-  1.0 started in run 25's session at 7f1b9f3 was ended by the kernel's
-  out-of-memory kill in its detailed route (29 GB beside a 23 GB ECO route on
-  this 47 GB machine), so it gave no figures; its router's first pass left
-  21,905 violations, as run 23's did.
+- Release 1.1 is not signed off: its release run, one clean `make signoff`
+  that rebuilds release 1.0 and signs off both releases, has not been made,
+  and the record of `meshlet_binner_eco1` stays pending until that run's
+  `--record`. Its length here, from run 23 and run 27's stage times: about 3
+  h 55 min to release 1.0's final database, then about 1 h 30 min for the
+  cone stage (route 1 about 33 min and its checks about 15 min, routes 2 and
+  3 with their access sessions, checks and patches about 45 min), 34 min for
+  the ECO stage, 11 min for final, GDS and views, and about 18 min for the
+  sign-off run and 10 min for the own checks: some 6.5 hours on this machine,
+  more than a six-hour landing window (the issue's figure for release 1.0
+  alone on another machine was 2 h 25 min). Not tried: more threads for the
+  cone stage's sessions (six now), since release 1.0's sign-off run is then
+  the only other job.
+- Run 27 is a development run: its cone stage took route 1 and its check
+  from run 25 (`ECO1_RESUME`), so the stage's key was written for inputs that
+  a clean run routes itself. No release 1.1 figure is from a clean run.
+- The line-end patches mend corner markers after the route, on the routed
+  net: 274 patches in run 27 (75 on M2, 194 on M3, 5 on M4), each a
+  rectangle that lengthens a routed shape beyond its end by at most 18 nm on
+  M2 and M3 and 39 nm on M4. Sign-off's routing check and the deck
+  judged them clean; the deck ran on 54 of the die's 270 windows, so most
+  patches were judged only by the router's rules in the routing check.
+- The cone stage lists markers of one routed net alone and does not act on
+  them: 8 after run 27's last route (metal spacing and end-of-line keep-out
+  inside `net7420`, `net7427`, `net7368` and a clock leaf net). Sign-off's
+  routing check reported none of them.
+- The ECO stage's setup repair on run 27's database (-6.4 ps at SS on
+  `payload_data[126]`, mended to +5.8 ps) swapped a hold delay cell
+  (`hold9655`, HB4xp67 in RVT) for a BUFx4 in SLVT, and an inverter and the
+  flop `payload_desc_slot[1]` for their SLVT cells; the release 1.0 ECO stage
+  bars BUF cells for hold repair only, not for setup repair's swaps. The
+  timing model of `payload_data[10]` asks for up to 78 ps more hold at SS
+  than release 1.0's (141 ps against 83 ps at the table's first entry) and
+  up to 84 ps less setup; whether through that cell was not traced. Sign-off still met hold at every port in both
+  modes.
+- The router's check reports hundreds of markers between held release 1.0
+  nets alone (122 to 566 in the tiles that run 27's checks covered), which
+  sign-off's routing check does not report on release 1.0; the cone stage
+  leaves them.
 - The cone is the whole fan-in of the four flag registers (422 cells), not
   a minimal patch, since the patched netlist's gates match release 1.0's
   only in part; it adds load on `payload_desc_slot` and the flag registers,
