@@ -11,7 +11,10 @@ set eco_registers {
   error_header$_SDFF_PN0_
   error_index$_SDFF_PN0_
 }
-set eco_threads 6
+# Twelve threads: the first route wrote the same database byte for byte as on six,
+# in 24 min instead of 33 (run 28); release 1.0's sign-off is the only other job
+# while the cone stage runs in make signoff.
+set eco_threads 12
 set eco_route_attempts 6
 set_thread_count $eco_threads
 
