@@ -5,7 +5,8 @@ Runs 26 and 27 are the cone stage of release 1.1 (``make eco1-route``) on
 run 23's final database, in a copy of run 23's build folder (the release 1.0
 stages up to date). Both take their first route and its check from run 25
 (``ECO1_RESUME``, the same inputs and the same route), so their first
-figures are run 25's. They are development runs, not the release run.
+figures are run 25's. Run 28 is the committed stage from the start on twelve
+threads. They are development runs, not the release run.
 
 Probe
 -----
@@ -159,6 +160,19 @@ end-of-line keep-out inside ``net7420``, ``net7427``, ``net7368`` and a clock
 leaf net. It took 46 min 26 s with route 1 taken from run 25; route 1 and
 its check take about 40 minutes more from the start.
 
+
+Run 28 ran the same stage with its sessions on twelve threads instead of
+six, in a build folder of its own that holds run 23's release 1.0 stages,
+with route 1 routed afresh (no ``ECO1_RESUME``), beside a CI run. Route 1's
+router counts after each pass (2,294, 303, 226, 29, 9, 9, 9, 9, 9) equal run
+25's on six threads, and its written database and its check's marker report
+equal run 25's byte for byte; the route took 23 min 56 s against 33 min 26 s
+(pass 0: 7 min 12 s against 8 min 47 s), and the check after it 6 min.
+The stage went on as in run 27 (routes 2 and 3 with 7 and 3 nets, 274
+patches, 0 markers between a routed net and another net) and ended in 4,434 s
+(73 min 54 s) with a routed database and a report equal to run 27's byte for
+byte, so run 27's database is the one that the stage writes from the start.
+The cone stage's sessions now run on twelve threads (60afad2).
 
 Later stages
 ------------

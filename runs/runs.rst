@@ -32,7 +32,8 @@ row gives the router's count at the end of its third route (it was stopped in
 its fourth), and run 27's the count at the end of its last route; run 27 was
 carried through the ECO, final, GDS and views stages by make and signed off
 without ``--record``, and its signoff DRC figure counts sign-off's routing
-markers.
+markers. Run 28 is run 27's cone stage on twelve threads with its first route
+routed afresh, in a build folder of its own.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -91,4 +92,5 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 27     4         ECO route                                               0                       Line-end patches
 27     4         ECO          +5.8        0.0       +10.3                0     14,481 (56%)      Line-end patches
 27     4         signoff      +5.6        0.0       +10.3     0          0     14,481 (56%)      Line-end patches
+28     4         ECO route                                               0                       Line-end patches
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

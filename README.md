@@ -138,8 +138,10 @@ left, as in the release 1.0 ECO stage. Run 27 (runs/19_eco_line_end_patches.rst)
 on another copy of run 23's build folder with run 25's first route, ended
 the cone stage with 0 markers between a routed net and another net after
 three routes (1,314, 7 and 3 nets), and make carried it through the ECO,
-final, GDS and views stages. It is a development run, not a release run,
-and no commit is release 1.1 yet. Its figures:
+final, GDS and views stages. Run 28 ran the cone stage from the start, on
+twelve threads, and wrote the same database byte for byte. These are
+development runs, not a release run, and no commit is release 1.1 yet. Run
+27's figures:
 
 | Target | Specification | Measured (run 27, development) | Source |
 |---|---|---|---|
@@ -341,19 +343,18 @@ runs/19_eco_line_end_patches.rst):
 - Release 1.1 is not signed off: its release run, one clean `make signoff`
   that rebuilds release 1.0 and signs off both releases, has not been made,
   and the record of `meshlet_binner_eco1` stays pending until that run's
-  `--record`. Its length here, from run 23 and run 27's stage times: about 3
-  h 55 min to release 1.0's final database, then about 1 h 30 min for the
-  cone stage (route 1 about 33 min and its checks about 15 min, routes 2 and
-  3 with their access sessions, checks and patches about 45 min), 34 min for
-  the ECO stage, 11 min for final, GDS and views, and about 18 min for the
-  sign-off run and 10 min for the own checks: some 6.5 hours on this machine,
-  more than a six-hour landing window (the issue's figure for release 1.0
-  alone on another machine was 2 h 25 min). Not tried: more threads for the
-  cone stage's sessions (six now), since release 1.0's sign-off run is then
-  the only other job.
+  `--record`. Its length here, from the stage times of runs 23, 27 and 28:
+  3 h 55 min to release 1.0's final database (run 23), 74 min for the cone
+  stage on twelve threads (run 28, beside a CI run), 34 min for the ECO
+  stage, 11 min for final, GDS and views, and about 18 min for the sign-off
+  run and 10 min for the own checks (run 27): some 6 h 20 min on this
+  machine, more than a six-hour landing window (the issue's figure for
+  release 1.0 alone on another machine is 2 h 25 min).
 - Run 27 is a development run: its cone stage took route 1 and its check
-  from run 25 (`ECO1_RESUME`), so the stage's key was written for inputs that
-  a clean run routes itself. No release 1.1 figure is from a clean run.
+  from run 25 (`ECO1_RESUME`). Run 28 ran the stage from the start on
+  twelve threads and wrote the same database byte for byte, but the later
+  stages and sign-off ran on run 27's build only. No release 1.1 figure is
+  from a clean `make signoff`.
 - The line-end patches mend corner markers after the route, on the routed
   net: 274 patches in run 27 (75 on M2, 194 on M3, 5 on M4), each a
   rectangle that lengthens a routed shape beyond its end by at most 18 nm on
