@@ -35,7 +35,9 @@ signoff/meshlet_binner_eco1.toml` except three: routing (0 violations) and
 drc (0 judged markers) failed only on their pending rows, which no longer
 held a miss and were taken out of signoff/pending; a second run of those two
 checks then passed both. The record stays open until release 1.1's release
-run writes its figures. The release run of 1.1,
+run writes its figures; its pending row is taken out ahead of that run,
+since `--record` leaves nothing failing under it and a row under which
+nothing fails fails the check (seen on run 27's build). The release run of 1.1,
 one clean `make signoff` that rebuilds release 1.0 and signs off both, has
 not been made, so release 1.1 is not signed off, and release 1.0 stays the
 signed-off release.
@@ -290,7 +292,7 @@ project's own is needed; signoff's own slew check covers the clock tree.
 | `tests/cases/` | generated bench cases; `tests/faults/` the planted faults of the project's checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow stages; `flow/meshlet_binner/` setup, floorplan, clock and ECO files |
-| `signoff/` | sign-off configurations of release 1.0 (`meshlet_binner.toml`) and release 1.1 (`meshlet_binner_eco1.toml`) with their locked limits, and the pending list (signoff/pending) |
+| `signoff/` | sign-off configurations of release 1.0 (`meshlet_binner.toml`) and release 1.1 (`meshlet_binner_eco1.toml`) with their locked limits, and the pending list (signoff/pending, absent while nothing is pending) |
 | `eco/` | `eco1.patch`, the RTL and test change of release 1.1, applied to a copy in the build folder |
 | `scripts/` | the project's own checks, the view read-back and the hold table |
 | `doc/` | specification, interface, integration reference, design review |
@@ -342,7 +344,7 @@ runs/19_eco_line_end_patches.rst):
 
 - Release 1.1 is not signed off: its release run, one clean `make signoff`
   that rebuilds release 1.0 and signs off both releases, has not been made,
-  and the record of `meshlet_binner_eco1` stays pending until that run's
+  and the record of `meshlet_binner_eco1` stays open until that run's
   `--record`. Its length here, from the stage times of runs 23, 27 and 28:
   3 h 55 min to release 1.0's final database (run 23), 74 min for the cone
   stage on twelve threads (run 28, beside a CI run), 34 min for the ECO
