@@ -581,8 +581,10 @@ lengthened routed wires at 274 line ends (75 on M2, 194 on M3, 5 on M4, by
 at most 18 nm on M2 and M3 and 39 nm on M4) where they stood corner to
 corner with a held wire. Every other wire, the power grid and the macros
 are unchanged. The release 1.0 ECO stage then mended a setup miss of -6.4 ps
-at SS on ``payload_data[126]`` by giving three cells their SLVT twins, one of
-them a hold delay cell replaced by a BUFx4, and routed 11 nets again.
+at SS (``payload_desc_slot[0]`` to ``u_payload.tri_count_q[2]``, through the
+net that the copied logic loads further) by giving three cells their SLVT
+twins, one of them a hold delay cell replaced by a BUFx4, and routed 11 nets
+again.
 
 The timing models differ from release 1.0's where the copied logic loads a
 register that drives a port, and at two payload inputs. ``scripts/eco1_lib_diff.py``
@@ -594,9 +596,17 @@ because its chain ends at ``payload_desc_slot[4]``, which the refused-header
 logic now reads too (run 24: 61.6, 59.1 and 63.7 ps). ``error_flags[1]`` is
 up to 14.1 ps slower. ``payload_data[10]`` asks for up to 78.4 ps more hold
 and 84.1 ps less setup at SS (32.6 and 35.1 ps at FF), and
-``payload_data[1]`` up to 12.5 ps more hold and 14.4 ps less setup; these
-two were not traced to a cell (run 24's models moved no payload input by
-more than 7.6 ps). Every other arc moved by at most 7.5 ps at SS and 6.0 ps
+``payload_data[1]`` up to 12.5 ps more hold and 14.4 ps less setup (run
+24's models moved no payload input by more than 7.6 ps). Both come from the
+ECO stage's setup repair: ``hold9655``, the second hold delay cell on
+``payload_data[10]``'s input path, became a BUFx4 in SLVT, and
+``payload_desc_slot[1]``, the register behind ``payload_data[1]``, its
+SLVT twin. In the flat timing of the two final databases (run 23 against
+run 27, func constraints), ``payload_data[10]``'s hold slack falls from
++123.4 to +70.1 ps at SS and from +55.4 to +30.7 ps at FF, and
+``payload_data[1]``'s from +60.2 to +49.2 ps at SS. A top that met hold at
+these inputs with release 1.0's models by less than that must time them
+again. Every other arc moved by at most 7.5 ps at SS and 6.0 ps
 at FF, and the clock tree path by at most 1.9 ps. Sign-off of run 27 met
 every port budget in both modes, with the worst setup at +5.6 ps at SS
 (``payload_data[126]``) and the worst hold at +10.3 ps at FF.

@@ -180,8 +180,10 @@ Later stages
 The release 1.0 ECO stage (as release 1.1's patched copy), final, GDS and
 views stages then ran on run 27's database by ``make eco1-views`` (stage
 times: ECO 2,015 s, final 157 s, GDS 93 s, views 384 s). The ECO stage found
-one setup miss at SS (-6.4 ps, ``payload_data[126]``), mended it by resizing
-3 cells (+5.8 ps), routed 9 nets, whose check found 2 corner markers against
+one setup miss at SS (-6.4 ps, ``payload_desc_slot[0]`` to
+``u_payload.tri_count_q[2]``; an earlier version of this record named
+``payload_data[126]``, the worst endpoint after the repair), mended it by
+giving 3 cells their SLVT twins (+5.8 ps), routed 9 nets, whose check found 2 corner markers against
 held nets; its second route, with those 2 neighbours, left 0. Its report:
 
 .. code-block:: text

@@ -367,15 +367,24 @@ runs/19_eco_line_end_patches.rst):
   them: 8 after run 27's last route (metal spacing and end-of-line keep-out
   inside `net7420`, `net7427`, `net7368` and a clock leaf net). Sign-off's
   routing check reported none of them.
-- The ECO stage's setup repair on run 27's database (-6.4 ps at SS on
-  `payload_data[126]`, mended to +5.8 ps) swapped a hold delay cell
-  (`hold9655`, HB4xp67 in RVT) for a BUFx4 in SLVT, and an inverter and the
-  flop `payload_desc_slot[1]` for their SLVT cells; the release 1.0 ECO stage
-  bars BUF cells for hold repair only, not for setup repair's swaps. The
-  timing model of `payload_data[10]` asks for up to 78 ps more hold at SS
-  than release 1.0's (141 ps against 83 ps at the table's first entry) and
-  up to 84 ps less setup; whether through that cell was not traced. Sign-off still met hold at every port in both
-  modes.
+- The ECO stage's setup repair on run 27's database found one miss at SS
+  (-6.4 ps, `payload_desc_slot[0]` to `u_payload.tri_count_q[2]`, through
+  the release 1.0 net that the cone now loads further) and, with its 5 ps
+  margin, worked over five endpoints: it gave three cells their SLVT twins,
+  an inverter, the flop `payload_desc_slot[1]` and the hold delay cell
+  `hold9655` (HB4xp67 in RVT, which has no SLVT twin, so a BUFx4 in SLVT);
+  the release 1.0 ECO stage bars BUF cells for hold repair only, not for
+  setup repair's swaps. `hold9655` is the second of the two hold delay cells
+  on `payload_data[10]`'s input path, and `payload_desc_slot[1]` is the
+  register behind `payload_data[1]`. Traced with the flat timing of the two
+  final databases (func constraints, OpenROAD, run 23 against run 27): on
+  `payload_data[10]` hold slack falls from +123.4 to +70.1 ps at SS and
+  from +55.4 to +30.7 ps at FF, and setup slack at SS rises from +4.7 to
+  +91.5 ps; on `payload_data[1]` hold slack at SS falls from +60.2 to
+  +49.2 ps. That is why their timing models ask for up to 78 and 12.5 ps
+  more hold at SS than release 1.0's. Sign-off still met hold at every port
+  in both modes, but a top that met hold at these inputs with release 1.0's
+  models by less than that margin must time them again.
 - The router's check reports hundreds of markers between held release 1.0
   nets alone (122 to 566 in the tiles that run 27's checks covered), which
   sign-off's routing check does not report on release 1.0; the cone stage
