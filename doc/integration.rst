@@ -16,6 +16,11 @@ run of release 1.0: one ``make signoff`` in a clean checkout of commit
 46f41b6 with an empty build folder, whose sign-off verdict is SIGNOFF PASS
 and whose own checks all passed (section `Open items`_). Figures that rest
 on the SRAMs' typical-only views are estimates (section `Estimates`_).
+Run 29 is the release run of release 1.1: one ``make signoff`` in a clean
+clone of commit be7f44d with an empty build folder, which rebuilt release
+1.0 with run 23's databases and figures, applied the ECO, and ended SIGNOFF
+PASS for both releases with every own check passing (section
+`Release 1.1`_).
 
 Views
 =====
@@ -573,8 +578,9 @@ flags that its bits 3 to 0 select.
 The change is an ECO on the release 1.0 final database. The cone stage
 replaced the next-state logic of the four flag registers with 422 cells from
 the patched netlist and removed 13 cells of the old logic, in the unpacker
-and the payload writer and on the path between them. In run 27, the latest
-build (a development run, runs/19_eco_line_end_patches.rst), it routed
+and the payload writer and on the path between them. In run 29, the
+release run (runs/20_release_1_1.rst), which wrote the same routed database
+as run 27 (runs/19_eco_line_end_patches.rst), it routed
 1,316 nets again on M2 to M7: the cones' own nets, the release 1.0 nets whose
 M1 or M2 wires crossed the new cells, and 2 neighbours of one of them. It
 lengthened routed wires at 274 line ends (75 on M2, 194 on M3, 5 on M4, by
@@ -607,14 +613,14 @@ run 27, func constraints), ``payload_data[10]``'s hold slack falls from
 ``payload_data[1]``'s from +60.2 to +49.2 ps at SS. A top that met hold at
 these inputs with release 1.0's models by less than that must time them
 again. Every other arc moved by at most 7.5 ps at SS and 6.0 ps
-at FF, and the clock tree path by at most 1.9 ps. Sign-off of run 27 met
+at FF, and the clock tree path by at most 1.9 ps. Sign-off of runs 27 and 29 met
 every port budget in both modes, with the worst setup at +5.6 ps at SS
 (``payload_data[126]``) and the worst hold at +10.3 ps at FF.
 
-Run 27 passed every check of release 1.1's sign-off configuration but its
-record, which only the release run writes (section `Open items`_). It is a
-development build, not the release, so the views above are not for hand-off
-yet.
+Run 29 signed release 1.1 off (SIGNOFF PASS, section `Open items`_), and
+its views in ``build/meshlet_binner_eco1/views/`` are the ones for hand-off;
+the model differences above were measured on run 27's views, which come
+from the same final database.
 
 Open items
 ==========
@@ -657,17 +663,17 @@ stage now
 checks the routed nets' surroundings with the router's own design-rule check
 and routes the neighbours again, and run 23's ECO route left none.
 
-Release 1.1 is not signed off. Run 24, its first build, ended SIGNOFF FAIL
+Release 1.1 is signed off. Run 24, its first build, ended SIGNOFF FAIL
 on routing (257 corner-spacing and 4 end-of-line markers between nets that
 the ECO routed and neighbours held as fixed metal) and DRC (100
 corner-spacing errors in the sampled windows). The router's check does not
 see corner errors against a held net's fixed metal (run 26's probe), so the
 cone stage now lengthens the routed wire at each corner marker after the
-route and checks again. Run 27, a development build with that stage, passed
-every check of release 1.1's configuration but the record: routing and DRC
-clean, setup +5.6 ps at SS and hold +10.3 ps at FF, frozen ports, pins,
-outline, clock tree and placement, and every goal met (422 cells added, 13
-removed, 1,324 nets routed again); the own checks on its layout passed. The
-release run of 1.1, one clean ``make signoff`` of both releases, has not been
-made, its record stays pending, and release 1.0 stays the release for
-integration.
+route and checks again. Run 29, the release run, ended SIGNOFF PASS for
+``meshlet_binner_eco1`` (29 checks passed; lock, antenna, rebuilt, levels and record not applicable): routing and DRC clean, setup
++5.6 ps at SS and hold +10.3 ps at FF, frozen ports, pins, outline, clock
+tree and placement, and every goal met (422 cells added, 13 removed, 1,324
+nets routed again); the own checks on its layout passed, and release 1.1's
+LEF equals release 1.0's. The lock check had nothing to compare in that
+run (its clone lay without the locked limits beside it); ``signoff run
+--only lock`` on the same files passed.

@@ -33,7 +33,12 @@ its fourth), and run 27's the count at the end of its last route; run 27 was
 carried through the ECO, final, GDS and views stages by make and signed off
 without ``--record``, and its signoff DRC figure counts sign-off's routing
 markers. Run 28 is run 27's cone stage on twelve threads with its first route
-routed afresh, in a build folder of its own.
+routed afresh, in a build folder of its own. Run 29 is the release run of
+release 1.1, a clean ``make signoff`` on be7f44d: its release 1.0 rows equal
+run 23's (the same databases but for 5 bytes of the name table), its ECO
+route row is the cone stage's last route, and both signoff rows ended
+``SIGNOFF PASS``; the release 1.1 signoff DRC figure counts sign-off's
+routing markers.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros.
 
@@ -93,4 +98,12 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 27     4         ECO          +5.8        0.0       +10.3                0     14,481 (56%)      Line-end patches
 27     4         signoff      +5.6        0.0       +10.3     0          0     14,481 (56%)      Line-end patches
 28     4         ECO route                                               0                       Line-end patches
+29     4         synthesis                                                     12,923            Release run 1.1
+29     4         route (GR)   +0.1        0.0       +15.0     0                14,445 (55%)      Release run 1.1
+29     4         route (DR)   -2.7        -0.0      -4.3                 0     14,445 (55%)      Release run 1.1
+29     4         ECO          +5.0        0.0       +10.4                0     14,446 (55%)      Release run 1.1
+29     4         signoff      +4.7        0.0       +10.4     0          0     14,446 (55%)      Release run 1.1
+29     4         ECO route                                               0                       Release run 1.1
+29     4         ECO          +5.8        0.0       +10.3                0     14,481 (56%)      Release run 1.1
+29     4         signoff      +5.6        0.0       +10.3     0          0     14,481 (56%)      Release run 1.1
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

@@ -17,7 +17,7 @@ Routed layout of run 23 (runs/16_release_1_0.rst, release 1.0): cull pipeline an
 configuration in the north-west, triangle banks against the east edge, vertex
 memory and bitmask memory on the south edge.
 
-**Status: signed off, release 1.0.** Run 23, one `make signoff
+**Status: signed off, releases 1.0 and 1.1.** Release 1.0: run 23, one `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout of commit 46f41b6 with an empty
 build folder (26 December 2026, 4 h 28 min), ended `SIGNOFF PASS` with 29
 checks passed and 5 not applicable (frozen, antenna, rebuilt, levels,
@@ -27,20 +27,18 @@ with the record check comparing its figures with runs/signoff.csv. No item is pe
 (signoff/pending is absent). Setup is met in both modes at SS, TT and FF with +4.7 ps at SS, and
 hold with +10.4 ps at FF (runs/16_release_1_0.rst).
 
-**Release 1.1: built and passing sign-off in a development run, not
-released.** Run 27 (runs/19_eco_line_end_patches.rst), the cone stage with
-line-end patches on a copy of run 23's build folder, carried by make through
-the ECO, final, GDS and views stages, passed every check of `signoff run
-signoff/meshlet_binner_eco1.toml` except three: routing (0 violations) and
-drc (0 judged markers) failed only on their pending rows, which no longer
-held a miss and were taken out of signoff/pending; a second run of those two
-checks then passed both. The record stays open until release 1.1's release
-run writes its figures; its pending row is taken out ahead of that run,
-since `--record` leaves nothing failing under it and a row under which
-nothing fails fails the check (seen on run 27's build). The release run of 1.1,
-one clean `make signoff` that rebuilds release 1.0 and signs off both, has
-not been made, so release 1.1 is not signed off, and release 1.0 stays the
-signed-off release.
+**Release 1.1: signed off.** Run 29, one `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit be7f44d with an empty
+build folder (27 December 2026, 5 h 56 min), rebuilt release 1.0 with the same
+databases and figures as run 23 and ended `SIGNOFF PASS` for it (28 checks
+passed; lock, frozen, antenna, rebuilt, levels and record not applicable),
+applied the ECO and ended `SIGNOFF PASS` for `meshlet_binner_eco1`
+(29 checks passed; lock, antenna, rebuilt, levels and record not applicable); every own check passed on both final layouts, and make
+exited 0 (runs/20_release_1_1.rst). The lock check had nothing to compare
+there, since the run's clone lay in a folder without the locked limits;
+`signoff run --only lock` of both configurations on the same signoff/ files
+passed. Setup is met in both modes at every corner with +5.6 ps at SS,
+and hold with +10.3 ps at FF.
 
 ## Targets and results
 
@@ -103,6 +101,18 @@ packet format, are tied low and have no clock-to-output arc. The reference
 model and its packet format are described in model/README.md and in the
 specification.
 
+Release 1.1 is commit be7f44d. Its figures come from run 29, one `make
+signoff SIGNOFF_ARGS=--record` in a clean clone of that commit with an
+empty build folder, which ended `SIGNOFF PASS` for both releases on 27
+December 2026 with every own check passing on both final layouts
+(runs/20_release_1_1.rst, with its log excerpt); run 29 also repeated
+release 1.0's databases and figures, so release 1.0 stands as before. The
+commits after be7f44d change only the README, doc/ and runs/. `make views`
+writes release 1.1's views into `build/meshlet_binner_eco1/views/`, with the
+same file names as release 1.0's; the LEF equals release 1.0's byte for
+byte (`make eco1-lef-check`), and the timing models differ where
+doc/integration.rst, section Release 1.1, says.
+
 ## Release 1.1
 
 Release 1.1 clears the error flags in band: a record packet of type 0x07
@@ -141,11 +151,12 @@ on another copy of run 23's build folder with run 25's first route, ended
 the cone stage with 0 markers between a routed net and another net after
 three routes (1,314, 7 and 3 nets), and make carried it through the ECO,
 final, GDS and views stages. Run 28 ran the cone stage from the start, on
-twelve threads, and wrote the same database byte for byte. These are
-development runs, not a release run, and no commit is release 1.1 yet. Run
-27's figures:
+twelve threads, and wrote the same database byte for byte. Run 29, the
+release run (runs/20_release_1_1.rst), built release 1.1 from the start in a
+clean clone and wrote the same cone-stage report and routed database as run
+27; its figures, which equal run 27's:
 
-| Target | Specification | Measured (run 27, development) | Source |
+| Target | Specification | Measured (run 29, release run) | Source |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | setup met in both modes; +5.6 ps at SS, +115.5 ps at TT, +169.7 ps at FF | signoff slack |
 | Hold | 8 ps uncertainty | +29.7 ps at SS, +19.0 ps at TT, +10.3 ps at FF | signoff slack |
@@ -159,7 +170,7 @@ development runs, not a release run, and no commit is release 1.1 yet. Run
 | Routing | no violation | router 0 violations; sign-off's routing check 0 markers, no short, no open | signoff routing |
 | DRC | clean | 0 judged markers on the 54 of 270 windows that the check draws | signoff drc |
 | Static IR, power | 3% per rail | 1.42% (VSS); 52.8 mW | signoff ir, power |
-| Scan, reset, fanout, SLVT | as release 1.0 | 21 chains shift; no unknown control output; worst 32 sinks; 13.4% SLVT | own checks on run 27's layout |
+| Scan, reset, fanout, SLVT | as release 1.0 | 21 chains shift; no unknown control output; worst 32 sinks; 13.4% SLVT | own checks on run 29's layout |
 | Views | read back, models within 5 ps of flat timing | pass, every port within 5.0 ps; LEF equal to release 1.0's | `make eco1-views-check` |
 
 ## RTL freeze
@@ -340,31 +351,26 @@ project's own is needed; signoff's own slew check covers the clock tree.
 - No check of release 1.0 is waived, and no item of release 1.0 is pending.
 
 Release 1.1 (runs/17_release_1_1_eco.rst, runs/18_eco_marker_boxes.rst,
-runs/19_eco_line_end_patches.rst):
+runs/19_eco_line_end_patches.rst, runs/20_release_1_1.rst):
 
-- Release 1.1 is not signed off: its release run, one clean `make signoff`
-  that rebuilds release 1.0 and signs off both releases, has not been made,
-  and the record of `meshlet_binner_eco1` stays open until that run's
-  `--record`. Its length here, from the stage times of runs 23, 27 and 28:
-  3 h 55 min to release 1.0's final database (run 23), 74 min for the cone
-  stage on twelve threads (run 28, beside a CI run), 34 min for the ECO
-  stage, 11 min for final, GDS and views, and about 18 min for the sign-off
-  run and 10 min for the own checks (run 27): some 6 h 20 min on this
-  machine, more than a six-hour landing window (the issue's figure for
-  release 1.0 alone on another machine is 2 h 25 min).
-- Run 27 is a development run: its cone stage took route 1 and its check
-  from run 25 (`ECO1_RESUME`). Run 28 ran the stage from the start on
-  twelve threads and wrote the same database byte for byte, but the later
-  stages and sign-off ran on run 27's build only. No release 1.1 figure is
-  from a clean `make signoff`.
+- The release run of both releases takes 5 h 56 min on this machine (run 29:
+  3 h 37 min to release 1.0's final database, then the cone stage, the ECO,
+  final, GDS and views stages, the sign-off of release 1.1 and its own
+  checks), more than the issue's 2 h 25 min for release 1.0 alone on another
+  machine; a session that lands within six hours must start it in its first
+  minutes.
+- Run 29's clone lay in a folder without the locked limits beside it, so its
+  lock check had nothing to compare (not applicable for both releases);
+  `signoff run --only lock` of both configurations on the same signoff/
+  files, in a checkout that has them, passed.
 - The line-end patches mend corner markers after the route, on the routed
-  net: 274 patches in run 27 (75 on M2, 194 on M3, 5 on M4), each a
+  net: 274 patches in runs 27 and 29 (75 on M2, 194 on M3, 5 on M4), each a
   rectangle that lengthens a routed shape beyond its end by at most 18 nm on
   M2 and M3 and 39 nm on M4. Sign-off's routing check and the deck
   judged them clean; the deck ran on 54 of the die's 270 windows, so most
   patches were judged only by the router's rules in the routing check.
 - The cone stage lists markers of one routed net alone and does not act on
-  them: 8 after run 27's last route (metal spacing and end-of-line keep-out
+  them: 8 after the last route of runs 27 and 29 (metal spacing and end-of-line keep-out
   inside `net7420`, `net7427`, `net7368` and a clock leaf net). Sign-off's
   routing check reported none of them.
 - The ECO stage's setup repair on run 27's database found one miss at SS
