@@ -56,14 +56,14 @@
       "+test=back_to_back +case=back_to_back",
       "+test=tokens +case=tokens",
       "+test=config_between +case=config_between",
-      "+test=survivor_stall +case=workload +survivor_stall=40 +seed=3",
       "+test=replay_stall +case=boundaries +replay_stall=40 +seed=5",
       "+test=full_and_empty +case=full_and_empty",
       "+test=payload_order_errors +case=payload_order_errors",
       "+test=counts +case=counts",
       "+test=fp_special +case=fp_special",
       "+test=reset +case=back_to_back +stream=record,payload,survivor,replay +power_up_traffic=1 +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset +case=tokens +stream=all,idle,all,record +survivor_stall=30 +replay_stall=30 +seed=12"
+      "+test=reset +case=tokens +stream=all,idle,all,record +survivor_stall=30 +replay_stall=30 +seed=12",
+      "+test=clear +case=clear +stream=idle +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

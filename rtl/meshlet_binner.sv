@@ -90,6 +90,7 @@ module meshlet_binner
   logic [31:0]  cfg_near;
   logic         error_packet;
   logic         error_radius;
+  logic [3:0]   clear_flags;
   logic         dec_valid;
   logic         dec_token;
   logic         dec_flush;
@@ -146,7 +147,8 @@ module meshlet_binner
     .cfg_centre_y(cfg_centre_y),
     .cfg_near(cfg_near),
     .error_packet(error_packet),
-    .error_radius(error_radius)
+    .error_radius(error_radius),
+    .clear_flags(clear_flags)
   );
 
   // cull pipeline
@@ -298,6 +300,7 @@ module meshlet_binner
     .vertex_ce(payload_vertex_ce),
     .vertex_addr(payload_vertex_addr),
     .vertex_wdata(vertex_wdata),
+    .clear_flags(clear_flags[3:2]),
     .error_header(error_header),
     .error_index(error_index)
   );

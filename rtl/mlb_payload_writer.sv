@@ -26,6 +26,7 @@ module mlb_payload_writer (
   output logic [5:0]   vertex_addr,
   output logic [255:0] vertex_wdata,
 
+  input  logic [1:0]   clear_flags,
   output logic         error_header,
   output logic         error_index
 );
@@ -381,14 +382,14 @@ module mlb_payload_writer (
   // writes still on their way to the memories
   assign payload_busy = stage0_valid_q | stage1_valid_q | vertex_ce_q | (bank_ce_q != 8'd0);
 
-  // error flags
+  // error flags, cleared by the unpacker's decode of a clear packet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_header <= 1'b0;
       error_index <= 1'b0;
     end else begin
-      error_header <= error_header | header_refused;
-      error_index <= error_index | (triangle_beat & |(lane_used & lane_bad));
+      error_header <= (error_header & ~clear_flags[0]) | header_refused;
+      error_index <= (error_index & ~clear_flags[1]) | (triangle_beat & |(lane_used & lane_bad));
     end
   end
 

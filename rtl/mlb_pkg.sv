@@ -19,5 +19,6 @@ package mlb_pkg;
   localparam logic [7:0] PKT_PROJECTION = 8'h04;
   localparam logic [7:0] PKT_BIN_SIZE = 8'h05;
   localparam logic [7:0] PKT_FLUSH = 8'h06;
+  localparam logic [7:0] PKT_CLEAR = 8'h07;
 
 endpackage

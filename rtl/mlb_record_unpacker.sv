@@ -48,7 +48,8 @@ module mlb_record_unpacker
   output logic [31:0]  cfg_near,
 
   output logic         error_packet,
-  output logic         error_radius
+  output logic         error_radius,
+  output logic [3:0]   clear_flags
 );
 
   function automatic logic [31:0] flush_fp32(input logic [31:0] value);
@@ -94,6 +95,7 @@ module mlb_record_unpacker
   logic       is_projection;
   logic       is_bin_size;
   logic       is_flush;
+  logic       is_clear;
   logic [2:0] plane_index;
   logic [8:0] bin_size;
   logic       bin_size_ok;
@@ -114,12 +116,13 @@ module mlb_record_unpacker
   assign bin_size_ok = (bin_size >= 9'd64) & (bin_size <= 9'd256);
   assign is_bin_size = (packet_type == PKT_BIN_SIZE) & bin_size_ok;
   assign is_flush = packet_type == PKT_FLUSH;
+  assign is_clear = packet_type == PKT_CLEAR;
   assign is_config = is_plane | is_camera | is_projection;
 
   assign issue_record = in_valid_q & is_meshlet;
   assign issue_closing = in_valid_q & (is_flush | is_bin_size);
   assign issue_any = issue_record | issue_closing;
-  assign drop = in_valid_q & ~is_meshlet & ~is_flush & ~is_bin_size & ~is_config;
+  assign drop = in_valid_q & ~is_meshlet & ~is_flush & ~is_bin_size & ~is_config & ~is_clear;
   assign apply_config = in_valid_q & is_config & (in_flight_q == 3'd0);
 
   // a configuration packet holds the input register until the lane is empty
@@ -237,14 +240,17 @@ module mlb_record_unpacker
     rec_radius_bad <= radius_bad;
   end
 
-  // error flags
+  // error flags, write one to clear
+  // A flag raised at the edge where a clear acts stays set, so that no error is lost.
+  assign clear_flags = {4{in_valid_q & is_clear}} & in_data_q[3:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_packet <= 1'b0;
       error_radius <= 1'b0;
     end else begin
-      error_packet <= error_packet | drop;
-      error_radius <= error_radius | (issue_record & radius_bad);
+      error_packet <= (error_packet & ~clear_flags[0]) | drop;
+      error_radius <= (error_radius & ~clear_flags[1]) | (issue_record & radius_bad);
     end
   end
 

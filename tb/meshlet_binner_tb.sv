@@ -20,6 +20,12 @@ module meshlet_binner_tb;
   localparam int DRAIN_CYCLES = 2000;
   localparam int WATCHDOG_CYCLES = 100000;
 
+  // clear run
+  localparam logic [7:0] CLEAR_TYPE = 8'h07;
+  localparam int ALIGN_DEPTH = 64;
+  localparam int ALIGN_PAIR = 1;
+  localparam int ALIGN_REPLAY_START = 2;
+
   typedef enum int {
     TRIGGER_RECORD,
     TRIGGER_PAYLOAD,
@@ -28,6 +34,12 @@ module meshlet_binner_tb;
     TRIGGER_ALL,
     TRIGGER_IDLE
   } trigger_t;
+
+  typedef enum int {
+    SLOT_FREE,
+    SLOT_WAITING,
+    SLOT_COMPLETE
+  } slot_state_t;
 
   logic clk;
   logic rst_n;
@@ -80,10 +92,12 @@ module meshlet_binner_tb;
   int survivor_count;
   int replay_count;
   logic [3:0] expected_flags;
+  logic [3:0] unpredicted_flags;
   logic record_issues [RECORD_DEPTH];
   logic record_meshlet [RECORD_DEPTH];
 
   // run options
+  string cases_dir;
   string case_name;
   string test_name;
   string reset_list;
@@ -163,6 +177,7 @@ module meshlet_binner_tb;
   int latency_max;
   int latency_count;
   int latency_skipped;
+  int arriving_record;
 
   // replay pairs
   bit segment_open;
@@ -173,6 +188,39 @@ module meshlet_binner_tb;
   int segment_last_pair;
   real pair_cycles_max;
   int segment_count;
+
+  // clear run: flags predicted after every edge
+  bit clear_run;
+  logic [3:0] flags_predicted;
+  logic [3:0] flags_raised [4];
+  logic [3:0] flags_cleared [4];
+  int flags_checked;
+  int clear_count;
+  int clear_edge;
+
+  // clear run: payload decode for flags 2 and 3
+  slot_state_t slot_state [32];
+  int slot_triangles [32];
+  int slot_vertices [32];
+  int decode_slot;
+  int triangle_beats_left;
+  int vertex_beats_left;
+  int next_triangle;
+
+  // clear run: replays seen on payload_ready
+  bit payload_ready_last;
+  bit replay_running;
+  int replay_wait;
+
+  // clear run: items timed against each other from align.mem
+  logic [47:0] align_words [ALIGN_DEPTH];
+  int align_count;
+  int align_next;
+  bit align_scheduled;
+  int align_record_cycle;
+  int align_payload_cycle;
+  int align_record_edge;
+  int align_payload_edge;
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
     state = state ^ (state << 13);
@@ -229,7 +277,7 @@ module meshlet_binner_tb;
     logic [7:0] kind;
     logic [8:0] size;
 
-    path = {"tests/cases/", case_name, "/"};
+    path = {cases_dir, "/", case_name, "/"};
     for (int i = 0; i < 8; i++)
       meta_words[i] = '0;
     $readmemh({path, "meta.mem"}, meta_words);
@@ -238,6 +286,7 @@ module meshlet_binner_tb;
     survivor_count = int'(meta_words[2]);
     replay_count = int'(meta_words[3]);
     expected_flags = meta_words[4][3:0];
+    unpredicted_flags = meta_words[4][7:4];
     if (record_count > RECORD_DEPTH || payload_count > PAYLOAD_DEPTH || survivor_count > SURVIVOR_DEPTH
         || replay_count > REPLAY_DEPTH)
       fail("case larger than the bench arrays");
@@ -251,6 +300,12 @@ module meshlet_binner_tb;
       $readmemh({path, "survivors.mem"}, survivor_words, 0, survivor_count - 1);
     if (replay_count > 0)
       $readmemh({path, "replay.mem"}, replay_words, 0, replay_count - 1);
+    if (clear_run) begin
+      align_count = int'(meta_words[6]);
+      if (align_count == 0 || align_count > ALIGN_DEPTH)
+        fail($sformatf("clear run needs 1 to %0d aligned items, case has %0d", ALIGN_DEPTH, align_count));
+      $readmemh({path, "align.mem"}, align_words, 0, align_count - 1);
+    end
 
     // items that take an issue window
     for (int i = 0; i < record_count; i++) begin
@@ -289,6 +344,7 @@ module meshlet_binner_tb;
     survivor_pending = 0;
     replay_pending = 0;
     trigger_seen = 0;
+    clear_start();
   endtask
 
   task automatic close_segment();
@@ -314,12 +370,14 @@ module meshlet_binner_tb;
 
     id = survivor_data[23:0];
     found = -1;
+    arriving_record = -1;
     for (int j = match_next; j < record_next; j++)
       if (found < 0 && record_meshlet[j] && record_words[j][183:160] == id)
         found = j;
     if (found < 0)
       return;
     match_next = found + 1;
+    arriving_record = found;
 
     // a record with the same ID accepted later could also be the source
     ambiguous = 0;
@@ -349,6 +407,224 @@ module meshlet_binner_tb;
     latency_count++;
   endtask
 
+  task automatic clear_start();
+    flags_predicted = '0;
+    for (int i = 0; i < 4; i++) begin
+      flags_raised[i] = '0;
+      flags_cleared[i] = '0;
+    end
+    for (int slot = 0; slot < 32; slot++)
+      slot_state[slot] = SLOT_FREE;
+    triangle_beats_left = 0;
+    vertex_beats_left = 0;
+    clear_edge = -1000000;
+    payload_ready_last = 0;
+    replay_running = 0;
+    replay_wait = 0;
+    align_next = 0;
+    align_scheduled = 0;
+    align_record_edge = -1;
+    align_payload_edge = -1;
+  endtask
+
+  function automatic int align_kind();
+    return int'(align_words[align_next][47:40]);
+  endfunction
+
+  function automatic int align_offset();
+    return int'($signed(align_words[align_next][39:32]));
+  endfunction
+
+  function automatic int align_record();
+    return int'(align_words[align_next][31:16]);
+  endfunction
+
+  function automatic int align_beat();
+    return int'(align_words[align_next][15:0]);
+  endfunction
+
+  // flags 0 and 1 of a record taken at an edge
+  task automatic record_flags(input logic [255:0] word, input int edge_number);
+    logic [31:0] radius;
+    int effect;
+
+    effect = (edge_number + 1) % 4;
+    radius = word[127:96];
+    case (word[255:248])
+      PKT_MESHLET:
+        if ((radius[30:23] == 8'hff && radius[22:0] != '0) || (radius[31] && radius[30:23] != '0))
+          flags_raised[effect][1] = 1'b1;
+      PKT_PLANE:
+        if (word[242:240] >= 3'd6)
+          flags_raised[effect][0] = 1'b1;
+      PKT_CAMERA, PKT_PROJECTION, PKT_FLUSH: ;
+      PKT_BIN_SIZE:
+        if (word[8:0] < 9'd64 || word[8:0] > 9'd256)
+          flags_raised[effect][0] = 1'b1;
+      CLEAR_TYPE: begin
+        flags_cleared[effect] |= word[3:0];
+        clear_edge = edge_number;
+        clear_count++;
+      end
+      default:
+        flags_raised[effect][0] = 1'b1;
+    endcase
+  endtask
+
+  // flags 2 and 3 of a payload beat taken at an edge
+  task automatic payload_flags(input logic [127:0] beat, input int edge_number);
+    int effect;
+    int slot;
+    bit bad;
+
+    effect = (edge_number + 1) % 4;
+    bad = 0;
+    if (triangle_beats_left > 0) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (next_triangle + lane < slot_triangles[decode_slot])
+          for (int corner = 0; corner < 3; corner++)
+            if (int'(beat[32*lane + 8*corner +: 8]) >= slot_vertices[decode_slot])
+              bad = 1;
+      if (bad)
+        flags_raised[effect][3] = 1'b1;
+      next_triangle += 4;
+      triangle_beats_left--;
+    end else if (vertex_beats_left > 0) begin
+      vertex_beats_left--;
+      if (vertex_beats_left == 0)
+        slot_state[decode_slot] = SLOT_COMPLETE;
+    end else begin
+      slot = int'(beat[4:0]);
+      if (slot_state[slot] == SLOT_WAITING) begin
+        decode_slot = slot;
+        next_triangle = 0;
+        triangle_beats_left = (slot_triangles[slot] + 3) / 4;
+        vertex_beats_left = (slot_vertices[slot] + 3) / 4;
+      end else begin
+        flags_raised[effect][2] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic assign_slot();
+    int slot;
+    if (arriving_record < 0)
+      fail($sformatf("survivor beat %08h matches no record", survivor_data));
+    slot = int'(survivor_data[28:24]);
+    slot_state[slot] = SLOT_WAITING;
+    slot_triangles[slot] = int'(record_words[arriving_record][189:184]) + 1;
+    slot_vertices[slot] = int'(record_words[arriving_record][195:190]) + 1;
+  endtask
+
+  // flags, replays and clear admission
+  task automatic clear_sample(input bit settled);
+    int index;
+
+    index = cycle % 4;
+    flags_predicted = (flags_predicted & ~flags_cleared[index]) | flags_raised[index];
+    flags_cleared[index] = '0;
+    flags_raised[index] = '0;
+    if (error_flags !== flags_predicted)
+      fail($sformatf("error_flags %0h after edge %0d, expected %0h", error_flags, cycle, flags_predicted));
+    flags_checked++;
+    if (!settled)
+      return;
+
+    // replay start and end
+    if (!payload_ready && payload_ready_last) begin
+      replay_running = 1;
+      if (recent_payload_edge < cycle)
+        replay_wait = cycle - recent_payload_edge;
+    end
+    if (payload_ready && !payload_ready_last && replay_running) begin
+      replay_running = 0;
+      for (int slot = 0; slot < 32; slot++)
+        slot_state[slot] = SLOT_FREE;
+    end
+    payload_ready_last = payload_ready;
+    if (record_ready && !payload_ready)
+      fail("record_ready high in a cycle of a replay");
+
+    // a clear takes no issue window
+    if (cycle == clear_edge + 1 && !record_ready)
+      fail($sformatf("record_ready low in the second cycle after the clear at edge %0d", clear_edge));
+
+    // beat on the replay start edge
+    if (align_next < align_count && align_kind() == ALIGN_REPLAY_START && align_payload_edge == cycle
+        && payload_ready)
+      fail($sformatf("payload beat %0d taken at edge %0d, which starts no replay", align_beat(), cycle));
+  endtask
+
+  // cycles of the next aligned clear and payload beat
+  // the cycle in which a replay starts is not fixed, so the beat meant for that edge
+  // follows the batch's last beat by as many edges as the previous replay did
+  task automatic align_schedule();
+    int offset;
+
+    if (align_next >= align_count || align_scheduled)
+      return;
+    if (record_next != align_record() || payload_next != align_beat())
+      return;
+    if (align_kind() == ALIGN_PAIR) begin
+      if (cycle < record_offer_cycle || cycle < payload_offer_cycle
+          || survivors_received < int'(payload_words[payload_next][159:144]) || !record_ready || !payload_ready)
+        return;
+      offset = align_offset();
+      align_record_cycle = offset < 0 ? cycle - offset : cycle;
+      align_payload_cycle = offset < 0 ? cycle : cycle + offset;
+    end else begin
+      if (replay_wait == 0)
+        fail("no replay timed before the payload beat meant for a replay start");
+      align_payload_cycle = recent_payload_edge + replay_wait - 1;
+      align_record_cycle = -1;
+      if (align_payload_cycle < cycle)
+        fail($sformatf("payload beat %0d due in cycle %0d, reached only in cycle %0d", align_beat(),
+                       align_payload_cycle, cycle));
+    end
+    align_scheduled = 1;
+  endtask
+
+  // items behind an aligned pair in either stream wait until both are taken, so
+  // that no flag of theirs meets the clear
+  function automatic bit record_held();
+    if (!clear_run || align_next >= align_count)
+      return 0;
+    if (record_next > align_record())
+      return 1;
+    if (record_next == align_record())
+      return !align_scheduled || align_record_cycle < 0 || cycle < align_record_cycle;
+    return 0;
+  endfunction
+
+  function automatic bit payload_held();
+    if (!clear_run || align_next >= align_count)
+      return 0;
+    if (payload_next > align_beat())
+      return 1;
+    if (payload_next == align_beat())
+      return !align_scheduled || cycle < align_payload_cycle;
+    return 0;
+  endfunction
+
+  task automatic align_complete();
+    if (align_next >= align_count || align_record_edge < 0 || align_payload_edge < 0)
+      return;
+    if (align_kind() == ALIGN_PAIR) begin
+      if (align_payload_edge - align_record_edge != align_offset())
+        fail($sformatf("clear at edge %0d and payload beat %0d at edge %0d, meant to be %0d edges apart",
+                       align_record_edge, align_beat(), align_payload_edge, align_offset()));
+      $display("clear %0h at edge %0d, payload beat %0d at edge %0d", record_words[align_record()][3:0],
+               align_record_edge, align_beat(), align_payload_edge);
+    end else begin
+      $display("payload beat %0d at the replay start edge %0d, clear %0h offered from then and taken at edge %0d",
+               align_beat(), align_payload_edge, record_words[align_record()][3:0], align_record_edge);
+    end
+    align_next++;
+    align_scheduled = 0;
+    align_record_edge = -1;
+    align_payload_edge = -1;
+  endtask
+
   // one clock cycle, sampled a quarter period after the edge
   task automatic step();
     bit record_shake;
@@ -375,6 +651,9 @@ module meshlet_binner_tb;
     if (settled && record_shake_last && record_ready)
       fail("record_ready high in the cycle after a record handshake");
 
+    if (clear_run && case_running)
+      clear_sample(settled);
+
     // error flags cleared by reset
     if (reset_active && cycle >= reset_cycle + RESET_LOW_CYCLES && error_flags != 4'd0)
       fail($sformatf("error_flags %0h after reset", error_flags));
@@ -394,8 +673,11 @@ module meshlet_binner_tb;
 
     // new beats; with replay_ready high every pair takes 64/TESTERS cycles, empty masks included,
     // so a pair that the model does not walk shows in the spacing of the beats
-    if (settled && survivor_valid && !survivor_pending)
+    if (settled && survivor_valid && !survivor_pending) begin
       survivor_arrives();
+      if (clear_run)
+        assign_slot();
+    end
     if (settled && replay_valid && !replay_pending) begin
       pair = int'(replay_words[replay_received][111:96]);
       if (segment_break || !segment_open || pair <= segment_last_pair) begin
@@ -427,10 +709,12 @@ module meshlet_binner_tb;
       junk = random_word();
       payload_data = junk[127:0];
     end else if (case_running) begin
-      record_valid = record_next < record_count && cycle >= record_offer_cycle;
+      if (clear_run && settled)
+        align_schedule();
+      record_valid = record_next < record_count && cycle >= record_offer_cycle && !record_held();
       record_data = record_valid ? record_words[record_next][255:0] : '0;
       payload_valid = payload_next < payload_count && cycle >= payload_offer_cycle
-                      && survivors_received >= int'(payload_words[payload_next][159:144]);
+                      && survivors_received >= int'(payload_words[payload_next][159:144]) && !payload_held();
       payload_data = payload_valid ? payload_words[payload_next][127:0] : '0;
     end else begin
       record_valid = 0;
@@ -480,6 +764,11 @@ module meshlet_binner_tb;
       // record stream
       if (record_shake) begin
         accept_edge[record_next] = next_edge;
+        if (clear_run) begin
+          record_flags(record_words[record_next][255:0], next_edge);
+          if (align_next < align_count && record_next == align_record())
+            align_record_edge = next_edge;
+        end
         if (record_issues[record_next]) begin
           if (next_edge - last_issue_edge < ISSUE_EDGES)
             fail($sformatf("record %0d accepted %0d edges after the previous issue", record_next,
@@ -509,6 +798,14 @@ module meshlet_binner_tb;
 
       // payload stream
       if (payload_shake) begin
+        if (clear_run) begin
+          payload_flags(payload_words[payload_next][127:0], next_edge);
+          if (align_next < align_count && payload_next == align_beat()) begin
+            align_payload_edge = next_edge;
+            if (align_kind() == ALIGN_REPLAY_START)
+              align_record_cycle = next_edge;
+          end
+        end
         recent_payload_edge = next_edge;
         payload_next++;
         if (payload_next < payload_count)
@@ -538,6 +835,9 @@ module meshlet_binner_tb;
                          replay_words[replay_received][111:96], replay_data, replay_words[replay_received][95:0]));
         replay_received++;
       end
+
+      if (clear_run)
+        align_complete();
     end
 
     record_shake_last = record_shake;
@@ -593,8 +893,11 @@ module meshlet_binner_tb;
     for (int i = 0; i < DRAIN_CYCLES; i++)
       step();
     close_segment();
-    if (error_flags != expected_flags)
-      fail($sformatf("error_flags %0h at the end, expected %0h", error_flags, expected_flags));
+    if ((error_flags & ~unpredicted_flags) != (expected_flags & ~unpredicted_flags))
+      fail($sformatf("error_flags %0h at the end, expected %0h (flags %0h not predicted by the model)", error_flags,
+                     expected_flags, unpredicted_flags));
+    if (clear_run && align_next != align_count)
+      fail($sformatf("aligned item %0d of %0d never reached", align_next, align_count));
   endtask
 
   task automatic arm_trigger(input trigger_t kind);
@@ -660,6 +963,7 @@ module meshlet_binner_tb;
 
     // options
     period_ns = 1.0;
+    cases_dir = "tests/cases";
     case_name = "workload";
     test_name = "";
     reset_list = "";
@@ -669,6 +973,7 @@ module meshlet_binner_tb;
     max_cycles = 20000000;
     power_up_traffic = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("stream=%s", reset_list));
@@ -736,6 +1041,11 @@ module meshlet_binner_tb;
     trigger_delay = 0;
     trigger_kind = TRIGGER_RECORD;
     idle_request = 0;
+    clear_run = test_name == "clear";
+    flags_checked = 0;
+    clear_count = 0;
+    align_count = 0;
+    arriving_record = -1;
     for (int i = 0; i < 5; i++)
       void'(next_random(random_state));
 
@@ -795,6 +1105,9 @@ module meshlet_binner_tb;
     end else if (survivor_stall == 0 && test_name == "workload") begin
       fail("no cull latency measured");
     end
+    if (clear_run)
+      $display("clear run: %0d clears, %0d aligned items, error_flags checked after %0d edges", clear_count,
+               align_count, flags_checked);
     if (replay_stall == 0 && segment_count > 0)
       $display("FIGURE replay_pair_cycles %0.2f", pair_cycles_max);
     else if (replay_stall == 0 && test_name == "workload")
