@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import functools
 import math
 import os
 import random
@@ -62,7 +61,6 @@ class CaseBuilder:
         self.bin_size = 64
         self.next_id = self.rng.randrange(1 << 20)
         self.payload_filler = False
-        self.release = "1.0"
         self.alignments = []
 
     # record stream
@@ -164,7 +162,7 @@ class CaseBuilder:
         return [word for _, word in self.items]
 
     def decide(self):
-        return binner.decide(self.words(), self.release)
+        return binner.decide(self.words())
 
 
 def cone_code(rng, cutoff_low=0.0, cutoff_high=0.9, disabled=0.4):
@@ -227,10 +225,9 @@ def culled_meshlet(builder, rng, kind, **options):
     return builder.meshlet(centre, z * 0.001, axis=axis, cutoff=round(127 * 0.5), **options)
 
 
-def finish(builder, payload, release="1.0"):
+def finish(builder, payload):
     """Run the model and return the files of a case."""
-    result = binner.run_case(builder.words(), [(after, beat) for after, _, beat in payload],
-                             release)
+    result = binner.run_case(builder.words(), [(after, beat) for after, _, beat in payload])
     records = [packets.record_mem_word(gap, word) for gap, word in builder.items]
     payload_words = [packets.payload_mem_word(after, gap, beat) for after, gap, beat in payload]
     replay_words = [packets.replay_mem_word(pair, beat) for pair, beat in result.replay]
@@ -411,7 +408,7 @@ def case_full_and_empty():
     return builder, all_payload(builder, stream)
 
 
-def case_payload_order_errors(unknown_type=0x07):
+def case_payload_order_errors():
     builder = CaseBuilder("payload_order_errors", 1006)
     rng = builder.rng
     builder.setup()
@@ -428,7 +425,7 @@ def case_payload_order_errors(unknown_type=0x07):
     for size in (63, 257, 0):
         builder.add(BinSize(size))
         records(1)
-    builder.add(Unknown(unknown_type << 248 | rng.getrandbits(248)))
+    builder.add(Unknown(0x08 << 248 | rng.getrandbits(248)))
     builder.add(Unknown(0x00 << 248))
     records(1)
     builder.add(Unknown(0xFF << 248 | rng.getrandbits(248)))
@@ -1247,7 +1244,7 @@ def case_boundaries():
     return builder, all_payload(builder, stream)
 
 
-# release 1.1: clear packets
+# clear packets
 ALIGN_PAIR = 1
 ALIGN_REPLAY_START = 2
 REFUSED_SLOT = 31
@@ -1270,7 +1267,6 @@ def case_clear():
     and offers clear r from the next cycle, during the replay.
     """
     builder = CaseBuilder("clear", 1011)
-    builder.release = "1.1"
     rng = builder.rng
     payload = []
 
@@ -1374,22 +1370,8 @@ CASE_BUILDERS = [
     ("fp_special", case_fp_special),
     ("short", case_short),
     ("boundaries", case_boundaries),
+    ("clear", case_clear),
 ]
-
-
-def case_builders(release="1.0"):
-    """(name, function) of every case of a release, in writing order."""
-    packets.check_release(release)
-    if release == "1.0":
-        return CASE_BUILDERS
-
-    # type 0x07 is a clear from 1.1 on, so the drop test takes another unknown type
-    builders = []
-    for name, function in CASE_BUILDERS:
-        if name == "payload_order_errors":
-            function = functools.partial(case_payload_order_errors, 0x08)
-        builders.append((name, function))
-    return builders + [("clear", case_clear)]
 
 
 def case_text(files):
@@ -1424,17 +1406,16 @@ def differing_files(name, files, cases=CASES):
     return differing
 
 
-def build(name, release="1.0"):
-    for case_name, function in case_builders(release):
+def build(name):
+    for case_name, function in CASE_BUILDERS:
         if case_name == name:
             builder, payload = function()
-            return finish(builder, payload, release)
+            return finish(builder, payload)
     raise KeyError(name)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the testbench cases of a release.")
-    parser.add_argument("--release", choices=packets.RELEASES, default="1.0")
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--cases", default=CASES, help="case folder (default tests/cases)")
     parser.add_argument("--check", action="store_true",
                         help="compare the folder with the generator and write nothing")
@@ -1443,9 +1424,9 @@ def main():
     print("%-22s %8s %8s %9s %7s %6s %6s %7s" % ("case", "records", "payload", "survivors",
                                                  "replay", "pairs", "flags", "batches"))
     differing = []
-    for name, function in case_builders(options.release):
+    for name, function in CASE_BUILDERS:
         builder, payload = function()
-        files, result = finish(builder, payload, options.release)
+        files, result = finish(builder, payload)
         if options.check:
             differing += differing_files(name, files, options.cases)
         else:

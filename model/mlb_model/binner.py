@@ -120,7 +120,7 @@ def cull(meshlet, config, bin_size):
     return True, "", rectangle
 
 
-def decide(words, release="1.0"):
+def decide(words):
     """Walk the record stream in order and build decisions, batches and survivor beats.
 
     Survivors behind the 32nd of a batch start the next batch in order, whether
@@ -136,7 +136,7 @@ def decide(words, release="1.0"):
     survivors = []
 
     for item, word in enumerate(words):
-        packet = decode_record(word, release)
+        packet = decode_record(word)
         batch = batches[-1]
 
         # clear
@@ -371,7 +371,7 @@ class CaseResult:
     unpredicted: int = 0
 
 
-def run_case(words, payload, release="1.0"):
+def run_case(words, payload):
     """Run a whole case.
 
     words are 256-bit record words, payload a list of (after, beat). Each payload
@@ -383,7 +383,7 @@ def run_case(words, payload, release="1.0"):
     that a clear's mask covers is left out of error_flags and set in unpredicted
     once a beat has raised it.
     """
-    stream = decide(words, release)
+    stream = decide(words)
     memories = Memories()
     writer = PayloadWriter(memories)
     pending = [batch for batch in stream.batches if batch.slots]
@@ -425,7 +425,7 @@ def run_case(words, payload, release="1.0"):
                       batch_of_payload, unpredicted)
 
 
-def admission_schedule(words, gaps, reopen_delay=None, release="1.0"):
+def admission_schedule(words, gaps, reopen_delay=None):
     """Estimated acceptance edges of the record stream items.
 
     Models the ten-cycle issue window, the gaps, the close of a batch at its 32nd
@@ -437,7 +437,7 @@ def admission_schedule(words, gaps, reopen_delay=None, release="1.0"):
     if reopen_delay is None:
         def reopen_delay(number):
             return 1
-    stream = decide(words, release)
+    stream = decide(words)
     edges = []
     previous = -1
     window = 0

@@ -8,8 +8,6 @@ TYPE_BIN_SIZE = 0x05
 TYPE_FLUSH = 0x06
 TYPE_CLEAR = 0x07
 
-RELEASES = ("1.0", "1.1")
-
 RECORD_BITS = 256
 SURVIVOR_BITS = 32
 PAYLOAD_BITS = 128
@@ -84,7 +82,7 @@ class Flush:
 
 @dataclass
 class Clear:
-    """Write-one-to-clear mask over error_flags[3:0], a packet of release 1.1."""
+    """Write-one-to-clear mask over error_flags[3:0]."""
 
     mask: int
 
@@ -154,14 +152,8 @@ def encode_record(packet, unused=0):
     return word | (unused & ~used & ((1 << RECORD_BITS) - 1)) | (kind << 248)
 
 
-def check_release(release):
-    if release not in RELEASES:
-        raise ValueError("unknown release %r" % (release,))
-
-
-def decode_record(word, release="1.0"):
-    """Packet of a 256-bit record word; type 0x07 is a clear from release 1.1 on."""
-    check_release(release)
+def decode_record(word):
+    """Packet of a 256-bit record word."""
     kind = _field(word, 248, 8)
 
     def s8(low):
@@ -184,7 +176,7 @@ def decode_record(word, release="1.0"):
         return BinSize(_field(word, 0, 9))
     if kind == TYPE_FLUSH:
         return Flush()
-    if kind == TYPE_CLEAR and release != "1.0":
+    if kind == TYPE_CLEAR:
         return Clear(_field(word, 0, 4))
     return Unknown(word)
 

@@ -177,7 +177,7 @@ class Batches(unittest.TestCase):
     def test_invalid_packets(self):
         words = [encode_record(Plane(6, fp(0.0), fp(0.0), fp(0.0), fp(-1e30))),
                  encode_record(Plane(7, fp(0.0), fp(0.0), fp(0.0), fp(-1e30))),
-                 0x00 << 248, 0x07 << 248, 0xFF << 248, visible(5), encode_record(Flush())]
+                 0x00 << 248, 0x08 << 248, 0xFF << 248, visible(5), encode_record(Flush())]
         stream = binner.decide(words)
         self.assertEqual(stream.error_flags, binner.ERROR_PACKET)
         self.assertTrue(stream.decisions[5].survive)
@@ -280,18 +280,16 @@ class Clears(unittest.TestCase):
         word = encode_record(Clear(0xA), unused=(1 << 256) - 1)
         self.assertEqual(word >> 248, 0x07)
         self.assertEqual(word & 0xF, 0xA)
-        self.assertEqual(packets.decode_record(word, "1.1"), Clear(0xA))
-        self.assertIsInstance(packets.decode_record(word), Unknown)
-        with self.assertRaises(ValueError):
-            packets.decode_record(word, "1.2")
+        self.assertEqual(packets.decode_record(word), Clear(0xA))
 
-    def test_release_10_drops_type_07(self):
-        self.assertEqual(binner.decide([clear(0x3)]).error_flags, binner.ERROR_PACKET)
-        self.assertEqual(binner.decide([clear(0x3)], "1.1").error_flags, 0)
+    def test_clear_sets_no_flag(self):
+        stream = binner.decide([clear(0x3)])
+        self.assertEqual(stream.error_flags, 0)
+        self.assertEqual(stream.decisions[0].kind, "clear")
 
     def test_other_types_stay_unknown(self):
         for kind in (0x00, 0x08, 0x09, 0x80, 0xFF):
-            stream = binner.decide([kind << 248], "1.1")
+            stream = binner.decide([kind << 248])
             self.assertEqual(stream.error_flags, binner.ERROR_PACKET, hex(kind))
             self.assertEqual(stream.decisions[0].kind, "dropped")
 
@@ -306,18 +304,18 @@ class Clears(unittest.TestCase):
             ([clear(0xF), encode_record(BinSize(300)), clear(0x2)], binner.ERROR_PACKET),
         ]
         for words, flags in streams:
-            self.assertEqual(binner.decide(words, "1.1").error_flags, flags)
+            self.assertEqual(binner.decide(words).error_flags, flags)
 
     def test_every_mask(self):
         for mask in range(16):
             words = [UNKNOWN, bad_radius(1), clear(mask)]
-            stream = binner.decide(words, "1.1")
+            stream = binner.decide(words)
             self.assertEqual(stream.error_flags, 0x3 & ~mask, mask)
             self.assertEqual(stream.cleared, mask)
 
     def test_clear_takes_no_slot_and_closes_nothing(self):
         words = setup_words() + [visible(1), clear(0xF), visible(2), encode_record(Flush())]
-        stream = binner.decide(words, "1.1")
+        stream = binner.decide(words)
         filled = [batch for batch in stream.batches if batch.slots]
         self.assertEqual([len(batch.slots) for batch in filled], [2])
         self.assertEqual(stream.decisions[4].kind, "clear")
@@ -332,15 +330,14 @@ class Clears(unittest.TestCase):
         index_beats = payload_for(stream, geometry)
         for extra, beat_list, flag in ((clear(0x4), beats, binner.ERROR_HEADER),
                                        (clear(0x8), index_beats, binner.ERROR_INDEX)):
-            result = binner.run_case(words[:-1] + [extra, words[-1]], beat_list, "1.1")
+            result = binner.run_case(words[:-1] + [extra, words[-1]], beat_list)
             self.assertEqual(result.unpredicted, flag)
             self.assertEqual(result.error_flags, 0)
 
         # a mask without the flag, or a flag that no beat raises, is still predicted
-        result = binner.run_case(words[:-1] + [clear(0xB), words[-1]], beats, "1.1")
+        result = binner.run_case(words[:-1] + [clear(0xB), words[-1]], beats)
         self.assertEqual((result.error_flags, result.unpredicted), (binner.ERROR_HEADER, 0))
-        result = binner.run_case(words[:-1] + [clear(0xF), words[-1]], payload_for(stream),
-                                 "1.1")
+        result = binner.run_case(words[:-1] + [clear(0xF), words[-1]], payload_for(stream))
         self.assertEqual((result.error_flags, result.unpredicted), (0, 0))
 
     def test_unassigned_header_needs_no_survivor_beat(self):

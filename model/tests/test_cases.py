@@ -98,10 +98,15 @@ class GeneratedCases(unittest.TestCase):
             else:
                 self.assertEqual(set(culled), {(side > 0) == (cutoff >= 0)}, (cutoff, side))
 
-    def test_only_the_drop_case_uses_type_07(self):
+    def test_only_the_clear_case_uses_type_07(self):
         for name, (files, _) in self.built.items():
             types = {word >> 248 & 0xFF for word in files["records"]}
-            self.assertEqual(0x07 in types, name == "payload_order_errors", name)
+            self.assertEqual(0x07 in types, name == "clear", name)
+
+    def test_drop_case_types(self):
+        files, _ = self.built["payload_order_errors"]
+        types = {word >> 248 & 0xFF for word in files["records"]}
+        self.assertTrue({0x00, 0x08, 0xFF} <= types, types)
 
     def test_back_to_back_overflow(self):
         _, result = self.built["back_to_back"]
@@ -111,27 +116,11 @@ class GeneratedCases(unittest.TestCase):
         self.assertEqual([slot for _, slot in ids], list(range(32)) + list(range(8)))
 
 
-class Release11Cases(unittest.TestCase):
+class ClearCase(unittest.TestCase):
 
     @classmethod
     def setUpClass(cls):
-        cls.clear_files, cls.clear_result = generate_cases.build("clear", "1.1")
-
-    def test_case_list(self):
-        names = [name for name, _ in generate_cases.case_builders("1.1")]
-        self.assertEqual(names, [name for name, _ in generate_cases.CASE_BUILDERS] + ["clear"])
-
-    def test_drop_case_takes_type_08(self):
-        old, _ = generate_cases.build("payload_order_errors", "1.0")
-        new, _ = generate_cases.build("payload_order_errors", "1.1")
-        for key in old:
-            if key != "records":
-                self.assertEqual(old[key], new[key], key)
-        changed = [(a, b) for a, b in zip(old["records"], new["records"]) if a != b]
-        self.assertEqual(len(changed), 1)
-        (a, b), = changed
-        self.assertEqual((a >> 248 & 0xFF, b >> 248 & 0xFF), (0x07, 0x08))
-        self.assertEqual(a ^ b, 0x0F << 248)
+        cls.clear_files, cls.clear_result = generate_cases.build("clear")
 
     def test_clear_case_flags(self):
         meta = self.clear_files["meta"]

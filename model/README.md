@@ -17,7 +17,7 @@ flow nor any other tool.
 | `mlb_model/packets.py` | encoding and decoding of records, configuration packets and beats |
 | `mlb_model/arith.py` | FP32 operations, the dot-product lane, the plane and cone tests, the screen rectangle |
 | `mlb_model/binner.py` | cull decisions, batches, payload writer, bitmask and replay; `run_case` |
-| `generate_cases.py` | the testbench cases of either release |
+| `generate_cases.py` | the testbench cases |
 | `tests/` | unit tests of the model and a check that `tests/cases` matches the generator |
 
 ## Tests
@@ -57,7 +57,7 @@ vertices as (x, y) in unsigned 12.4.
 | 0x04 | `Projection` | scales and near distance (FP32), screen centre in pixels |
 | 0x05 | `BinSize` | bin size in pixels |
 | 0x06 | `Flush` | none |
-| 0x07 | `Clear` | mask in bits [3:0], from release 1.1 |
+| 0x07 | `Clear` | write-one-to-clear mask over `error_flags[3:0]` in bits [3:0] |
 | other | `Unknown` | the raw word |
 
 The type is in bits [255:248], and `encode_record(packet, unused)` ORs
@@ -65,12 +65,11 @@ The type is in bits [255:248], and `encode_record(packet, unused)` ORs
 
 ## Running a case
 
-`binner.run_case(words, payload, release)` takes the record words and the
-payload as (after, beat) pairs, where a beat may be offered once `after`
-survivor beats have been taken. It returns the survivor beats, the replay
-beats with their pair indices, and the error flags. `release` is "1.0"
-(the default) or "1.1". This runs the stored case `short` and
-compares it with the expected output that the testbench uses:
+`binner.run_case(words, payload)` takes the record words and the payload
+as (after, beat) pairs, where a beat may be offered once `after` survivor
+beats have been taken. It returns the survivor beats, the replay beats with
+their pair indices, and the error flags. This runs the stored case `short`
+and compares it with the expected output that the testbench uses:
 
     python3 - <<'EOF'
     from model.mlb_model import binner
@@ -97,12 +96,11 @@ refused in any batch that it meets, so it may come at any point.
 
     python3 model/generate_cases.py
 
-rewrites every case of release 1.0 in `tests/cases` and prints a line for
-each. `--release 1.1` gives the cases of release 1.1, `--cases FOLDER` writes
-them to another folder, and `--check` compares the folder with the generator,
-writes nothing and exits with 1 on a difference:
+rewrites every case in `tests/cases` and prints a line for each. `--cases
+FOLDER` writes them to another folder, and `--check` compares the folder with
+the generator, writes nothing and exits with 1 on a difference:
 
-    python3 model/generate_cases.py --release 1.1 --cases FOLDER --check
+    python3 model/generate_cases.py --check
 
 A case is a folder of hexadecimal files, one word a line, read by the
 testbench with `$readmemh`:
@@ -126,12 +124,11 @@ The generated files are committed. `tests/test_cases.py` fails when they
 differ from what the generator writes, so run the generator after every
 change to the model or to a case.
 
-## Release 1.1
+## Clears
 
-Release 1.1 adds packet type 0x07, clear flags. Bits [3:0] are a
-write-one-to-clear mask over `error_flags[3:0]` and every other bit is
-ignored. In release 1.0 the same word is an unknown type, dropped with flag
-0, so `decode_record`, `decide` and `run_case` take the release.
+A clear packet (type 0x07) carries a write-one-to-clear mask over
+`error_flags[3:0]` in bits [3:0], and every other bit is ignored. It takes no
+slot and closes no batch.
 
 The model clears flags 0 and 1 in stream order. This holds in the block
 because records and packets are taken at least two edges apart, so the flag
@@ -142,10 +139,6 @@ leaves such a flag out of `error_flags` and sets it in the result's
 `unpredicted` when a clear's mask covers it and some beat raises it, and the
 testbench predicts it from the timing.
 
-The cases of release 1.1 are those of 1.0 with two changes. The drop case
-`payload_order_errors` uses unknown type 0x08 where 1.0 uses 0x07, and the
-case `clear` holds the stream of the testbench's clear run, with an
-`align.mem` that puts clears on the edges of chosen payload beats. Only the
-1.0 cases are kept in `tests/cases`. Those of 1.1 reach the build through
-the ECO patch, and the `--check` form above confirms a patched copy against
-the generator.
+The case `clear` holds the stream of the testbench's clear run, with an
+`align.mem` that puts clears on the edges of chosen payload beats. The drop
+case `payload_order_errors` uses the unknown types 0x00, 0x08 and 0xFF.
