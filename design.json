@@ -56,7 +56,7 @@
       "+test=back_to_back +case=back_to_back",
       "+test=tokens +case=tokens",
       "+test=config_between +case=config_between",
-      "+test=replay_stall +case=boundaries +replay_stall=40 +seed=5",
+      "+test=output_stall +case=boundaries +survivor_stall=40 +replay_stall=40 +seed=5",
       "+test=full_and_empty +case=full_and_empty",
       "+test=payload_order_errors +case=payload_order_errors",
       "+test=counts +case=counts",
