@@ -97,7 +97,7 @@ Design review
        from runs that hold ``survivor_ready`` high, and an RTL assertion
        checks the decision cycle of every record.
      - Latency figures in ``+test=workload`` and ``+test=back_to_back``,
-       ``+test=survivor_stall``, decision assertion in every run
+       ``+test=output_stall``, decision assertion in every run
    * - R8
      - 8,500 flops swapped from ``DFFHQNx1`` (0.2916 um2) to ``SDFHx1``
        (0.3645 um2) add about 620 um2, so a core sized at 53% on the
@@ -250,8 +250,8 @@ Design review
      - In the patched cases the payload-order case takes type 0x08. The
        clear is tested only by its own run, and the release 1.0 cases are
        kept as they are.
-     - ``+test=payload_order_errors`` on the patched cases, release 1.0
-       bench on the patched RTL (``make eco1-bench-1.0``)
+     - ``+test=payload_order_errors``,
+       ``test_only_the_clear_case_uses_type_07``
    * - C1
      - The change plan relied on the release 1.0 ECO stage's held route,
        repair and marker check, while the Timing section of the

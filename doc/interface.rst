@@ -10,10 +10,11 @@ replay on the east edge. The formats of packets and beats and the arithmetic
 that decides each record are given in the Meshlet binner specification,
 sections Record packets, Beats and Arithmetic.
 
-Release 1.1 adds one record packet, clear flags, which clears chosen error
-flags without a reset (section `Clearing the flags`_). Everything else seen
-at the ports is the same in releases 1.0 and 1.1, and text that holds for
-release 1.1 only says so.
+The error flags are sticky. A reset clears them all, and a clear packet on
+the record stream clears the ones that its mask names without a reset
+(section `Clearing the flags`_). Release 1.0 had no clear packet and dropped
+type 0x07 as an unknown type. Everything else seen at the ports is the same
+in every release.
 
 Ports
 =====
@@ -69,7 +70,7 @@ Ports
    * - ``error_flags``
      - out
      - 4
-     - Error flags, sticky until reset or, in release 1.1, a clear
+     - Error flags, sticky until reset or a clear
    * - ``scan_en``
      - in
      - 1
@@ -98,7 +99,7 @@ Record stream
 =============
 
 The record stream carries meshlet records, configuration packets, tokens
-and, in release 1.1, clears in one order, and packets take effect in that
+and clears in one order, and packets take effect in that
 order. ``record_ready`` is low in the cycle after every transfer. After a
 meshlet record or a token (flush or valid bin-size packet) is taken at edge
 h, the next packet of any type is taken at edge h + 10 at the earliest.
@@ -125,7 +126,7 @@ h + 25 at the earliest. With nothing in flight the packet is applied at
 once, and the next packet can be taken at the second edge after it at the
 earliest, as after a dropped packet.
 
-A clear (release 1.1) is taken under the same conditions as any other
+A clear is taken under the same conditions as any other
 packet. Like a dropped packet it holds ``record_ready`` low only in the
 cycle after its transfer, so the next packet can be taken at the second edge
 after it at the earliest. A clear offered while a replay runs or while a
@@ -184,13 +185,11 @@ is not specified.
 Error flags
 ===========
 
-Each flag bit is set by its first cause. It stays set until reset, or in
-release 1.1 until a clear whose mask names it. A flag caused by a record
+Each flag bit is set by its first cause. It stays set until reset, or until
+a clear whose mask names it. A flag caused by a record
 packet taken at edge h is raised at edge h + 1, and one caused by a payload
 beat taken at edge P is raised at edge P + 1. ``error_flags`` is driven from
-the flag flops, so it shows a change in the cycle after the edge. The
-release 1.0 testbench compares ``error_flags`` after the last transfer of a
-run.
+the flag flops, so it shows a change in the cycle after the edge.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +219,6 @@ run.
 
 Clearing the flags
 ------------------
-
-This section holds for release 1.1 only. In release 1.0 the packet below is
-of unknown type, and it is dropped with error flag 0.
 
 A clear is a record packet with type 0x07 in bits [255:248] and a mask in
 bits [3:0], in which bit i names ``error_flags[i]``. Every other bit is
@@ -313,8 +309,8 @@ consecutive sampled edges. ``record_ready``, ``payload_ready``,
 ``survivor_valid`` and ``replay_valid`` are low from the cycle after e1 to
 the cycle after r0+2, and ``error_flags`` is zero from the cycle after e2 at
 the latest. In the cycle after r0+3 ``record_ready`` and ``payload_ready``
-are high, so an offer made then completes at r0+4. In release 1.1 a clear
-offered from the end of reset is therefore taken at r0+4 and acts at r0+5.
+are high, so an offer made then completes at r0+4. A clear offered from the
+end of reset is therefore taken at r0+4 and acts at r0+5.
 No flag can be raised before r0+5, so that clear changes nothing.
 
 Where requests meet
@@ -384,23 +380,23 @@ Where requests meet
        written.
    * - Two error causes in one cycle
      - Both flag bits are set.
-   * - Clear while the batch is closed or replaying (release 1.1)
+   * - Clear while the batch is closed or replaying
      - Not taken until the batch opens again, and then taken at the first
        edge with ``record_ready`` high. It clears the flags that its mask
        names, including flag 2 raised by a beat taken at the edge at which
        the replay started.
-   * - Clear and the replay start (release 1.1)
+   * - Clear and the replay start
      - A clear never delays a replay. It is taken only while the batch is
        open and is done at the edge after its transfer, before that batch
        can start its replay.
-   * - Clear and error causes on the record stream (release 1.1)
+   * - Clear and error causes on the record stream
      - Stream order decides. Flags of packets sent before the clear are
        cleared, and those of packets sent after it stay.
-   * - Clear and error causes on the payload stream (release 1.1)
+   * - Clear and error causes on the payload stream
      - The acting edge decides. With the clear taken at T, a beat taken at
        T - 1 or earlier has its flag cleared, and a beat taken at T or later
        keeps it.
-   * - Clear and a flag raised at the acting edge (release 1.1)
+   * - Clear and a flag raised at the acting edge
      - The flag stays set. Only flag 2 or 3 can be raised at T + 1, by a
        payload beat taken at T, because the record packet taken at T is the
        clear itself.

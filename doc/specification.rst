@@ -64,13 +64,10 @@ because the package then declares an array of negative size and the replay
 expander instantiates a module that does not exist. ``SCAN_CHAINS``, the
 width of the scan ports, is 21 (section `Clock gating and scan`_).
 
-This specification describes releases 1.0 and 1.1. Release 1.0 is the block
-as first signed off. Release 1.1 adds one record packet, clear flags (type
-0x07), which clears chosen error flags without a reset (section `Error
-flags`_). It is made as a functional ECO on the release 1.0 layout, so the
-ports, pins, outline and clock tree are those of release 1.0 (sections `Core
-size`_ and `Release 1.1 ECO`_). Text that holds for one release only names
-it.
+A clear packet on the record stream (type 0x07) clears chosen error flags
+without a reset (section `Error flags`_). Release 1.0 of the block had no
+clear packet. Release 1.1 added it after the release 1.0 sign-off, and the
+reason for that change is given with the outline (section `Core size`_).
 
 Ports
 =====
@@ -310,11 +307,10 @@ to pixel (ox + sx*x/z, oy + sy*y/z).
      - Token that closes the current batch
    * - 0x07
      - clear flags
-     - Clears the error flags that its mask names (release 1.1)
+     - Clears the error flags that its mask names
    * - other
      -
-     - Dropped, error flag 0. These are types 0x00 and 0x08 to 0xFF in
-       release 1.1, and 0x07 as well in release 1.0
+     - Dropped, error flag 0. These are types 0x00 and 0x08 to 0xFF
 
 Meshlet (0x01):
 
@@ -403,7 +399,7 @@ pixels are valid, and any other value drops the packet with error flag 0.
 Flush (0x06) has no fields. The axis and cutoff values are exact in FP32,
 and every FP32 field is flushed as it is unpacked.
 
-Clear flags (0x07, release 1.1):
+Clear flags (0x07):
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +447,7 @@ the reference model's ``encode_record``, with bit 255 first:
    * - Meshlet 0x001234: centre (1, -0.5, 10), r = 0.8, no cone test,
        40 triangles, 30 vertices
      - ``01000000 00000007 67001234 80000000 3f4ccccd 41200000 bf000000 3f800000``
-   * - Clear flags 0 and 2 (release 1.1)
+   * - Clear flags 0 and 2
      - ``07000000 00000000 00000000 00000000 00000000 00000000 00000000 00000005``
 
 Beats
@@ -852,7 +848,7 @@ stable while anything is in flight.
 A packet of unknown type, a plane packet with index 6 or 7 and a bin-size
 packet outside 64 to 256 are dropped at once and set error flag 0.
 
-A clear (release 1.1) is admitted like any other packet. It stays in the
+A clear is admitted like any other packet. It stays in the
 input register for one cycle, as a dropped packet does, and acts on the
 error flags as it leaves (section `Error flags`_). It is never in flight, so
 the next packet can be accepted at the second edge after it at the
@@ -1042,8 +1038,8 @@ pair that has started always finds room for its beat.
 Error flags
 ===========
 
-The flags are sticky. In release 1.0 only a reset clears them, and in
-release 1.1 a clear packet can clear them too. A flag is raised at the edge
+The flags are sticky. A reset clears them all, and a clear packet clears
+the ones that its mask names. A flag is raised at the edge
 after the transfer of the packet or beat that causes it, h + 1 for a record
 packet taken at edge h and P + 1 for a payload beat taken at edge P.
 
@@ -1078,8 +1074,8 @@ packet taken at edge h and P + 1 for a payload beat taken at edge P.
      - ``u_payload``
      - P + 1
 
-Clear (release 1.1)
--------------------
+Clear
+-----
 
 A clear transferred at edge T acts at edge T + 1. Every flag whose mask bit
 is 1 reads 0 after T + 1 unless its cause raises it at T + 1, and the other
@@ -1372,17 +1368,20 @@ what is seen at a port or written to a memory.
 by ``ROW_HELD`` in ``mlb_fp_mul`` and by ``PAIR_HELD`` in ``mlb_fp_lane`` equals,
 for every input, the constant that the register stage puts in its place.
 
-Release 1.1 adds the clear packet after the release 1.0 sign-off. In release
-1.0 a driver that sees a flag can clear it only by resetting the block,
-which loses the batch in flight. The change is made as an ECO on the release
-1.0 database (section `Release 1.1 ECO`_). ``rtl/`` keeps the release 1.0
-RTL, and the release 1.1 RTL change is the patch ``eco/eco1.patch``, which
-make applies to a copy in the build folder. Only the next-state logic of
-four registers changes: ``error_packet`` and ``error_radius`` in
-``u_unpacker``, and ``error_header`` and ``error_index`` in ``u_payload``. No
-register, port or pin is added. The change adds one path, a one-cycle path
-from the unpacker's input register across the die to the payload writer's
-flag flops, which carries the mask bits of flags 2 and 3.
+A third RTL change came after the release 1.0 sign-off and was released as
+1.1: the clear packet. In release 1.0 a driver that sees a flag can clear it
+only by resetting the block, which loses the batch in flight. Only the
+next-state logic of four registers changes (``error_packet`` and
+``error_radius`` in ``u_unpacker``, ``error_header`` and ``error_index`` in
+``u_payload``), and no register, port or pin is added. The change adds one
+path, a one-cycle path from the unpacker's input register across the die to
+the payload writer's flag flops, which carries the mask bits of the payload
+flags. Release 1.1 was laid out as a functional ECO on the release 1.0
+database, so its ports, pins, outline and clock tree are those of release
+1.0. The Design review keeps the review of the change in rows E1 to E5 and
+C1 to C5. Rows E3 to E5, C3 and C5 concern the function and hold for the
+block as it is. The others concern the ECO flow of release 1.1, which later
+releases do not use, because they are laid out from this RTL.
 
 Placement
 ---------
@@ -1605,48 +1604,6 @@ neighbour brings that neighbour into a repeated route, with at most six
 routes in all. The stage ends by timing the database again at both corners
 with a new extraction.
 
-Release 1.1 ECO
----------------
-
-Release 1.1 starts from the release 1.0 final database. The patched RTL is
-synthesized with the release 1.0 script and settings, and a cone stage
-(``flow/eco1.tcl`` with ``scripts/eco_cone.py``) copies the fan-in cones of
-the four flag registers from that netlist into the database, back to
-register outputs. In run 24 the cones had 422 cells and 245 inputs, all of
-them register outputs and none a port. Register names match between the two
-netlists while gate and net names do not, so each cone input joins the net of the register
-output of the same name in the database. The flag flops keep their cells,
-places, clock and scan connections, and only their D inputs move to the new
-cones. Gates that are then left driving nothing are removed, repeatedly.
-
-The release 1.0 database is filled, so fill and decap are taken out before
-the new cells are placed. Each new cell is placed at the mean of the pins
-that it reaches and legalized alone, with every other cell locked. The new
-cells stand on former fill sites that release 1.0 wires cross on M1 and M2,
-so every net with such a shape over a new cell is routed again with the
-changed nets. Nets of release 1.0 have no route guides left in its final
-database, so such a net gets guides from the gcells of its old wire. The
-route holds every other net as fixed metal, as the ECO stage does. Its
-design-rule check then runs on 30 um tiles around the routed nets, and every
-net named by a marker on a routed net, the held neighbour with it, is routed
-again from the last route's database, with at most six routes. The stage
-ends by giving every net guides from its wires and writes its result as the
-routed database of the release 1.1 build. The release 1.0 ECO, final, GDS
-and views scripts run on it, the ECO stage as a copy with
-``eco/eco1_flow.patch``, which keeps escaped net names in its marker check.
-The final stage puts fill and decap back, and the release 1.1 LEF must equal
-the release 1.0 LEF.
-
-Release 1.1 has its own sign-off configuration with the limits of release
-1.0 and a frozen table that keeps the ports, pins, pin order, outline, clock
-tree and placement of the release 1.0 final database. Its exceptions are the
-cells of the old cones that the stage removes; sign-off leaves fill and decap
-out of the comparison. Goals bound the cells added and removed and the nets
-routed again. The equivalence check compares the netlist of the release 1.1
-layout with the netlist of the patched RTL, and the RTL comparison compares
-that layout netlist with the patched RTL, so the layout itself is checked
-against the release 1.1 function.
-
 Verification
 ============
 
@@ -1711,16 +1668,14 @@ decision cycle covers them and every culled record.
        three full batches whose 32nd survivor is followed by one culled or
        held record and a projection or camera packet, which is applied in
        the first cycle in which the replay can start
-   * - ``+test=survivor_stall``
-     - ``survivor_ready`` held low and toggled, survivor queue full,
-       admission held back
-   * - ``+test=replay_stall``
-     - ``replay_ready`` toggled during replays, on the ``boundaries`` case:
-       records whose decision or bins change with a single rounding bit
-       (plane distances at ties and after cancellation, cone compares at
-       equality, rectangle edges within 1/256 pixel of a bin boundary), and
-       cone compares whose two 48-bit products first differ at a chosen bit,
-       for most bits and both signs of the difference
+   * - ``+test=output_stall``
+     - ``survivor_ready`` and ``replay_ready`` held low and toggled, the
+       survivor queue full and admission held back, on the ``boundaries``
+       case: records whose decision or bins change with a single rounding
+       bit (plane distances at ties and after cancellation, cone compares
+       at equality, rectangle edges within 1/256 pixel of a bin boundary),
+       and cone compares whose two 48-bit products first differ at a chosen
+       bit, for most bits and both signs of the difference
    * - ``+test=full_and_empty``
      - 31 slots taken and then a long run of culled records, full batches
        with overflow, and empty batches. The run fails unless every record
@@ -1744,6 +1699,12 @@ decision cycle covers them and every culled record.
      - Resets of the minimum length with traffic on every stream, with the
        streams idle and in record traffic, with ``survivor_ready`` and
        ``replay_ready`` toggled
+   * - ``+test=clear``
+     - Clears placed against the cause of every flag on both streams, one
+       edge before, on and after the acting edge, and a clear held through
+       a replay. ``error_flags`` is checked after every edge. The model
+       gives flags 0 and 1 after a clear, and the bench predicts flags 2
+       and 3 from the acting edge and the case's alignment file
 
 The model's tests check the arithmetic and the batch rules against these
 definitions.
@@ -1777,6 +1738,10 @@ definitions.
      - Cone records with L*L equal to cutoff^2 * v.v cull on both signs of
        the cutoff, and the neighbours one ulp away split as the cone test
        says
+   * - ``test_order_against_records``, ``test_every_mask``,
+       ``test_payload_flags_under_a_clear``
+     - A clear removes flags 0 and 1 in stream order, and a payload flag
+       that its mask covers is left to the bench
 
 The mutation check draws 30 mutants of the RTL, 20 of them in control
 logic. In the default draw the bench catches all 30 and 17 of the 20
@@ -1827,16 +1792,3 @@ mutants that its proof showed equivalent (``~b_zero`` stuck at 1 in
 term of the candidate adder of ``u_near_reciprocal``). In the current draw it
 sets aside 16 mutants by rule, without proof, each of which changes only a
 RAM's idle pins, unused reads or the order of words, or scan mode.
-
-Release 1.1 tests
------------------
-
-The patch adds a clear run to the testbench. Its directed scenarios place
-clears against the causes of every flag on both streams, and the bench
-checks ``error_flags`` cycle by cycle at the acting edge (section `Error
-flags`_). The model has no cycle timing, so it gives flags 0 and 1 after a
-clear, and the bench predicts flags 2 and 3 from the acting edge. The
-patched cases are those of release 1.0 with the clear run's case added,
-except that the payload-order case uses unknown type 0x08 where release 1.0
-uses 0x07, which is a clear in release 1.1. Every release 1.0 bench run is
-also repeated on the patched RTL with the release 1.0 testbench and cases.
