@@ -35,7 +35,7 @@ endef
 
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3),$(4))
 
-.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-1.0 views-check views-check-1.0 views-check-faults signoff signoff-1.0 signoff-eco1 ci check-floorplan power-sources early clean
+.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-check views-check-faults signoff ci check-floorplan power-sources early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -69,87 +69,10 @@ final: eco
 gds: final
 	$(call stage,8_gds,$(BUILD_DIR)/7_final.key flow/8_gds.py,$(BUILD_DIR)/7_final.gds,klayout -zz -r flow/8_gds.py)
 
-# make views writes the views of both releases, and make views-check reads both back.
-views: views-1.0 eco1-views
-
-views-1.0: gds
+views: gds
 	$(call stage,9_views,$(BUILD_DIR)/7_final.key $(BUILD_DIR)/8_gds.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(BUILD_DIR)/views/$(DESIGN).lef,\
 	  $(OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(OPENROAD) flow/9_views.tcl && \
 	  VIEW_CORNER=slow $(OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(OPENROAD) flow/9_views.tcl)
-
-# Release 1.1 is a functional ECO on the release 1.0 final database. The patches in eco/
-# apply to a copy of the sources in its own build folder, and the patched RTL is
-# synthesized with the release 1.0 script and settings. The cone stage writes a routed
-# database under the routed stage's name, and the release 1.0 ECO, final, GDS and views
-# scripts then run on it unchanged.
-ECO1 := $(DESIGN)_eco1
-ECO1_DIR ?= build/$(ECO1)
-ECO1_SRC = $(ECO1_DIR)/src
-ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
-ECO1_SIGNOFF_OUT ?= build/signoff/$(ECO1)
-ECO1_OPENROAD := BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
-
-.PHONY: eco1-source eco1-bench-1.0 eco1-synth eco1-route eco1-eco eco1-final eco1-gds eco1-views eco1-views-check eco1-lef-check eco1-checks
-
-eco1-source:
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	@cp -r rtl tb tests design.json $(ECO1_SRC)/
-	@patch -s -p1 -d $(ECO1_SRC) < eco/eco1.patch
-	@mkdir -p $(ECO1_SRC)/flow
-	@cp flow/6_eco.tcl $(ECO1_SRC)/flow/
-	@patch -s -p1 -d $(ECO1_SRC) < eco/eco1_flow.patch
-	@python3 scripts/eco_design.py $(ECO1_SRC)
-	@python3 model/generate_cases.py --release 1.1 --cases $(ECO1_SRC)/tests/cases --check
-	@echo "eco1-source: eco/eco1.patch applied in $(ECO1_SRC)"
-
-# every release 1.0 bench run on the patched RTL
-eco1-bench-1.0: eco1-source
-	signoff run signoff/$(ECO1).toml --only design,bench -D design_file=design_1_0.json -D eco=$(ECO1_DIR) --out build/signoff/$(ECO1)-bench-1.0
-
-eco1-synth: eco1-source
-	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO1_DIR) RTL_FILES="$(ECO1_RTL)"
-
-eco1-route: eco1-synth final
-	$(call stage_in,$(ECO1_DIR),6_route,$(ECO1_DIR)/1_synth.key $(BUILD_DIR)/7_final.key $(TIMING) flow/eco1.tcl scripts/eco_cone.py,$(ECO1_DIR)/6_route.odb,ECO_START=$(BUILD_DIR)/7_final.odb $(ECO1_OPENROAD) flow/eco1.tcl)
-
-# The release 1.0 ECO stage's marker check took the escapes out of net names, which
-# loses a bracketed neighbour (run 24); release 1.1 runs a copy with eco/eco1_flow.patch.
-eco1-eco: eco1-route
-	$(call stage_in,$(ECO1_DIR),6_eco,$(ECO1_DIR)/6_route.key $(TIMING) $(ECO1_SRC)/flow/6_eco.tcl,$(ECO1_DIR)/6_eco.odb,$(ECO1_OPENROAD) $(ECO1_SRC)/flow/6_eco.tcl)
-
-eco1-final: eco1-eco
-	$(call stage_in,$(ECO1_DIR),7_final,$(ECO1_DIR)/6_eco.key $(TIMING) flow/7_final.tcl,$(ECO1_DIR)/7_final.odb,$(ECO1_OPENROAD) flow/7_final.tcl)
-
-eco1-gds: eco1-final
-	$(call stage_in,$(ECO1_DIR),8_gds,$(ECO1_DIR)/7_final.key flow/8_gds.py,$(ECO1_DIR)/7_final.gds,BUILD_DIR=$(ECO1_DIR) klayout -zz -r flow/8_gds.py)
-
-eco1-views: eco1-gds views-1.0
-	$(call stage_in,$(ECO1_DIR),9_views,$(ECO1_DIR)/7_final.key $(ECO1_DIR)/8_gds.key $(TIMING) flow/9_views.tcl constraints/shift.sdc,$(ECO1_DIR)/views/$(DESIGN).lef,\
-	  $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_MODE=func $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_MODE=shift $(ECO1_OPENROAD) flow/9_views.tcl && \
-	  VIEW_CORNER=slow $(ECO1_OPENROAD) flow/9_views.tcl && VIEW_CORNER=fast $(ECO1_OPENROAD) flow/9_views.tcl)
-
-# The views of release 1.1 are read back as those of release 1.0, and integration keeps
-# the release 1.0 LEF, so the two must be equal.
-eco1-views-check:
-	@status=0; \
-	$(MAKE) --no-print-directory views-check-1.0 BUILD_DIR=$(ECO1_DIR) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco1-lef-check || status=1; \
-	exit $$status
-
-eco1-lef-check:
-	@test -f $(BUILD_DIR)/views/$(DESIGN).lef -a -f $(ECO1_DIR)/views/$(DESIGN).lef \
-	  || { echo "views check: FAIL, a LEF of release 1.0 or 1.1 is missing"; exit 1; }
-	@cmp -s $(BUILD_DIR)/views/$(DESIGN).lef $(ECO1_DIR)/views/$(DESIGN).lef \
-	  || { echo "views check: FAIL, release 1.1 LEF differs from release 1.0 LEF"; exit 1; }
-	@echo "views check: release 1.1 LEF equals release 1.0 LEF"
-
-eco1-checks:
-	@status=0; \
-	CHECK_DB=$(ECO1_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k --no-print-directory scan-shift reset-x-netlist fanout-slvt BUILD_DIR=$(ECO1_DIR) || status=1; \
-	$(MAKE) --no-print-directory eco1-views-check || status=1; \
-	exit $$status
 
 # Each view is read back in the tool that takes it at the top, and every step runs even
 # after another has failed, so that one run lists every problem.
@@ -158,12 +81,6 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 CHECK_STA := sta -no_init -threads 2 -exit
 
 views-check:
-	@status=0; \
-	$(MAKE) --no-print-directory views-check-1.0 || status=1; \
-	$(MAKE) --no-print-directory eco1-views-check || status=1; \
-	exit $$status
-
-views-check-1.0:
 	@mkdir -p $(VIEWS_CHECK)
 	@status=0; \
 	for corner in slow fast; do \
@@ -201,41 +118,21 @@ check-floorplan: place
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -D build=$(BUILD_DIR)
 
-# Both releases are signed off in one run. The own checks run on each final layout after
-# its sign-off run, and each failure fails the target. Release 1.0 is signed off while
-# the ECO of release 1.1 runs, and the sign-off of release 1.1 follows that of 1.0, so
-# that the two sign-off runs never write the run table at once. Each part writes its
-# status, and the target fails if either part failed or did not end.
-signoff:
-	@rm -f $(BUILD_DIR)/signoff.status $(ECO1_DIR)/signoff.status
-	@$(MAKE) --no-print-directory -j2 -k signoff-1.0 signoff-eco1 || true
-	@s10=$$(cat $(BUILD_DIR)/signoff.status 2>/dev/null || echo missing); \
-	s11=$$(cat $(ECO1_DIR)/signoff.status 2>/dev/null || echo missing); \
-	echo "signoff: release 1.0 status $$s10, release 1.1 status $$s11"; \
-	test "$$s10" = 0 -a "$$s11" = 0
-
-signoff-1.0: views-1.0 check-floorplan
+# The own checks run on the final layout after the sign-off run, and each failure fails
+# the target. The status file records the outcome for the build folder.
+signoff: views check-floorplan
+	@rm -f $(BUILD_DIR)/signoff.status
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -j1 -k scan-shift reset-x-netlist fanout-slvt views-check-1.0 || status=1; \
+	$(MAKE) -j1 -k scan-shift reset-x-netlist fanout-slvt views-check || status=1; \
 	echo $$status > $(BUILD_DIR)/signoff.status; \
-	echo "signoff-1.0: status $$status"
-
-signoff-eco1: eco1-views | signoff-1.0
-	@status=0; \
-	signoff run signoff/$(ECO1).toml -D build=$(BUILD_DIR) -D eco=$(ECO1_DIR) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -j1 eco1-bench-1.0 || status=1; \
-	$(MAKE) -j1 eco1-checks || status=1; \
-	echo $$status > $(ECO1_DIR)/signoff.status; \
-	echo "signoff-eco1: status $$status"
+	echo "signoff: status $$status"; \
+	exit $$status
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -D build=$(BUILD_DIR) --out build/signoff/ci
 	$(MAKE) row-masks
-	$(MAKE) eco1-source
-	signoff run signoff/$(ECO1).toml --only lock,design,bench -D eco=$(ECO1_DIR) --out build/signoff/ci-$(ECO1)
-	$(MAKE) eco1-bench-1.0
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
