@@ -2,10 +2,12 @@ BUILD_DIR ?= build/meshlet_binner
 OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
 FINAL_NETLIST ?= $(BUILD_DIR)/7_final.v
 FINAL_DB ?= $(BUILD_DIR)/7_final.odb
+FINAL_SPEF ?= $(BUILD_DIR)/7_final.spef
+REPORT_DIR ?= $(BUILD_DIR)
 
-.PHONY: checks scan-shift reset-x reset-x-netlist fanout-slvt hold-table row-masks
+.PHONY: checks scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-table row-masks
 
-checks: scan-shift reset-x reset-x-netlist fanout-slvt
+checks: scan-shift reset-x reset-x-netlist fanout-slvt clock-tree
 
 scan-shift:
 	BUILD_DIR=$(BUILD_DIR) SCAN_NETLIST=$(FINAL_NETLIST) python3 scripts/scan_shift.py
@@ -18,6 +20,21 @@ reset-x-netlist:
 
 fanout-slvt:
 	BUILD_DIR=$(BUILD_DIR) CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_fanout_slvt.tcl
+
+# Skew and insertion delay at the flop clock pins in func mode, one corner a session.
+# Both corners run even when the first fails, so that one run gives every figure.
+clock-tree:
+	@mkdir -p $(REPORT_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(REPORT_DIR)/clock_tree_$$corner.log; \
+	  CHECK_CORNER=$$corner BUILD_DIR=$(BUILD_DIR) CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) REPORT_DIR=$(REPORT_DIR) \
+	    timeout 900 $(OPENROAD) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep '^clock tree' $$log | grep -v -e ' latest ' -e ' earliest '; \
+	  grep -q '^clock tree: .. PASS$$' $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock tree: FAIL, logs in $(REPORT_DIR)/clock_tree_*.log"; exit 1; fi; \
+	echo "clock tree: PASS"
 
 # hold endpoints at global route against the extracted layout, by class
 hold-table:
