@@ -5,9 +5,9 @@ FINAL_DB ?= $(BUILD_DIR)/7_final.odb
 FINAL_SPEF ?= $(BUILD_DIR)/7_final.spef
 REPORT_DIR ?= $(BUILD_DIR)
 
-.PHONY: checks scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-table row-masks
+.PHONY: checks scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-cells hold-table row-masks
 
-checks: scan-shift reset-x reset-x-netlist fanout-slvt clock-tree
+checks: scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-cells
 
 scan-shift:
 	BUILD_DIR=$(BUILD_DIR) SCAN_NETLIST=$(FINAL_NETLIST) python3 scripts/scan_shift.py
@@ -35,6 +35,9 @@ clock-tree:
 	done; \
 	if [ $$status -ne 0 ]; then echo "clock tree: FAIL, logs in $(REPORT_DIR)/clock_tree_*.log"; exit 1; fi; \
 	echo "clock tree: PASS"
+
+hold-cells:
+	BUILD_DIR=$(BUILD_DIR) CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/hold_cells.tcl
 
 # hold endpoints at global route against the extracted layout, by class
 hold-table:
