@@ -4,10 +4,11 @@ FINAL_NETLIST ?= $(BUILD_DIR)/7_final.v
 FINAL_DB ?= $(BUILD_DIR)/7_final.odb
 FINAL_SPEF ?= $(BUILD_DIR)/7_final.spef
 REPORT_DIR ?= $(BUILD_DIR)
+CHECK_LEF ?= $(BUILD_DIR)/views/meshlet_binner.lef
 
-.PHONY: checks scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-cells hold-table row-masks
+.PHONY: checks scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-cells lef-check hold-table row-masks
 
-checks: scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-cells
+checks: scan-shift reset-x reset-x-netlist fanout-slvt clock-tree hold-cells lef-check
 
 scan-shift:
 	BUILD_DIR=$(BUILD_DIR) SCAN_NETLIST=$(FINAL_NETLIST) python3 scripts/scan_shift.py
@@ -38,6 +39,10 @@ clock-tree:
 
 hold-cells:
 	BUILD_DIR=$(BUILD_DIR) CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/hold_cells.tcl
+
+# outline and pin shapes against the release 1.0 table
+lef-check:
+	@python3 scripts/lef_table.py $(CHECK_LEF)
 
 # hold endpoints at global route against the extracted layout, by class
 hold-table:
