@@ -125,7 +125,7 @@ signoff: views check-floorplan
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(BUILD_DIR)/7_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -j1 -k scan-shift reset-x-netlist fanout-slvt views-check || status=1; \
+	$(MAKE) -j1 -k scan-shift reset-x-netlist fanout-slvt clock-tree hold-cells views-check lef-check || status=1; \
 	echo $$status > $(BUILD_DIR)/signoff.status; \
 	echo "signoff: status $$status"; \
 	exit $$status

@@ -379,8 +379,9 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     set single_net_markers 0
     foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
       set names {}
+      # names keep the database's escapes, so that findNet and the routed list match
       foreach source [regexp -all -inline {net:\S+} $sources] {
-        lappend names [string map {\\ {}} [string range $source 4 end]]
+        lappend names [string range $source 4 end]
       }
       set touches 0
       foreach name $names {

@@ -1,7 +1,5 @@
 source flow/common.tcl
 read_stage 6_eco
-set ::clock_tree_built 1
-read_constraints
 
 # fill and supplies
 filler_placement $fill_cells
@@ -17,5 +15,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/7_final.spef
 read_spef -corner slow $build/7_final.spef
 read_spef -corner fast $build/7_final.spef
+
+# The constraints follow the parasitics, so that the port budgets count from the
+# extracted clock arrivals, as at sign-off.
+set ::clock_tree_built 1
+read_constraints
 report_stage 7_final
 save_picture $build/7_final.png {Nets/Power false} {Nets/Ground false}

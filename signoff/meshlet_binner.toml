@@ -576,6 +576,40 @@ patch = "tests/faults/unreset_error_flag.patch"
 command = "make reset-x"
 says = "reset x: FAIL"
 
+[[fault]]
+name = "late_clock_pin"
+build = "openroad -no_init -no_splash -exit tests/faults/late_clock_pin.tcl"
+command = "make clock-tree"
+says = "clock tree: FAIL, skew at SS"
+needs = ["build/meshlet_binner/7_final.odb", "build/meshlet_binner/7_final.spef"]
+
+[[fault]]
+name = "hold_chain"
+build = "openroad -no_init -no_splash -exit tests/faults/hold_chain.tcl"
+command = "make hold-cells"
+says = "hold cells: FAIL"
+needs = ["build/meshlet_binner/7_final.odb"]
+
+[[fault]]
+name = "moved_lef_pin"
+build = "python3 tests/faults/moved_lef_pin.py"
+command = "make lef-check"
+says = "lef check: FAIL"
+needs = ["build/meshlet_binner/views/meshlet_binner.lef"]
+
+# release 1.2 targets
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9500
+
+[[goal]]
+figure = "power_mw"
+max = 52.5
+
 [[allow]]
 what = "constant_output"
 names = ["survivor_data[29]", "survivor_data[30]", "survivor_data[31]"]
