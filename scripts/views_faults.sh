@@ -71,8 +71,33 @@ open(sys.argv[2], "w").write(text[:start] + block + text[end:])
 EOF
 env CHECK_VIEWS="$faults/late_arc" CHECK_OUT="$faults/late_arc" CHECK_CORNER=slow $openroad scripts/views_model.tcl \
   > "$faults/late_arc_model.log" 2>&1
-expect late_arc "FAIL  compare: slow: record_ready arrival_max differs" \
+expect late_arc "FAIL  compare: slow: record_ready arrival_max pessimistic by" \
   env CHECK_OUT="$faults/late_arc" CHECK_CORNERS=slow python3 scripts/views_compare.py
+
+# record_data[5] needing 5 ps less setup in the slow model than flat timing gives it
+copy short_setup meshlet_binner_slow.lib
+"$python" - "$views/meshlet_binner_slow.lib" "$faults/short_setup/meshlet_binner_slow.lib" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = text.index('pin("record_data[5]")')
+end = text.index("pin(", start + 1)
+block = text[start:end]
+setup = block.index("timing_type : setup_rising;")
+
+
+def shorter(match):
+    return match.group(1) + "%.5f" % (float(match.group(2)) - 5.0) + match.group(3)
+
+
+block = block[:setup] + re.sub(r'(values\(")([-0-9.]+)("\);)', shorter, block[setup:])
+open(sys.argv[2], "w").write(text[:start] + block + text[end:])
+EOF
+env CHECK_VIEWS="$faults/short_setup" CHECK_OUT="$faults/short_setup" CHECK_CORNER=slow $openroad scripts/views_model.tcl \
+  > "$faults/short_setup_model.log" 2>&1
+expect short_setup "FAIL  compare: slow: record_data[5] setup optimistic by" \
+  env CHECK_OUT="$faults/short_setup" CHECK_CORNERS=slow python3 scripts/views_compare.py
 
 # the vertex memory moved 1 um east in the GDS
 copy moved_macro meshlet_binner.gds

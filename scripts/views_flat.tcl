@@ -69,8 +69,6 @@ set slews [lsort -real $slews]
 puts $file [format "input_slew %.1f %.1f %.1f" [lindex $slews 0] [lindex $slews [expr {[llength $slews] / 2}]] [lindex $slews end]]
 
 write_ports $file derated
-unset_timing_derate
-write_ports $file plain
 
 # supply straps on M8 and M9, macros and outline for the layout views
 set block [ord::get_db_block]

@@ -193,26 +193,39 @@ close $file
 read_verilog $wrapper
 link_design wrapper
 
-# Clock, drivers, loads, derates and port budgets of the functional constraints. The
-# clock is propagated, since with an ideal clock OpenSTA takes the model's own insertion
-# delay (min_clock_tree_path, max_clock_tree_path) out of every arc.
+# Clock, drivers, loads, derates and port budgets of the functional constraints, with
+# scan_en on its ten cycles as in flat timing. The clock is propagated, since with an
+# ideal clock OpenSTA takes the model's own insertion delay (min_clock_tree_path,
+# max_clock_tree_path) out of every arc.
 set transition [clock_transition $views/${design}_$corner.lib]
 set source [open constraints/func.sdc]
+set derates {}
 foreach line [split [read $source] \n] {
   set line [environment [string trim $line] $transition]
-  if {[regexp {^(create_clock|set_clock_uncertainty|set_driving_cell|set_load) } $line]
+  if {[regexp {^(create_clock|set_clock_uncertainty|set_driving_cell|set_load|set_multicycle_path) } $line]
       || [regexp {^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$} $line]} {
     eval $line
   }
+  if {[regexp {^set_timing_derate -(early|late) ([0-9.]+) -cell_delay$} $line -> side factor]} {
+    dict set derates $side $factor
+  }
 }
 close $source
+if {[dict size $derates] != 2} {
+  error "views check: constraints/func.sdc gives no early and late cell derate"
+}
 set_propagated_clock [get_clocks clk]
 apply_budgets $early $late
 
+# The derates that a top applies to the instance: the block's cell derates, which
+# scale its delay arcs, and no -cell_check derate, since its setup and hold arcs
+# carry the block's derates already. The top's global derates above give the same.
+dict for {side factor} $derates {
+  set_timing_derate -$side $factor -cell_delay [get_cells block]
+}
+
 set file [open $out/model_$corner.txt w]
 write_ports $file derated
-unset_timing_derate
-write_ports $file plain
 close $file
 
 if {$failures} {

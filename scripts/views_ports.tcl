@@ -25,19 +25,14 @@ proc apply_budgets {early late} {
   }
 }
 
-# Worst slack through each port and the outputs' arrivals, in ps. A port without a path
-# keeps a stale slack once the derates are unset, so the first call's unbounded ports
-# are written as unbounded again.
-set unbounded {}
+# Worst slack through each port and the outputs' arrivals, in ps
 proc write_ports {file tag} {
-  global unbounded
   foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in {clk VDD VSS}} continue
     set setup [get_property $port slack_max]
     set hold [get_property $port slack_min]
-    if {[dict exists $unbounded $name] || (abs($setup) > 1e20 && abs($hold) > 1e20)} {
-      dict set unbounded $name 1
+    if {abs($setup) > 1e20 && abs($hold) > 1e20} {
       puts $file [format "slack_%s %s %s inf inf" $tag $name [get_property $port direction]]
       continue
     }
@@ -51,13 +46,13 @@ proc write_ports {file tag} {
   }
 }
 
-# The models name the transitions that they were written with, and both views of the
-# check give clk its transition. The other inputs keep their driving cell.
+# The models name the clock transition that they were written with, and both views of
+# the check give clk that transition. The other inputs keep their driving cell.
 proc clock_transition {model} {
   set file [open $model]
   set text [read $file]
   close $file
-  if {![regexp {input transition [0-9.]+ ps, ([0-9.]+) ps at clk} $text -> transition]} {
+  if {![regexp {([0-9.]+) ps at clk} $text -> transition]} {
     error "views check: $model names no clock transition"
   }
   return $transition
