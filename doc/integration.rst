@@ -61,31 +61,41 @@ back in the tool that takes it at the top.
        block, so these files serve flat timing of the block's netlist.
 
 Each timing model is written in a session of its own, so that the fast model
-does not take the slow clock-to-output delays, and without a driving cell on
-any port, because the writer counts the clock port's driver into every arc.
-The inputs get a fixed transition instead: 30 ps at ``clk``, and at the data
-inputs the median transition that the specification's driver gives at their
-pins (14 ps at SS, 7 ps at FF in run 23), since the setup and hold arcs are
-single values. The Liberty header names both. The clock-to-output tables are
-set to the block's own arrival from its registers at the specified 4 fF
-load, and output pins carry no capacitance of their own, because on run
+does not take the slow clock-to-output delays. ``clk`` has no driving cell
+there, because the writer counts the clock port's driver into every arc, and
+gets a 30 ps transition instead. The clock-to-output tables are set to the
+block's own arrival from its registers at the specified 4 fF load, without
+derates, and output pins carry no capacitance of their own, because on run
 13's layout the writer's arcs came out up to 12 ps high and its output pins
 carried the block's wire to the pin a second time (up to 58 ps on
-``scan_out`` at SS). The models carry the block's clock insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``, so a top with propagated clocks
+``scan_out`` at SS). The writer takes no derate into the setup and hold
+arcs, so these are measured in the same session with the constraints'
+derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs) and
+the specified ``BUFx4_ASAP7_75t_L`` at each data input, less the delay that
+the timer gives that driver into the pin's capacitance, which is that of the
+whole port net. They are single values, so they hold for that driver. The
+Liberty header names the clock transition and the driver. The models carry
+the block's clock insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``, so a top with propagated clocks
 times the ports from the clock at the block's pin. With ideal clocks,
-OpenSTA takes that insertion out of every arc. The models carry no on-chip
-variation (section `Model accuracy`_). The outputs ``survivor_data[31:29]``,
-zero by the packet format, are driven by tie cells and have no
-clock-to-output arc; the views stage lists them, and ``make views-check``
-fails if either view gives them an arc.
+OpenSTA takes that insertion out of every arc. The outputs
+``survivor_data[31:29]``, zero by the packet format, are driven by tie cells
+and have no clock-to-output arc; the views stage lists them, and ``make
+views-check`` fails if either view gives them an arc.
 
-A top reads the models of one corner as
+A top applies 5% of on-chip variation to the instance as cell derates,
+which scale the clock-to-output arcs, and no ``-cell_check`` derate, since
+the setup and hold arcs carry the block's derates already. A global
+``set_timing_derate -cell_delay`` of the same values does the same. It needs
+no extra clock uncertainty on the instance (section `Model accuracy`_). A top
+reads the models of one corner as
 
 .. code-block:: tcl
 
    read_liberty -corner slow -max meshlet_binner_slow.lib
    read_liberty -corner slow -min meshlet_binner_slow_early.lib
+   set_timing_derate -early 0.95 -cell_delay [get_cells u_meshlet_binner]
+   set_timing_derate -late 1.05 -cell_delay [get_cells u_meshlet_binner]
 
 Ports
 =====
@@ -490,67 +500,46 @@ Model accuracy
 ==============
 
 ``make views-check`` times a wrapper with one instance of the block on the
-models at SS and FF, with the specification's port budgets, and compares
-every port with flat timing of the routed database at the same corner, one
-corner a session. It fails when a port's setup or hold slack or its
-clock-to-output arrival differs by more than 5 ps without derates. In run 23
-every port was within 2.1 ps at both corners.
-
-A top that applies its 5% on-chip variation to the instance scales the
-clock-to-output arcs and the clock tree path, but not the setup and hold
-arcs, which lump the block's data path and its clock path into one number.
-With the constraints' derates on both sides, the outputs still agree within
-0.1 ps, and the inputs come out optimistic. The table gives the difference
-in slack, the model less flat timing, over each group's ports (run 23):
+models at SS and FF, with the specification's port budgets and the derates
+above on the instance, and compares every port with flat timing of the
+routed database under the constraints' own derates, one corner a session. A
+port's gain is the slack that the models give it above flat timing: setup
+and hold at the inputs, and at the outputs the setup and hold slack that
+follows from the clock-to-output arrival. The check fails when a port is
+more than 1 ps optimistic (gain above +1 ps) or more than 10 ps pessimistic
+(gain below -10 ps). The table gives the lowest and highest gain on the
+release 1.0 layout of run 29, with the views of that run and with views
+rewritten from the same layout by the release 1.2 views stage:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Inputs
-     - SS setup (ps)
-     - SS hold (ps)
-     - FF setup (ps)
-     - FF hold (ps)
-   * - ``record_valid``, ``record_data``
-     - 18.6 to 26.5
-     - 18.9 to 26.2
-     - 10.5 to 14.1
-     - 11.3 to 14.3
-   * - ``survivor_ready``
-     - 25.2
-     - 18.1
-     - 13.8
-     - 11.3
-   * - ``payload_valid``, ``payload_data``
-     - 18.6 to 23.9
-     - 12.1 to 23.1
-     - 6.5 to 12.9
-     - 11.0 to 12.8
-   * - ``replay_ready``
-     - 15.2
-     - 19.2
-     - 7.1
-     - 13.4
-   * - ``rst_n``
-     - 24.8
-     - 24.1
-     - 13.4
-     - 13.4
-   * - ``scan_in``
-     - 18.1 to 22.0
-     - 19.2 to 23.7
-     - 10.2 to 13.0
-     - 11.0 to 13.7
+   * - Gain (ps)
+     - SS, inputs
+     - SS, outputs
+     - FF, inputs
+     - FF, outputs
+   * - Release 1.0 views of run 29
+     - +12.1 to +26.5
+     - -0.1 to +0.1
+     - +6.5 to +14.3
+     - -0.1 to +0.1
+   * - Rewritten by the release 1.2 views stage
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+     - -0.1 to +0.1
 
-A top that times the block from the models must therefore add margin on the
-checks at the block's inputs, for instance as clock uncertainty on the
-instance's ``clk`` pin, which reaches only those checks. The margin must
-cover the largest difference in the table, rounded up to the next
-picosecond, which gives 27 ps of setup and hold at SS and 15 ps of each at
-FF. Alternatively it times the block flat with the netlist and
-SPEF. The table is in ``build/meshlet_binner/views_check/compare.txt`` after
-``make views-check``.
+``scan_en``, which the check times with its ten cycles on both sides, is
+left out of the inputs column. The older views read its setup 114.9 ps
+optimistic at SS and 80.1 ps at FF, and the rewritten ones within 0.1 ps.
+The setup and hold arcs of the release 1.0 and 1.1 views carry no derate, so
+a top had to add the largest input gain as clock uncertainty on the
+instance's ``clk`` pin (27 ps at SS and 15 ps at FF). A top that kept that
+margin with the rewritten models counts it twice. The table is in
+``build/meshlet_binner/views_check/compare.txt`` after ``make views-check``,
+with the ports of the largest gains.
 
 Estimates
 =========
