@@ -305,6 +305,80 @@ Design review
        checks that each pair lands the intended number of edges apart.
        Other runs check flags at the end only, as in release 1.0.
      - ``+test=clear``
+   * - F1
+     - Global route read long wires at about 1.8 times their extracted
+       capacitance, and run 13 gained about 20 ps of setup from global
+       route to sign-off. With the estimate calibrated, sign-off reads about
+       what global route did, while global route repairs setup to 0 ps, the
+       ECO stage repairs a miss to +5 ps and hold repair keeps no setup
+       margin, so setup ends between 0 and +9 ps against the +10 ps target.
+       One ratio for every wire would also read the lane's short nets about
+       23% light (run 10: 6.50 fF estimated, 4.68 fF extracted).
+     - high
+     - The global-route wire resistance and capacitance are set by layer,
+       fitted by ``scripts/rc_calibrate.py`` to the extraction of the
+       release 1.0 layout (run 29) and written to
+       ``flow/meshlet_binner/layer_rc.tcl``. Its ratios to extraction are
+       reported by net length, short nets included.
+       Setup is repaired at global route and in the ECO stage with explicit
+       margins, derived so that sign-off reads at least +10 ps, and hold
+       repair keeps them. Hold is repaired finally on the extracted layout
+       in the ECO stage.
+     - ``make hold-table`` (global route against the extracted layout, by
+       class), goal ``setup_slack_ns`` of the sign-off configuration,
+       release 1.2 layout run, pending
+   * - F2
+     - The release 1.1 LEF check compared two LEFs built in the same run.
+       Without the ECO flow a clean build of main has no release 1.0 LEF,
+       and building 46f41b6 beside release 1.2 would take the run past six
+       hours. The obstructions follow the placement, so a byte comparison
+       would fail on any new layout.
+     - medium
+     - Release 1.0's outline and its 571 pins with their 618 shapes are
+       written once from run 29's LEF into a committed table by
+       ``scripts/lef_table.py --write``, and the build's LEF is compared
+       with that table. Obstructions are left out of the comparison.
+     - ``make lef-check`` against the committed table (the release 1.0 and
+       1.1 LEFs of run 29 pass, the planted ``moved_lef_pin`` fails)
+   * - F3
+     - The shift constraints hold ``scan_en`` at 1, and with their test
+       enable held high the clock gates pass no clock edge in the timer. A
+       shift-mode report finds no arrival behind any of the 127 gates, so
+       it either fails or judges the ungated flops alone.
+     - medium
+     - Skew and insertion delay are judged in func mode at SS and FF.
+       Shift mode shares the tree and is not judged on its own.
+     - ``make clock-tree``, which times func mode only
+   * - F4
+     - The chip's tree is balanced one insertion delay ahead of the block
+       (281.5 ps at SS, 167.8 ps at FF), and the port budgets count from
+       the mean arrival. Bringing 67 ps of skew to 35 ps by delaying the
+       ungated majority moves the mean about 25 ps later, so outputs
+       arrive about 25 ps late against their budgets at a top whose tree is
+       unchanged, and the added buffers cost clock power that the power
+       target needs.
+     - high
+     - The late gated branches are brought earlier instead of delaying the
+       rest, and a target holds the mean insertion delay within 10 ps of
+       release 1.0's at SS and FF.
+     - ``make clock-tree`` insertion band (281.5 ps at SS and 167.8 ps at
+       FF, each within 10 ps)
+   * - F5
+     - The setup and hold arcs are single values that a top's instance
+       derate does not scale, so the record inputs read 18.6 to 26.5 ps
+       optimistic at SS. Arcs grown to be safe under derates are up to
+       26.5 ps pessimistic without derates and fail the views check's 5 ps
+       bound, and a top that keeps release 1.1's instance uncertainty
+       counts the margin twice.
+     - medium
+     - The views check compares the models with flat timing with derates on
+       both sides, one-sided, and fails on a port more than 1 ps optimistic
+       or more than 10 ps pessimistic at SS or FF, in place of the
+       two-sided 5 ps comparison without derates. The Meshlet binner
+       integration reference, section Views, states the derates and no
+       longer asks for the instance uncertainty.
+     - ``make views-check``, planted fault ``short_setup`` of ``make
+       views-check-faults``
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
@@ -313,6 +387,9 @@ Rows A1 to A4 record later changes to the architecture and the cases that
 led to them. Rows E1 to E5 come from the review of the release 1.1 change
 plan and rows C1 to C5 from a second review of the specification's change
 and the ECO plan, which worked cases of order, reset, replay, scan and the
-new path across the die by hand; its other cases showed no fault. Names of the form ``+test=NAME`` are testbench runs, where
+new path across the die by hand; its other cases showed no fault. Rows F1 to
+F5 come from the review of the release 1.2 change plan, which worked cases
+through the plan, the requirements and the records of the released block by
+reading. Names of the form ``+test=NAME`` are testbench runs, where
 ``+stream`` lists the resets of a reset run, and names beginning with
 ``test_`` are tests of the reference model.
