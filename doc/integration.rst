@@ -559,10 +559,10 @@ Release 1.1 adds one record packet, type 0x07, which clears the error flags
 in band (Meshlet binner interface specification, section Clearing the
 flags). Nothing else changes at the ports: the same ports, pins, pin order,
 outline, clock tree and scan chains, so integration keeps the release 1.0
-LEF, and ``make eco1-lef-check`` compares the two files byte for byte. A
-release 1.0 driver that never sends type 0x07 sees no difference, except
-that a packet of that type no longer sets flag 0 and instead clears the
-flags that its bits 3 to 0 select.
+LEF. At be7f44d, ``make eco1-lef-check`` compared the two files byte for
+byte. A release 1.0 driver that never sends type 0x07 sees no difference,
+except that a packet of that type no longer sets flag 0 and instead clears
+the flags that its bits 3 to 0 select.
 
 The change is an ECO on the release 1.0 final database. The cone stage
 replaced the next-state logic of the four flag registers with 422 cells from
@@ -582,10 +582,11 @@ twins, one of them a hold delay cell replaced by a BUFx4, and routed 11 nets
 again.
 
 The timing models differ from release 1.0's where the copied logic loads a
-register that drives a port, and at two payload inputs. ``scripts/eco1_lib_diff.py``
-compares every arc of the two releases' views (run 27 against run 23). At
-SS, the clock-to-output arcs of ``error_flags[3]`` and ``error_flags[2]``
-are up to 71.7 and 70.3 ps slower, because the flag registers now also feed
+register that drives a port, and at two payload inputs. At be7f44d,
+``scripts/eco1_lib_diff.py`` compared every arc of the two releases' views
+(run 27 against run 23). At SS, the clock-to-output arcs of
+``error_flags[3]`` and ``error_flags[2]`` are up to 71.7 and 70.3 ps
+slower, because the flag registers now also feed
 their copied next-state logic, and ``scan_out[20]`` up to 61.4 ps slower,
 because its chain ends at ``payload_desc_slot[4]``, which the refused-header
 logic now reads too (run 24: 61.6, 59.1 and 63.7 ps). ``error_flags[1]`` is
@@ -606,10 +607,11 @@ at FF, and the clock tree path by at most 1.9 ps. Sign-off of runs 27 and 29 met
 every port budget in both modes, with the worst setup at +5.6 ps at SS
 (``payload_data[126]``) and the worst hold at +10.3 ps at FF.
 
-Run 29 signed release 1.1 off (SIGNOFF PASS, section `Open items`_), and
-its views in ``build/meshlet_binner_eco1/views/`` are the ones for hand-off;
-the model differences above were measured on run 27's views, which come
-from the same final database.
+Run 29 signed release 1.1 off (SIGNOFF PASS, section `Open items`_). Its
+views, which ``make views`` wrote at be7f44d into
+``build/meshlet_binner_eco1/views/``, are the ones for hand-off. The model
+differences above were measured on run 27's views, which come from the same
+final database.
 
 Open items
 ==========
@@ -657,9 +659,10 @@ on routing (257 corner-spacing and 4 end-of-line markers between nets that
 the ECO routed and neighbours held as fixed metal) and DRC (100
 corner-spacing errors in the sampled windows). The router's check does not
 see corner errors against a held net's fixed metal (run 26's probe), so the
-cone stage now lengthens the routed wire at each corner marker after the
+cone stage of be7f44d lengthens the routed wire at each corner marker after the
 route and checks again. Run 29, the release run, ended SIGNOFF PASS for
-``meshlet_binner_eco1`` (29 checks passed; lock, antenna, rebuilt, levels and record not applicable): routing and DRC clean, setup
+``meshlet_binner_eco1``, release 1.1's sign-off configuration at be7f44d
+(29 checks passed; lock, antenna, rebuilt, levels and record not applicable): routing and DRC clean, setup
 +5.6 ps at SS and hold +10.3 ps at FF, frozen ports, pins, outline, clock
 tree and placement, and every goal met (422 cells added, 13 removed, 1,324
 nets routed again); the own checks on its layout passed, and release 1.1's
