@@ -44,10 +44,16 @@ hold-cells:
 lef-check:
 	@python3 scripts/lef_table.py $(CHECK_LEF)
 
-# hold endpoints at global route against the extracted layout, by class
+# Hold endpoints at global route against the extracted layout, by class, and setup at SS.
+# The route view routes the final netlist again and estimates it with HOLD_LAYER_RC
+# over the kit's values; the kit's values alone are $(FLOW_HOME)/platforms/asap7/setRC.tcl.
+HOLD_LAYER_RC ?= flow/meshlet_binner/layer_rc.tcl
+HOLD_ROUTE_STAGE ?= 7_final
 hold-table:
-	for view in route slow fast; do HOLD_VIEW=$$view BUILD_DIR=$(BUILD_DIR) $(OPENROAD) scripts/hold_views.tcl > $(BUILD_DIR)/hold_$$view.log 2>&1 || exit 1; done
-	BUILD_DIR=$(BUILD_DIR) python3 scripts/hold_table.py
+	@mkdir -p $(REPORT_DIR)/hold
+	for view in route slow fast; do HOLD_VIEW=$$view HOLD_LAYER_RC=$(HOLD_LAYER_RC) HOLD_ROUTE_STAGE=$(HOLD_ROUTE_STAGE) HOLD_DIR=$(REPORT_DIR)/hold BUILD_DIR=$(BUILD_DIR) \
+	  $(OPENROAD) scripts/hold_views.tcl > $(REPORT_DIR)/hold_$$view.log 2>&1 || { tail -5 $(REPORT_DIR)/hold_$$view.log; exit 1; }; done
+	BUILD_DIR=$(BUILD_DIR) HOLD_DIR=$(REPORT_DIR)/hold python3 scripts/hold_table.py
 
 # multiplier row bits left unregistered by the masks, proved constant for every input
 row-masks:

@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
-"""Hold endpoints under 30 ps at global route or once extracted, by class.
+"""Hold endpoints under 30 ps at global route or once extracted, by class, and setup at SS.
 
-Reads the views that scripts/hold_views.tcl writes into BUILD_DIR/hold and writes
-hold_table.csv there (every endpoint) and prints a summary by class in reStructuredText.
+Reads the views that scripts/hold_views.tcl writes into HOLD_DIR (BUILD_DIR/hold by default)
+and writes hold_table.csv there (every endpoint) and prints a summary by class in reStructuredText.
 """
 import collections
 import csv
 import json
 import os
+import statistics
 import sys
 
 build = os.environ.get("BUILD_DIR", "build/meshlet_binner")
-folder = os.path.join(build, "hold")
+folder = os.environ.get("HOLD_DIR", os.path.join(build, "hold"))
 limit = 30.0
-reported = 40.0
+reported = 80.0
+setup_endpoints = 1000
 ports = ("record_", "survivor_", "payload_", "replay_", "rst_n", "scan_en")
 
 
@@ -32,7 +34,7 @@ def checks(name):
             "capture": capture[-1]["arrival"] * 1e12,
         }
     if not found:
-        sys.exit(f"hold table: FAIL no hold check in {path}")
+        sys.exit(f"hold table: FAIL no timing check in {path}")
     return found
 
 
@@ -95,12 +97,24 @@ def spread(values):
     return f"{min(values):.1f} to {max(values):.1f}" if values else "none"
 
 
+def quantile(values, share):
+    values = sorted(values)
+    return values[min(len(values) - 1, int(share * len(values)))]
+
+
+def differences(values):
+    if not values:
+        return ["none"] * 3
+    return [f"{statistics.median(values):.1f}", f"{quantile(values, 0.95):.1f}", f"{max(values):.1f}"]
+
+
 print(f"{len(rows)} endpoints under {limit:.0f} ps in a view; mean arrival {means['slow']:.1f} ps at SS, {means['fast']:.1f} ps at FF (extracted)")
 print()
 print(".. list-table::")
 print("   :header-rows: 1")
 print()
-header = ["Class", "Corner", "Endpoints", "Worst at global route", "Worst extracted", "Extracted less global route", "Capture after mean"]
+header = ["Class", "Corner", "Endpoints", "Worst at global route", "Worst extracted",
+          "Global route less extracted, median", "95th percentile", "Largest", "Capture after mean"]
 print("   * - " + "\n     - ".join(header))
 groups = collections.defaultdict(list)
 for row in rows:
@@ -108,9 +122,27 @@ for row in rows:
 for name in ("input port", "scan input", "register", "scan link"):
     for corner in corners:
         group = [row for row in groups.get(name, []) if row[f"{corner}_route"] is not None or row[f"{corner}_extracted"] is not None]
-        differences = [row[f"{corner}_extracted"] - row[f"{corner}_route"] for row in group
-                       if row[f"{corner}_route"] is not None and row[f"{corner}_extracted"] is not None]
+        offsets = [row[f"{corner}_route"] - row[f"{corner}_extracted"] for row in group
+                   if row[f"{corner}_route"] is not None and row[f"{corner}_extracted"] is not None]
         cells = [name, dict(slow="SS", fast="FF")[corner], str(len(group)),
                  worst(row[f"{corner}_route"] for row in group), worst(row[f"{corner}_extracted"] for row in group),
-                 spread(differences), spread(row[f"{corner}_capture_after_mean"] for row in group)]
+                 *differences(offsets), spread(row[f"{corner}_capture_after_mean"] for row in group)]
         print("   * - " + "\n     - ".join(cells))
+
+# setup at SS: the worst endpoint and the worst thousand extracted endpoints
+setup_route = checks("route_slow_setup")
+setup_extracted = checks("slow_setup")
+ranked = sorted(setup_extracted, key=lambda end: setup_extracted[end]["slack"])[:setup_endpoints]
+if len(ranked) < setup_endpoints:
+    sys.exit(f"hold table: FAIL {len(ranked)} setup endpoints in slow_setup.json, {setup_endpoints} needed")
+missing = [end for end in ranked if end not in setup_route]
+if missing:
+    sys.exit(f"hold table: FAIL {len(missing)} of the {setup_endpoints} worst extracted setup endpoints are not in route_slow_setup.json")
+offsets = [setup_route[end]["slack"] - setup_extracted[end]["slack"] for end in ranked]
+worst_route = min(found["slack"] for found in setup_route.values())
+worst_extracted = setup_extracted[ranked[0]]["slack"]
+print()
+print(f"setup at SS: worst {worst_route:.1f} ps at global route, {worst_extracted:.1f} ps extracted "
+      f"(global route less extracted {worst_route - worst_extracted:.1f} ps); over the {setup_endpoints} worst "
+      f"extracted endpoints global route less extracted is {statistics.median(offsets):.1f} ps at the median, "
+      f"{quantile(offsets, 0.05):.1f} to {quantile(offsets, 0.95):.1f} ps (5th to 95th percentile)")
