@@ -52,10 +52,10 @@ place: floorplan
 	$(call stage,4_place,$(BUILD_DIR)/3_pdn.key $(TIMING) flow/scan.tcl flow/4_place.tcl $(BLOCK)/eco.tcl,$(BUILD_DIR)/4_place.odb,$(OPENROAD) flow/4_place.tcl)
 
 cts: place
-	$(call stage,5_cts,$(BUILD_DIR)/4_place.key $(TIMING) flow/scan.tcl flow/5_cts.tcl $(BLOCK)/clock.tcl,$(BUILD_DIR)/5_cts.odb,$(OPENROAD) flow/5_cts.tcl)
+	$(call stage,5_cts,$(BUILD_DIR)/4_place.key $(TIMING) flow/scan.tcl flow/5_cts.tcl $(BLOCK)/clock.tcl $(BLOCK)/clock_balance.tcl,$(BUILD_DIR)/5_cts.odb,$(OPENROAD) flow/5_cts.tcl)
 
 global-route: cts
-	$(call stage,6_global_route,$(BUILD_DIR)/5_cts.key $(TIMING) flow/6_global_route.tcl,$(BUILD_DIR)/6_global_route.odb,$(OPENROAD) flow/6_global_route.tcl)
+	$(call stage,6_global_route,$(BUILD_DIR)/5_cts.key $(TIMING) flow/6_global_route.tcl $(BLOCK)/layer_rc.tcl,$(BUILD_DIR)/6_global_route.odb,$(OPENROAD) flow/6_global_route.tcl)
 
 route: global-route
 	$(call stage,6_route,$(BUILD_DIR)/6_global_route.key $(TIMING) flow/6_route.tcl,$(BUILD_DIR)/6_route.odb,$(OPENROAD) flow/6_route.tcl)

@@ -6,7 +6,7 @@ source flow/common.tcl
 # nets have no wires, to the extraction of their routing.
 set eco_threads 6
 set eco_hold_margin_ps 10
-set eco_setup_margin_ps 5
+set eco_setup_margin_ps 12
 set eco_route_attempts 6
 set_thread_count $eco_threads
 
@@ -80,9 +80,10 @@ set before [timing_figures]
 report_timing
 puts "eco: before $before"
 
-# A routed database that meets setup, hold and slew is passed on as it is, because
-# the route below costs about 45 minutes however few nets it takes.
-if {[dict get $before slow setup] >= 0 && [dict get $before fast setup] >= 0
+# A routed database that meets hold and slew, and setup by the stage's margin, is
+# passed on as it is, because the route below costs about 45 minutes however few
+# nets it takes.
+if {[dict get $before slow setup] >= $eco_setup_margin_ps && [dict get $before fast setup] >= $eco_setup_margin_ps
     && [dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [dict get $before slew] == 0} {
   write_stage 6_eco
   file copy -force $build/6_eco.before.spef $build/6_eco.spef
@@ -124,8 +125,9 @@ if {[dict get $before slew] > 0} {
 # Setup misses that appear only with the routed wires (run 19: three payload beat
 # registers, -2.7 ps at SS) are repaired by sizing and threshold swaps alone, which
 # keep every net's connections, so that only the resized cells' nets are routed
-# again. The repair runs before the hold repair, which then keeps the setup slack.
-if {[dict get $before slow setup] < 0 || [dict get $before fast setup] < 0} {
+# again. The repair runs before the hold repair, which then keeps the setup margin.
+# The margin holds the goal's 10 ps against the wires of the cells that the stage adds.
+if {[dict get $before slow setup] < $eco_setup_margin_ps || [dict get $before fast setup] < $eco_setup_margin_ps} {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
   puts "eco: setup after sizing [format %.1f [sta::worst_slack -max -corner slow]] ps at SS"
@@ -135,7 +137,7 @@ if {[dict get $before slow setup] < 0 || [dict get $before fast setup] < 0} {
 set buffers [get_lib_cells {*/BUF*}]
 set_dont_use $buffers
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 2
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 2
 unset_dont_use $buffers
 set_dont_use $layout_dont_use_cells
 set_dont_use $hold_delay_cells

@@ -9,23 +9,50 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file $build/6_route.congestion.rpt -verbose
 
-# The constraints are read once the routes are known, so that the port budgets count
-# from the mean arrival on these parasitics, as at sign-off on the extracted ones.
+# The layer resistance and capacitance come from the extraction of a routed layout.
+# Reading the constraints sets the kit's values again, so they follow every read.
+# The constraints are read once the routes are estimated, so that the port budgets
+# count from the mean arrival on these parasitics, as at sign-off on the extracted ones.
+source $platform_dir/setRC.tcl
+source flow/meshlet_binner/layer_rc.tcl
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints
+source flow/meshlet_binner/layer_rc.tcl
 estimate_parasitics -global_routing
 
-# repair on global-route parasitics
+# Setup is repaired with the margin that detailed routing and the hold repair of the
+# ECO stage take from it, so that the extracted layout keeps the goal's 10 ps.
+set route_setup_margin_ps 20
+set route_hold_margin_ps 5
 repair_design -slew_margin $slew_margin_pct
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes 10
+repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes 10
 
-# Inputs are repaired against a minimum input delay below the budget's, which gives
-# their paths the larger margin. The budget is restored for the reports.
-set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min [expr {$route_hold_margin_ps - $input_hold_margin_ps}] $inputs
-repair_hold $route_hold_margin_ps
-set_input_delay {*}$outside -min 0 $inputs
+# hold, keeping the setup margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $route_setup_margin_ps -max_buffer_percent 20
+set_dont_use $hold_delay_cells
+
+# Power recovery moves SLVT cells to LVT, which has the same footprint, where every
+# path through them keeps the setup margin and the slower cell's allowance. Setup
+# repair then takes back the few that it needs. The resizer's own recovery took
+# over half an hour here without finishing a pass.
+set recovery_allowance_ps 25
+set swapped 0
+foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+  set slack inf
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  if {$slack < $route_setup_margin_ps + $recovery_allowance_ps} continue
+  replace_cell $cell [lindex [get_lib_cells */[regsub {_SL$} [get_property $cell ref_name] _L]] 0]
+  incr swapped
+}
+puts "recovery: $swapped cells moved from SLVT to LVT"
+repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes 10
 
 detailed_placement
 check_placement -verbose

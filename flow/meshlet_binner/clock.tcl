@@ -77,3 +77,15 @@ foreach pin $sram_clocks {
     [[$pin getInst] getName] [[$leaf_driver getMaster] getName] [$parent getName] [um $best_distance] [$best getName]]
   incr sram_index
 }
+
+# gated branches and memories balanced against the mean
+set clock_balance_passes 4
+set clock_tolerance_ps 6
+set clock_tap_reach_um 20
+set clock_trial_taps 3
+set clock_guard_ps 15
+set clock_straggler_ps 25
+set sram_clock_lead_ps 60
+set sram_tap_reach_um 60
+source flow/meshlet_binner/clock_balance.tcl
+balance_clock_tree

@@ -1,0 +1,453 @@
+# The tree builder taps the clock gates as if every gated branch had the same depth,
+# so small gated groups (descriptor slots, payload beat groups) arrive up to 30 ps
+# after the mean and large ones up to 25 ps before it. After the tree is built, each
+# gate whose registers are off the mean is tried on nearby taps of the ungated tree,
+# upstream of a delay buffer that feeds it, and at a larger drive, and keeps the
+# change that brings its registers nearest the mean. No buffer is added. The SRAM
+# clock buffers get the same treatment with a target ahead of the mean, which gives
+# the memory inputs their hold time without delay cells.
+
+proc clock_pin_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || $value != $value || abs($value) > 1e6} {
+    error "clock balance: no arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc iterm_arrival {iterm} {
+  return [clock_pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_clock_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_sram_* [$inst getName]]}]
+}
+
+proc clock_in {inst} {
+  if {[is_gate $inst] || [is_flop $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc clock_out {inst} {
+  if {[is_gate $inst]} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm Y]
+}
+
+proc loads {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# buffer nets reached from a net through buffers alone
+proc buffer_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [loads $net] {
+      if {[is_clock_buffer [$iterm getInst]]} {
+        lappend pending [[clock_out [$iterm getInst]] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc branch_flops {net} {
+  set flops {}
+  foreach branch [buffer_nets $net] {
+    foreach iterm [loads $branch] {
+      if {[is_flop [$iterm getInst]]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+  }
+  return $flops
+}
+
+proc mean_arrival {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [iterm_arrival [$flop findITerm CLK]]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+proc flop_summary {label} {
+  set values {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst]} {
+      lappend values [iterm_arrival [$inst findITerm CLK]]
+    }
+  }
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "clock balance: %s, %d flops, mean %.1f ps, min %.1f, max %.1f, spread %.1f" $label \
+    [llength $values] $mean [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  return [list $mean [lindex $values 0] [lindex $values end]]
+}
+
+proc distance_um {iterm other} {
+  lassign [centre [$iterm getInst]] x y
+  lassign [centre [$other getInst]] ox oy
+  return [um [expr {abs($x - $ox) + abs($y - $oy)}]]
+}
+
+# Taps of the ungated tree within reach of the pin, nearest arrival first, each as
+# {net predicted-arrival}. The prediction is the arrival at the net's pin nearest
+# the moved pin.
+proc nearby_taps {iterm nets wanted count} {
+  global clock_tap_reach_um
+  set taps {}
+  foreach net $nets {
+    if {$net eq [$iterm getNet]} continue
+    set nearest ""
+    set nearest_distance inf
+    foreach pin [$net getITerms] {
+      set distance [distance_um $iterm $pin]
+      if {$distance < $nearest_distance} {
+        set nearest $pin
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq "" || $nearest_distance > $clock_tap_reach_um} continue
+    if {[$nearest getIoType] eq "OUTPUT"} {
+      set arrival [iterm_arrival [clock_in [$nearest getInst]]]
+    } else {
+      set arrival [iterm_arrival $nearest]
+    }
+    lappend taps [list $net $arrival [expr {abs($arrival - $wanted)}]]
+  }
+  return [lrange [lsort -real -index 2 $taps] 0 [expr {$count - 1}]]
+}
+
+# Only the two nets of a moved pin get new parasitics, which keeps a trial to a
+# fraction of a second.
+proc set_tap {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  foreach changed [list $old $net] {
+    est::estimate_parasitic_net [sta::find_net [$changed getName]]
+  }
+}
+
+proc set_master {inst master} {
+  $inst swapMaster $master
+  foreach iterm [list [clock_in $inst] [clock_out $inst]] {
+    est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+  }
+}
+
+proc direct_flops {net} {
+  set flops {}
+  foreach iterm [loads $net] {
+    if {[is_flop [$iterm getInst]]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  return $flops
+}
+
+proc worst_offset {flops target} {
+  set worst 0.0
+  foreach flop $flops {
+    set offset [expr {abs([iterm_arrival [$flop findITerm CLK]] - $target)}]
+    if {$offset > $worst} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# Each trial is applied, timed and undone, and the best one applied again. A trial
+# counts only if the registers on the nets it loads or unloads stay within the guard
+# band, or no worse than before, since a moved pin slows its new net's other loads.
+proc balance_unit {inst flops target taps {scope_depth direct}} {
+  global clock_trial_taps clock_guard_ps taps_used
+  set db [ord::get_db]
+  set iterm [clock_in $inst]
+  set home [$iterm getNet]
+  set offset [expr {[mean_arrival $flops] - $target}]
+  set wanted [expr {[iterm_arrival $iterm] - $offset}]
+
+  set trials {}
+  set free [lmap net $taps {expr {[dict exists $taps_used $net] ? [continue] : $net}}]
+  foreach tap [nearby_taps $iterm $free $wanted $clock_trial_taps] {
+    lappend trials [list tap [lindex $tap 0]]
+  }
+  set driver [[$home getFirstOutput] getInst]
+  if {$offset > 0 && [string match delaybuf_* [$driver getName]]} {
+    lappend trials [list tap [[clock_in $driver] getNet]]
+  }
+  if {$offset > 0 && [is_gate $inst]} {
+    foreach size {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L} {
+      lappend trials [list master $inst [$db findMaster $size]]
+    }
+  }
+
+  # An early branch is slowed by a smaller buffer below the gate, or a smaller leaf,
+  # which saves clock power as well.
+  set sized $inst
+  if {[is_gate $inst]} {
+    set below [loads [[clock_out $inst] getNet]]
+    set sized [expr {[llength $below] == 1 && [is_clock_buffer [[lindex $below 0] getInst]] ? [[lindex $below 0] getInst] : ""}]
+  }
+  if {$sized ne "" && [is_clock_buffer $sized]} {
+    set sizes [expr {$offset < 0 ? {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} : {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}}]
+    foreach size $sizes {
+      if {$size ne [[$sized getMaster] getName]} {
+        lappend trials [list master $sized [$db findMaster $size]]
+      }
+    }
+  }
+
+  set best_error [expr {abs($offset)}]
+  set best ""
+  foreach trial $trials {
+    lassign $trial kind value sized_master
+    if {$kind eq "master"} {
+      set sized $value
+      set value $sized_master
+      set before_master [$sized getMaster]
+    }
+    set scope [concat $flops [${scope_depth}_flops $home]]
+    if {$kind eq "tap"} {
+      set scope [concat $scope [${scope_depth}_flops $value]]
+    }
+    set bound [expr {max($clock_guard_ps, [worst_offset $scope $target])}]
+    if {$kind eq "tap"} {
+      set_tap $iterm $value
+    } else {
+      set_master $sized $value
+    }
+    if {[catch {
+      set error [expr {abs([mean_arrival $flops] - $target)}]
+      set worst [worst_offset $scope $target]
+    }]} {
+      set error inf
+      set worst inf
+    }
+    if {$error < $best_error - 1.0 && $worst <= $bound} {
+      set best_error $error
+      set best $trial
+    }
+    if {$kind eq "tap"} {
+      set_tap $iterm $home
+    } else {
+      set_master $sized $before_master
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best kind value sized_master
+  if {$kind eq "tap"} {
+    set_tap $iterm $value
+    dict set taps_used $value 1
+    set change "to [$value getName]"
+  } else {
+    set_master $value $sized_master
+    set change "[$value getName] to [$sized_master getName]"
+  }
+  puts [format "clock balance: %s %+.1f ps, %s, now %+.1f" [$inst getName] $offset $change [expr {[mean_arrival $flops] - $target}]]
+  return 1
+}
+
+# Tree buffers that the moves left without loads are removed.
+proc remove_idle_clock_buffers {} {
+  set count 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![is_clock_buffer $inst]} continue
+      set net [[clock_out $inst] getNet]
+      if {$net eq "NULL" || [$net getBTermCount] || [llength [loads $net]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    incr count $removed
+  }
+  puts "clock balance: $count idle tree buffers removed"
+}
+
+proc balance_clock_tree {} {
+  global clock_balance_passes clock_tolerance_ps sram_clock_lead_ps clock_straggler_ps
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  set target [lindex [flop_summary "tree as built"] 0]
+
+  for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+    set ungated [buffer_nets $root]
+    set ::taps_used {}
+
+    # gates and ungated leaf buffers, worst first
+    set units {}
+    foreach net $ungated {
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_gate $inst]} {
+          set flops [branch_flops [[clock_out $inst] getNet]]
+        } elseif {[is_clock_buffer $inst] && ![llength [lsearch -all -inline -not [lmap sink [loads [[clock_out $inst] getNet]] {is_flop [$sink getInst]}] 1]]} {
+          set flops [lmap sink [loads [[clock_out $inst] getNet]] {$sink getInst}]
+        } else {
+          continue
+        }
+        if {![llength $flops]} continue
+        set offset [expr {[mean_arrival $flops] - $target}]
+        if {abs($offset) > $clock_tolerance_ps} {
+          lappend units [list [expr {abs($offset)}] $inst $flops]
+        }
+      }
+    }
+    set changed 0
+    set outputs [lmap unit $units {[clock_out [lindex $unit 1]] getNet}]
+    set taps [lmap net $ungated {expr {$net in $outputs ? [continue] : $net}}]
+    foreach unit [lsort -real -decreasing -index 0 $units] {
+      lassign $unit size inst flops
+      if {abs([mean_arrival $flops] - $target) > $clock_tolerance_ps} {
+        incr changed [balance_unit $inst $flops $target $taps]
+      }
+    }
+
+    # leaf buffers inside each gated branch, on taps of their own branch below the
+    # gate, whose weak output is left alone
+    foreach gate [$block getInsts] {
+      if {![is_gate $gate]} continue
+      set gated [[clock_out $gate] getNet]
+      set branch [lrange [buffer_nets $gated] 1 end]
+      set units {}
+      foreach net [concat [list $gated] $branch] {
+        foreach iterm [loads $net] {
+          set inst [$iterm getInst]
+          if {![is_clock_buffer $inst]} continue
+          set flops [lmap sink [loads [[clock_out $inst] getNet]] {$sink getInst}]
+          if {![llength $flops] || [llength [lsearch -all -inline -not [lmap flop $flops {is_flop $flop}] 1]]} continue
+          set offset [expr {[mean_arrival $flops] - $target}]
+          if {abs($offset) > $clock_tolerance_ps} {
+            lappend units [list [expr {abs($offset)}] $inst $flops]
+          }
+        }
+      }
+      set leaves [lmap unit $units {[clock_out [lindex $unit 1]] getNet}]
+      set taps [lmap net $branch {expr {$net in $leaves ? [continue] : $net}}]
+      foreach unit [lsort -real -decreasing -index 0 $units] {
+        lassign $unit size inst flops
+        incr changed [balance_unit $inst $flops $target $taps branch]
+      }
+    }
+
+    # single registers far off the mean, on taps of their own branch
+    set gated_branches {}
+    foreach gate [$block getInsts] {
+      if {[is_gate $gate]} {
+        set nets [buffer_nets [[clock_out $gate] getNet]]
+        foreach net $nets {
+          dict set gated_branches $net [lrange $nets 1 end]
+        }
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![is_flop $inst]} continue
+      set offset [expr {[iterm_arrival [$inst findITerm CLK]] - $target}]
+      if {abs($offset) <= $clock_straggler_ps} continue
+      set net [[$inst findITerm CLK] getNet]
+      if {[dict exists $gated_branches $net]} {
+        set taps [dict get $gated_branches $net]
+      } else {
+        set taps $ungated
+      }
+      incr changed [balance_unit $inst [list $inst] $target $taps]
+    }
+
+    estimate_parasitics -placement
+    flop_summary "pass $pass, $changed changes"
+    if {!$changed} break
+  }
+  # Memories last, so that no later move loads their taps.
+  set ungated [buffer_nets $root]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set ::taps_used {}
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_sram_* [$inst getName]]} continue
+      set memory [[lindex [loads [[clock_out $inst] getNet]] 0] getInst]
+      set offset [expr {[iterm_arrival [$memory findITerm clk]] - ($target - $sram_clock_lead_ps)}]
+      if {abs($offset) > $clock_tolerance_ps} {
+        incr changed [balance_memory $inst $memory [expr {$target - $sram_clock_lead_ps}] $ungated]
+      }
+    }
+    if {!$changed} break
+  }
+  remove_idle_clock_buffers
+  estimate_parasitics -placement
+  flop_summary "balanced"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts [format "clock balance: %s clock %+.1f ps from the mean" [$inst getName] [expr {[iterm_arrival [$inst findITerm clk]] - $target}]]
+    }
+  }
+}
+
+# A memory's clock buffer stands at its pin on the macro's edge, far from most taps,
+# so its input may reach further than a register's.
+proc balance_memory {buffer memory wanted_at_memory taps} {
+  global clock_trial_taps clock_guard_ps clock_tap_reach_um sram_tap_reach_um
+  set register_reach $clock_tap_reach_um
+  set clock_tap_reach_um $sram_tap_reach_um
+  set iterm [clock_in $buffer]
+  set home [$iterm getNet]
+  set pin [$memory findITerm clk]
+  set offset [expr {[iterm_arrival $pin] - $wanted_at_memory}]
+  set target [expr {$wanted_at_memory + $::sram_clock_lead_ps}]
+  set best_error [expr {abs($offset)}]
+  set best ""
+  set free [lmap net $taps {expr {[dict exists $::taps_used $net] ? [continue] : $net}}]
+  foreach tap [nearby_taps $iterm $free [expr {[iterm_arrival $iterm] - $offset}] $clock_trial_taps] {
+    set net [lindex $tap 0]
+    set scope [concat [direct_flops $home] [direct_flops $net]]
+    set bound [expr {max($clock_guard_ps, [worst_offset $scope $target])}]
+    set_tap $iterm $net
+    if {[catch {
+      set error [expr {abs([iterm_arrival $pin] - $wanted_at_memory)}]
+      set worst [worst_offset $scope $target]
+    }]} {
+      set error inf
+      set worst inf
+    }
+    if {$error < $best_error - 1.0 && $worst <= $bound} {
+      set best_error $error
+      set best $net
+    }
+    set_tap $iterm $home
+  }
+  set clock_tap_reach_um $register_reach
+  if {$best eq ""} {
+    return 0
+  }
+  set_tap $iterm $best
+  dict set ::taps_used $best 1
+  puts [format "clock balance: %s %+.1f ps, to %s, now %+.1f" [$memory getName] $offset [$best getName] [expr {[iterm_arrival $pin] - $wanted_at_memory}]]
+  return 1
+}
