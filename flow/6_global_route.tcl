@@ -34,11 +34,12 @@ repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $route_setu
 set_dont_use $hold_delay_cells
 
 # Power recovery moves SLVT cells to LVT, which has the same footprint, where every
-# path through them keeps the setup margin and the slower cell's allowance. Setup
-# repair then takes back the few that it needs. The resizer's own recovery took
-# over half an hour here without finishing a pass.
-set recovery_allowance_ps 25
-set swapped 0
+# path through them keeps the setup margin and an allowance for the slower cells of
+# the path. The slacks are read once before any move, and setup repair then takes
+# back the few moves that a path needs. The resizer's own recovery took over half
+# an hour here without finishing a pass.
+set recovery_allowance_ps 50
+set recovered {}
 foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
   set slack inf
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -47,11 +48,15 @@ foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
       set slack $pin_slack
     }
   }
-  if {$slack < $route_setup_margin_ps + $recovery_allowance_ps} continue
-  replace_cell $cell [lindex [get_lib_cells */[regsub {_SL$} [get_property $cell ref_name] _L]] 0]
-  incr swapped
+  if {$slack >= $route_setup_margin_ps + $recovery_allowance_ps} {
+    lappend recovered $cell
+  }
 }
-puts "recovery: $swapped cells moved from SLVT to LVT"
+foreach cell $recovered {
+  replace_cell $cell [lindex [get_lib_cells */[regsub {_SL$} [get_property $cell ref_name] _L]] 0]
+}
+puts "recovery: [llength $recovered] cells moved from SLVT to LVT"
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes 10
 
 detailed_placement
