@@ -40,7 +40,10 @@ route row is the cone stage's last route, and both signoff rows ended
 ``SIGNOFF PASS``; the release 1.1 signoff DRC figure counts sign-off's
 routing markers.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
-include the 4,716 um2 of the ten macros.
+include the 4,716 um2 of the ten macros. Run 30 is the first development
+build of release 1.2,
+up to global route; its clock-tree row has no hold repair, which that stage
+no longer makes.
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
@@ -106,4 +109,6 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 29     4         ECO route                                               0                       Release run 1.1
 29     4         ECO          +5.8        0.0       +10.3                0     14,481 (56%)      Release run 1.1
 29     4         signoff      +5.6        0.0       +10.3     0          0     14,481 (56%)      Release run 1.1
+30     4         CTS          +0.8        0.0       -43.5     0                14,250 (55%)      Clock tree 1.2
+30     4         GR           +21.2       0.0       +5.0      0                14,328 (55%)      Clock tree 1.2
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
