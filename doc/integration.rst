@@ -43,7 +43,10 @@ back in the tool that takes it at the top.
      - Abstract: size, signal pins, supply pins on the M9 straps, and
        obstructions on M1 to M9 over the whole block except a band of
        0.256 um along its south edge (run 23), which a routing halo at the
-       top should cover.
+       top should cover. From release 1.2 on, the outline and every pin
+       shape are held to release 1.0's by ``make lef-check``, against a
+       table written once from release 1.0's LEF. The obstructions follow
+       each layout and may differ between releases.
    * - ``meshlet_binner_slow.lib``, ``meshlet_binner_fast.lib``
      - Timing models at SS (0.63 V, 100 C) and FF, for setup (read with
        ``read_liberty -max``).
