@@ -411,7 +411,8 @@ proc balance_clock_tree {} {
 }
 
 # A memory's clock buffer stands at its pin on the macro's edge, far from most taps,
-# so its input may reach further than a register's.
+# so its input may reach further than a register's. Its trials guard every register
+# below the nets they load, since a far tap is often high in the tree.
 proc balance_memory {buffer memory wanted_at_memory taps} {
   global clock_trial_taps clock_guard_ps clock_tap_reach_um sram_tap_reach_um
   set register_reach $clock_tap_reach_um
@@ -426,7 +427,7 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
   set free [lmap net $taps {expr {[dict exists $::taps_used $net] ? [continue] : $net}}]
   foreach tap [nearby_taps $iterm $free [expr {[iterm_arrival $iterm] - $offset}] $clock_trial_taps] {
     set net [lindex $tap 0]
-    set scope [concat [direct_flops $home] [direct_flops $net]]
+    set scope [concat [branch_flops $home] [branch_flops $net]]
     set bound [expr {max($clock_guard_ps, [worst_offset $scope $target])}]
     set_tap $iterm $net
     if {[catch {
