@@ -59,7 +59,15 @@ slowing a neighbour beyond the guard band. The goal of 35 ps at SS on the
 final layout is not met by this tree; the final layout has not been built.
 Four SRAMs (triangle banks 2, 3, 6 and 7) stayed 20 to 29 ps late, because
 their clock buffers stand on the east edge with no earlier tap within
-20 um; the memories now reach 60 um, which has not run yet.
+20 um. Two probe sessions on the stage's database followed. With a 30 um
+reach, five taps a trial and registers moved from 18 ps off, three more
+passes reached 40.9 ps of late spread, after a first pass that widened it to
+71.8 ps; the memories, on taps up to 60 um away, then raised it to 51.4 ps,
+because their guard watched only the registers on the loaded net itself and
+not those below it. With the guard on every register below the loaded
+nets, the memory step alone brought all ten SRAM clocks to 49 to 71 ps
+ahead of the mean and left the flop spread at 44.0 ps. The stage has not
+run again with these settings.
 
 Global route
 ------------
@@ -97,13 +105,23 @@ moves on the path), estimates again and then repairs setup: 7,073 cells
 moved, 36 endpoints then missed the margin by up to 14.9 ps, and nine
 resized cells (seven of them back to SLVT) brought the worst to +21.2 ps.
 
-Detailed routing of this database was started after the stage and stopped
-before the end of the session, since it takes over two hours here; its
-first iterations are below.
+Detailed routing of this database (``flow/6_route.tcl``, twelve threads)
+was started after the stage and stopped in its second iteration before the
+end of the session, since it takes over two hours here. It kept pace with
+run 29's route of release 1.0:
+
+==============================  ===========  ===========
+Router violations               Run 29       Run 30
+==============================  ===========  ===========
+Iteration 0, 60% done           8,160        8,044
+Iteration 0, end                21,905       22,238
+Iteration 1, 60% done           11,871       12,285
+==============================  ===========  ===========
 
 Not run
 -------
 
-Detailed routing, the ECO stage, the final stage, views and sign-off of
+Detailed routing to its end, the ECO stage, the final stage, views and
+sign-off of
 release 1.2; the clock tree, hold cell, views and LEF checks on a release
 1.2 layout.

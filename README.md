@@ -133,11 +133,11 @@ slew check covers the clock tree.
   tree 1.2), so none of its targets has a final result. The clock-tree
   stage's balancing takes the spread of flop clock arrivals at SS from
   73.7 to 44.8 ps on the placement estimate, which is above the 35 ps goal;
-  about 100 registers stay 20 to 30 ps early with no tap within reach. Four
-  SRAM clocks stayed 20 to 29 ps late there, before the memories' taps were
-  given a longer reach. At global route the layout has 731 hold delay
+  about 100 registers stay 20 to 30 ps early with no tap within reach. At
+  global route the layout has 731 hold delay
   cells, 9,486 um2 of cells and +21.2 ps of setup at SS on the calibrated
-  estimate. Detailed routing, the ECO stage, views and sign-off have not run.
+  estimate. Detailed routing was stopped in its second iteration (router counts like
+  run 29's); the ECO stage, views and sign-off have not run.
 - The global-route estimate still reads nets under 10 um about 14% heavy and
   the clock trunk about 47% heavy against run 29's extraction, which no
   per-layer value removes; the stage's margins carry it.
