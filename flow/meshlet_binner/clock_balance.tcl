@@ -3,9 +3,11 @@
 # after the mean and large ones up to 25 ps before it. After the tree is built, each
 # gate whose registers are off the mean is tried on nearby taps of the ungated tree,
 # upstream of a delay buffer that feeds it, and at a larger drive, and keeps the
-# change that brings its registers nearest the mean. No buffer is added. The SRAM
-# clock buffers get the same treatment with a target ahead of the mean, which gives
-# the memory inputs their hold time without delay cells.
+# change that brings its registers nearest the mean. No buffer is added. Registers
+# still off the mean then move one by one to leaf nets of their own domain, in
+# narrowing bands. The SRAM clock buffers get the same treatment as the gates with a
+# target ahead of the mean, which gives the memory inputs their hold time without
+# delay cells. The ECO stage moves registers once more on the extraction.
 
 proc clock_pin_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -74,6 +76,25 @@ proc branch_flops {net} {
     foreach iterm [loads $branch] {
       if {[is_flop [$iterm getInst]]} {
         lappend flops [$iterm getInst]
+      }
+    }
+  }
+  return $flops
+}
+
+# registers below a net through buffers and clock gates
+proc subtree_flops {net} {
+  set flops {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        lappend flops $inst
+      } elseif {[is_clock_buffer $inst] || [is_gate $inst]} {
+        lappend pending [[clock_out $inst] getNet]
       }
     }
   }
@@ -164,15 +185,24 @@ proc direct_flops {net} {
   return $flops
 }
 
-proc worst_offset {flops target} {
-  set worst 0.0
+# The earliest and latest offsets from the target among the registers. A trial may
+# not take either side beyond the guard band or beyond where it already was, so
+# that a register already early does not license a late one.
+proc offset_range {flops target} {
+  set early 0.0
+  set late 0.0
   foreach flop $flops {
-    set offset [expr {abs([iterm_arrival [$flop findITerm CLK]] - $target)}]
-    if {$offset > $worst} {
-      set worst $offset
-    }
+    set offset [expr {[iterm_arrival [$flop findITerm CLK]] - $target}]
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
   }
-  return $worst
+  return [list $early $late]
+}
+
+proc within_guard {before after guard} {
+  lassign $before early late
+  lassign $after new_early new_late
+  return [expr {$new_late <= max($guard, $late) && $new_early >= min(-$guard, $early)}]
 }
 
 # Each trial is applied, timed and undone, and the best one applied again. A trial
@@ -230,7 +260,7 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
     if {$kind eq "tap"} {
       set scope [concat $scope [${scope_depth}_flops $value]]
     }
-    set bound [expr {max($clock_guard_ps, [worst_offset $scope $target])}]
+    set range [offset_range $scope $target]
     if {$kind eq "tap"} {
       set_tap $iterm $value
     } else {
@@ -238,12 +268,12 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
     }
     if {[catch {
       set error [expr {abs([mean_arrival $flops] - $target)}]
-      set worst [worst_offset $scope $target]
+      set guarded [within_guard $range [offset_range $scope $target] $clock_guard_ps]
     }]} {
       set error inf
-      set worst inf
+      set guarded 0
     }
-    if {$error < $best_error - 1.0 && $worst <= $bound} {
+    if {$error < $best_error - 1.0 && $guarded} {
       set best_error $error
       set best $trial
     }
@@ -258,10 +288,12 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
   }
   lassign $best kind value sized_master
   if {$kind eq "tap"} {
+    lappend ::balance_undo [list tap $iterm $home]
     set_tap $iterm $value
     dict set taps_used $value 1
     set change "to [$value getName]"
   } else {
+    lappend ::balance_undo [list master $value [$value getMaster]]
     set_master $value $sized_master
     set change "[$value getName] to [$sized_master getName]"
   }
@@ -298,7 +330,9 @@ proc balance_clock_tree {} {
   estimate_parasitics -placement
   set target [lindex [flop_summary "tree as built"] 0]
 
+  set best_spread inf
   for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+    set ::balance_undo {}
     set ungated [buffer_nets $root]
     set ::taps_used {}
 
@@ -382,10 +416,27 @@ proc balance_clock_tree {} {
     }
 
     estimate_parasitics -placement
-    flop_summary "pass $pass, $changed changes"
+    lassign [flop_summary "pass $pass, $changed changes"] mean earliest latest
+    # A pass that widens the spread is undone and ends the passes, since its moves
+    # act on each other through the nets they share (run 31: 45.6 ps after the
+    # second pass, 48.2 and 53.5 after the third and fourth).
+    if {$latest - $earliest > $best_spread} {
+      foreach change [lreverse $::balance_undo] {
+        lassign $change kind object before
+        if {$kind eq "tap"} {
+          set_tap $object $before
+        } else {
+          set_master $object $before
+        }
+      }
+      estimate_parasitics -placement
+      flop_summary "pass $pass undone"
+      break
+    }
+    set best_spread [expr {$latest - $earliest}]
     if {!$changed} break
   }
-  # Memories last, so that no later move loads their taps.
+  # Memories after the gates, so that no later gate move loads their taps.
   set ungated [buffer_nets $root]
   for {set pass 1} {$pass <= 2} {incr pass} {
     set ::taps_used {}
@@ -402,6 +453,15 @@ proc balance_clock_tree {} {
   }
   remove_idle_clock_buffers
   estimate_parasitics -placement
+
+  # Registers still off the mean move one by one to leaf nets of their own branch,
+  # in narrowing bands. A leaf net loads registers alone, so these moves load no
+  # memory's tap.
+  foreach band $::clock_flop_bands_ps {
+    balance_flops $target $band
+    estimate_parasitics -placement
+    flop_summary "registers within $band ps"
+  }
   flop_summary "balanced"
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -412,9 +472,10 @@ proc balance_clock_tree {} {
 
 # A memory's clock buffer stands at its pin on the macro's edge, far from most taps,
 # so its input may reach further than a register's. Its trials guard every register
-# below the nets they load, since a far tap is often high in the tree.
+# below the nets they load, through buffers and gates, since a far tap is often high
+# in the tree.
 proc balance_memory {buffer memory wanted_at_memory taps} {
-  global clock_trial_taps clock_guard_ps clock_tap_reach_um sram_tap_reach_um
+  global clock_trial_taps sram_guard_ps clock_tap_reach_um sram_tap_reach_um
   set register_reach $clock_tap_reach_um
   set clock_tap_reach_um $sram_tap_reach_um
   set iterm [clock_in $buffer]
@@ -427,17 +488,17 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
   set free [lmap net $taps {expr {[dict exists $::taps_used $net] ? [continue] : $net}}]
   foreach tap [nearby_taps $iterm $free [expr {[iterm_arrival $iterm] - $offset}] $clock_trial_taps] {
     set net [lindex $tap 0]
-    set scope [concat [branch_flops $home] [branch_flops $net]]
-    set bound [expr {max($clock_guard_ps, [worst_offset $scope $target])}]
+    set scope [concat [subtree_flops $home] [subtree_flops $net]]
+    set range [offset_range $scope $target]
     set_tap $iterm $net
     if {[catch {
       set error [expr {abs([iterm_arrival $pin] - $wanted_at_memory)}]
-      set worst [worst_offset $scope $target]
+      set guarded [within_guard $range [offset_range $scope $target] $sram_guard_ps]
     }]} {
       set error inf
-      set worst inf
+      set guarded 0
     }
-    if {$error < $best_error - 1.0 && $worst <= $bound} {
+    if {$error < $best_error - 1.0 && $guarded} {
       set best_error $error
       set best $net
     }
@@ -451,4 +512,180 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
   dict set ::taps_used $best 1
   puts [format "clock balance: %s %+.1f ps, to %s, now %+.1f" [$memory getName] $offset [$best getName] [expr {[iterm_arrival $pin] - $wanted_at_memory}]]
   return 1
+}
+
+# A leaf net loads registers alone, so that the registers on it are all that a moved
+# pin can slow.
+proc is_leaf_net {net} {
+  if {[$net getBTermCount] || ![llength [loads $net]]} {
+    return 0
+  }
+  foreach pin [loads $net] {
+    if {![is_flop [$pin getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# distance to the register pin of a net nearest to a pin, and that register's arrival
+proc leaf_arrival_near {net iterm} {
+  set nearest ""
+  set nearest_distance inf
+  foreach pin [loads $net] {
+    set distance [distance_um $iterm $pin]
+    if {$distance < $nearest_distance} {
+      set nearest $pin
+      set nearest_distance $distance
+    }
+  }
+  # a net that the moves left without registers is no candidate
+  if {$nearest eq ""} {
+    return [list inf 0.0]
+  }
+  return [list $nearest_distance [iterm_arrival $nearest]]
+}
+
+# Each register outside the band, worst first, is tried on the leaf nets of its own
+# domain (its gate's branch, or the ungated tree) within reach whose nearest register
+# arrives closest to the target. A move counts only if the other registers on both
+# nets stay within the band, or no worse than before.
+proc balance_flops {target band} {
+  global clock_flop_reach_um clock_flop_trials
+  set block [ord::get_db_block]
+  set domains [leaf_domains]
+  set ungated [dict get $domains ungated]
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    set offset [expr {[iterm_arrival [$inst findITerm CLK]] - $target}]
+    if {abs($offset) > $band} {
+      lappend outside [list [expr {abs($offset)}] $inst]
+    }
+  }
+  set moved 0
+  set left 0
+  foreach item [lsort -real -decreasing -index 0 $outside] {
+    set inst [lindex $item 1]
+    set iterm [$inst findITerm CLK]
+    set home [$iterm getNet]
+    set error [expr {abs([iterm_arrival $iterm] - $target)}]
+    if {$error <= $band} continue
+    set nets [expr {[dict exists $domains $home] ? [dict get $domains $home] : $ungated}]
+    set candidates {}
+    foreach net $nets {
+      if {$net eq $home} continue
+      lassign [leaf_arrival_near $net $iterm] distance arrival
+      if {$distance <= $clock_flop_reach_um} {
+        lappend candidates [list $net [expr {abs($arrival - $target)}]]
+      }
+    }
+    set best ""
+    set best_error $error
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$clock_flop_trials - 1}]] {
+      set net [lindex $candidate 0]
+      set others [lsearch -all -inline -not [concat [direct_flops $home] [direct_flops $net]] $inst]
+      set range [offset_range $others $target]
+      set_tap $iterm $net
+      if {[catch {
+        set trial_error [expr {abs([iterm_arrival $iterm] - $target)}]
+        set guarded [within_guard $range [offset_range $others $target] $band]
+      }]} {
+        set trial_error inf
+        set guarded 0
+      }
+      if {$trial_error < $best_error - 1.0 && $guarded} {
+        set best_error $trial_error
+        set best $net
+      }
+      set_tap $iterm $home
+    }
+    if {$best ne ""} {
+      set_tap $iterm $best
+      incr moved
+    }
+    if {$best_error > $band} {
+      incr left
+    }
+  }
+  puts "clock balance: [llength $outside] registers beyond $band ps, $moved moved, $left left beyond it"
+  return $moved
+}
+
+# Registers on the extraction of the routed layout. The placement estimate misjudges
+# whole gated branches by up to 10 ps against the extraction (run 29), so the ECO
+# stage moves each register still beyond the band around the mean to a leaf net of
+# its own domain whose nearest register the extraction clocks nearest the mean. A
+# move is judged by that register's arrival, since the moved pin has wires only after
+# the route, and each net takes a few moved pins at most, so that its other
+# registers stay where they are.
+proc flop_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst]} {
+      dict set arrivals $inst [iterm_arrival [$inst findITerm CLK]]
+    }
+  }
+  return $arrivals
+}
+
+proc leaf_domains {} {
+  set block [ord::get_db_block]
+  set domains {}
+  foreach gate [$block getInsts] {
+    if {[is_gate $gate]} {
+      set nets [buffer_nets [[clock_out $gate] getNet]]
+      set leaves [lmap net $nets {expr {[is_leaf_net $net] ? $net : [continue]}}]
+      foreach net $nets {
+        dict set domains $net $leaves
+      }
+    }
+  }
+  set nets [buffer_nets [[$block findBTerm clk] getNet]]
+  dict set domains ungated [lmap net $nets {expr {[is_leaf_net $net] ? $net : [continue]}}]
+  return $domains
+}
+
+proc balance_flops_extracted {arrivals target band reach per_net} {
+  set domains [leaf_domains]
+  set outside {}
+  dict for {inst arrival} $arrivals {
+    if {abs($arrival - $target) > $band} {
+      lappend outside [list [expr {abs($arrival - $target)}] $inst]
+    }
+  }
+  set taken {}
+  set moves {}
+  foreach item [lsort -real -decreasing -index 0 $outside] {
+    lassign $item error inst
+    set iterm [$inst findITerm CLK]
+    set home [$iterm getNet]
+    set nets [expr {[dict exists $domains $home] ? [dict get $domains $home] : [dict get $domains ungated]}]
+    set best ""
+    set best_error [expr {$error - 2.0}]
+    foreach net $nets {
+      if {$net eq $home || ([dict exists $taken $net] && [dict get $taken $net] >= $per_net)} continue
+      set nearest ""
+      set nearest_distance inf
+      foreach pin [loads $net] {
+        set distance [distance_um $iterm $pin]
+        if {$distance < $nearest_distance} {
+          set nearest [$pin getInst]
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq "" || $nearest_distance > $reach || ![dict exists $arrivals $nearest]} continue
+      set predicted [expr {abs([dict get $arrivals $nearest] - $target)}]
+      if {$predicted < $best_error} {
+        set best $net
+        set best_error $predicted
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    dict incr taken $best
+    lappend moves [list [$inst getName] [expr {[dict get $arrivals $inst] - $target}] [$best getName] $best_error]
+  }
+  return $moves
 }
