@@ -8,11 +8,6 @@ set eco_threads 6
 set eco_hold_margin_ps 10
 set eco_setup_margin_ps 12
 set eco_route_attempts 6
-# registers off the extracted mean by more than the band are moved, each to a leaf
-# net within reach that takes at most the given number of moved pins
-set eco_clock_band_ps 13
-set eco_clock_reach_um 20
-set eco_clock_per_net 2
 set_thread_count $eco_threads
 
 # Extraction rewrites every wire of the block and drops the router's patches (run 13:
@@ -83,15 +78,16 @@ set ::clock_tree_built 1
 read_constraints
 set before [timing_figures]
 
-# clock arrivals at the registers on the extraction
+# clock arrivals at the registers on the extraction, for the stage report; a
+# register moved here to another leaf needs hold repair again on every path into it
+# (run 30: 250 registers moved, 420 hold endpoints, and the incremental global route
+# then stopped on congestion), so the tree is balanced before global route alone
 source flow/scan.tcl
 source flow/meshlet_binner/clock_balance.tcl
-set clock_arrivals [flop_arrivals]
-set clock_values [lsort -real [dict values $clock_arrivals]]
-set clock_target [expr {[tcl::mathop::+ {*}$clock_values] / [llength $clock_values]}]
-set clock_outside [llength [lmap value $clock_values {expr {abs($value - $clock_target) > $eco_clock_band_ps ? 1 : [continue]}}]]
-puts [format "eco: register clock arrivals at SS (late) mean %.1f ps, spread %.1f ps, %d beyond %d ps of the mean" \
-  $clock_target [expr {[lindex $clock_values end] - [lindex $clock_values 0]}] $clock_outside $eco_clock_band_ps]
+set clock_values [lsort -real [dict values [flop_arrivals]]]
+set clock_mean [expr {[tcl::mathop::+ {*}$clock_values] / [llength $clock_values]}]
+puts [format "eco: register clock arrivals at SS (late) mean %.1f ps, spread %.1f ps" \
+  $clock_mean [expr {[lindex $clock_values end] - [lindex $clock_values 0]}]]
 report_timing
 puts "eco: before $before"
 
@@ -99,8 +95,7 @@ puts "eco: before $before"
 # passed on as it is, because the route below costs about 45 minutes however few
 # nets it takes.
 if {[dict get $before slow setup] >= $eco_setup_margin_ps && [dict get $before fast setup] >= $eco_setup_margin_ps
-    && [dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [dict get $before slew] == 0
-    && $clock_outside == 0} {
+    && [dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [dict get $before slew] == 0} {
   write_stage 6_eco
   file copy -force $build/6_eco.before.spef $build/6_eco.spef
   set file [open $build/6_eco.rpt w]
@@ -109,7 +104,7 @@ if {[dict get $before slow setup] >= $eco_setup_margin_ps && [dict get $before f
       [dict get $before $corner setup] [dict get $before $corner hold]]
   }
   puts $file "slow max slew violations 0"
-  puts $file "no repair: setup, hold, slew and the clock band met on the extracted routed database"
+  puts $file "no repair: setup, hold and slew met on the extracted routed database"
   close $file
   puts "eco: setup, hold and slew met, database passed on unchanged"
   exit
@@ -131,13 +126,6 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-
-# clock moves before the repairs, which then time the moved registers
-set clock_moves [balance_flops_extracted $clock_arrivals $clock_target $eco_clock_band_ps $eco_clock_reach_um $eco_clock_per_net]
-foreach move $clock_moves {
-  puts [format "eco: clock %s %+.1f ps, to %s, its nearest register %.1f ps off the mean" {*}$move]
-}
-puts "eco: [llength $clock_moves] of $clock_outside registers beyond the band moved"
 
 # slew and hold repair
 # New nets are timed without wires until they are routed, so slew is repaired
@@ -520,7 +508,6 @@ puts $file [format "%-32s %10d %10d" "slow setup failing endpoints" \
   [dict get $before slow setup_endpoints] [dict get $after slow setup_endpoints]]
 puts $file [format "%-32s %10d %10d" "slow max slew violations" [dict get $before slew] [dict get $after slew]]
 puts $file [format "%-32s %10.1f %10.1f" "register clock spread ps (SS late)" [expr {[lindex $clock_values end] - [lindex $clock_values 0]}] [dict get $after clock_spread]]
-puts $file "registers moved to other leaf nets [llength $clock_moves] of $clock_outside beyond $eco_clock_band_ps ps"
 puts $file "cells added $added_count ($added), resized $resized"
 puts $file "nets routed again [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
 puts $file "routing violations $route_violations"

@@ -78,31 +78,6 @@ foreach pin $sram_clocks {
   incr sram_index
 }
 
-# The tree builder drives every leaf with the largest buffer of its list. A leaf of
-# a few registers needs less: each leaf buffer that loads registers alone takes the
-# size for its count, which saves clock power and area, and the balancing below
-# evens out the delays that the sizes change.
-set clock_leaf_sizes {8 BUFx4_ASAP7_75t_L 16 BUFx6f_ASAP7_75t_L 1000000 BUFx8_ASAP7_75t_L}
-set resized {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_L" || [string match clkbuf_sram_* [$inst getName]]} continue
-  set sinks {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend sinks [$iterm getInst]
-    }
-  }
-  if {![llength $sinks] || [llength [lmap sink $sinks {expr {[is_flop $sink] ? [continue] : $sink}}]]} continue
-  foreach {count size} $clock_leaf_sizes {
-    if {[llength $sinks] <= $count} {
-      $inst swapMaster [[ord::get_db] findMaster $size]
-      dict incr resized $size
-      break
-    }
-  }
-}
-puts "clock: leaf buffers resized: $resized"
-
 # gated branches and memories balanced against the mean
 set clock_balance_passes 4
 set clock_tolerance_ps 6

@@ -7,7 +7,7 @@
 # still off the mean then move one by one to leaf nets of their own domain, in
 # narrowing bands. The SRAM clock buffers get the same treatment as the gates with a
 # target ahead of the mean, which gives the memory inputs their hold time without
-# delay cells. The ECO stage moves registers once more on the extraction.
+# delay cells.
 
 proc clock_pin_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -457,6 +457,10 @@ proc balance_clock_tree {} {
   # Registers still off the mean move one by one to leaf nets of their own branch,
   # in narrowing bands. A leaf net loads registers alone, so these moves load no
   # memory's tap.
+  # Registers still off the mean move one by one to leaf nets of their own branch,
+  # in narrowing bands. A leaf net loads registers alone, so these moves load no
+  # memory's tap. Each trial is timed on the changed nets alone, which can read a few
+  # ps off a full estimate, so each band ends with one.
   foreach band $::clock_flop_bands_ps {
     balance_flops $target $band
     estimate_parasitics -placement
@@ -612,13 +616,7 @@ proc balance_flops {target band} {
   return $moved
 }
 
-# Registers on the extraction of the routed layout. The placement estimate misjudges
-# whole gated branches by up to 10 ps against the extraction (run 29), so the ECO
-# stage moves each register still beyond the band around the mean to a leaf net of
-# its own domain whose nearest register the extraction clocks nearest the mean. A
-# move is judged by that register's arrival, since the moved pin has wires only after
-# the route, and each net takes a few moved pins at most, so that its other
-# registers stay where they are.
+# clock arrivals at every register, for the ECO stage's report
 proc flop_arrivals {} {
   set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -644,48 +642,4 @@ proc leaf_domains {} {
   set nets [buffer_nets [[$block findBTerm clk] getNet]]
   dict set domains ungated [lmap net $nets {expr {[is_leaf_net $net] ? $net : [continue]}}]
   return $domains
-}
-
-proc balance_flops_extracted {arrivals target band reach per_net} {
-  set domains [leaf_domains]
-  set outside {}
-  dict for {inst arrival} $arrivals {
-    if {abs($arrival - $target) > $band} {
-      lappend outside [list [expr {abs($arrival - $target)}] $inst]
-    }
-  }
-  set taken {}
-  set moves {}
-  foreach item [lsort -real -decreasing -index 0 $outside] {
-    lassign $item error inst
-    set iterm [$inst findITerm CLK]
-    set home [$iterm getNet]
-    set nets [expr {[dict exists $domains $home] ? [dict get $domains $home] : [dict get $domains ungated]}]
-    set best ""
-    set best_error [expr {$error - 2.0}]
-    foreach net $nets {
-      if {$net eq $home || ([dict exists $taken $net] && [dict get $taken $net] >= $per_net)} continue
-      set nearest ""
-      set nearest_distance inf
-      foreach pin [loads $net] {
-        set distance [distance_um $iterm $pin]
-        if {$distance < $nearest_distance} {
-          set nearest [$pin getInst]
-          set nearest_distance $distance
-        }
-      }
-      if {$nearest eq "" || $nearest_distance > $reach || ![dict exists $arrivals $nearest]} continue
-      set predicted [expr {abs([dict get $arrivals $nearest] - $target)}]
-      if {$predicted < $best_error} {
-        set best $net
-        set best_error $predicted
-      }
-    }
-    if {$best eq ""} continue
-    $iterm disconnect
-    $iterm connect $best
-    dict incr taken $best
-    lappend moves [list [$inst getName] [expr {[dict get $arrivals $inst] - $target}] [$best getName] $best_error]
-  }
-  return $moves
 }
