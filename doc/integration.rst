@@ -616,6 +616,35 @@ views, which ``make views`` wrote at be7f44d into
 differences above were measured on run 27's views, which come from the same
 final database.
 
+Release 1.2
+===========
+
+Release 1.2 is the release 1.1 function laid out again from its RTL, as a
+drop-in replacement: the same ports, pins, pin order, outline, macro places
+and power grid. ``make lef-check`` compares its LEF's outline and pin shapes
+with release 1.0's table; its obstructions follow the new layout and may
+differ (section `Views`_). It is not signed off: no release run has been made,
+and release 1.1 stays the release for hand-off.
+
+What changes for a top against release 1.1:
+
+- The clock tree is balanced again. The goal is a mean insertion delay at the
+  register clock pins within 10 ps of release 1.1's (281.5 ps at SS and
+  167.8 ps at FF, with a ``BUFx4_ASAP7_75t_L`` driving ``clk``) and at most
+  35 ps of skew at SS, against 67.2 ps in release 1.1. ``make clock-tree``
+  reports both on the final layout, SRAM clock pins apart. On the routed
+  layout of run 30, a development build, it read a mean of 286.4 ps and
+  49.7 ps of skew at SS, and 173.5 ps and 36.5 ps at FF, so the skew goal
+  is not met yet.
+- The timing models carry the block's derates in their setup and hold arcs,
+  and a top applies 5% cell derates to the instance and no extra clock
+  uncertainty (section `Model accuracy`_). Release 1.1's instance
+  uncertainty of 27 ps at SS and 15 ps at FF is dropped.
+- Every port arc and the clock tree path come from a new layout, so a top
+  times the instance again with the release 1.2 models; no arc can be
+  carried over from release 1.1's. The block keeps release 1.0's port
+  budgets.
+
 Open items
 ==========
 

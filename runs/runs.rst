@@ -41,9 +41,12 @@ route row is the cone stage's last route, and both signoff rows ended
 routing markers.
 Every figure rests on the SRAMs' typical-only views and is an estimate. Areas
 include the 4,716 um2 of the ten macros. Run 30 is the first development
-build of release 1.2,
-up to global route; its clock-tree row has no hold repair, which that stage
-no longer makes.
+build of release 1.2; its clock-tree row has no hold repair, which that stage
+no longer makes. Its DR row is the ECO stage's extraction of the routed
+database, and its later stages ran by their commands in a copy of its build
+folder with the flow of 0d71954 (record Clock tree 1.2, registers). Run 31
+is the clock-tree and global-route stages of 0d71954's balancing on run 30's
+placement, on four threads.
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
@@ -111,4 +114,7 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 29     4         signoff      +5.6        0.0       +10.3     0          0     14,481 (56%)      Release run 1.1
 30     4         CTS          +0.8        0.0       -43.5     0                14,250 (55%)      Clock tree 1.2
 30     4         GR           +21.2       0.0       +5.0      0                14,328 (55%)      Clock tree 1.2
+30     4         DR           +2.7        0.0       -12.3                0     14,328 (55%)      Clock tree 1.2, registers
+31     4         CTS          +0.6        0.0       -30.2     0                14,249 (55%)      Clock tree 1.2, registers
+31     4         GR           +20.2       0.0       +5.0      0                14,332 (55%)      Clock tree 1.2, registers
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

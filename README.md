@@ -56,13 +56,10 @@ A released commit is rebuilt in a fresh clone with an empty build folder by
 
     git checkout <commit> && make signoff SIGNOFF_ARGS=--record
 
-Run 23 (46f41b6) took about 4 h 28 min, and run 29 (be7f44d), which builds
-release 1.0 and then the release 1.1 ECO on it, 5 h 56 min. Both ended
-`SIGNOFF PASS` with every own check passing (run records Release run 1.0 and
-Release run 1.1 in runs/). The clone must lie outside the project's lock
-layout, because the lock check of those commits would compare their
-testbench with the locked one, which is now release 1.1's. Outside it the
-lock check has nothing to compare, as in run 29.
+Run 23 (46f41b6) took 4 h 28 min and run 29 (be7f44d) 5 h 56 min; both
+ended `SIGNOFF PASS` with every own check passing. Their clones must lie
+outside the project's lock layout, whose locked testbench is now release
+1.1's, so that the lock check has nothing to compare, as in run 29.
 
 ## Building and testing
 
@@ -129,17 +126,20 @@ slew check covers the clock tree.
 
 ## Open
 
-- Release 1.2 is laid out only up to global route (run 30, record Clock
-  tree 1.2), so none of its targets has a final result. The clock-tree
-  stage's balancing takes the spread of flop clock arrivals at SS from
-  73.7 to 44.8 ps on the placement estimate, which is above the 35 ps goal;
-  about 100 registers stay 20 to 30 ps early with no tap within reach. At
-  global route the layout has 731 hold delay
-  cells, 9,486 um2 of cells and +21.2 ps of setup at SS on the calibrated
-  estimate. Detailed routing was stopped in its second iteration (router counts like
-  run 29's); the ECO stage, views and sign-off have not run.
+- Release 1.2 has no release run. Run 30, a development build, reached the
+  ECO stage, whose route had not ended when the session did (record Clock
+  tree 1.2, registers). On its routed layout `make clock-tree` reads 49.7 ps
+  of skew at SS (mean 286.4 ps, within the band), and the ECO stage's hold
+  repair took the hold cells to 1,115 and the cell area to 9,525 um2: three
+  goals miss. The placement estimate that the clock-tree stage balances
+  misjudges whole gated branches by up to 10 ps. Run 31 (clock tree and
+  global route only) adds register moves, whose trials read up to 9 ps off a
+  full estimate, and reaches 41.0 ps on it (run 30: 44.8 ps), with 783 hold cells and 9,490 um2 at global
+  route. Register moves on the extraction in the ECO stage broke hold on
+  420 endpoints, and leaf buffers sized by register count widened the
+  spread; both are out of the flow.
 - The global-route estimate still reads nets under 10 um about 14% heavy and
-  the clock trunk about 47% heavy against run 29's extraction, which no
+  the clock about 26 ps late against run 29's extraction, which no
   per-layer value removes; the stage's margins carry it.
 - DRC is judged by sign-off on 54 of the die's 270 windows, and the others
   are not checked.
