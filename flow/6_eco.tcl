@@ -3,9 +3,11 @@ source flow/common.tcl
 # The settings stay in this stage, so that a change here leaves the earlier stages'
 # keys alone. The routed database is large, so every session of the stage keeps to
 # six threads. The hold margin covers the step from the repair's view, in which new
-# nets have no wires, to the extraction of their routing.
+# nets have no wires, to the extraction of their routing; their wires only slow the
+# repaired paths. On run 30's routed layout the repair added 8 delay cells with no
+# margin, 54 with 5 ps and 384 with 10 ps (probe sessions and the ECO stage).
 set eco_threads 6
-set eco_hold_margin_ps 10
+set eco_hold_margin_ps 5
 set eco_setup_margin_ps 12
 set eco_route_attempts 6
 set_thread_count $eco_threads

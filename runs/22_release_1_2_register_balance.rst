@@ -110,14 +110,15 @@ of the gate tree then made whole gated branches up to 19 ps late. It now
 watches every register below the loaded net, through gates too, and every
 guard judges the early and the late side apart, so that a register already
 early no longer allows a late one. A gate pass that widens the spread is
-undone and ends the passes (run 31: 57.5, 45.6, then 48.2 ps).
+undone and ends the passes (run 31: 49.5, 48.2, 45.9, then 49.6 ps).
 
 Sizing each leaf buffer by its register count (BUFx4 up to 8 registers,
-BUFx6f up to 16, BUFx8 above, 692 of run 31's 925 BUFx12f leaves) would save
-about 97 um2 of cell area and some clock power, but it left registers 33 ps
-late that no register move reaches, and in run 31's first tree the bands
-then widened the spread from 45.6 to 58.5 ps. The stage keeps the tree
-builder's sizes.
+BUFx6f up to 16, BUFx8 above; 692 BUFx12f leaves) would save about 97 um2 of
+cell area and some clock power, but on run 30's tree it left registers 33 ps
+late that no register move reaches, and in a clock-tree stage with it on run
+30's placement (in a build folder of its own, not run 31's) the gate passes
+reached 45.6 ps and the bands then widened the spread to 58.5 ps. The stage
+keeps the tree builder's sizes.
 
 Area and power
 --------------
@@ -160,6 +161,14 @@ routed 772 nets again (first route 29 min). Its marker check of that route
 had run for over 35 minutes, against about 10 minutes for run 29's 76 nets,
 when the session ended; the final stage, views, sign-off and power of run 30
 did not run.
+
+Probe sessions repeated the stage's setup sizing and hold repair on the same
+extraction with other hold margins: no margin added 8 delay cells, 5 ps added
+54, against the stage's 384 at 10 ps, so most of those cells serve paths
+between +5 and +10 ps of hold slack at FF. A delay cell's new wires only
+slow the path that it repairs, so the stage's margin now is 5 ps (about 785
+hold cells and 9,491 um2 on run 30's layout); it has not run on a layout
+yet.
 
 Run 31
 ------

@@ -130,14 +130,15 @@ slew check covers the clock tree.
   ECO stage, whose route had not ended when the session did (record Clock
   tree 1.2, registers). On its routed layout `make clock-tree` reads 49.7 ps
   of skew at SS (mean 286.4 ps, within the band), and the ECO stage's hold
-  repair took the hold cells to 1,115 and the cell area to 9,525 um2: three
-  goals miss. The placement estimate that the clock-tree stage balances
-  misjudges whole gated branches by up to 10 ps. Run 31 (clock tree and
-  global route only) adds register moves, whose trials read up to 9 ps off a
-  full estimate, and reaches 41.0 ps on it (run 30: 44.8 ps), with 783 hold cells and 9,490 um2 at global
-  route. Register moves on the extraction in the ECO stage broke hold on
-  420 endpoints, and leaf buffers sized by register count widened the
-  spread; both are out of the flow.
+  repair at its 10 ps margin took the hold cells to 1,115 and the cell area
+  to 9,525 um2: three goals miss. At 5 ps, now the stage's margin, a probe
+  added 54 cells instead of 384. The clock-tree stage's placement estimate
+  misjudges gated branches by up to 10 ps. Run 31 (clock tree and global
+  route only) adds register moves, whose trials read up to 9 ps off a full
+  estimate, and reaches 41.0 ps on it (run 30: 44.8 ps), with 783 hold cells
+  and 9,490 um2 at global route. Register moves on the extraction in the ECO
+  stage broke hold on 420 endpoints, and leaf buffers sized by register
+  count widened the spread; both are out of the flow.
 - The global-route estimate still reads nets under 10 um about 14% heavy and
   the clock about 26 ps late against run 29's extraction, which no
   per-layer value removes; the stage's margins carry it.
@@ -167,6 +168,6 @@ slew check covers the clock tree.
   the inputs at SS under a top's derates (15 ps at FF). A top that uses them
   must add that margin as clock uncertainty on the instance's `clk` pin
   (Meshlet binner integration reference, section Model accuracy).
-- Mutant survivors and their reasons are in the Meshlet binner
-  specification, section Verification.
+- Mutant survivors and their reasons: Meshlet binner specification,
+  section Verification.
 - No check is waived, and no item is pending.
