@@ -61,7 +61,7 @@ route: global-route
 	$(call stage,6_route,$(BUILD_DIR)/6_global_route.key $(TIMING) flow/6_route.tcl,$(BUILD_DIR)/6_route.odb,$(OPENROAD) flow/6_route.tcl)
 
 eco: route
-	$(call stage,6_eco,$(BUILD_DIR)/6_route.key $(TIMING) flow/6_eco.tcl flow/scan.tcl $(BLOCK)/clock_balance.tcl,$(BUILD_DIR)/6_eco.odb,$(OPENROAD) flow/6_eco.tcl)
+	$(call stage,6_eco,$(BUILD_DIR)/6_route.key $(TIMING) flow/6_eco.tcl flow/scan.tcl $(BLOCK)/clock_balance.tcl $(BLOCK)/hold_leftovers.tcl,$(BUILD_DIR)/6_eco.odb,$(OPENROAD) flow/6_eco.tcl)
 
 final: eco
 	$(call stage,7_final,$(BUILD_DIR)/6_eco.key $(TIMING) flow/7_final.tcl,$(BUILD_DIR)/7_final.odb,$(OPENROAD) flow/7_final.tcl)

@@ -151,6 +151,13 @@ set buffers [get_lib_cells {*/BUF*}]
 set_dont_use $buffers
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -max_buffer_percent 2
+# The repair estimates again the nets that it works on and can take a miss for met
+# (run 32: u_replay.pop_q, flow/meshlet_binner/hold_leftovers.tcl). With the
+# extraction read again, endpoints still below the margin get delay cells of their own.
+read_extraction 6_eco.before
+source flow/meshlet_binner/hold_leftovers.tcl
+set leftovers [repair_hold_leftovers $eco_hold_margin_ps $eco_setup_margin_ps HB1xp67_ASAP7_75t_R]
+puts "eco: hold endpoints below the margin on the extraction after the repair (slack before, after, cells): $leftovers"
 unset_dont_use $buffers
 set_dont_use $layout_dont_use_cells
 set_dont_use $hold_delay_cells
@@ -510,6 +517,7 @@ puts $file [format "%-32s %10d %10d" "slow setup failing endpoints" \
   [dict get $before slow setup_endpoints] [dict get $after slow setup_endpoints]]
 puts $file [format "%-32s %10d %10d" "slow max slew violations" [dict get $before slew] [dict get $after slew]]
 puts $file [format "%-32s %10.1f %10.1f" "register clock spread ps (SS late)" [expr {[lindex $clock_values end] - [lindex $clock_values 0]}] [dict get $after clock_spread]]
+puts $file "hold endpoints below the margin after the repair [dict size $leftovers], delay cells before them [tcl::mathop::+ 0 {*}[lmap v [dict values $leftovers] {lindex $v 2}]]"
 puts $file "cells added $added_count ($added), resized $resized"
 puts $file "nets routed again [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
 puts $file "routing violations $route_violations"
