@@ -325,8 +325,9 @@ Design review
        repair keeps them. Hold is repaired finally on the extracted layout
        in the ECO stage.
      - ``make hold-table`` (global route against the extracted layout, by
-       class), goal ``setup_slack_ns`` of the sign-off configuration,
-       release 1.2 layout run, pending
+       class), goal ``setup_slack_ns`` of the sign-off configuration;
+       run 32 (runs record Release run 1.2): setup +13.9 ps at SS, met,
+       and hold at FF -0.8 ps on one input path, missed (pending)
    * - F2
      - The release 1.1 LEF check compared two LEFs built in the same run.
        Without the ECO flow a clean build of main has no release 1.0 LEF,
@@ -339,7 +340,8 @@ Design review
        ``scripts/lef_table.py --write``, and the build's LEF is compared
        with that table. Obstructions are left out of the comparison.
      - ``make lef-check`` against the committed table (the release 1.0 and
-       1.1 LEFs of run 29 pass, the planted ``moved_lef_pin`` fails)
+       1.1 LEFs of run 29 pass, the planted ``moved_lef_pin`` fails;
+       run 32's LEF passes)
    * - F3
      - The shift constraints hold ``scan_en`` at 1, and with their test
        enable held high the clock gates pass no clock edge in the timer. A
@@ -362,7 +364,7 @@ Design review
        rest, and a target holds the mean insertion delay within 10 ps of
        release 1.0's at SS and FF.
      - ``make clock-tree`` insertion band (281.5 ps at SS and 167.8 ps at
-       FF, each within 10 ps)
+       FF, each within 10 ps); run 32: 284.3 and 170.3 ps, met
    * - F5
      - The setup and hold arcs are single values that a top's instance
        derate does not scale, so the record inputs read 18.6 to 26.5 ps
@@ -378,7 +380,7 @@ Design review
        integration reference, section Views, states the derates and no
        longer asks for the instance uncertainty.
      - ``make views-check``, planted fault ``short_setup`` of ``make
-       views-check-faults``
+       views-check-faults``; run 32: every port group within 0.1 ps
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the

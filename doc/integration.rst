@@ -623,8 +623,14 @@ Release 1.2 is the release 1.1 function laid out again from its RTL, as a
 drop-in replacement: the same ports, pins, pin order, outline, macro places
 and power grid. ``make lef-check`` compares its LEF's outline and pin shapes
 with release 1.0's table; its obstructions follow the new layout and may
-differ (section `Views`_). It is not signed off: no release run has been made,
-and release 1.1 stays the release for hand-off.
+differ (section `Views`_). It is not signed off: its first release run, run 32
+on 7cef5ea, ended ``SIGNOFF FAIL`` (runs record Release run 1.2), and release
+1.1 stays the release for hand-off. Run 32 missed hold at FF by 0.8 ps on the
+path from ``replay_ready`` to ``u_replay.pop_q``, the 60 ps clock slew limit
+at TT on 19 register clock pins (62.1 ps), the power goal (52.72 mW against
+52.5 mW) and the clock skew goal; its LEF equals release 1.0's, and setup
+(+13.9 ps at SS), cell area (9,495 um2) and hold cells (833) meet their
+goals.
 
 What changes for a top against release 1.1:
 
@@ -632,13 +638,16 @@ What changes for a top against release 1.1:
   register clock pins within 10 ps of release 1.1's (281.5 ps at SS and
   167.8 ps at FF, with a ``BUFx4_ASAP7_75t_L`` driving ``clk``) and at most
   35 ps of skew at SS, against 67.2 ps in release 1.1. ``make clock-tree``
-  reports both on the final layout, SRAM clock pins apart. On the routed
-  layout of run 30, a development build, it read a mean of 286.4 ps and
-  49.7 ps of skew at SS, and 173.5 ps and 36.5 ps at FF, so the skew goal
-  is not met yet.
+  reports both on the final layout, SRAM clock pins apart. On run 32's final
+  layout it read a mean of 284.3 ps and 54.1 ps of skew at SS, and 170.3 ps
+  and 32.3 ps at FF, so the means meet their band and the skew goal is
+  missed; the SRAM clock pins arrive at 227.9 to 259.7 ps at SS and 136.4 to
+  153.5 ps at FF. Sign-off's own figures are a latency of 284.3 ps and a
+  skew of 54.1 ps (release 1.1: 281.5 and 67.2 ps).
 - The timing models carry the block's derates in their setup and hold arcs,
   and a top applies 5% cell derates to the instance and no extra clock
-  uncertainty (section `Model accuracy`_). Release 1.1's instance
+  uncertainty (section `Model accuracy`_). On run 32 every port group of the
+  models read within 0.1 ps of flat timing under the derates, at SS and FF. Release 1.1's instance
   uncertainty of 27 ps at SS and 15 ps at FF is dropped.
 - Every port arc and the clock tree path come from a new layout, so a top
   times the instance again with the release 1.2 models; no arc can be

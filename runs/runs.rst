@@ -46,7 +46,10 @@ no longer makes. Its DR row is the ECO stage's extraction of the routed
 database, and its later stages ran by their commands in a copy of its build
 folder with the flow of 0d71954 (record Clock tree 1.2, registers). Run 31
 is the clock-tree and global-route stages of 0d71954's balancing on run 30's
-placement, on four threads.
+placement, on four threads. Run 32 is the first release run of release 1.2,
+a clean ``make signoff`` on 7cef5ea: its clock-tree and global-route rows
+repeat run 31's, its DR row is the ECO stage's extraction of the routed
+database, and it ended ``SIGNOFF FAIL`` (record Release run 1.2).
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
@@ -117,4 +120,9 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 30     4         DR           +2.7        0.0       -12.3                0     14,328 (55%)      Clock tree 1.2, registers
 31     4         CTS          +0.6        0.0       -30.2     0                14,249 (55%)      Clock tree 1.2, registers
 31     4         GR           +20.2       0.0       +5.0      0                14,332 (55%)      Clock tree 1.2, registers
+32     4         CTS          +0.6        0.0       -30.2     0                14,249 (55%)      Release run 1.2
+32     4         GR           +20.2       0.0       +5.0      0                14,332 (55%)      Release run 1.2
+32     4         DR           +8.5        0.0       -13.2                0     14,332 (55%)      Release run 1.2
+32     4         ECO          +13.9       0.0       -1.8                 0     14,337 (55%)      Release run 1.2
+32     4         signoff      +13.9       0.0       -0.8      0          0     14,337 (55%)      Release run 1.2
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

@@ -14,43 +14,40 @@ clock tree and hold repair fixed at their causes and the area and power that
 they cost recovered. Ports, pins, outline, macro places and power grid are
 those of release 1.0.
 
-<img src="runs/route_run23.png" width="320" alt="routed layout, run 23">
+<img src="runs/route_run32.png" width="320" alt="final layout, run 32">
 
-Routed layout of run 23 (release 1.0, rebuilt with the same databases in run
-29): cull pipeline and configuration in the north-west, triangle banks
-against the east edge, vertex memory and bitmask memory on the south edge.
+Final layout of run 32 (release 1.2): cull pipeline and configuration in
+the north-west, triangle banks against the east edge, vertex memory and
+bitmask memory on the south edge.
 
 ## Targets
 
 The release 1.2 goals stand in the sign-off configuration (setup, area,
 power) and in the own checks (the rest), set before its first full run.
-Every timing figure rests on the SRAMs' typical-only views and is an
-estimate.
+Results are run 32's, the first release run of release 1.2 (record Release
+run 1.2). Every timing figure rests on the SRAMs' typical-only views and is
+an estimate.
 
-| Target | Release 1.2 goal | Release 1.2 result | Release 1.0 / 1.1 (run 29) |
+| Target | Release 1.2 goal | Run 32 | Release 1.0 / 1.1 (run 29) |
 |---|---|---|---|
-| Clock skew at flop clock pins, func, SS | at most 35 ps (`make clock-tree`) | not yet run | 67.2 ps (sign-off figure) |
-| Mean insertion delay at flop clock pins, func, with a `BUFx4_ASAP7_75t_L` driving `clk` | within 10 ps of 281.5 ps at SS and 167.8 ps at FF (`make clock-tree`) | not yet run | 281.5 / 167.8 ps |
-| Hold delay cells in the final layout | at most 1,000 (`make hold-cells`) | not yet run | about 2,300 |
-| Setup at SS, both modes | at least +10 ps (`setup_slack_ns`) | not yet run | +4.7 / +5.6 ps |
-| Hold at FF | met, as before | not yet run | +10.4 / +10.3 ps |
-| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | not yet run | 9,604 / 9,639 um2 |
-| Power at TT, workload | at most 52.5 mW (`power_mw`) | not yet run | 52.8 / 52.8 mW |
-| Timing models under derates | at most 1 ps optimistic, 10 ps pessimistic (`make views-check`) | not yet run | up to 27 ps optimistic |
-| LEF | outline and pin shapes equal to release 1.0's (`make lef-check`) | not yet run | equal |
-| Every limit and own check of release 1.0 | unchanged | not yet run | met |
-
-On run 29's layout `make clock-tree` reads 67.2 ps of skew at SS and `make
-hold-cells` counts 2,549 cells of the hold delay masters, so both checks
-fail there.
+| Clock skew at flop clock pins, func, SS | at most 35 ps (`make clock-tree`) | 54.1 ps, missed (FF 32.3 ps) | 67.2 ps (sign-off figure) |
+| Mean insertion delay at flop clock pins, func, with a `BUFx4_ASAP7_75t_L` driving `clk` | within 10 ps of 281.5 ps at SS and 167.8 ps at FF | 284.3 / 170.3 ps, met | 281.5 / 167.8 ps |
+| Hold delay cells in the final layout | at most 1,000 (`make hold-cells`) | 833, met | about 2,300 |
+| Setup at SS, both modes | at least +10 ps (`setup_slack_ns`) | +13.9 ps, met | +4.7 / +5.6 ps |
+| Hold at FF | met, as before | -0.8 ps on one endpoint, missed | +10.4 / +10.3 ps |
+| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 9,495 um2, met | 9,604 / 9,639 um2 |
+| Power at TT, workload | at most 52.5 mW (`power_mw`) | 52.72 mW, missed | 52.8 / 52.8 mW |
+| Timing models under derates | at most 1 ps optimistic, 10 ps pessimistic (`make views-check`) | within 0.1 ps both ways, met | up to 27 ps optimistic |
+| LEF | outline and pin shapes equal to release 1.0's (`make lef-check`) | equal, met | equal |
+| Every limit and own check of release 1.0 | unchanged | clock slew 62.1 ps at TT on 19 pins (limit 60), missed; the rest met | met |
 
 ## Releases
 
 | Release | Commit | Run | State |
 |---|---|---|---|
 | 1.0 | 46f41b6 | run 23 (rebuilt in run 29) | signed off |
-| 1.1 | be7f44d | run 29 | signed off |
-| 1.2 | main | no release run yet | not signed off |
+| 1.1 | be7f44d | run 29 | signed off, the release for hand-off |
+| 1.2 | 7cef5ea | run 32 | not signed off: `SIGNOFF FAIL` on hold, clock slew, power and a fault's clean run, and `make clock-tree` fails on skew |
 
 A released commit is rebuilt in a fresh clone with an empty build folder by
 
@@ -59,7 +56,8 @@ A released commit is rebuilt in a fresh clone with an empty build folder by
 Run 23 (46f41b6) took 4 h 28 min and run 29 (be7f44d) 5 h 56 min; both
 ended `SIGNOFF PASS` with every own check passing. Their clones must lie
 outside the project's lock layout, whose locked testbench is now release
-1.1's, so that the lock check has nothing to compare, as in run 29.
+1.1's, so that the lock check has nothing to compare, as in run 29. Run 32
+(7cef5ea) took 5 h 14 min with the locked files beside its clone.
 
 ## Building and testing
 
@@ -126,19 +124,20 @@ slew check covers the clock tree.
 
 ## Open
 
-- Release 1.2 has no release run. Run 30, a development build, reached the
-  ECO stage, whose route had not ended when the session did (record Clock
-  tree 1.2, registers). On its routed layout `make clock-tree` reads 49.7 ps
-  of skew at SS (mean 286.4 ps, within the band), and the ECO stage's hold
-  repair at its 10 ps margin took the hold cells to 1,115 and the cell area
-  to 9,525 um2: three goals miss. At 5 ps, now the stage's margin, a probe
-  added 54 cells instead of 384. The clock-tree stage's placement estimate
-  misjudges gated branches by up to 10 ps. Run 31 (clock tree and global
-  route only) adds register moves, whose trials read up to 9 ps off a full
-  estimate, and reaches 41.0 ps on it (run 30: 44.8 ps), with 783 hold cells
-  and 9,490 um2 at global route. Register moves on the extraction in the ECO
-  stage broke hold on 420 endpoints, and leaf buffers sized by register
-  count widened the spread; both are out of the flow.
+- Release 1.2 is not signed off (record Release run 1.2; signoff/pending
+  gives each miss its reason). Run 32 ended `SIGNOFF FAIL`. Hold at FF:
+  -0.8 ps on `u_replay.pop_q`, which the ECO stage's repair took for met on
+  its own estimate of the input's net; the stage now adds a delay cell
+  before each endpoint still below its margin on the extraction (probe on
+  run 32: -2.1 to +17.4 ps), not yet run on a layout. Clock slew: 62.1 ps
+  at TT on 19 register clock pins (limit 60), on leaves that the register
+  bands loaded. Power: 52.72 mW (goal 52.5), 85% of it in the SRAMs. The
+  fault `late_clock_pin` needs `make clock-tree` to pass.
+- Clock skew at SS: 54.1 ps on run 32 (goal 35 ps) after three approaches:
+  gate and buffer balancing (run 30, 49.7 ps routed), register moves at the
+  clock-tree stage (run 32) and on the extraction (dropped, 420 hold
+  endpoints). The placement estimate misjudges whole leaves (3.8 ps
+  deviation, up to 11 ps), so moves judged on it miss.
 - The global-route estimate still reads nets under 10 um about 14% heavy and
   the clock about 26 ps late against run 29's extraction, which no
   per-layer value removes; the stage's margins carry it.
@@ -148,26 +147,22 @@ slew check covers the clock tree.
   rail), and the static IR figure rests on it.
 - The ECO route has not met a DRT-1231 stop, so its retry on such a stop has
   not run.
-- The SRAMs carry no layout and are taken as their LEF pins in DRC and LVS.
-  LVS traces the GDS's metal and vias to the cells' pins and extracts no
-  device, since the kit has no LVS deck. Equivalence and the RTL comparison
-  run with `scan_en` at 0, so the scan outputs are compared only by `make
-  scan-shift`.
-- The ECO stage's marker check acts only on markers that name a routed net
-  and another net. Markers on one net alone, and markers between held nets,
-  are counted or left. In run 22 it listed six such markers that sign-off's
-  routing check does not report.
+- The SRAMs are taken as their LEF pins in DRC and LVS, and LVS extracts no
+  device (the kit has no LVS deck). Equivalence and the RTL comparison run
+  with `scan_en` at 0; only `make scan-shift` checks the scan outputs.
+- The ECO stage's marker check acts only on markers between a routed net
+  and another net; the others are counted or left (run 22: six, which
+  sign-off's routing check does not report).
 - `make row-masks` proves only the multiplier row masks. The other bits
   removed after the RTL freeze (bank word, survivor beat, cone axis, cutoff
   square and adder guard bits) rest on the bench and the comparison with the
   RTL.
 - The clear run's replay-start scenario times its beat from the previous
-  replay's start delay, which the specification does not fix. A change of
-  that delay would fail the run as a misaligned scenario.
+  replay's start delay, which the specification does not fix.
 - The timing models of releases 1.0 and 1.1 are up to 27 ps optimistic at
   the inputs at SS under a top's derates (15 ps at FF). A top that uses them
   must add that margin as clock uncertainty on the instance's `clk` pin
   (Meshlet binner integration reference, section Model accuracy).
 - Mutant survivors and their reasons: Meshlet binner specification,
   section Verification.
-- No check is waived, and no item is pending.
+- No check is waived. The pending items are release 1.2's misses above.
