@@ -190,10 +190,15 @@ cells; 434,758 um of wire; static IR drop 1.42% (9.95 mV); clock latency
 logic (run 29: 44.85, 2.63, 2.35, 2.97 mW). The record check wrote the 20
 figures to runs/signoff.csv.
 
-The clock slew misses are 19 register clock pins of
-``u_cull.u_lane`` at 60 to 62.1 ps at TT; the clock-tree stage's register
-bands move registers onto leaf nets by arrival alone and do not judge the
-slew of the loaded leaf. The fault ``late_clock_pin`` plants a late clock pin
+The clock slew misses 19 register clock pins, up to 62.1 ps at TT (the
+check names the worst pin only). That pin,
+``u_cull.u_lane.g_pair[2].g_row[1].g_bit[33].g_held.bit_q``, hangs on
+``clkbuf_leaf_9`` of ``u_cull.u_lane.g_stage_gate[1]``, which drives 36
+registers in the final layout and which a gate and buffer pass of the
+clock-tree stage sized down to BUFx4 because its registers were 7.6 ps
+early (one of 45 resizes to BUFx4 in the stage's log). The passes and the register
+bands judge arrival alone, not the slew that a sized or loaded leaf then
+has; which of the other 18 pins share that leaf has not been read. The fault ``late_clock_pin`` plants a late clock pin
 for ``make clock-tree``, whose clean run must pass; it fails on the
 layout's skew, so the fault could not be judged.
 

@@ -130,8 +130,8 @@ slew check covers the clock tree.
   its own estimate of the input's net; the stage now adds a delay cell
   before each endpoint still below its margin on the extraction (probe on
   run 32: -2.1 to +17.4 ps), not yet run on a layout. Clock slew: 62.1 ps
-  at TT on 19 register clock pins (limit 60), on leaves that the register
-  bands loaded. Power: 52.72 mW (goal 52.5), 85% of it in the SRAMs. The
+  at TT on 19 register clock pins (limit 60); the worst is on a leaf that
+  a balancing pass sized down to BUFx4 with 36 registers. Power: 52.72 mW (goal 52.5), 85% of it in the SRAMs. The
   fault `late_clock_pin` needs `make clock-tree` to pass.
 - Clock skew at SS: 54.1 ps on run 32 (goal 35 ps) after three approaches:
   gate and buffer balancing (run 30, 49.7 ps routed), register moves at the
