@@ -9,9 +9,9 @@ mesh shader returns, and replays each batch of up to 32 meshlets bin by bin as
 64-bit primitive masks. A record packet of type 0x07 clears the error flags in
 band. It is hardened flat as `meshlet_binner` on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C), with about 66,000 cells and ten SRAM macros. Main holds
-release 1.2, the release 1.1 function laid out again from its RTL with the
-clock tree and hold repair fixed at their causes and the area and power that
-they cost recovered. Ports, pins, outline, macro places and power grid are
+release 1.2, not yet signed off: the release 1.1 function laid out again
+from its RTL to fix the clock tree and hold repair at their causes and
+recover the area and power that they cost. Ports, pins, outline, macro places and power grid are
 those of release 1.0.
 
 <img src="runs/route_run32.png" width="320" alt="final layout, run 32">
@@ -53,11 +53,10 @@ A released commit is rebuilt in a fresh clone with an empty build folder by
 
     git checkout <commit> && make signoff SIGNOFF_ARGS=--record
 
-Run 23 (46f41b6) took 4 h 28 min and run 29 (be7f44d) 5 h 56 min; both
-ended `SIGNOFF PASS` with every own check passing. Their clones must lie
-outside the project's lock layout, whose locked testbench is now release
-1.1's, so that the lock check has nothing to compare, as in run 29. Run 32
-(7cef5ea) took 5 h 14 min with the locked files beside its clone.
+Run 23 (46f41b6, 4 h 28 min) and run 29 (be7f44d, 5 h 56 min) ended
+`SIGNOFF PASS` with every own check passing; their clones must lie outside
+the project's lock layout, whose locked testbench is now release 1.1's.
+Run 32 (7cef5ea) took 5 h 14 min with the locked files beside its clone.
 
 ## Building and testing
 
