@@ -198,7 +198,11 @@ registers in the final layout and which a gate and buffer pass of the
 clock-tree stage sized down to BUFx4 because its registers were 7.6 ps
 early (one of 45 resizes to BUFx4 in the stage's log). The passes and the register
 bands judge arrival alone, not the slew that a sized or loaded leaf then
-has; which of the other 18 pins share that leaf has not been read. The fault ``late_clock_pin`` plants a late clock pin
+has. A probe session on the final layout and its extraction read the clock
+slew at every register clock pin at SS: the leaf's 36 registers have the 36
+highest (84.1 to 85.8 ps), ahead of two leaves of ``u_binner.occupancy_clk``
+(81.4 ps and below), so the 19 pins over the limit at TT are most likely all
+on that leaf; TT itself, which sign-off judges, was not read. The fault ``late_clock_pin`` plants a late clock pin
 for ``make clock-tree``, whose clean run must pass; it fails on the
 layout's skew, so the fault could not be judged.
 
