@@ -227,9 +227,9 @@ def culled_meshlet(builder, rng, kind, **options):
 
 def finish(builder, payload):
     """Run the model and return the files of a case."""
-    result = binner.run_case(builder.words(), [(after, beat) for after, _, beat in payload])
+    result = binner.run_case(builder.words(), [(item[0], item[2]) + tuple(item[3:]) for item in payload])
     records = [packets.record_mem_word(gap, word) for gap, word in builder.items]
-    payload_words = [packets.payload_mem_word(after, gap, beat) for after, gap, beat in payload]
+    payload_words = [packets.payload_mem_word(item[0], item[1], item[2]) for item in payload]
     replay_words = [packets.replay_mem_word(pair, beat) for pair, beat in result.replay]
     meta = [len(records), len(payload_words), len(result.survivors), len(replay_words),
             result.error_flags | result.unpredicted << 4, result.pairs]
@@ -404,8 +404,41 @@ def case_full_and_empty():
     survivors(4)
     builder.add(Flush())
     builder.add(Flush())
+
+    # The batch fills with records offered in every cycle and clears behind them, which
+    # take no issue window: with the 32nd taken at edge h, clears are taken up to h + 23
+    # and none from h + 24 until the replay ends (the unpacker's check fails on one).
+    def one_bin_survivors(count):
+        for _ in range(count):
+            small_meshlet(builder, config, rng, max_bins=1, cone=False, must_survive=True,
+                          triangles=rng.randint(1, 8), vertices=rng.randint(3, 8))
+
+    one_bin_survivors(32)
+    for _ in range(12):
+        builder.add(Clear(0))
+
+    # 34 survivors offered in every cycle: the last two are decided while the batch is
+    # full and held for the next one, which a flush closes. The header of held slot 1
+    # is offered 100 cycles after the full batch's last payload beat, inside its
+    # replay, so it is taken at the first edge with payload_ready high after the
+    # replay, and slot 0's payload follows it.
+    one_bin_survivors(34)
+    builder.add(Flush())
     stream = builder.decide()
-    return builder, all_payload(builder, stream)
+    held_batch = stream.batches[-1]
+    assert [entry.slot for entry in held_batch.slots] == [0, 1]
+    payload = []
+    for batch in stream.batches:
+        if batch is held_batch:
+            continue
+        for entry in batch.slots:
+            payload += builder.payload_of(entry, entry.survivor_count)
+    full_batch_last = stream.batches[-2].slots[-1].survivor_count
+    held = builder.payload_of(held_batch.slots[1], full_batch_last)
+    held[0] = (held[0][0], 100, held[0][2], True)
+    payload += held
+    payload += builder.payload_of(held_batch.slots[0], held_batch.slots[0].survivor_count)
+    return builder, payload
 
 
 def case_payload_order_errors():

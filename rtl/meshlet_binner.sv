@@ -56,7 +56,7 @@ module meshlet_binner
   );
 
   // record unpacker
-  logic         batch_open;
+  logic         batch_open_next;
   logic [2:0]   survivor_queue_free;
   logic [2:0]   rect_queue_free;
   logic         items_in_flight;
@@ -112,7 +112,7 @@ module meshlet_binner
     .record_valid(record_valid),
     .record_data(record_data),
     .record_ready(record_ready),
-    .batch_open(batch_open),
+    .batch_open_next(batch_open_next),
     .survivor_queue_free(survivor_queue_free),
     .rect_queue_free(rect_queue_free),
     .dec_valid(dec_valid),
@@ -239,7 +239,7 @@ module meshlet_binner
     .dec_bin_size(dec_bin_size),
     .items_in_flight(items_in_flight),
     .payload_busy(payload_busy),
-    .batch_open(batch_open),
+    .batch_open_next(batch_open_next),
     .survivor_queue_free(survivor_queue_free),
     .rect_queue_free(rect_queue_free),
     .survivor_valid(survivor_valid),

@@ -20,7 +20,7 @@ module mlb_binner
 
   input  logic         items_in_flight,
   input  logic         payload_busy,
-  output logic         batch_open,
+  output logic         batch_open_next,
   output logic [2:0]   survivor_queue_free,
   output logic [2:0]   rect_queue_free,
 
@@ -166,12 +166,15 @@ module mlb_binner
     end
   end
 
-  // batch bin size, taken from the first survivor
+  // batch bin size, taken from the first survivor; a batch that starts with held
+  // entries takes it at the end of the replay that releases them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_bin_size <= BIN_SIZE_RESET;
-    end else if (assign_slot && fill_q == 6'd0) begin
-      batch_bin_size <= entry.bin_size;
+    end else if (replay_end && overflow_count_q != 2'd0) begin
+      batch_bin_size <= overflow_q[0].bin_size;
+    end else if (assign_slot && !inject && fill_q == 6'd0) begin
+      batch_bin_size <= lane_entry.bin_size;
     end
   end
 
@@ -206,37 +209,36 @@ module mlb_binner
     overflow_q[1] <= lane_entry;
   end
 
-  // held entries move in once the replay is over and both queues have room
+  // Held entries take slots 0 and 1. Their descriptors are written at the end of the
+  // replay that releases them, so that both slots wait for payload from then on, and
+  // their survivor beats and rectangles move in one a cycle once both queues have room.
   logic survivor_room;
   logic rect_room;
 
   assign inject = (overflow_count_q != 2'd0) & ~full & ~replay_active_q & survivor_room & rect_room;
   assign overflow_pop = inject;
 
-  // admission outputs
-  logic batch_open_d;
-
-  assign batch_open_d = ~fill_d[5] & ~token_closed_d & ~replay_active_next & (overflow_count_d == 2'd0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      batch_open <= 1'b0;
-    end else begin
-      batch_open <= batch_open_d;
-    end
-  end
+  // admission output: the batch state after the next edge, which the unpacker's
+  // ready flop reads, so that the decision that fills the batch or closes it stops
+  // admission at that edge. A replay needs no term of its own: it runs only while
+  // the batch is closed by its 32nd slot or by a token, and both stay until its end.
+  assign batch_open_next = ~fill_d[5] & ~token_closed_d & (overflow_count_d == 2'd0);
 
   // descriptors
   mlb_descriptor_file u_descriptors (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_valid(assign_slot),
+    .write_valid(assign_slot & ~inject),
     .write_slot(slot),
-    .write_id(entry.id),
-    .write_tri_count(entry.tri_count),
-    .write_vert_count(entry.vert_count),
+    .write_id(lane_entry.id),
+    .write_tri_count(lane_entry.tri_count),
+    .write_vert_count(lane_entry.vert_count),
     .clear(replay_end),
+    .held_count(overflow_count_q),
+    .held_id({overflow_q[1].id, overflow_q[0].id}),
+    .held_tri_count({overflow_q[1].tri_count, overflow_q[0].tri_count}),
+    .held_vert_count({overflow_q[1].vert_count, overflow_q[0].vert_count}),
     .complete_valid(payload_complete),
     .complete_slot(payload_complete_slot),
     .payload_slot(payload_desc_slot),
@@ -573,6 +575,7 @@ module mlb_binner
       assert (!(inject && dec_valid));
       assert (!(assign_slot && survivor_queue_free == 3'd0));
       assert (!(assign_slot && rect_queue_free == 3'd0));
+      assert (!(replay_active_next && batch_open_next));
     end
   end
 

@@ -9,6 +9,10 @@ module mlb_descriptor_file (
   input  logic [6:0]  write_tri_count,
   input  logic [6:0]  write_vert_count,
   input  logic        clear,
+  input  logic [1:0]  held_count,
+  input  logic [47:0] held_id,
+  input  logic [13:0] held_tri_count,
+  input  logic [13:0] held_vert_count,
 
   input  logic        complete_valid,
   input  logic [4:0]  complete_slot,
@@ -31,24 +35,47 @@ module mlb_descriptor_file (
   logic [31:0] allocated_q;
   logic [31:0] complete_q;
 
+  // Held entries go to slots 0 and 1 with the clear at the end of a replay, through
+  // a write path of their own, and are allocated there.
+  logic [31:0] held_q;
+
+  assign held_q = {30'd0, held_count == 2'd2, held_count != 2'd0};
+
   // slot contents
   for (genvar s = 0; s < 32; s++) begin : g_slot
     logic        slot_clk;
+    logic        held_write;
     logic [23:0] id_q;
     logic [6:0]  tri_count_q;
     logic [6:0]  vert_count_q;
 
+    assign held_write = clear & held_q[s];
+
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable(write_valid & (write_slot == 5'(s))),
+      .enable((write_valid & (write_slot == 5'(s))) | held_write),
       .test_enable(scan_en),
       .gated_clk(slot_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
-      id_q <= write_id;
-      tri_count_q <= write_tri_count;
-      vert_count_q <= write_vert_count;
+    if (s < 2) begin : g_held
+      always_ff @(posedge slot_clk) begin
+        if (held_write) begin
+          id_q <= held_id[24*s +: 24];
+          tri_count_q <= held_tri_count[7*s +: 7];
+          vert_count_q <= held_vert_count[7*s +: 7];
+        end else begin
+          id_q <= write_id;
+          tri_count_q <= write_tri_count;
+          vert_count_q <= write_vert_count;
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge slot_clk) begin
+        id_q <= write_id;
+        tri_count_q <= write_tri_count;
+        vert_count_q <= write_vert_count;
+      end
     end
 
     assign id[s] = id_q;
@@ -70,8 +97,11 @@ module mlb_descriptor_file (
   );
 
   always_ff @(posedge state_clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       allocated_q <= 32'd0;
+      complete_q <= 32'd0;
+    end else if (clear) begin
+      allocated_q <= held_q;
       complete_q <= 32'd0;
     end else begin
       if (write_valid) begin

@@ -10,7 +10,7 @@ module mlb_record_unpacker
   input  logic [255:0] record_data,
   output logic         record_ready,
 
-  input  logic         batch_open,
+  input  logic         batch_open_next,
   input  logic [2:0]   survivor_queue_free,
   input  logic [2:0]   rect_queue_free,
   input  logic         dec_valid,
@@ -167,7 +167,8 @@ module mlb_record_unpacker
     end
   end
 
-  // admission, predicted one cycle ahead
+  // admission, predicted one cycle ahead: the ready flop of cycle k + 1 reads the
+  // batch state of cycle k + 1, which the binner gives as batch_open_next in cycle k
   logic window_open;
   logic config_blocking;
   logic queue_room;
@@ -176,7 +177,7 @@ module mlb_record_unpacker
   assign window_open = (window_q == 4'd0) & ~issue_any;
   assign config_blocking = in_valid_q & is_config & ~apply_config;
   assign queue_room = (survivor_queue_free > in_flight_q) & (rect_queue_free > in_flight_q);
-  assign admit = window_open & ~config_blocking & ~token_pending_q & ~issue_closing & batch_open & queue_room;
+  assign admit = window_open & ~config_blocking & ~token_pending_q & ~issue_closing & batch_open_next & queue_room;
   assign record_ready_d = admit & ~handshake;
 
   always_ff @(posedge clk) begin
@@ -184,6 +185,38 @@ module mlb_record_unpacker
       record_ready_q <= 1'b0;
     end else begin
       record_ready_q <= record_ready_d;
+    end
+  end
+
+  // check, armed once a reset has cleared the state as in the binner: no packet is
+  // taken while the batch is closed. The flops feed nothing but the check.
+  logic [1:0] reset_low_q = '0;
+  logic       reset_seen_q = 1'b0;
+  logic [3:0] check_armed_q;
+  logic       batch_open_q;
+
+  always_ff @(posedge clk) begin
+    reset_low_q <= {reset_low_q[0], ~rst_n};
+    if (!rst_n && &reset_low_q) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed_q <= '0;
+    end else begin
+      check_armed_q <= {check_armed_q[2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    batch_open_q <= batch_open_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && port_rst_n && reset_seen_q && &check_armed_q) begin
+      assert (!(handshake && !batch_open_q));
     end
   end
 

@@ -245,18 +245,20 @@ class PayloadWriter:
         """
         return self.expect == "header" and decode_header(beat) >= len(self.batch.slots)
 
-    def slot_state(self, slot, after):
+    def slot_state(self, slot, after, released=False):
         if slot >= len(self.batch.slots):
             return "free"
+        if released:
+            return self.states[slot]
         if after < self.batch.slots[slot].survivor_count:
             raise OrderError("header for slot %d of batch %d offered before its survivor beat"
                              % (slot, self.batch.number))
         return self.states[slot]
 
-    def beat(self, beat, after):
+    def beat(self, beat, after, released=False):
         if self.expect == "header":
             slot = decode_header(beat)
-            if self.slot_state(slot, after) != "waiting":
+            if self.slot_state(slot, after, released) != "waiting":
                 self.error_flags |= ERROR_HEADER
                 return
             entry = self.batch.slots[slot]
@@ -374,10 +376,17 @@ class CaseResult:
 def run_case(words, payload):
     """Run a whole case.
 
-    words are 256-bit record words, payload a list of (after, beat). Each payload
-    beat is applied to the oldest batch that has not been replayed; a batch is
-    replayed as soon as its last slot is complete. Inputs whose outcome would
-    depend on timing raise OrderError.
+    words are 256-bit record words, payload a list of (after, beat) or (after,
+    beat, released). Each payload beat is applied to the oldest batch that has
+    not been replayed; a batch is replayed as soon as its last slot is complete.
+    Inputs whose outcome would depend on timing raise OrderError.
+
+    released marks a header for a held slot (a survivor decided while the batch
+    ahead was full) that the case offers only once the replay releasing it has
+    started. Such a slot waits from the end of that replay, whether or not its
+    survivor beat has left, so the header starts its payload. The model cannot
+    tell from the stream which survivors are held, or when a replay starts: the
+    case states both, and the testbench shows a wrong statement as a flag.
 
     The payload stream has no order against the record stream, so a payload flag
     that a clear's mask covers is left out of error_flags and set in unpredicted
@@ -391,12 +400,14 @@ def run_case(words, payload):
         raise OrderError("last batch is never closed")
     replay_beats = []
     pairs = 0
+    replayed = 0
     batch_of_payload = []
 
     def advance():
-        nonlocal pairs
+        nonlocal pairs, replayed
         while pending and writer.batch is pending[0] and writer.complete():
             batch = pending.pop(0)
+            replayed += 1
             occupied = write_bitmask(memories, batch)
             beats, count = replay(memories, batch, occupied, 0)
             replay_beats.extend(beats)
@@ -406,15 +417,21 @@ def run_case(words, payload):
 
     if pending:
         writer.start(pending[0])
-    for after, beat in payload:
+    for item in payload:
+        after, beat = item[0], item[1]
+        released = len(item) > 2 and item[2]
         if not pending:
             raise OrderError("payload beat after the last replay")
         batch = pending[0]
         first = batch.slots[0].survivor_count
-        if batch is not stream.batches[0] and after < first and not writer.refuses(beat):
+        if released and (not replayed or writer.expect != "header"
+                         or decode_header(beat) >= len(batch.slots)):
+            raise OrderError("released beat is no header for a slot of a later batch")
+        if (batch is not stream.batches[0] and after < first and not released
+                and writer.expect == "header" and not writer.refuses(beat)):
             raise OrderError("payload beat for batch %d offered before its first survivor beat"
                              % batch.number)
-        writer.beat(beat, after)
+        writer.beat(beat, after, released)
         batch_of_payload.append(batch.number)
         advance()
     if pending:

@@ -112,6 +112,26 @@ class Batches(unittest.TestCase):
         self.assertEqual([packets.decode_survivor(beat) for beat in stream.survivors[31:34]],
                          [(31, 31), (32, 0), (33, 1)])
 
+    def test_released_header_for_a_held_slot(self):
+        words = setup_words() + [visible(index) for index in range(34)] + [
+            encode_record(Flush())]
+        stream = binner.decide(words)
+        full, held = [batch for batch in stream.batches if batch.slots]
+        beats = payload_for(stream)
+        first_of_slot_1 = next(index for index, (after, beat) in enumerate(beats)
+                               if after == held.slots[1].survivor_count)
+        slot_1 = [(32, beat) for _, beat in beats[first_of_slot_1:]]
+        ahead = beats[:first_of_slot_1 - len(slot_1)]
+        slot_0 = beats[first_of_slot_1 - len(slot_1):first_of_slot_1]
+        released = [slot_1[0] + (True,)] + slot_1[1:]
+        result = binner.run_case(words, ahead + released + slot_0)
+        self.assertEqual(result.error_flags, 0)
+        self.assertEqual(result.batch_of_payload[-1], held.number)
+        with self.assertRaises(binner.OrderError):
+            binner.run_case(words, ahead + slot_1 + slot_0)
+        with self.assertRaises(binner.OrderError):
+            binner.run_case(words, [beats[0] + (True,)] + beats[1:])
+
     def test_overflow_schedule(self):
         words = setup_words() + [visible(index) for index in range(40)]
         gaps = [0] * len(words)

@@ -98,10 +98,14 @@ class GeneratedCases(unittest.TestCase):
             else:
                 self.assertEqual(set(culled), {(side > 0) == (cutoff >= 0)}, (cutoff, side))
 
-    def test_only_the_clear_case_uses_type_07(self):
+    def test_only_the_clear_case_clears_flags(self):
+        # Other cases may carry clears with an empty mask, as packets that take no
+        # issue window, since only the clear run times the flags that a mask covers.
         for name, (files, _) in self.built.items():
-            types = {word >> 248 & 0xFF for word in files["records"]}
-            self.assertEqual(0x07 in types, name == "clear", name)
+            masks = {word & 0xF for word in files["records"] if word >> 248 & 0xFF == 0x07}
+            self.assertEqual(bool(masks - {0}), name == "clear", name)
+            if name == "full_and_empty":
+                self.assertEqual(masks, {0}, name)
 
     def test_drop_case_types(self):
         files, _ = self.built["payload_order_errors"]

@@ -89,7 +89,13 @@ and compares it with the expected output that the testbench uses:
 
 A stream whose outcome would depend on timing, such as payload for a batch
 that is offered before that batch's first survivor beat, raises
-`binner.OrderError`. A header naming a slot that its batch never assigns is
+`binner.OrderError`. A payload item may carry a third element, `released`,
+for a header naming a held slot (a survivor decided while the batch ahead
+was full) that the case offers only once the replay releasing that slot has
+started: the slot waits from the end of that replay, so the header starts
+its payload before the slot's survivor beat has left. The model cannot tell
+from the stream which survivors are held or when a replay starts; the case
+states both, and the testbench shows a wrong statement as error flag 2. A header naming a slot that its batch never assigns is
 refused in any batch that it meets, so it may come at any point.
 
 ## Testbench cases
