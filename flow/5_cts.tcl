@@ -14,6 +14,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes 10 -repair_tns 100
+repair_hold $hold_margin_ps $setup_margin_ps
 detailed_placement
 check_placement -verbose
 write_stage 5_cts

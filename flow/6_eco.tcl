@@ -2,12 +2,10 @@ source flow/common.tcl
 
 # The settings stay in this stage, so that a change here leaves the earlier stages'
 # keys alone. The routed database is large, so every session of the stage keeps to
-# six threads. The hold margin covers the step from the repair's view, in which new
-# nets have no wires, to the extraction of their routing; their wires only slow the
-# repaired paths. On run 30's routed layout the repair added 8 delay cells with no
-# margin, 54 with 5 ps and 384 with 10 ps (probe sessions and the ECO stage).
+# six threads. Hold is repaired with the margin of every hold repair (setup file), and
+# the database is passed on unchanged only when it meets that margin as well.
 set eco_threads 6
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps $hold_margin_ps
 set eco_setup_margin_ps 12
 set eco_route_attempts 6
 set_thread_count $eco_threads
@@ -93,11 +91,12 @@ puts [format "eco: register clock arrivals at SS (late) mean %.1f ps, spread %.1
 report_timing
 puts "eco: before $before"
 
-# A routed database that meets hold and slew, and setup by the stage's margin, is
+# A routed database that meets slew, and setup and hold by the stage's margins, is
 # passed on as it is, because the route below costs about 45 minutes however few
 # nets it takes.
 if {[dict get $before slow setup] >= $eco_setup_margin_ps && [dict get $before fast setup] >= $eco_setup_margin_ps
-    && [dict get $before slow hold] >= 0 && [dict get $before fast hold] >= 0 && [dict get $before slew] == 0} {
+    && [dict get $before slow hold] >= $eco_hold_margin_ps && [dict get $before fast hold] >= $eco_hold_margin_ps
+    && [dict get $before slew] == 0} {
   write_stage 6_eco
   file copy -force $build/6_eco.before.spef $build/6_eco.spef
   set file [open $build/6_eco.rpt w]
@@ -106,9 +105,9 @@ if {[dict get $before slow setup] >= $eco_setup_margin_ps && [dict get $before f
       [dict get $before $corner setup] [dict get $before $corner hold]]
   }
   puts $file "slow max slew violations 0"
-  puts $file "no repair: setup, hold and slew met on the extracted routed database"
+  puts $file "no repair: setup and hold by their margins and slew met on the extracted routed database"
   close $file
-  puts "eco: setup, hold and slew met, database passed on unchanged"
+  puts "eco: setup and hold by their margins and slew met, database passed on unchanged"
   exit
 }
 

@@ -24,14 +24,11 @@ estimate_parasitics -global_routing
 # Setup is repaired with the margin that detailed routing and the hold repair of the
 # ECO stage take from it, so that the extracted layout keeps the goal's 10 ps.
 set route_setup_margin_ps 20
-set route_hold_margin_ps 5
 repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes 10
 
-# hold, keeping the setup margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin_ps -setup_margin $route_setup_margin_ps -max_buffer_percent 20
-set_dont_use $hold_delay_cells
+# hold, with the margin of every hold repair, keeping the setup margin
+repair_hold $hold_margin_ps $route_setup_margin_ps
 
 # Power recovery moves SLVT cells to LVT, which has the same footprint, where every
 # path through them keeps the setup margin and an allowance for the slower cells of

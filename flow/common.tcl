@@ -54,14 +54,11 @@ proc write_stage {name} {
   write_db $build/$name.odb
 }
 
-# Hold repair with the delay cells allowed for this step alone.
-proc repair_hold {{margin ""}} {
-  global hold_delay_cells hold_margin_ps
-  if {$margin eq ""} {
-    set margin $hold_margin_ps
-  }
+# Hold repair with the delay cells allowed for this step alone, keeping a setup margin.
+proc repair_hold {margin setup_margin} {
+  global hold_delay_cells
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 20
   set_dont_use $hold_delay_cells
 }
 

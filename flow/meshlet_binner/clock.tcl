@@ -84,6 +84,10 @@ set clock_tolerance_ps 6
 set clock_tap_reach_um 20
 set clock_trial_taps 3
 set clock_guard_ps 15
+# Sign-off's clock slew limit is 60 ps at TT. Run 32's worst register clock pins read
+# 84 to 86 ps at SS on the final layout where they read 62.1 ps at TT, so the
+# balancing keeps each changed net under 70 ps at SS on its placement estimate.
+set clock_slew_guard_ps 70
 set clock_straggler_ps 25
 set sram_clock_lead_ps 60
 set sram_tap_reach_um 60

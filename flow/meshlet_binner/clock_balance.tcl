@@ -101,6 +101,26 @@ proc subtree_flops {net} {
   return $flops
 }
 
+# Worst clock slew at the registers' clock pins. A trial may not take it above the
+# guard, or above what it was before, since a smaller leaf buffer or a longer leaf
+# slows every pin on the net (run 32: a leaf of 36 registers sized down to BUFx4 gave
+# the block's 19 clock slew misses at sign-off).
+proc clock_slew {flops} {
+  set worst 0.0
+  foreach flop $flops {
+    set value [get_property [get_pins [$flop getName]/CLK] slew_max]
+    if {![string is double -strict $value] || $value != $value || abs($value) > 1e6} {
+      error "clock balance: no slew at [$flop getName]/CLK"
+    }
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+proc within_slew_guard {before after} {
+  return [expr {$after <= max($::clock_slew_guard_ps, $before)}]
+}
+
 proc mean_arrival {flops} {
   set sum 0.0
   foreach flop $flops {
@@ -118,8 +138,10 @@ proc flop_summary {label} {
   }
   set values [lsort -real $values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "clock balance: %s, %d flops, mean %.1f ps, min %.1f, max %.1f, spread %.1f" $label \
-    [llength $values] $mean [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  set flops [lmap inst [[ord::get_db_block] getInsts] {expr {[is_flop $inst] ? $inst : [continue]}}]
+  puts [format "clock balance: %s, %d flops, mean %.1f ps, min %.1f, max %.1f, spread %.1f, worst clock slew %.1f" $label \
+    [llength $values] $mean [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
+    [clock_slew $flops]]
   return [list $mean [lindex $values 0] [lindex $values end]]
 }
 
@@ -261,6 +283,7 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
       set scope [concat $scope [${scope_depth}_flops $value]]
     }
     set range [offset_range $scope $target]
+    set slew [clock_slew $scope]
     if {$kind eq "tap"} {
       set_tap $iterm $value
     } else {
@@ -268,7 +291,8 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
     }
     if {[catch {
       set error [expr {abs([mean_arrival $flops] - $target)}]
-      set guarded [within_guard $range [offset_range $scope $target] $clock_guard_ps]
+      set guarded [expr {[within_guard $range [offset_range $scope $target] $clock_guard_ps]
+        && [within_slew_guard $slew [clock_slew $scope]]}]
     }]} {
       set error inf
       set guarded 0
@@ -590,10 +614,12 @@ proc balance_flops {target band} {
       set net [lindex $candidate 0]
       set others [lsearch -all -inline -not [concat [direct_flops $home] [direct_flops $net]] $inst]
       set range [offset_range $others $target]
+      set slew [clock_slew [concat $others [list $inst]]]
       set_tap $iterm $net
       if {[catch {
         set trial_error [expr {abs([iterm_arrival $iterm] - $target)}]
-        set guarded [within_guard $range [offset_range $others $target] $band]
+        set guarded [expr {[within_guard $range [offset_range $others $target] $band]
+          && [within_slew_guard $slew [clock_slew [concat $others [list $inst]]]]}]
       }]} {
         set trial_error inf
         set guarded 0

@@ -103,13 +103,7 @@ set slew_margin_pct 10
 # that window beyond what the router could clear (run 12).
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin_ps 0
+# Every hold repair keeps this margin: after the clock tree, at global route and in
+# the ECO stage, as the specification's Timing section states.
 set hold_margin_ps 10
-
-# Global-route parasitics give long wires about 1.8 times the extracted capacitance, so
-# hold paths made mostly of wire read up to 15 ps better there than once extracted, and
-# up to 21 ps on port and scan inputs, whose capture registers are clocked up to 29 ps
-# after the mean arrival that the port budgets count from (run 13). Repair at global
-# route takes those figures as its margins.
-set route_hold_margin_ps 15
-set input_hold_margin_ps 25
 set fanout_limit 32
