@@ -619,8 +619,8 @@ final database.
 Release 1.2
 ===========
 
-Release 1.2 is the release 1.1 function laid out again from its RTL, as a
-drop-in replacement: the same ports, pins, pin order, outline, macro places
+Release 1.2 is the release 1.1 function with two repairs of the record and
+payload streams, laid out again from its RTL, as a drop-in replacement: the same ports, pins, pin order, outline, macro places
 and power grid. ``make lef-check`` compares its LEF's outline and pin shapes
 with release 1.0's table; its obstructions follow the new layout and may
 differ (section `Views`_). It is not signed off: its first release run, run 32
@@ -634,6 +634,16 @@ goals.
 
 What changes for a top against release 1.1:
 
+- The batch closes to admission at the decision of its 32nd survivor, so no
+  packet is taken from edge h + 24 of the record that fills it until the
+  batch opens again. Release 1.1 could take one packet at h + 24, which was
+  then held for the next batch, or, for a clear, acted before the batch's
+  payload. Both survivors held for the next batch now wait for payload from
+  the end of the replay that releases them. In release 1.1 slot 1 waited
+  one cycle later, so its header taken at the first edge after the replay
+  set error flag 2. ``record_ready`` is high again after a replay one cycle
+  earlier than in release 1.1 (interface specification, Record stream). A
+  driver that keeps to the interface specification needs no change.
 - The clock tree is balanced again. The goal is a mean insertion delay at the
   register clock pins within 10 ps of release 1.1's (281.5 ps at SS and
   167.8 ps at FF, with a ``BUFx4_ASAP7_75t_L`` driving ``clk``) and at most

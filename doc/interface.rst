@@ -112,19 +112,29 @@ back, one record is taken every ten cycles.
 - the batch is open, that is fewer than 32 survivors are in it, no token
   that closes it is pending, no replay runs and no survivor is held for the
   next batch,
-- the survivor queue and the rectangle queue, four entries each, have room
-  for one more entry and for every record in flight, and
+- the survivor queue (four entries, the beat on the port among them) and
+  the rectangle queue (four entries) have room for one more entry and for
+  every record in flight, and
 - no configuration packet waits to be applied.
 
-A record or token is in flight from its transfer until its decision in cycle
-22. A plane, camera or projection packet holds ``record_ready`` low after its
-transfer until every record and token ahead of it has reached its decision,
-and it then takes effect. With a record taken at edge h and a configuration
-packet behind it, the packet is applied in cycle 23 of the record,
-``record_ready`` is high in cycle 24, and the next record is taken at edge
-h + 25 at the earliest. With nothing in flight the packet is applied at
-once, and the next packet can be taken at the second edge after it at the
-earliest, as after a dropped packet.
+The batch is full from the decision of its 32nd survivor. With that
+survivor's record taken at edge h, a packet can still be taken at edge
+h + 23, and none from h + 24 until the batch opens again. After a replay
+``record_ready`` is high again in cycle X, the first cycle with
+``payload_ready`` high, when no survivor is held for the new batch and
+nothing else holds it low. With one
+held survivor it is high from cycle X + 1 and with two from X + 2, or later
+while the survivor or rectangle queue lacks room for a held survivor.
+
+A record or token is in flight from its transfer through its decision in
+cycle 22. A plane, camera or projection packet holds ``record_ready`` low
+after its transfer until every record and token ahead of it has reached its
+decision, and it then takes effect. With a record taken at edge h and a
+configuration packet behind it, taken at edge h + 22 or earlier, the packet
+is applied in cycle 23 of the record, ``record_ready`` is high in cycle 24,
+and the next record is taken at edge h + 25 at the earliest. With nothing in
+flight the packet is applied at once, and the next packet can be taken at
+the second edge after it at the earliest, as after a dropped packet.
 
 A clear is taken under the same conditions as any other
 packet. Like a dropped packet it holds ``record_ready`` low only in the
@@ -151,16 +161,17 @@ Payload stream
 ``payload_ready`` is low in reset and in every cycle of a replay, and high
 otherwise, so the block takes one beat every cycle outside a replay. The
 payload of one survivor is a header beat naming its slot, then its triangle
-beats, then its vertex beats, sent back to back. Meshlets may return in any
-order.
+beats, then its vertex beats, with no other beat between them. Cycles
+without a beat may come between them. Meshlets may return in any order.
 
-A slot waits for payload from its decision until its last vertex beat. A held
-survivor's slot waits from the end of the replay that releases it. A header
-for a waiting slot is taken even if that slot's survivor beat is still
-inside the block. A header for any other slot sets error flag 2 and is
-dropped, and the next beat is read as a header again. A triangle with an
-index at or above the meshlet's vertex count sets error flag 3, and that
-triangle does not set a mask bit.
+A slot waits for payload from edge h + 23 of its record until its last
+vertex beat, so a header for it taken at edge h + 22 or earlier sets error
+flag 2. A held survivor's slot waits from the end of the replay that
+releases it. A header for a waiting slot is taken even if that slot's
+survivor beat is still inside the block. A header for any other slot sets
+error flag 2 and is dropped, and the next beat is read as a header again. A
+triangle with an index at or above the meshlet's vertex count sets error
+flag 3, and that triangle does not set a mask bit.
 
 Replay stream
 =============
@@ -180,7 +191,8 @@ cycles, 16 with the four testers of the package, pairs with a zero mask
 included, across bin changes too. A low
 ``replay_ready`` stalls the replay and changes neither the order nor the
 content of the beats. The delay from the start of a replay to its first beat
-is not specified.
+is not specified. A batch whose survivors set no bin still replays, with no
+pair and no beat, and ``payload_ready`` is then low for six cycles.
 
 Error flags
 ===========
@@ -328,7 +340,8 @@ Where requests meet
    * - A survivor covering many bins, followed by more records
      - The rectangle waits in the rectangle queue. When the queue lacks room
        for every record in flight, ``record_ready`` stays low. Decisions and
-       survivor beats are not delayed.
+       survivor beats are not delayed. A survivor whose rectangle sets no
+       bin takes no rectangle queue entry.
    * - Configuration packet behind records or tokens in flight
      - The packet waits until every item ahead of it has reached its
        decision. Items ahead use the old values and items after it the new
@@ -353,7 +366,9 @@ Where requests meet
    * - Closing token and a full batch
      - If the batch already holds 32 survivors when the token reaches the
        binner, the token closes the next batch, which holds only the held
-       survivors or none. An empty batch closes without a replay.
+       survivors or none. An empty batch closes without a replay, and
+       ``record_ready`` is high again in cycle 24 of the token, so the next
+       packet can be taken at edge h + 25.
    * - Records in flight when the batch fills
      - At most two. Culled ones leave no trace. Survivors are held with
        their beats in the overflow buffer and become slots 0 and 1 of the

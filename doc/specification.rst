@@ -468,9 +468,10 @@ The survivor beat names the slot that a survivor holds in its batch.
    * - [31:29]
      - Zero
 
-The payload of one survivor is a contiguous run of beats: a header, then
-ceil(T/4) triangle beats, then ceil(V/4) vertex beats, with T and V taken
-from the survivor's record. Lane j of a beat is bits [32j+31:32j]. In the
+The payload of one survivor is a run of beats with no other beat between
+them: a header, then ceil(T/4) triangle beats, then ceil(V/4) vertex beats,
+with T and V taken from the survivor's record. Cycles without a beat may
+come between them. Lane j of a beat is bits [32j+31:32j]. In the
 k-th triangle beat lane j holds triangle 4k+j, and in the k-th vertex beat
 lane j holds vertex 4k+j. Lanes past the count in the last beat are ignored.
 
@@ -651,7 +652,7 @@ A record that covers the whole grid has x0 = y0 = 0 and x1 = y1 = 15, and the
 off-grid rule does not apply to it. With positive scales and a near distance
 that is not negative, x0 <= x1 and y0 <= y1. The projection packet is not
 checked, and a rectangle with x0 > x1 or y0 > y1, which other values can
-give, sets no bin.
+give, sets no bin and takes no rectangle queue entry.
 
 A record survives when neither its radius, nor a plane, nor the cone test,
 nor the off-grid rule culls it.
@@ -829,11 +830,12 @@ A packet is admitted only when
 - the batch is open, that is fewer than 32 slots are assigned, no closing
   token has been accepted and left unresolved, no replay runs and the
   overflow buffer is empty,
-- the survivor output queue and the rectangle queue, four entries each, have
-  room for one more entry and for every record in flight, and
+- the survivor output queue (four entries, the beat on the port among them)
+  and the rectangle queue (four entries) have room for one more entry and
+  for every record in flight, and
 - no configuration packet waits in the input register.
 
-A record or token is in flight from its acceptance until its decision in
+A record or token is in flight from its acceptance through its decision in
 cycle 22. The ten-cycle window and the batch state allow at most two records
 in flight behind the survivor that fills a batch. They are decided normally,
 and survivors among them go to the overflow buffer (section Batches_).
@@ -893,7 +895,9 @@ A record still in flight when its batch fills is decided normally. If it
 survives while 32 slots are assigned, its decision and its survivor beat go
 to a two-entry overflow buffer. When the replay ends, the overflow entries
 become slots 0 and 1 of the next batch, in decision order. Their descriptors
-and bitmask bits are written then, and their survivor beats leave only then.
+are written at the last edge of the replay, so both slots wait for payload
+from then on. Their survivor beats and rectangles then enter the queues one
+a cycle as room allows, and the batch opens once both have.
 A token that reaches the binner while the batch is full closes this next
 batch instead, which then holds the overflow entries or nothing.
 
@@ -1582,6 +1586,12 @@ stage clones every cull-pipeline register that still drives more than 32
 sinks, and the clones are proved by equivalence. LVT is the main flavour and SLVT stays at
 or below 25% of cells.
 
+Once the clock tree is built, gated branches, leaf buffers and single
+registers are moved or resized towards the mean arrival. A change counts only
+if the clock slew at the register clock pins that it touches stays under
+70 ps at SS on the placement estimate, or no worse than before. The guard is
+set to keep them under sign-off's 60 ps limit at TT.
+
 Hold is repaired after the clock tree and again at global route with a 10 ps
 margin. The SRAMs' views ask 50 ps of hold on every input at every corner, so
 each of the vertex memory's 264 inputs needs a delay in front of its pin.
@@ -1591,18 +1601,18 @@ BUFx2 crowded the write-data window of the vertex memory in run 12.
 
 After detailed routing, an ECO stage (``6_eco``) times the routed database
 at both corners with extracted parasitics, and passes it on unchanged when
-setup, hold and slew are met. Otherwise it repairs slew, then setup by
-sizing and threshold swaps alone, which keep the connections of every net,
-and then hold with the HB delay cells and a 10 ps margin. New and resized
-cells are legalized with every other cell locked. Only the nets whose cells
-or connections changed are routed again, and every other net is held as
-fixed metal, because the router would otherwise take every net of the block
-in each pass. The router does not judge corner spacing between the nets that
-it routes and the held wires, so its own design-rule check then reads the
-database around each routed net. A marker between a routed net and a
-neighbour brings that neighbour into a repeated route, with at most six
-routes in all. The stage ends by timing the database again at both corners
-with a new extraction.
+slew is met and setup and hold meet the stage's margins. Otherwise it
+repairs slew, then setup by sizing and threshold swaps alone, which keep the
+connections of every net, and then hold with the HB delay cells and a 10 ps
+margin. New and resized cells are legalized with every other cell locked.
+Only the nets whose cells or connections changed are routed again, and every
+other net is held as fixed metal, because the router would otherwise take
+every net of the block in each pass. The router does not judge corner
+spacing between the nets that it routes and the held wires, so its own
+design-rule check then reads the database around each routed net. A marker
+between a routed net and a neighbour brings that neighbour into a repeated
+route, with at most six routes in all. The stage ends by timing the database
+again at both corners with a new extraction.
 
 Verification
 ============
@@ -1680,7 +1690,10 @@ decision cycle covers them and every culled record.
      - 31 slots taken and then a long run of culled records, full batches
        with overflow, and empty batches. The run fails unless every record
        taken while 31 slots are in use follows the one before by exactly 10
-       cycles, and prints ``near_full_record_interval_max_cycles``
+       cycles, and prints ``near_full_record_interval_max_cycles``. A full
+       batch is followed by clears offered in every cycle, which the
+       unpacker's assertion checks against the batch state, and a held
+       slot's header is offered inside the replay that releases it
    * - ``+test=payload_order_errors``
      - Payload in random slot order, duplicate and early headers, triangle
        indices at or above the vertex count
