@@ -118,13 +118,13 @@ back, one record is taken every ten cycles.
 - no configuration packet waits to be applied.
 
 The batch is full from the decision of its 32nd survivor. With that
-survivor's record taken at edge h, a packet can still be taken at edge
-h + 23, and none from h + 24 until the batch opens again. After a replay
+survivor's record taken at edge h, a packet can still be taken at edge h +
+23, and none from h + 24 until the batch opens again. After a replay
 ``record_ready`` is high again in cycle X, the first cycle with
 ``payload_ready`` high, when no survivor is held for the new batch and
-nothing else holds it low. With one
-held survivor it is high from cycle X + 1 and with two from X + 2, or later
-while the survivor or rectangle queue lacks room for a held survivor.
+nothing else holds it low. With one held survivor it is high from cycle X +
+1 and with two from X + 2, or later while the survivor or rectangle queue
+lacks room for a held survivor.
 
 A record or token is in flight from its transfer through its decision in
 cycle 22. A plane, camera or projection packet holds ``record_ready`` low
