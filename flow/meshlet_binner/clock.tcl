@@ -92,8 +92,5 @@ set clock_straggler_ps 25
 set sram_clock_lead_ps 60
 set sram_tap_reach_um 60
 set sram_guard_ps 12
-set clock_flop_bands_ps {16 15 14 14 13}
-set clock_flop_reach_um 30
-set clock_flop_trials 5
 source flow/meshlet_binner/clock_balance.tcl
 balance_clock_tree

@@ -3,11 +3,9 @@
 # after the mean and large ones up to 25 ps before it. After the tree is built, each
 # gate whose registers are off the mean is tried on nearby taps of the ungated tree,
 # upstream of a delay buffer that feeds it, and at a larger drive, and keeps the
-# change that brings its registers nearest the mean. No buffer is added. Registers
-# still off the mean then move one by one to leaf nets of their own domain, in
-# narrowing bands. The SRAM clock buffers get the same treatment as the gates with a
-# target ahead of the mean, which gives the memory inputs their hold time without
-# delay cells.
+# change that brings its registers nearest the mean. No buffer is added. The SRAM
+# clock buffers get the same treatment as the gates with a target ahead of the mean,
+# which gives the memory inputs their hold time without delay cells.
 
 proc clock_pin_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -477,19 +475,6 @@ proc balance_clock_tree {} {
   }
   remove_idle_clock_buffers
   estimate_parasitics -placement
-
-  # Registers still off the mean move one by one to leaf nets of their own branch,
-  # in narrowing bands. A leaf net loads registers alone, so these moves load no
-  # memory's tap.
-  # Registers still off the mean move one by one to leaf nets of their own branch,
-  # in narrowing bands. A leaf net loads registers alone, so these moves load no
-  # memory's tap. Each trial is timed on the changed nets alone, which can read a few
-  # ps off a full estimate, so each band ends with one.
-  foreach band $::clock_flop_bands_ps {
-    balance_flops $target $band
-    estimate_parasitics -placement
-    flop_summary "registers within $band ps"
-  }
   flop_summary "balanced"
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -518,10 +503,12 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
     set net [lindex $tap 0]
     set scope [concat [subtree_flops $home] [subtree_flops $net]]
     set range [offset_range $scope $target]
+    set slew [clock_slew $scope]
     set_tap $iterm $net
     if {[catch {
       set error [expr {abs([iterm_arrival $pin] - $wanted_at_memory)}]
-      set guarded [within_guard $range [offset_range $scope $target] $sram_guard_ps]
+      set guarded [expr {[within_guard $range [offset_range $scope $target] $sram_guard_ps]
+        && [within_slew_guard $slew [clock_slew $scope]]}]
     }]} {
       set error inf
       set guarded 0
@@ -542,106 +529,6 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
   return 1
 }
 
-# A leaf net loads registers alone, so that the registers on it are all that a moved
-# pin can slow.
-proc is_leaf_net {net} {
-  if {[$net getBTermCount] || ![llength [loads $net]]} {
-    return 0
-  }
-  foreach pin [loads $net] {
-    if {![is_flop [$pin getInst]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# distance to the register pin of a net nearest to a pin, and that register's arrival
-proc leaf_arrival_near {net iterm} {
-  set nearest ""
-  set nearest_distance inf
-  foreach pin [loads $net] {
-    set distance [distance_um $iterm $pin]
-    if {$distance < $nearest_distance} {
-      set nearest $pin
-      set nearest_distance $distance
-    }
-  }
-  # a net that the moves left without registers is no candidate
-  if {$nearest eq ""} {
-    return [list inf 0.0]
-  }
-  return [list $nearest_distance [iterm_arrival $nearest]]
-}
-
-# Each register outside the band, worst first, is tried on the leaf nets of its own
-# domain (its gate's branch, or the ungated tree) within reach whose nearest register
-# arrives closest to the target. A move counts only if the other registers on both
-# nets stay within the band, or no worse than before.
-proc balance_flops {target band} {
-  global clock_flop_reach_um clock_flop_trials
-  set block [ord::get_db_block]
-  set domains [leaf_domains]
-  set ungated [dict get $domains ungated]
-  set outside {}
-  foreach inst [$block getInsts] {
-    if {![is_flop $inst]} continue
-    set offset [expr {[iterm_arrival [$inst findITerm CLK]] - $target}]
-    if {abs($offset) > $band} {
-      lappend outside [list [expr {abs($offset)}] $inst]
-    }
-  }
-  set moved 0
-  set left 0
-  foreach item [lsort -real -decreasing -index 0 $outside] {
-    set inst [lindex $item 1]
-    set iterm [$inst findITerm CLK]
-    set home [$iterm getNet]
-    set error [expr {abs([iterm_arrival $iterm] - $target)}]
-    if {$error <= $band} continue
-    set nets [expr {[dict exists $domains $home] ? [dict get $domains $home] : $ungated}]
-    set candidates {}
-    foreach net $nets {
-      if {$net eq $home} continue
-      lassign [leaf_arrival_near $net $iterm] distance arrival
-      if {$distance <= $clock_flop_reach_um} {
-        lappend candidates [list $net [expr {abs($arrival - $target)}]]
-      }
-    }
-    set best ""
-    set best_error $error
-    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$clock_flop_trials - 1}]] {
-      set net [lindex $candidate 0]
-      set others [lsearch -all -inline -not [concat [direct_flops $home] [direct_flops $net]] $inst]
-      set range [offset_range $others $target]
-      set slew [clock_slew [concat $others [list $inst]]]
-      set_tap $iterm $net
-      if {[catch {
-        set trial_error [expr {abs([iterm_arrival $iterm] - $target)}]
-        set guarded [expr {[within_guard $range [offset_range $others $target] $band]
-          && [within_slew_guard $slew [clock_slew [concat $others [list $inst]]]]}]
-      }]} {
-        set trial_error inf
-        set guarded 0
-      }
-      if {$trial_error < $best_error - 1.0 && $guarded} {
-        set best_error $trial_error
-        set best $net
-      }
-      set_tap $iterm $home
-    }
-    if {$best ne ""} {
-      set_tap $iterm $best
-      incr moved
-    }
-    if {$best_error > $band} {
-      incr left
-    }
-  }
-  puts "clock balance: [llength $outside] registers beyond $band ps, $moved moved, $left left beyond it"
-  return $moved
-}
-
 # clock arrivals at every register, for the ECO stage's report
 proc flop_arrivals {} {
   set arrivals {}
@@ -653,19 +540,3 @@ proc flop_arrivals {} {
   return $arrivals
 }
 
-proc leaf_domains {} {
-  set block [ord::get_db_block]
-  set domains {}
-  foreach gate [$block getInsts] {
-    if {[is_gate $gate]} {
-      set nets [buffer_nets [[clock_out $gate] getNet]]
-      set leaves [lmap net $nets {expr {[is_leaf_net $net] ? $net : [continue]}}]
-      foreach net $nets {
-        dict set domains $net $leaves
-      }
-    }
-  }
-  set nets [buffer_nets [[$block findBTerm clk] getNet]]
-  dict set domains ungated [lmap net $nets {expr {[is_leaf_net $net] ? $net : [continue]}}]
-  return $domains
-}
