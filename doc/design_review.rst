@@ -381,6 +381,44 @@ Design review
        longer asks for the instance uncertainty.
      - ``make views-check``, planted fault ``short_setup`` of ``make
        views-check-faults``; run 32: every port group within 0.1 ps
+   * - D1
+     - 32 surviving records offered in every cycle, clears behind them.
+       ``record_ready`` was still high in cycle 23 of the 32nd record, so a
+       packet was taken at edge h + 24 with 32 slots assigned. A clear taken
+       there acted before the batch's payload flags rose, and a record was
+       held for the next batch. The ready flop read the batch state through
+       a register of the binner's.
+     - high
+     - The binner gives the unpacker the batch state after the next edge
+       (``batch_open_next``), so the decision that fills or closes the batch
+       stops admission at that edge. The unpacker asserts that no packet is
+       taken while the batch is closed.
+     - ``+test=full_and_empty`` (fails on the assertion with release 1.1's
+       RTL)
+   * - D2
+     - 34 survivors offered in every cycle, so slots 0 and 1 of the next
+       batch are held, and a header for slot 1 taken at the first edge with
+       ``payload_ready`` high after the replay. The held entries moved in
+       one a cycle through the descriptor file's single write port, and only
+       with room in both queues, so slot 1 was not yet waiting. The header
+       set error flag 2, and the next batch never replayed.
+     - high
+     - The held descriptors are written, and their slots allocated, at the
+       last edge of the replay through a write path of their own. The
+       survivor beats and rectangles still move in one a cycle.
+     - ``+test=full_and_empty`` (ends on the watchdog with only the
+       admission repaired), ``test_released_header_for_a_held_slot``
+   * - D3
+     - Hold was repaired with less margin than the specification's 10 ps:
+       none after the clock tree, 5 ps at global route and in the ECO stage,
+       and the ECO stage passed a routed database on unrepaired at 0 ps. Run
+       32's one hold miss at sign-off, -0.8 ps at FF from ``replay_ready``
+       to ``u_replay.pop_q``, had read +5.9 ps in the ECO stage's repair.
+     - medium
+     - Every hold repair keeps 10 ps, and the ECO stage passes a database on
+       unchanged only when its hold meets that margin. A hold-cell or area
+       goal that misses then stays a listed miss.
+     - Run 33
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
@@ -392,6 +430,8 @@ and the ECO plan, which worked cases of order, reset, replay, scan and the
 new path across the die by hand; its other cases showed no fault. Rows F1 to
 F5 come from the review of the release 1.2 change plan, which worked cases
 through the plan, the requirements and the records of the released block by
-reading. Names of the form ``+test=NAME`` are testbench runs, where
-``+stream`` lists the resets of a reset run, and names beginning with
-``test_`` are tests of the reference model.
+reading. Rows D1 to D3 record defects reported against release 1.1's RTL and
+the release 1.2 flow after run 32, each with the case that shows it. Names
+of the form ``+test=NAME`` are testbench runs, where ``+stream`` lists the
+resets of a reset run, and names beginning with ``test_`` are tests of the
+reference model.
