@@ -630,7 +630,9 @@ path from ``replay_ready`` to ``u_replay.pop_q``, the 60 ps clock slew limit
 at TT on 19 register clock pins (62.1 ps), the power goal (52.72 mW against
 52.5 mW) and the clock skew goal; its LEF equals release 1.0's, and setup
 (+13.9 ps at SS), cell area (9,495 um2) and hold cells (833) meet their
-goals.
+goals. Run 32's RTL predates the two stream repairs below. Run 33 lays out
+the repaired RTL (runs record Release 1.2 repairs) and has not reached
+sign-off, so no figure below is yet of the repaired block.
 
 What changes for a top against release 1.1:
 

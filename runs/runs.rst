@@ -49,7 +49,10 @@ is the clock-tree and global-route stages of 0d71954's balancing on run 30's
 placement, on four threads. Run 32 is the first release run of release 1.2,
 a clean ``make signoff`` on 7cef5ea: its clock-tree and global-route rows
 repeat run 31's, its DR row is the ECO stage's extraction of the routed
-database, and it ended ``SIGNOFF FAIL`` (record Release run 1.2).
+database, and it ended ``SIGNOFF FAIL`` (record Release run 1.2). Run 33
+is ``make signoff`` on be432f4 with the repaired RTL, 10 ps hold margins
+and no register bands; its DR row is the ECO stage's extraction of the
+routed database (record Release 1.2 repairs).
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
@@ -125,4 +128,8 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 32     4         DR           +8.5        0.0       -13.2                0     14,332 (55%)      Release run 1.2
 32     4         ECO          +13.9       0.0       -1.8                 0     14,337 (55%)      Release run 1.2
 32     4         signoff      +13.9       0.0       -0.8      0          0     14,337 (55%)      Release run 1.2
+33     4         synthesis                                                     12,864            Release 1.2 repairs
+33     4         CTS          +1.6        0.0       +10.0     0                14,186 (54%)      Release 1.2 repairs
+33     4         GR           +20.4       0.0       +10.0     0                14,201 (54%)      Release 1.2 repairs
+33     4         DR           +7.6        0.0       +1.4                 0     14,201 (54%)      Release 1.2 repairs
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

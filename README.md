@@ -9,9 +9,10 @@ mesh shader returns, and replays each batch of up to 32 meshlets bin by bin as
 64-bit primitive masks. A record packet of type 0x07 clears the error flags in
 band. It is hardened flat as `meshlet_binner` on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C), with about 66,000 cells and ten SRAM macros. Main holds
-release 1.2, not yet signed off: the release 1.1 function laid out again
-from its RTL to fix the clock tree and hold repair at their causes and
-recover the area and power that they cost. Ports, pins, outline, macro places and power grid are
+release 1.2, not yet signed off: the release 1.1 function with two repairs
+of its record and payload streams, laid out again from its RTL to fix the
+clock tree and hold repair at their causes and recover the area and power
+that they cost. Ports, pins, outline, macro places and power grid are
 those of release 1.0.
 
 <img src="runs/route_run32.png" width="320" alt="final layout, run 32">
@@ -25,8 +26,11 @@ bitmask memory on the south edge.
 The release 1.2 goals stand in the sign-off configuration (setup, area,
 power) and in the own checks (the rest), set before its first full run.
 Results are run 32's, the first release run of release 1.2 (record Release
-run 1.2). Every timing figure rests on the SRAMs' typical-only views and is
-an estimate.
+run 1.2), on RTL from before the two stream repairs. Run 33 lays out the
+repaired RTL with 10 ps hold margins and a clock tree without register
+bands; it ended this session in its ECO stage, before sign-off (record
+Release 1.2 repairs). Every timing figure rests on the SRAMs' typical-only
+views and is an estimate.
 
 | Target | Release 1.2 goal | Run 32 | Release 1.0 / 1.1 (run 29) |
 |---|---|---|---|
@@ -48,15 +52,14 @@ an estimate.
 | 1.0 | 46f41b6 | run 23 (rebuilt in run 29) | signed off |
 | 1.1 | be7f44d | run 29 | signed off, the release for hand-off |
 | 1.2 | 7cef5ea | run 32 | not signed off: `SIGNOFF FAIL` on hold, clock slew, power and a fault's clean run, and `make clock-tree` fails on skew |
+| 1.2 with the stream repairs | be432f4 | run 33 | not signed off: stopped in the ECO stage at the session's end; 1,090 hold cells before that stage (goal 1,000) |
 
 A released commit is rebuilt in a fresh clone with an empty build folder by
 
     git checkout <commit> && make signoff SIGNOFF_ARGS=--record
 
-Run 23 (46f41b6, 4 h 28 min) and run 29 (be7f44d, 5 h 56 min) ended
-`SIGNOFF PASS` with every own check passing; their clones must lie outside
-the project's lock layout, whose locked testbench is now release 1.1's.
-Run 32 (7cef5ea) took 5 h 14 min with the locked files beside its clone.
+Clones of 46f41b6 and be7f44d must lie outside the project's lock layout,
+whose locked testbench is now release 1.1's.
 
 ## Building and testing
 
@@ -81,9 +84,8 @@ orientations, routing layers and scan chains. It takes about 20 minutes.
 
 The flow stages are the targets `synth`, `floorplan`, `place` (with scan and
 cloning), `cts`, `global-route`, `route`, `eco`, `final`, `gds` and `views`.
-Each writes its database to `build/meshlet_binner/` and runs again only when
-the content of its inputs changes. `build/` may be a link to a cache folder
-and is never committed. `make views` writes the hand-off views (GDS, LEF,
+Each writes its database to `build/meshlet_binner/` (which may link to a
+cache folder) and runs again only when the content of its inputs changes. `make views` writes the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF, constraints by mode) into
 `build/meshlet_binner/views/` (Meshlet binner integration reference, section
 Views).
@@ -123,20 +125,21 @@ slew check covers the clock tree.
 
 ## Open
 
-- Release 1.2 is not signed off (record Release run 1.2; signoff/pending
-  gives each miss its reason). Run 32 ended `SIGNOFF FAIL`. Hold at FF:
-  -0.8 ps on `u_replay.pop_q`, which the ECO stage's repair took for met on
-  its own estimate of the input's net; the stage now adds a delay cell
-  before each endpoint still below its margin on the extraction (probe on
-  run 32: -2.1 to +17.4 ps), not yet run on a layout. Clock slew: 62.1 ps
-  at TT on 19 register clock pins (limit 60); the worst is on a leaf that
-  a balancing pass sized down to BUFx4 with 36 registers. Power: 52.72 mW (goal 52.5), 85% of it in the SRAMs. The
-  fault `late_clock_pin` needs `make clock-tree` to pass.
+- Release 1.2 is not signed off; signoff/pending gives each miss its
+  reason. Run 32: hold at FF -0.8 ps on `u_replay.pop_q` (the ECO stage now
+  adds a delay cell before each endpoint still below its margin on the
+  extraction: +1.4 to +15.2 ps in run 33), clock slew 62.1 ps at TT on 19
+  register clock pins (the balancing now keeps a slew guard and has no
+  register bands), power 52.72 mW (goal 52.5, 85% in the SRAMs), and the
+  fault `late_clock_pin`, which needs `make clock-tree` to pass. Run 33 has
+  not reached sign-off.
+- Hold cells: with the specification's 10 ps margin in every hold repair,
+  run 33 has 1,090 on its routed database and 48 more from its ECO stage
+  (goal 1,000). Area and power are not yet measured with these margins.
 - Clock skew at SS: 54.1 ps on run 32 (goal 35 ps) after three approaches:
   gate and buffer balancing (run 30, 49.7 ps routed), register moves at the
-  clock-tree stage (run 32) and on the extraction (dropped, 420 hold
-  endpoints). The placement estimate misjudges whole leaves (3.8 ps
-  deviation, up to 11 ps), so moves judged on it miss.
+  clock-tree stage (run 32, now dropped) and on the extraction (dropped).
+  The placement estimate misjudges whole leaves, so moves judged on it miss.
 - The global-route estimate still reads nets under 10 um about 14% heavy and
   the clock about 26 ps late against run 29's extraction, which no
   per-layer value removes; the stage's margins carry it.
@@ -150,14 +153,17 @@ slew check covers the clock tree.
   device (the kit has no LVS deck). Equivalence and the RTL comparison run
   with `scan_en` at 0; only `make scan-shift` checks the scan outputs.
 - The ECO stage's marker check acts only on markers between a routed net
-  and another net; the others are counted or left (run 22: six, which
-  sign-off's routing check does not report).
+  and another net; the others are counted or left.
 - `make row-masks` proves only the multiplier row masks. The other bits
   removed after the RTL freeze (bank word, survivor beat, cone axis, cutoff
   square and adder guard bits) rest on the bench and the comparison with the
   RTL.
 - The clear run's replay-start scenario times its beat from the previous
   replay's start delay, which the specification does not fix.
+- The model cannot tell which survivors are held or when a replay starts,
+  so the `full_and_empty` case states that its header for held slot 1 is
+  offered inside the replay (the model's `released` payload item), and only
+  the bench's flags check that statement.
 - The timing models of releases 1.0 and 1.1 are up to 27 ps optimistic at
   the inputs at SS under a top's derates (15 ps at FF). A top that uses them
   must add that margin as clock uncertainty on the instance's `clk` pin
