@@ -98,3 +98,21 @@ passed on. The repair left ``u_replay.pop_q``, run 32's sign-off miss, at
 +1.4 ps on the extraction, and the new step after it put one HB1xp67 before
 the pin, which read +15.2 ps. The late spread of 60.5 ps at SS is wider
 than the 42.5 ps that the clock-tree stage's estimate read.
+
+The stage routed the 110 changed nets with every other net held, and its
+design-rule check read corner-spacing markers between routed nets and
+neighbours after each route: 12 after the first, 4 after the second, and 7
+after the third, with 5 more on routed nets alone. Each route took about
+15 to 20 minutes. The run was stopped in the stage's fourth route at the
+end of the session, so the final, GDS and views stages, sign-off and the
+own checks on the final layout did not run, and no figure of the repaired
+block's final layout exists yet.
+
+Not run or not read
+-------------------
+
+- Sign-off, ``make clock-tree``, ``make views-check``, ``make lef-check``,
+  ``make scan-shift``, ``make reset-x-netlist`` and ``make fanout-slvt`` on
+  run 33: not reached.
+- Cell area and power with the 10 ps margins: not measured.
+- Clock slew at TT: read only as the clock-tree stage's estimate at SS.
