@@ -52,7 +52,7 @@ views and is an estimate.
 | 1.0 | 46f41b6 | run 23 (rebuilt in run 29) | signed off |
 | 1.1 | be7f44d | run 29 | signed off, the release for hand-off |
 | 1.2 | 7cef5ea | run 32 | not signed off: `SIGNOFF FAIL` on hold, clock slew, power and a fault's clean run, and `make clock-tree` fails on skew |
-| 1.2 with the stream repairs | be432f4 | run 33 | not signed off: stopped in the ECO stage's fourth route at the session's end; 1,090 hold cells before that stage (goal 1,000) |
+| 1.2 with the stream repairs | be432f4 | run 33 | not signed off: stopped in the ECO stage, ahead of its fourth route, at the session's end; 1,090 hold cells before that stage (goal 1,000) |
 
 A released commit is rebuilt in a fresh clone with an empty build folder by
 
