@@ -102,11 +102,11 @@ than the 42.5 ps that the clock-tree stage's estimate read.
 The stage routed the 110 changed nets with every other net held, and its
 design-rule check read corner-spacing markers between routed nets and
 neighbours after each route: 12 after the first, 4 after the second, and 7
-after the third, with 5 more on routed nets alone. Each route took about
-15 to 20 minutes. The run was stopped at the end of the session in the
-pin-access session ahead of the stage's fourth route, so the final, GDS and views stages, sign-off and the
-own checks on the final layout did not run, and no figure of the repaired
-block's final layout exists yet.
+after the third, with 5 more on routed nets alone. Each route took about 15
+to 20 minutes. The run was stopped at the end of the session in the
+pin-access session ahead of the stage's fourth route, so the final, GDS and
+views stages, sign-off and the own checks on the final layout did not run,
+and no figure of the repaired block's final layout exists yet.
 
 Not run or not read
 -------------------
