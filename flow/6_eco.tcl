@@ -1,10 +1,11 @@
 source flow/common.tcl
 
 # The settings stay in this stage, so that a change here leaves the earlier stages'
-# keys alone. The routed database is large, so every session of the stage keeps to
-# six threads. Hold is repaired with the margin of every hold repair (setup file), and
+# keys alone. Every session of the stage runs on twelve threads: the held route's first
+# two passes read the whole block and took 14 minutes of its 16 on six threads, with a
+# peak of 13 GB (run 33). Hold is repaired with the margin of every hold repair (setup file), and
 # the database is passed on unchanged only when it meets that margin as well.
-set eco_threads 6
+set eco_threads 12
 set eco_hold_margin_ps $hold_margin_ps
 set eco_setup_margin_ps 12
 set eco_route_attempts 6
@@ -218,7 +219,7 @@ write_db $build/6_eco.placed.odb
 
 # detailed route
 # The router takes every regular net in each pass of a block as large as this one,
-# which costs an hour a pass on six threads even when only a few nets lack wires.
+# which cost an hour a pass on six threads even when only a few nets lacked wires.
 # Every net that keeps its wires is therefore held as a special net, with its shapes
 # as special wires, so that the router sees them as fixed metal and routes only the
 # nets without wires. The path iterator leaves out the router's patches, which are
