@@ -630,9 +630,12 @@ path from ``replay_ready`` to ``u_replay.pop_q``, the 60 ps clock slew limit
 at TT on 19 register clock pins (62.1 ps), the power goal (52.72 mW against
 52.5 mW) and the clock skew goal; its LEF equals release 1.0's, and setup
 (+13.9 ps at SS), cell area (9,495 um2) and hold cells (833) meet their
-goals. Run 32's RTL predates the two stream repairs below. Run 33 lays out
-the repaired RTL (runs record Release 1.2 repairs) and has not reached
-sign-off, so no figure below is yet of the repaired block.
+goals. Run 32's RTL predates the two stream repairs below. Run 34 lays out
+the repaired RTL (runs record Release 1.2 repairs) and ended ``SIGNOFF
+FAIL`` on 32 corner-spacing markers that its ECO route left, with setup
++11.6 ps at SS, hold +9.9 ps at FF, 9,364 um2 of cells, 52.49 mW, clock
+slew within its limit, a mean insertion delay of 287.2 / 171.8 ps and 57.1
+ps of skew at SS; the figures below are run 32's unless named.
 
 What changes for a top against release 1.1:
 

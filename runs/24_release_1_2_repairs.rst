@@ -116,3 +116,96 @@ Not run or not read
   run 33: not reached.
 - Cell area and power with the 10 ps margins: not measured.
 - Clock slew at TT: read only as the clock-tree stage's estimate at SS.
+
+Run 34: the ECO stage onward and sign-off
+-----------------------------------------
+
+Run 34 is ``make signoff SIGNOFF_ARGS=--record`` on commit 8a52cb0 in the
+project's checkout, whose build folder held run 33's stages through
+detailed routing (their keys unchanged, so they were taken as they stood).
+The commit runs the ECO stage's sessions on twelve threads instead of six.
+It is not a release run. Stage times: ECO 10,726 s, final 126 s, GDS 68 s,
+views 309 s; the whole make took 220 min 44 s.
+
+The ECO stage repeated run 33's repair exactly (48 cells, 3 resized, 110
+nets) and its first three routes' markers. Its routes took about 9 to 11
+minutes each on twelve threads (run 33: 16 on six), and each round with its
+pin-access session and check about 27 minutes. The loop did not converge:
+
+.. code-block:: text
+
+   route    markers between a routed net and another    neighbours routed next
+   1        12                                           12
+   2        4                                            4
+   3        7                                            7
+   4        8                                            8
+   5        17                                           17
+   6        31                                           (attempts ended)
+
+   slow setup worst slack ps               7.6       11.6
+   slow hold worst slack ps                2.8       19.6
+   fast hold worst slack ps                1.4        9.9
+   register clock spread ps (SS late)     60.5       60.6
+   nets routed again 189, route attempts 6, routing violations 8
+
+Probe sessions on the database after route 4 found, in a 3 um box centred
+on each of its 32 corner-spacing markers, 9 of them again (every marker
+that the loop acted on was among the 9); the other 23, most between two
+held nets, were not found there, and two of those pairs were absent from
+the routed database before the stage. The stage's check boxes, one around
+each routed net, cut shapes at their edges, where the check reports
+corners. A probe that made the 553 nets crossing 2 um windows around the 9
+real markers regular with their wires kept, the rest held, read 634
+violations after the router's first pass and 633 after ten more, and was
+stopped. A stage that lengthens line ends on the whole block (release
+1.1's patches, checked in 30 um tiles) was tried in the build folder and
+left the corner markers at 98 before and after, so it was dropped and not
+committed.
+
+Sign-off (``build/signoff/meshlet_binner/report.json``) ended ``SIGNOFF
+FAIL``:
+
+.. code-block:: text
+
+   FAIL  slack        nothing fails under the pending rows hold/func/FF, hold/shift/FF: remove the rows
+   FAIL  clocks       nothing fails under the pending rows slew/func/TT, slew/shift/TT: remove the rows
+   FAIL  drc          rule/M2.S.6: 5, rule/M3.S.6: 7 corner-to-corner markers
+   FAIL  routing      rules/Corner_Spacing/M2: 13, rules/Corner_Spacing/M3: 19
+   FAIL  goals        nothing fails under the pending row power_mw: remove the row
+   ERROR faults       slot_reservation: patch exited with 1; hold_chain, unreset_error_flag,
+                      late_clock_pin: the command fails without the fault
+
+   setup_slack_ns 0.011618   hold_slack_ns 0.009858 (FF; SS 0.016953)   cell_area_um2 9364
+   power_mw 52.488   clock_skew_ns 0.0571   clock_latency_ns 0.2872   clock_slew_ps 45.2
+
+The own checks: floorplan, scan shift, reset on the netlist, fanout and
+SLVT share and the LEF check passed; ``make clock-tree`` failed on 57.1 ps
+of skew at SS (means 287.2 and 171.8 ps within their bands, FF skew 34.7
+ps); ``make hold-cells`` counted 1,138 (goal 1,000); ``make views-check``
+passed the models' comparison and failed its netlist step (func hold at SS
++19.6 ps in OpenSTA against sign-off's +17.0 ps, limit 2 ps).
+
+The fault ``slot_reservation``'s patch was written against the RTL before
+the repairs; commit 6441800 writes it again with the same fault, and
+``signoff run --only faults`` on run 34 then saw the bench fail on it. The
+clean run of ``unreset_error_flag`` is ``make reset-x`` on the RTL, which
+stops in Icarus Verilog 13.0 with an internal assertion (elab_expr.cc) on
+member selects of the unpacked array ``overflow_q`` in ``mlb_binner``
+(``overflow_q[0].bin_size`` and the held descriptor inputs), added by the
+stream repairs. A probe copy that assigns the two entries to ``entry_t``
+signals and selects members of those passed ``make reset-x``; the RTL is
+left as laid out.
+
+With the pending list of 6441800 (the met rows removed, the misses above
+added), ``signoff run`` on the same build folder ended ``SIGNOFF OPEN``:
+27 passed; open: routing, drc, faults.
+
+The final layout is runs/route_run34.png, drawn by
+``scripts/final_picture.tcl``.
+
+Not run or not read
+-------------------
+
+- ``signoff run --release``: not run, since the run did not pass.
+- No layout of the repaired RTL with the Icarus rewrite exists.
+- The views check's 2.6 ps hold difference was not traced to a path.

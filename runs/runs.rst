@@ -132,4 +132,6 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 33     4         CTS          +1.6        0.0       +10.0     0                14,186 (54%)      Release 1.2 repairs
 33     4         GR           +20.4       0.0       +10.0     0                14,201 (54%)      Release 1.2 repairs
 33     4         DR           +7.6        0.0       +1.4                 0     14,201 (54%)      Release 1.2 repairs
+34     4         ECO          +11.6       0.0       +9.9                 8                       Release 1.2 repairs
+34     4         signoff      +11.6       0.0       +9.9      0          32                      Release 1.2 repairs
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

@@ -15,9 +15,9 @@ clock tree and hold repair at their causes and recover the area and power
 that they cost. Ports, pins, outline, macro places and power grid are
 those of release 1.0.
 
-<img src="runs/route_run32.png" width="320" alt="final layout, run 32">
+<img src="runs/route_run34.png" width="320" alt="final layout, run 34">
 
-Final layout of run 32 (release 1.2): cull pipeline and configuration in
+Final layout of run 34 (release 1.2 with the stream repairs): cull pipeline and configuration in
 the north-west, triangle banks against the east edge, vertex memory and
 bitmask memory on the south edge.
 
@@ -25,25 +25,24 @@ bitmask memory on the south edge.
 
 The release 1.2 goals stand in the sign-off configuration (setup, area,
 power) and in the own checks (the rest), set before its first full run.
-Results are run 32's, the first release run of release 1.2 (record Release
-run 1.2), on RTL from before the two stream repairs. Run 33 lays out the
-repaired RTL with 10 ps hold margins and a clock tree without register
-bands; it ended this session in its ECO stage, before sign-off (record
-Release 1.2 repairs). Every timing figure rests on the SRAMs' typical-only
-views and is an estimate.
+Results are run 34's: `make signoff SIGNOFF_ARGS=--record` on 8a52cb0 in
+the project checkout, the repaired RTL laid out with 10 ps hold margins,
+taking run 33's stages through detailed routing and running the ECO stage
+onward (record Release 1.2 repairs). It is not a release run. Every timing
+figure rests on the SRAMs' typical-only views and is an estimate.
 
-| Target | Release 1.2 goal | Run 32 | Release 1.0 / 1.1 (run 29) |
+| Target | Release 1.2 goal | Run 34 | Release 1.0 / 1.1 (run 29) |
 |---|---|---|---|
-| Clock skew at flop clock pins, func, SS | at most 35 ps (`make clock-tree`) | 54.1 ps, missed (FF 32.3 ps) | 67.2 ps (sign-off figure) |
-| Mean insertion delay at flop clock pins, func, with a `BUFx4_ASAP7_75t_L` driving `clk` | within 10 ps of 281.5 ps at SS and 167.8 ps at FF | 284.3 / 170.3 ps, met | 281.5 / 167.8 ps |
-| Hold delay cells in the final layout | at most 1,000 (`make hold-cells`) | 833, met | about 2,300 |
-| Setup at SS, both modes | at least +10 ps (`setup_slack_ns`) | +13.9 ps, met | +4.7 / +5.6 ps |
-| Hold at FF | met, as before | -0.8 ps on one endpoint, missed | +10.4 / +10.3 ps |
-| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 9,495 um2, met | 9,604 / 9,639 um2 |
-| Power at TT, workload | at most 52.5 mW (`power_mw`) | 52.72 mW, missed | 52.8 / 52.8 mW |
-| Timing models under derates | at most 1 ps optimistic, 10 ps pessimistic (`make views-check`) | within 0.1 ps both ways, met | up to 27 ps optimistic |
+| Clock skew at flop clock pins, func, SS | at most 35 ps (`make clock-tree`) | 57.1 ps, missed (FF 34.7 ps) | 67.2 ps (sign-off figure) |
+| Mean insertion delay at flop clock pins, func, with a `BUFx4_ASAP7_75t_L` driving `clk` | within 10 ps of 281.5 ps at SS and 167.8 ps at FF | 287.2 / 171.8 ps, met | 281.5 / 167.8 ps |
+| Hold delay cells in the final layout | at most 1,000 (`make hold-cells`) | 1,138, missed | about 2,300 |
+| Setup at SS, both modes | at least +10 ps (`setup_slack_ns`) | +11.6 ps, met | +4.7 / +5.6 ps |
+| Hold at FF | met, as before | +9.9 ps, met (SS +17.0, TT +17.2) | +10.4 / +10.3 ps |
+| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 9,364 um2, met | 9,604 / 9,639 um2 |
+| Power at TT, workload | at most 52.5 mW (`power_mw`) | 52.49 mW, met | 52.8 / 52.8 mW |
+| Timing models under derates | at most 1 ps optimistic, 10 ps pessimistic (`make views-check`) | models within both bounds; the check fails on its netlist step (below) | up to 27 ps optimistic |
 | LEF | outline and pin shapes equal to release 1.0's (`make lef-check`) | equal, met | equal |
-| Every limit and own check of release 1.0 | unchanged | clock slew 62.1 ps at TT on 19 pins (limit 60), missed; the rest met | met |
+| Every limit and own check of release 1.0 | unchanged | routing and DRC missed: 32 corner-spacing markers from the ECO route; `make reset-x` (RTL) stops in Icarus; clock slew met (45.2 ps) | met |
 
 ## Releases
 
@@ -52,7 +51,7 @@ views and is an estimate.
 | 1.0 | 46f41b6 | run 23 (rebuilt in run 29) | signed off |
 | 1.1 | be7f44d | run 29 | signed off, the release for hand-off |
 | 1.2 | 7cef5ea | run 32 | not signed off: `SIGNOFF FAIL` on hold, clock slew, power and a fault's clean run, and `make clock-tree` fails on skew |
-| 1.2 with the stream repairs | be432f4 | run 33 | not signed off: stopped in the ECO stage, ahead of its fourth route, at the session's end; 1,090 hold cells before that stage (goal 1,000) |
+| 1.2 with the stream repairs | 8a52cb0 | run 34 (run 33's stages to detailed route) | not signed off: `SIGNOFF FAIL` on routing and DRC (ECO corner-spacing markers), three faults' clean runs, and pending rows that the run met; with the pending list of 6441800 the same build reads `SIGNOFF OPEN`; `make clock-tree`, `make hold-cells` and `make views-check` fail |
 
 A released commit is rebuilt in a fresh clone with an empty build folder by
 
@@ -126,17 +125,24 @@ slew check covers the clock tree.
 ## Open
 
 - Release 1.2 is not signed off; signoff/pending gives each miss its
-  reason. Run 32: hold at FF -0.8 ps on `u_replay.pop_q` (the ECO stage now
-  adds a delay cell before each endpoint still below its margin on the
-  extraction: +1.4 to +15.2 ps in run 33), clock slew 62.1 ps at TT on 19
-  register clock pins (the balancing now keeps a slew guard and has no
-  register bands), power 52.72 mW (goal 52.5, 85% in the SRAMs), and the
-  fault `late_clock_pin`, which needs `make clock-tree` to pass. Run 33 has
-  not reached sign-off.
-- Hold cells: with the specification's 10 ps margin in every hold repair,
-  run 33 has 1,090 on its routed database and 48 more from its ECO stage
-  (goal 1,000). Area and power are not yet measured with these margins.
-- Clock skew at SS: 54.1 ps on run 32 (goal 35 ps) after three approaches:
+  reason. Run 34: 32 corner-spacing markers (13 on M2, 19 on M3; 12 of them
+  in the DRC windows) between nets that the ECO stage routed again and
+  their neighbours. Its loop, which routes each marker's neighbour again
+  with the rest held as fixed metal, did not converge (12, 4, 7, 8, 17, 31
+  markers after six routes); the neighbours are often long buffer nets
+  that meet other held nets. Release 1.1's line-end patches were not carried
+  into this stage.
+- `make reset-x` on the RTL stops in Icarus Verilog 13.0 (an internal
+  assertion) on member selects of the unpacked array `overflow_q`, added
+  by the stream repairs; a probe copy that names the two entries as
+  `entry_t` signals passes. The RTL change waits for the next layout.
+  `make reset-x-netlist` passes on run 34.
+- `make views-check`: the netlist view with its SPEF reads func hold at SS
+  +19.6 ps against sign-off's +17.0 ps (limit 2 ps apart); not yet traced.
+- Hold cells: 1,138 on run 34 (goal 1,000), with the specification's 10 ps
+  margin in every hold repair. Area (9,364 um2) and power (52.49 mW) meet
+  their goals on run 34.
+- Clock skew at SS: 57.1 ps on run 34 (goal 35 ps) after three approaches:
   gate and buffer balancing (run 30, 49.7 ps routed), register moves at the
   clock-tree stage (run 32, now dropped) and on the extraction (dropped).
   The placement estimate misjudges whole leaves, so moves judged on it miss.
@@ -147,13 +153,9 @@ slew check covers the clock tree.
   are not checked.
 - The bump plan is assumed (16 um pads, about 43 by 50 um apart for each
   rail), and the static IR figure rests on it.
-- The ECO route has not met a DRT-1231 stop, so its retry on such a stop has
-  not run.
 - The SRAMs are taken as their LEF pins in DRC and LVS, and LVS extracts no
   device (the kit has no LVS deck). Equivalence and the RTL comparison run
   with `scan_en` at 0; only `make scan-shift` checks the scan outputs.
-- The ECO stage's marker check acts only on markers between a routed net
-  and another net; the others are counted or left.
 - `make row-masks` proves only the multiplier row masks. The other bits
   removed after the RTL freeze (bank word, survivor beat, cone axis, cutoff
   square and adder guard bits) rest on the bench and the comparison with the
