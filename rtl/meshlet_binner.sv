@@ -59,6 +59,8 @@ module meshlet_binner
   logic         batch_open_next;
   logic [2:0]   survivor_queue_free;
   logic [2:0]   rect_queue_free;
+  logic         held_survivor_in;
+  logic         held_rect_in;
   logic         items_in_flight;
   logic         issue_valid;
   logic         issue_token;
@@ -115,6 +117,8 @@ module meshlet_binner
     .batch_open_next(batch_open_next),
     .survivor_queue_free(survivor_queue_free),
     .rect_queue_free(rect_queue_free),
+    .held_survivor_in(held_survivor_in),
+    .held_rect_in(held_rect_in),
     .dec_valid(dec_valid),
     .dec_token(dec_token),
     .items_in_flight(items_in_flight),
@@ -242,6 +246,8 @@ module meshlet_binner
     .batch_open_next(batch_open_next),
     .survivor_queue_free(survivor_queue_free),
     .rect_queue_free(rect_queue_free),
+    .held_survivor_in(held_survivor_in),
+    .held_rect_in(held_rect_in),
     .survivor_valid(survivor_valid),
     .survivor_data(survivor_data),
     .survivor_ready(survivor_ready),

@@ -23,6 +23,8 @@ module mlb_binner
   output logic         batch_open_next,
   output logic [2:0]   survivor_queue_free,
   output logic [2:0]   rect_queue_free,
+  output logic         held_survivor_in,
+  output logic         held_rect_in,
 
   output logic         survivor_valid,
   output logic [31:0]  survivor_data,
@@ -68,6 +70,8 @@ module mlb_binner
   entry_t       overflow_q [2];
   logic [1:0]   overflow_count_q;
   entry_t       lane_entry;
+  entry_t       held_first;
+  entry_t       held_second;
   entry_t       entry;
   logic         survivor_in;
   logic         token_in;
@@ -81,7 +85,9 @@ module mlb_binner
   assign lane_entry.y1 = dec_y1;
   assign lane_entry.bin_size = dec_bin_size;
 
-  assign entry = inject ? overflow_q[0] : lane_entry;
+  assign held_first = overflow_q[0];
+  assign held_second = overflow_q[1];
+  assign entry = inject ? held_first : lane_entry;
   assign survivor_in = (dec_valid & ~dec_token & dec_survive) | inject;
   assign token_in = dec_valid & dec_token;
 
@@ -172,7 +178,7 @@ module mlb_binner
     if (!rst_n) begin
       batch_bin_size <= BIN_SIZE_RESET;
     end else if (replay_end && overflow_count_q != 2'd0) begin
-      batch_bin_size <= overflow_q[0].bin_size;
+      batch_bin_size <= held_first.bin_size;
     end else if (assign_slot && !inject && fill_q == 6'd0) begin
       batch_bin_size <= lane_entry.bin_size;
     end
@@ -236,9 +242,9 @@ module mlb_binner
     .write_vert_count(lane_entry.vert_count),
     .clear(replay_end),
     .held_count(overflow_count_q),
-    .held_id({overflow_q[1].id, overflow_q[0].id}),
-    .held_tri_count({overflow_q[1].tri_count, overflow_q[0].tri_count}),
-    .held_vert_count({overflow_q[1].vert_count, overflow_q[0].vert_count}),
+    .held_id({held_second.id, held_first.id}),
+    .held_tri_count({held_second.tri_count, held_first.tri_count}),
+    .held_vert_count({held_second.vert_count, held_first.vert_count}),
     .complete_valid(payload_complete),
     .complete_slot(payload_complete_slot),
     .payload_slot(payload_desc_slot),
@@ -438,6 +444,12 @@ module mlb_binner
 
   assign survivor_room = survivor_queue_free != 3'd0;
   assign rect_room = rect_queue_free != 3'd0;
+
+  // A held entry that moves in now is in neither free count of this cycle nor among
+  // the unpacker's records in flight, so admission, predicted a cycle ahead, counts
+  // it from these. The last one moves in as batch_open_next rises.
+  assign held_survivor_in = inject;
+  assign held_rect_in = inject & rect_push;
 
   // bitmask update engine, one bin at a time in raster order
   logic        engine_valid_q;

@@ -13,6 +13,8 @@ module mlb_record_unpacker
   input  logic         batch_open_next,
   input  logic [2:0]   survivor_queue_free,
   input  logic [2:0]   rect_queue_free,
+  input  logic         held_survivor_in,
+  input  logic         held_rect_in,
   input  logic         dec_valid,
   input  logic         dec_token,
   output logic         items_in_flight,
@@ -176,7 +178,10 @@ module mlb_record_unpacker
 
   assign window_open = (window_q == 4'd0) & ~issue_any;
   assign config_blocking = in_valid_q & is_config & ~apply_config;
-  assign queue_room = (survivor_queue_free > in_flight_q) & (rect_queue_free > in_flight_q);
+  // room for one more entry, for every record in flight and for a held entry that
+  // moves into a queue in this cycle
+  assign queue_room = ({1'b0, survivor_queue_free} > {1'b0, in_flight_q} + {3'd0, held_survivor_in})
+                    & ({1'b0, rect_queue_free} > {1'b0, in_flight_q} + {3'd0, held_rect_in});
   assign admit = window_open & ~config_blocking & ~token_pending_q & ~issue_closing & batch_open_next & queue_room;
   assign record_ready_d = admit & ~handshake;
 
@@ -188,8 +193,9 @@ module mlb_record_unpacker
     end
   end
 
-  // check, armed once a reset has cleared the state as in the binner: no packet is
-  // taken while the batch is closed. The flops feed nothing but the check.
+  // checks, armed once a reset has cleared the state as in the binner: no packet is
+  // taken while the batch is closed, or while either queue lacks room for one more
+  // entry and every record in flight. The flops feed nothing but the checks.
   logic [1:0] reset_low_q = '0;
   logic       reset_seen_q = 1'b0;
   logic [3:0] check_armed_q;
@@ -217,6 +223,8 @@ module mlb_record_unpacker
   always_ff @(posedge clk) begin
     if (rst_n && port_rst_n && reset_seen_q && &check_armed_q) begin
       assert (!(handshake && !batch_open_q));
+      assert (!(handshake && !(survivor_queue_free > in_flight_q)));
+      assert (!(handshake && !(rect_queue_free > in_flight_q)));
     end
   end
 
