@@ -265,12 +265,15 @@ if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
   exit
 }
 
-# SDC of each mode, as signoff reads it: parasitics first, then the mode's file
+# SDC of each mode, as signoff reads it at SS: parasitics first, then the mode's file.
+# The port budgets count from the register nearest the mean clock arrival, and with
+# both corners loaded that register is chosen over both, so that the SS budgets moved
+# from sign-off's (run 34: hold 2.6 ps apart). SS is loaded alone for that reason.
 if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
-  read_corners
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/7_final.spef
+  foreach lib [corner_libs SS] {
+    read_liberty $lib
   }
+  read_spef $build/7_final.spef
   set ::scan_enable_free 0
   read_sdc constraints/$::env(VIEW_MODE).sdc
   write_sdc -no_timestamp $views/$design.$::env(VIEW_MODE).sdc
