@@ -124,7 +124,8 @@ survivor's record taken at edge h, a packet can still be taken at edge h +
 ``payload_ready`` high, when no survivor is held for the new batch and
 nothing else holds it low. With one held survivor it is high from cycle X +
 1 and with two from X + 2, or later while the survivor or rectangle queue
-lacks room for a held survivor.
+lacks room for a held survivor, or for one more entry once the last held
+survivor has entered it.
 
 A record or token is in flight from its transfer through its decision in
 cycle 22. A plane, camera or projection packet holds ``record_ready`` low

@@ -831,8 +831,9 @@ A packet is admitted only when
   token has been accepted and left unresolved, no replay runs and the
   overflow buffer is empty,
 - the survivor output queue (four entries, the beat on the port among them)
-  and the rectangle queue (four entries) have room for one more entry and
-  for every record in flight, and
+  and the rectangle queue (four entries) have room for one more entry, for
+  every record in flight and for an overflow entry that enters the queue in
+  the same cycle, and
 - no configuration packet waits in the input register.
 
 A record or token is in flight from its acceptance through its decision in
@@ -897,7 +898,10 @@ to a two-entry overflow buffer. When the replay ends, the overflow entries
 become slots 0 and 1 of the next batch, in decision order. Their descriptors
 are written at the last edge of the replay, so both slots wait for payload
 from then on. Their survivor beats and rectangles then enter the queues one
-a cycle as room allows, and the batch opens once both have.
+a cycle as room allows, and the batch opens once both have. An entry that
+enters a queue in this way is in neither the queue's free count nor the
+records in flight of that cycle, so admission, which is decided a cycle
+ahead, counts it as well.
 A token that reaches the binner while the batch is full closes this next
 batch instead, which then holds the overflow entries or nothing.
 
@@ -1685,7 +1689,13 @@ decision cycle covers them and every culled record.
        bit (plane distances at ties and after cancellation, cone compares
        at equality, rectangle edges within 1/256 pixel of a bin boundary),
        and cone compares whose two 48-bit products first differ at a chosen
-       bit, for most bits and both signs of the difference
+       bit, for most bits and both signs of the difference. Its last section
+       fills a batch that keeps its last beats in the survivor queue through
+       its replay, timed against a long low phase of ``survivor_ready``, so that
+       the two held survivors fill the queue as the next batch opens, with
+       records offered behind them. The unpacker asserts that no packet is
+       taken while either queue lacks room for one more entry and every
+       record in flight
    * - ``+test=full_and_empty``
      - 31 slots taken and then a long run of culled records, full batches
        with overflow, and empty batches. The run fails unless every record

@@ -1273,8 +1273,74 @@ def case_boundaries():
     builder.add(Flush())
     near_cone_section(builder, rng)
     builder.add(Flush())
+    first_held_queue = held_queue_section(builder, rng, HELD_QUEUE_GAP)
     stream = builder.decide()
-    return builder, all_payload(builder, stream)
+    return builder, held_queue_payload(builder, stream, first_held_queue)
+
+
+# The held-queue section is timed against the long holds of survivor_ready in the
+# output_stall run (seed 5): its first record is offered this many cycles after the
+# flush ahead of it is taken. Every gap from 318 to 535 leaves beats in the queue at
+# the end of the replay, and the RTL without the held-entry count then fails.
+HELD_QUEUE_GAP = 420
+HELD_QUEUE_LEFT = 3
+HELD_QUEUE_HEADER_GAP = 12
+
+
+def binless_record(builder, config, rng):
+    """A surviving record whose rectangle is inverted, so that it sets no bin."""
+    while True:
+        z = rng.uniform(20.0, 40.0)
+        column = rng.randrange(4, 12) * builder.bin_size
+        x = (column + rng.uniform(-1.0, 1.0) - config.centre_x) * z / builder.scale_x
+        y = (rng.uniform(300.0, 700.0) - config.centre_y) * z / builder.scale_y
+        record = Meshlet(fp(x), fp(y), fp(z), fp(0.05), 0, 0, 0, -128)
+        survive, _, rectangle = binner.cull(record, config, builder.bin_size)
+        if survive and rectangle.x0 > rectangle.x1:
+            return (x, y, z)
+
+
+def held_queue_section(builder, rng, gap):
+    """A full batch whose last beats stay in the survivor queue through its replay.
+
+    38 survivors are offered in every cycle and a flush closes the batch after them.
+    The 33rd, and the 34th when its record is still taken, is decided while the batch
+    is full and held. The payload of the last slots returns while their beats wait
+    in the queue (held_queue_payload). A mirrored projection inverts every rectangle,
+    so that the replay has no pair and ends within a hold of survivor_ready, and the
+    held beats move in as the next batch opens, with records offered behind them.
+    The binner's and the unpacker's checks fail on a record taken while the queue
+    lacks room for it.
+    """
+    builder.setup(bin_size=128)
+    builder.add(Projection(fp(-1000.0), fp(1000.0), 960, 540, fp(0.1)))
+    config = mirror_config(builder)
+    first = None
+    for index in range(38):
+        centre = binless_record(builder, config, rng)
+        item = builder.meshlet(centre, 0.05, triangles=1, vertices=3, gap=gap if index == 0 else 0)
+        if first is None:
+            first = item
+    builder.add(Flush())
+    return first
+
+
+def held_queue_payload(builder, stream, first):
+    """Payload of every batch; the full batch of the held-queue section returns the
+    payload of its last slots before their beats leave, spaced by a gap so that each
+    header is taken at least 23 edges after its record."""
+    payload = []
+    for batch in stream.batches:
+        slots = batch.slots
+        held_queue = len(slots) == 32 and slots[0].item >= first
+        for entry in slots:
+            beats = builder.payload_of(entry, entry.survivor_count)
+            if held_queue and entry.slot >= 32 - HELD_QUEUE_LEFT:
+                after = slots[31 - HELD_QUEUE_LEFT].survivor_count
+                beats = [(after, 0, beat) for _, _, beat in beats]
+                beats[0] = (after, HELD_QUEUE_HEADER_GAP, beats[0][2], True)
+            payload += beats
+    return payload
 
 
 # clear packets

@@ -381,12 +381,14 @@ def run_case(words, payload):
     not been replayed; a batch is replayed as soon as its last slot is complete.
     Inputs whose outcome would depend on timing raise OrderError.
 
-    released marks a header for a held slot (a survivor decided while the batch
-    ahead was full) that the case offers only once the replay releasing it has
-    started. Such a slot waits from the end of that replay, whether or not its
-    survivor beat has left, so the header starts its payload. The model cannot
-    tell from the stream which survivors are held, or when a replay starts: the
-    case states both, and the testbench shows a wrong statement as a flag.
+    released marks a header that the case offers before its slot's survivor
+    beat has left: for a held slot (a survivor decided while the batch ahead
+    was full) once the replay releasing it has started, and for any other slot
+    with a gap that puts it at least 23 edges after its record. Such a slot
+    waits whether or not its survivor beat has left, so the header starts its
+    payload. The model cannot tell from the stream which survivors are held,
+    when a replay starts or when a record is taken: the case states them, and
+    the testbench shows a wrong statement as a flag.
 
     The payload stream has no order against the record stream, so a payload flag
     that a clear's mask covers is left out of error_flags and set in unpredicted
