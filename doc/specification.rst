@@ -1609,14 +1609,14 @@ slew is met and setup and hold meet the stage's margins. Otherwise it
 repairs slew, then setup by sizing and threshold swaps alone, which keep the
 connections of every net, and then hold with the HB delay cells and a 10 ps
 margin. New and resized cells are legalized with every other cell locked.
-Only the nets whose cells or connections changed are routed again, and every
-other net is held as fixed metal, because the router would otherwise take
-every net of the block in each pass. The router does not judge corner
-spacing between the nets that it routes and the held wires, so its own
-design-rule check then reads the database around each routed net. A marker
-between a routed net and a neighbour brings that neighbour into a repeated
-route, with at most six routes in all. The stage ends by timing the database
-again at both corners with a new extraction.
+Only the nets whose cells or connections changed lose their wires. The
+router then reads the block with every other wire in place as regular
+wiring and routes those nets among them, so that it judges every rule
+between them and their neighbours and may move a neighbour to clear one.
+Each of its passes still visits the whole block. Nets whose pins it finds
+without an access point lose their wires too, and the route starts again.
+The stage ends by timing the database again at both corners with a new
+extraction.
 
 Verification
 ============

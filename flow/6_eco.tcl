@@ -1,14 +1,14 @@
 source flow/common.tcl
 
 # The settings stay in this stage, so that a change here leaves the earlier stages'
-# keys alone. Every session of the stage runs on twelve threads: the held route's first
-# two passes read the whole block and took 14 minutes of its 16 on six threads, with a
-# peak of 13 GB (run 33). Hold is repaired with the margin of every hold repair (setup file), and
-# the database is passed on unchanged only when it meets that margin as well.
+# keys alone. Every session of the stage runs on twelve threads, since each pass of
+# the route reads the whole block. Hold is repaired with the margin of every hold
+# repair (setup file), and the database is passed on unchanged only when it meets
+# that margin as well.
 set eco_threads 12
 set eco_hold_margin_ps $hold_margin_ps
 set eco_setup_margin_ps 12
-set eco_route_attempts 6
+set eco_route_attempts 3
 set_thread_count $eco_threads
 
 # Extraction rewrites every wire of the block and drops the router's patches (run 13:
@@ -218,18 +218,12 @@ global_route -end_incremental -congestion_report_file $build/6_eco.congestion.rp
 write_db $build/6_eco.placed.odb
 
 # detailed route
-# The router takes every regular net in each pass of a block as large as this one,
-# which cost an hour a pass on six threads even when only a few nets lacked wires.
-# Every net that keeps its wires is therefore held as a special net, with its shapes
-# as special wires, so that the router sees them as fixed metal and routes only the
-# nets without wires. The path iterator leaves out the router's patches, which are
-# read from a DEF of the same database. The special wires are removed again before
-# the database is written. The router's writer drops the wires of special nets, so
-# each held net's own wire is detached while it routes and attached again after.
-# The router can stop with DRT-1231 on a pin of a net that was not changed, when
-# the wiring of the nets beside it leaves the pin no access point. Those nets lose
-# their wires too and the route starts again.
-set access_script {
+# The router reads the block with every wire in place and routes the changed nets
+# among them, so that it judges every rule between them and their neighbours. Each
+# pass still visits the whole block. The router can stop with DRT-1231 on a pin of a
+# net that was not changed, when the wiring beside it leaves the pin no access point.
+# Those nets lose their wires too and the route starts again.
+set route_script {
   read_db $build/6_eco.placed.odb
   set block [ord::get_db_block]
   foreach name $reroute {
@@ -238,212 +232,21 @@ set access_script {
       odb::dbWire_destroy $wire
     }
   }
-  pin_access
-  write_db $build/6_eco.access.odb
-}
-
-# The router crashes on writing its access points (signal 11 in
-# dbITerm::setAccessPoint) when it finds them with the held nets special, and it
-# keeps the nets of a session's pin_access as they were then. The access points
-# are therefore found in a session of their own and read by the router.
-set route_script {
-  read_db $build/6_eco.access.odb
-  set block [ord::get_db_block]
-
-  # patches of the held nets
-  write_def $build/6_eco.held.def
-  set file [open $build/6_eco.held.def]
-  set in_nets 0
-  set net ""
-  set patches {}
-  while {[gets $file line] >= 0} {
-    if {!$in_nets} {
-      set in_nets [string match "NETS *" $line]
-      continue
-    }
-    if {[string match "END NETS*" $line]} {
-      break
-    }
-    if {[regexp {^\s*- (\S+)} $line -> name]} {
-      set net $name
-    } elseif {[regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
-      dict lappend patches $net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-    }
-  }
-  close $file
-  file delete $build/6_eco.held.def
-
-  # held nets as special wires
-  set tech [ord::get_db_tech]
-  set held {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    set path [odb::dbWirePath]
-    set element [odb::dbWirePathShape]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $element]} {
-        set shape [$element cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    set name [$net getName]
-    if {[dict exists $patches $name]} {
-      foreach patch [dict get $patches $name] {
-        lassign $patch layer x1 y1 x2 y2
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
-      }
-    }
-    $net clearGuides
-    $net setSpecial
-    $wire detach
-    lappend held $net $wire
-  }
-  puts "eco: [expr {[llength $held] / 2}] nets held, [llength [join [dict values $patches]]] patches"
-
-  detailed_route -no_pin_access -output_drc $build/6_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
-
-  foreach {net wire} $held {
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-    if {[$net getWire] eq "NULL"} {
-      error "eco: [$net getName] lost its wires"
-    }
-  }
+  detailed_route -output_drc $build/6_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
   write_db $build/6_eco.odb
-}
-# The router does not judge corner spacing between the nets that it routes and the
-# held special wires (run 20: three M3 corner-spacing markers, each between a routed
-# net and a held neighbour, after a route that reported 0 violations). The router's
-# own design-rule check therefore reads the written database, with every net
-# regular, in a box around each routed net. A marker that names a routed net brings
-# every net that it names into the next route as a regular net, and the route starts
-# again from the placed database, so that the router sees both sides of the marker.
-set check_script {
-  read_db $build/6_eco.odb
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach name $routed_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: routed net $name has no wires"
-    }
-    set xs {}
-    set ys {}
-    set iterator [odb::dbWirePathItr]
-    $iterator begin [$net getWire]
-    set path [odb::dbWirePath]
-    set element [odb::dbWirePathShape]
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $element]} {
-        set box [[$element cget -shape] getBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-      }
-    }
-    if {![llength $xs]} {
-      error "eco: routed net $name has no shapes"
-    }
-    # one micron around the net covers every spacing rule of the signal layers
-    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - 1000}] [expr {[tcl::mathfunc::min {*}$ys] - 1000}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + 1000}] [expr {[tcl::mathfunc::max {*}$ys] + 1000}]]
-  }
-  set file [open $build/6_eco.markers$attempt.rpt w]
-  set index 0
-  foreach box $boxes {
-    incr index
-    drt::check_drc -box $box -output_file $build/6_eco.check.rpt -marker_name eco$index
-    set report [open $build/6_eco.check.rpt]
-    puts -nonewline $file [read $report]
-    close $report
-  }
-  close $file
-  file delete $build/6_eco.check.rpt
-  puts "eco: checked [llength $boxes] boxes"
 }
 
 set reroute {}
-set marker_nets {}
-set markers_left -1
+set routed 0
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  if {[run_session 6_eco.access$attempt "[list set reroute $reroute]\n$access_script"]} {
-    error "eco: pin access failed, see $build/6_eco.access$attempt.log"
+  set status [run_session 6_eco.route$attempt "[list set reroute $reroute]\n$route_script"]
+  if {!$status} {
+    set routed 1
+    break
   }
-  set status [run_session 6_eco.route$attempt $route_script]
   set file [open $build/6_eco.route$attempt.log]
   set log [read $file]
   close $file
-  puts [join [regexp -all -inline -line {^.*DRT-(?:0195|0199|1231).*$} $log] \n]
-  if {!$status} {
-    # design-rule check of the written database around the routed nets
-    set routed_nets [lsort -unique [concat [dict keys $changed] $reroute]]
-    set script "[list set routed_nets $routed_nets]\n[list set attempt $attempt]\n$check_script"
-    if {[run_session 6_eco.check$attempt $script]} {
-      error "eco: design-rule check failed, see $build/6_eco.check$attempt.log"
-    }
-    set file [open $build/6_eco.markers$attempt.rpt]
-    set report [read $file]
-    close $file
-    set markers {}
-    set neighbours {}
-    set single_net_markers 0
-    foreach {all type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs:([^\n]*)} $report] {
-      set names {}
-      # names keep the database's escapes, so that findNet and the routed list match
-      foreach source [regexp -all -inline {net:\S+} $sources] {
-        lappend names [string range $source 4 end]
-      }
-      set touches 0
-      foreach name $names {
-        if {$name in $routed_nets} {
-          set touches 1
-        }
-      }
-      # A marker on one net alone is the router's own to judge, and its count is
-      # given for the record; the markers between two nets are the ones that the
-      # held wires hide from the router.
-      if {!$touches} {
-        continue
-      }
-      if {[llength [lsort -unique $names]] < 2} {
-        incr single_net_markers
-        continue
-      }
-      lappend markers "$type: [join $names { and }]"
-      foreach name $names {
-        if {$name ni $routed_nets && $name ni $neighbours} {
-          lappend neighbours $name
-        }
-      }
-    }
-    set markers [lsort -unique $markers]
-    set markers_left [llength $markers]
-    puts "eco: route $attempt left [llength $markers] markers between a routed net and another net: [join $markers {; }]"
-    puts "eco: route $attempt left $single_net_markers markers on a routed net alone (not acted on)"
-    if {![llength $markers]} {
-      break
-    }
-    if {![llength $neighbours]} {
-      puts "eco: every net of the markers was routed already; the markers stay"
-      break
-    }
-    puts "eco: route $attempt is repeated with [llength $neighbours] neighbours routed too: $neighbours"
-    lappend marker_nets {*}$neighbours
-    lappend reroute {*}$neighbours
-    continue
-  }
   set blocked {}
   foreach {line pin} [regexp -all -inline {DRT-1231\][^P\n]*Pin (\S+)} $log] {
     set iterm [$block findITerm $pin]
@@ -457,11 +260,8 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   puts "eco: route $attempt stopped on pins without access, rerouting [llength $blocked] more nets: $blocked"
   lappend reroute {*}$blocked
 }
-if {$markers_left < 0} {
+if {!$routed} {
   error "eco: detailed route did not end in $eco_route_attempts attempts"
-}
-if {$attempt > $eco_route_attempts} {
-  set attempt $eco_route_attempts
 }
 set file [open $build/6_eco.drc.rpt]
 set route_violations [regexp -all -line {^violation type} [read $file]]
@@ -521,7 +321,5 @@ puts $file "hold endpoints below the margin after the repair [dict size $leftove
 puts $file "cells added $added_count ($added), resized $resized"
 puts $file "nets routed again [expr {[dict size $changed] + [llength $reroute]}], route attempts $attempt"
 puts $file "routing violations $route_violations"
-puts $file "design-rule markers between a routed net and another net after the last route $markers_left, on a routed net alone $single_net_markers"
-puts $file "neighbours routed again for markers [llength $marker_nets]"
 close $file
 puts [exec cat $build/6_eco.rpt]
