@@ -60,8 +60,9 @@ back in the tool that takes it at the top.
      - Parasitics of the final layout, one set for every corner.
    * - ``meshlet_binner.func.sdc``, ``meshlet_binner.shift.sdc``
      - Constraints of the functional and scan-shift modes as the timer
-       reads them. Port delays refer to a register clock pin inside the
-       block, so these files serve flat timing of the block's netlist.
+       reads them at SS. Port delays refer to the clock pin of the register
+       nearest the mean clock arrival at SS, the one that sign-off chooses
+       there, so these files serve flat timing of the block's netlist.
 
 Each timing model is written in a session of its own, so that the fast model
 does not take the slow clock-to-output delays. ``clk`` has no driving cell
