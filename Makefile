@@ -35,7 +35,7 @@ endef
 
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3),$(4))
 
-.PHONY: synth floorplan place pictures cts global-route route eco final gds views views-check views-check-faults signoff ci check-floorplan power-sources early clean
+.PHONY: synth floorplan place pictures cts global-route route eco eco-vt final gds views views-check views-check-faults signoff ci check-floorplan power-sources early clean
 
 # Synthesis hashes only the kit and synthesis part of the setup file, so that a setting of
 # a later stage leaves the netlist alone.
@@ -63,8 +63,11 @@ route: global-route
 eco: route
 	$(call stage,6_eco,$(BUILD_DIR)/6_route.key $(TIMING) flow/6_eco.tcl flow/scan.tcl $(BLOCK)/clock_balance.tcl $(BLOCK)/hold_leftovers.tcl,$(BUILD_DIR)/6_eco.odb,$(OPENROAD) flow/6_eco.tcl)
 
-final: eco
-	$(call stage,7_final,$(BUILD_DIR)/6_eco.key $(TIMING) flow/7_final.tcl,$(BUILD_DIR)/7_final.odb,$(OPENROAD) flow/7_final.tcl)
+eco-vt: eco
+	$(call stage,6_eco_vt,$(BUILD_DIR)/6_eco.key $(TIMING) flow/6_eco_vt.tcl,$(BUILD_DIR)/6_eco_vt.odb,$(OPENROAD) flow/6_eco_vt.tcl)
+
+final: eco-vt
+	$(call stage,7_final,$(BUILD_DIR)/6_eco_vt.key $(TIMING) flow/7_final.tcl,$(BUILD_DIR)/7_final.odb,$(OPENROAD) flow/7_final.tcl)
 
 gds: final
 	$(call stage,8_gds,$(BUILD_DIR)/7_final.key flow/8_gds.py,$(BUILD_DIR)/7_final.gds,klayout -zz -r flow/8_gds.py)

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 6_eco
+read_stage 6_eco_vt
 
 # fill and supplies
 filler_placement $fill_cells
