@@ -1618,6 +1618,15 @@ without an access point lose their wires too, and the route starts again.
 The stage ends by timing the database again at both corners with a new
 extraction.
 
+The repair times the cells that it adds without their wires until they are
+routed, so a delay cell put on a long net can miss setup on the extraction.
+A threshold-swap stage (``6_eco_vt``) follows on that extraction: each cell
+on a path below a 12 ps setup margin at SS takes the SLVT master of its
+footprint, whose LEF differs only in the threshold implant layer, so that
+every wire stays as routed. The stage fails unless setup then meets the
+margin at SS and hold at each corner keeps the 10 ps margin or its value
+before the swaps, whichever is lower.
+
 Verification
 ============
 
