@@ -422,6 +422,66 @@ Design review
        every corner and in both modes (+9.9 ps at FF, +17.0 ps at SS);
        1,138 hold cells, goal of 1,000 missed (pending); area 9,364 um2
        and power 52.49 mW meet their goals
+   * - D4
+     - A full batch whose last three beats wait in the survivor queue with
+       ``survivor_ready`` low through its replay, and one held survivor.
+       ``record_ready`` was high in cycle X + 1 while the held beat filled
+       the queue, and a record was taken at edge X + 2 with four beats
+       queued (with two held survivors and two beats left, a cycle later).
+       A survivor among those records met a full queue at its decision. The
+       unpacker compared the queues' free counts of the cycle with its
+       records in flight, and the held entry that moved in during that cycle
+       was in neither.
+     - high
+     - The binner gives the unpacker the held entry that enters each queue in
+       the cycle (``held_survivor_in``, ``held_rect_in``), and admission
+       counts it. The unpacker asserts that no packet is taken while either
+       queue lacks room for one more entry and every record in flight.
+     - ``+test=output_stall``, held-queue section of the ``boundaries``
+       case (fails on the binner's slot assertion with the RTL before the
+       repair, and on the unpacker's new assertion at the handshake once
+       that is added to it); the unpacker's queue assertion for rectangles
+       fails on ``+test=fp_special`` with the records in flight left out of
+       its admission term
+   * - D5
+     - ``make reset-x`` stopped on the RTL in Icarus Verilog 13.0 with an
+       internal assertion (elab_expr.cc) on member selects of the unpacked
+       struct array ``overflow_q`` in ``mlb_binner``.
+     - medium
+     - The two held entries are named as ``entry_t`` signals and their
+       members are selected from those, with the function unchanged.
+     - ``make reset-x`` on the RTL (passes); the fault
+       ``unreset_error_flag`` of the sign-off configuration
+   * - D6
+     - Run 34 failed routing and DRC on 32 corner-spacing markers between
+       nets that the ECO stage routed again and neighbours that it held as
+       fixed metal, after a route loop that did not converge, and ``make
+       views-check`` failed its netlist step (func hold at SS +19.6 ps
+       against sign-off's +17.0 ps). The views' SDC had been written with
+       both corners loaded, so its port budgets counted from another
+       register than sign-off chooses at SS.
+     - high
+     - The ECO stage routes the changed nets among every other wire as
+       regular wiring. Each mode's SDC of the views is written with the SS
+       corner alone.
+     - Run 35 (runs record Release 1.2 with the admission repair): the ECO
+       stage's route ended with no violation, and sign-off found no routing
+       or DRC marker; ``make views-check`` passes (netlist view func at SS
+       setup +15.6 ps and hold +16.4 ps, as sign-off)
+   * - D7
+     - Run 35's ECO hold repair put an HB4xp67 on the ``replay_ready`` input
+       net ahead of its input buffer, timed without its wire; on the
+       extraction the path to the enable of ``u_replay.u_output_gate``
+       missed setup at SS by 83.6 ps.
+     - high
+     - A threshold-swap stage after the ECO stage gives each cell on a path
+       below the 12 ps setup margin at SS the SLVT master of its footprint,
+       and fails unless setup meets the margin and hold keeps its margin
+       or earlier value. The hold repair's timing of new cells without
+       wires stays (README, Open).
+     - Run 35: five swaps, setup at SS +15.6 ps and hold unchanged; the
+       stage stopped with setup at SS -83.6 ps when its passes were set to
+       none
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
@@ -434,7 +494,9 @@ new path across the die by hand; its other cases showed no fault. Rows F1 to
 F5 come from the review of the release 1.2 change plan, which worked cases
 through the plan, the requirements and the records of the released block by
 reading. Rows D1 to D3 record defects reported against release 1.1's RTL and
-the release 1.2 flow after run 32, each with the case that shows it. Names
+the release 1.2 flow after run 32, and rows D4 to D7 defects reported against
+the repaired RTL and its layouts in runs 34 and 35, each with the case or run
+that shows it. Names
 of the form ``+test=NAME`` are testbench runs, where ``+stream`` lists the
 resets of a reset run, and names beginning with ``test_`` are tests of the
 reference model.

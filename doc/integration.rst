@@ -636,7 +636,12 @@ the repaired RTL (runs record Release 1.2 repairs) and ended ``SIGNOFF
 FAIL`` on 32 corner-spacing markers that its ECO route left, with setup
 +11.6 ps at SS, hold +9.9 ps at FF, 9,364 um2 of cells, 52.49 mW, clock
 slew within its limit, a mean insertion delay of 287.2 / 171.8 ps and 57.1
-ps of skew at SS; the figures below are run 32's unless named.
+ps of skew at SS. Run 35 lays out the admission repair as well (runs record
+Release 1.2 with the admission repair). It has no routing or DRC marker and
+its views pass the project's check, and it ended ``SIGNOFF FAIL`` on the
+area and power goals (9,604.7 um2, 52.71 mW), with setup +15.6 ps at SS,
+hold +9.9 ps at FF, a mean insertion delay of 289.8 / 173.7 ps and 73.7 ps
+of skew at SS; the figures below are run 32's unless named.
 
 What changes for a top against release 1.1:
 
@@ -648,8 +653,10 @@ What changes for a top against release 1.1:
   the end of the replay that releases them. In release 1.1 slot 1 waited
   one cycle later, so its header taken at the first edge after the replay
   set error flag 2. ``record_ready`` is high again after a replay one cycle
-  earlier than in release 1.1 (interface specification, Record stream). A
-  driver that keeps to the interface specification needs no change.
+  earlier than in release 1.1, and stays low while a held survivor that has
+  just entered the survivor or rectangle queue leaves no room for one more
+  entry (interface specification, Record stream). A driver that keeps to
+  the interface specification needs no change.
 - The clock tree is balanced again. The goal is a mean insertion delay at the
   register clock pins within 10 ps of release 1.1's (281.5 ps at SS and
   167.8 ps at FF, with a ``BUFx4_ASAP7_75t_L`` driving ``clk``) and at most

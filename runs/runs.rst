@@ -52,7 +52,12 @@ repeat run 31's, its DR row is the ECO stage's extraction of the routed
 database, and it ended ``SIGNOFF FAIL`` (record Release run 1.2). Run 33
 is ``make signoff`` on be432f4 with the repaired RTL, 10 ps hold margins
 and no register bands; its DR row is the ECO stage's extraction of the
-routed database (record Release 1.2 repairs).
+routed database (record Release 1.2 repairs). Run 35 lays out the admission repair
+(record Release 1.2 with the admission repair, named Release 1.2 admission
+in the table): its DR row is the ECO stage's extraction of the routed
+database, its ECO VT row the threshold-swap stage's timing on the ECO
+stage's extraction, and its signoff DRC figure counts sign-off's routing
+markers.
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
@@ -134,4 +139,11 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 33     4         DR           +7.6        0.0       +1.4                 0     14,201 (54%)      Release 1.2 repairs
 34     4         ECO          +11.6       0.0       +9.9                 8                       Release 1.2 repairs
 34     4         signoff      +11.6       0.0       +9.9      0          32                      Release 1.2 repairs
+35     4         synthesis                                                     13,055            Release 1.2 admission
+35     4         CTS          +2.4        0.0       +9.6      0                14,424 (55%)      Release 1.2 admission
+35     4         GR           +20.4       0.0       +10.0     0                14,436 (55%)      Release 1.2 admission
+35     4         DR           +15.6       0.0       -4.7                 0     14,436 (55%)      Release 1.2 admission
+35     4         ECO          -83.6       -0.1      +9.9                 0     14,447 (55%)      Release 1.2 admission
+35     4         ECO VT       +15.6       0.0       +9.9                 0     14,447 (55%)      Release 1.2 admission
+35     4         signoff      +15.6       0.0       +9.9      0          0     14,447 (55%)      Release 1.2 admission
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

@@ -8,16 +8,16 @@ into a 16 x 16 grid, stores the triangles and vertex bin coordinates that the
 mesh shader returns, and replays each batch of up to 32 meshlets bin by bin as
 64-bit primitive masks. A record packet of type 0x07 clears the error flags in
 band. It is hardened flat as `meshlet_binner` on ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C), with about 66,000 cells and ten SRAM macros. Main holds
-release 1.2, not yet signed off: the release 1.1 function with two repairs
+0.63 V, 100 C), with about 67,000 cells and ten SRAM macros. Main holds
+release 1.2, not yet signed off: the release 1.1 function with three repairs
 of its record and payload streams, laid out again from its RTL to fix the
 clock tree and hold repair at their causes and recover the area and power
 that they cost. Ports, pins, outline, macro places and power grid are
 those of release 1.0.
 
-<img src="runs/route_run34.png" width="320" alt="final layout, run 34">
+<img src="runs/route_run35.png" width="320" alt="final layout, run 35">
 
-Final layout of run 34 (release 1.2 with the stream repairs): cull pipeline and configuration in
+Final layout of run 35 (release 1.2 with the admission repair): cull pipeline and configuration in
 the north-west, triangle banks against the east edge, vertex memory and
 bitmask memory on the south edge.
 
@@ -25,24 +25,25 @@ bitmask memory on the south edge.
 
 The release 1.2 goals stand in the sign-off configuration (setup, area,
 power) and in the own checks (the rest), set before its first full run.
-Results are run 34's: `make signoff SIGNOFF_ARGS=--record` on 8a52cb0 in
-the project checkout, the repaired RTL laid out with 10 ps hold margins,
-taking run 33's stages through detailed routing and running the ECO stage
-onward (record Release 1.2 repairs). It is not a release run. Every timing
-figure rests on the SRAMs' typical-only views and is an estimate.
+Results are run 35's: the RTL with the admission repair laid out with 10 ps
+hold margins, in three makes (`make route` on 2db81b2, then `make signoff
+SIGNOFF_ARGS=--record` on b8ee13d and on 6dcc61d in the same build folder;
+record Release 1.2 with the admission repair). It is not a release run.
+Every timing figure rests on the SRAMs' typical-only views and is an
+estimate.
 
-| Target | Release 1.2 goal | Run 34 | Release 1.0 / 1.1 (run 29) |
+| Target | Release 1.2 goal | Run 35 | Release 1.0 / 1.1 (run 29) |
 |---|---|---|---|
-| Clock skew at flop clock pins, func, SS | at most 35 ps (`make clock-tree`) | 57.1 ps, missed (FF 34.7 ps) | 67.2 ps (sign-off figure) |
-| Mean insertion delay at flop clock pins, func, with a `BUFx4_ASAP7_75t_L` driving `clk` | within 10 ps of 281.5 ps at SS and 167.8 ps at FF | 287.2 / 171.8 ps, met | 281.5 / 167.8 ps |
-| Hold delay cells in the final layout | at most 1,000 (`make hold-cells`) | 1,138, missed | about 2,300 |
-| Setup at SS, both modes | at least +10 ps (`setup_slack_ns`) | +11.6 ps, met | +4.7 / +5.6 ps |
-| Hold at FF | met, as before | +9.9 ps, met (SS +17.0, TT +17.2) | +10.4 / +10.3 ps |
-| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 9,364 um2, met | 9,604 / 9,639 um2 |
-| Power at TT, workload | at most 52.5 mW (`power_mw`) | 52.49 mW, met | 52.8 / 52.8 mW |
-| Timing models under derates | at most 1 ps optimistic, 10 ps pessimistic (`make views-check`) | models within both bounds; the check fails on its netlist step (below) | up to 27 ps optimistic |
+| Clock skew at flop clock pins, func, SS | at most 35 ps (`make clock-tree`) | 73.7 ps, missed (FF 44.3 ps) | 67.2 ps (sign-off figure) |
+| Mean insertion delay at flop clock pins, func, with a `BUFx4_ASAP7_75t_L` driving `clk` | within 10 ps of 281.5 ps at SS and 167.8 ps at FF | 289.8 / 173.7 ps, met | 281.5 / 167.8 ps |
+| Hold delay cells in the final layout | at most 1,000 (`make hold-cells`) | 1,430, missed | about 2,300 |
+| Setup at SS, both modes | at least +10 ps (`setup_slack_ns`) | +15.6 ps, met | +4.7 / +5.6 ps |
+| Hold at FF | met, as before | +9.9 ps, met (SS +16.4, TT +15.3) | +10.4 / +10.3 ps |
+| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 9,604.7 um2, missed | 9,604 / 9,639 um2 |
+| Power at TT, workload | at most 52.5 mW (`power_mw`) | 52.71 mW, missed | 52.8 / 52.8 mW |
+| Timing models under derates | at most 1 ps optimistic, 10 ps pessimistic (`make views-check`) | within both bounds; the check passes | up to 27 ps optimistic |
 | LEF | outline and pin shapes equal to release 1.0's (`make lef-check`) | equal, met | equal |
-| Every limit and own check of release 1.0 | unchanged | routing and DRC missed: 32 corner-spacing markers from the ECO route; `make reset-x` (RTL) stops in Icarus; clock slew met (45.2 ps) | met |
+| Every limit and own check of release 1.0 | unchanged | met: routing and DRC clean, `make reset-x` passes on the RTL, clock slew 47.2 ps at TT | met |
 
 ## Releases
 
@@ -52,6 +53,7 @@ figure rests on the SRAMs' typical-only views and is an estimate.
 | 1.1 | be7f44d | run 29 | signed off, the release for hand-off |
 | 1.2 | 7cef5ea | run 32 | not signed off: `SIGNOFF FAIL` on hold, clock slew, power and a fault's clean run, and `make clock-tree` fails on skew |
 | 1.2 with the stream repairs | 8a52cb0 | run 34 (run 33's stages to detailed route) | not signed off: `SIGNOFF FAIL` on routing and DRC (ECO corner-spacing markers), three faults' clean runs, and pending rows that the run met; with the pending list of 6441800 the same build reads `SIGNOFF OPEN`; `make clock-tree`, `make hold-cells` and `make views-check` fail |
+| 1.2 with the admission repair | 6dcc61d | run 35 (2db81b2 to detailed route, then b8ee13d's ECO stage) | not signed off: `SIGNOFF FAIL` only on the goals (area 9,604.7 um2, power 52.71 mW), on the routing and DRC rows of run 34 that it met, and on two faults' clean runs; `make clock-tree` and `make hold-cells` fail |
 
 A released commit is rebuilt in a fresh clone with an empty build folder by
 
@@ -82,7 +84,7 @@ project's check of utilization, keep-outs, pin sides, macro places and
 orientations, routing layers and scan chains. It takes about 20 minutes.
 
 The flow stages are the targets `synth`, `floorplan`, `place` (with scan and
-cloning), `cts`, `global-route`, `route`, `eco`, `final`, `gds` and `views`.
+cloning), `cts`, `global-route`, `route`, `eco`, `eco-vt` (threshold swaps on the routed database), `final`, `gds` and `views`.
 Each writes its database to `build/meshlet_binner/` (which may link to a
 cache folder) and runs again only when the content of its inputs changes. `make views` writes the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF, constraints by mode) into
@@ -125,27 +127,29 @@ slew check covers the clock tree.
 ## Open
 
 - Release 1.2 is not signed off; signoff/pending gives each miss its
-  reason. Run 34: 32 corner-spacing markers (13 on M2, 19 on M3; 12 of them
-  in the DRC windows) between nets that the ECO stage routed again and
-  their neighbours. Its loop, which routes each marker's neighbour again
-  with the rest held as fixed metal, did not converge (12, 4, 7, 8, 17, 31
-  markers after six routes); the neighbours are often long buffer nets
-  that meet other held nets. Release 1.1's line-end patches were not carried
-  into this stage.
-- `make reset-x` on the RTL stops in Icarus Verilog 13.0 (an internal
-  assertion) on member selects of the unpacked array `overflow_q`, added
-  by the stream repairs; a probe copy that names the two entries as
-  `entry_t` signals passes. The RTL change waits for the next layout.
-  `make reset-x-netlist` passes on run 34.
-- `make views-check`: the netlist view with its SPEF reads func hold at SS
-  +19.6 ps against sign-off's +17.0 ps (limit 2 ps apart); not yet traced.
-- Hold cells: 1,138 on run 34 (goal 1,000), with the specification's 10 ps
-  margin in every hold repair. Area (9,364 um2) and power (52.49 mW) meet
-  their goals on run 34.
-- Clock skew at SS: 57.1 ps on run 34 (goal 35 ps) after three approaches:
-  gate and buffer balancing (run 30, 49.7 ps routed), register moves at the
-  clock-tree stage (run 32, now dropped) and on the extraction (dropped).
-  The placement estimate misjudges whole leaves, so moves judged on it miss.
+  reason. Run 35 misses the area goal (9,604.7 um2: its synthesis gave
+  191 um2 more than run 33's from a nearly equal RTL) and the power goal
+  (52.71 mW), which run 34 met.
+- Hold cells: 1,430 on run 35 (goal 1,000), with the specification's 10 ps
+  margin in every hold repair. Hold at FF reads +9.9 ps on the final
+  extraction, 0.1 ps under the repair margin that the ECO stage's estimate
+  met.
+- Clock skew at SS: 73.7 ps on run 35 (goal 35 ps; run 34: 57.1 ps). Its
+  clock-tree passes left 72.8 ps of late spread on the placement estimate
+  against run 33's 42.5 ps. Three approaches have missed: gate and buffer
+  balancing (run 30, 49.7 ps routed), register moves at the clock-tree
+  stage (run 32, dropped) and on the extraction (dropped). The placement
+  estimate misjudges whole leaves, so moves judged on it miss.
+- The ECO stage's hold repair times the cells that it adds without their
+  wires, and in run 35 put a delay cell on the `replay_ready` input net
+  that missed setup by 83.6 ps once routed; the threshold-swap stage
+  repairs such a miss afterwards only where SLVT cells suffice. The ECO
+  route visits the whole block in every pass (about 2.5 hours in run 35)
+  and can stop on pins without an access point, which costs a route.
+- Run 34's ECO stage, which routed the changed nets with the rest held and
+  left corner-spacing markers, is kept as
+  `flow/meshlet_binner/eco_held_route.tcl`, outside the flow; it runs as
+  the ECO stage at 8a52cb0.
 - The global-route estimate still reads nets under 10 um about 14% heavy and
   the clock about 26 ps late against run 29's extraction, which no
   per-layer value removes; the stage's margins carry it.
