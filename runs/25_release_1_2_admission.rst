@@ -216,6 +216,10 @@ for run 35 against 9,359 um2 for run 33: logic cells 186 um2 more (its
 synthesis was 191 um2 larger), buffers and inverters 21 um2, hold cells 24
 um2 and clock cells 2 um2. The ECO stage then added 11 um2 (run 34's: 5).
 
+With the pending list of commit 5997561 (run 34's routing and DRC rows
+removed, the goal rows added), ``signoff run`` on the same build folder
+ended ``SIGNOFF OPEN``: 28 passed; open: goals, faults.
+
 The final layout is runs/route_run35.png, drawn by
 ``scripts/final_picture.tcl``.
 

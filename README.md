@@ -53,7 +53,7 @@ estimate.
 | 1.1 | be7f44d | run 29 | signed off, the release for hand-off |
 | 1.2 | 7cef5ea | run 32 | not signed off: `SIGNOFF FAIL` on hold, clock slew, power and a fault's clean run, and `make clock-tree` fails on skew |
 | 1.2 with the stream repairs | 8a52cb0 | run 34 (run 33's stages to detailed route) | not signed off: `SIGNOFF FAIL` on routing and DRC (ECO corner-spacing markers), three faults' clean runs, and pending rows that the run met; with the pending list of 6441800 the same build reads `SIGNOFF OPEN`; `make clock-tree`, `make hold-cells` and `make views-check` fail |
-| 1.2 with the admission repair | 6dcc61d | run 35 (2db81b2 to detailed route, then b8ee13d's ECO stage) | not signed off: `SIGNOFF FAIL` only on the goals (area 9,604.7 um2, power 52.71 mW), on the routing and DRC rows of run 34 that it met, and on two faults' clean runs; `make clock-tree` and `make hold-cells` fail |
+| 1.2 with the admission repair | 6dcc61d | run 35 (2db81b2 to detailed route, then b8ee13d's ECO stage) | not signed off: `SIGNOFF FAIL` only on the goals (area 9,604.7 um2, power 52.71 mW), on the routing and DRC rows of run 34 that it met, and on two faults' clean runs; with the pending list of 5997561 the same build reads `SIGNOFF OPEN`; `make clock-tree` and `make hold-cells` fail |
 
 A released commit is rebuilt in a fresh clone with an empty build folder by
 
