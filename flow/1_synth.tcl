@@ -63,8 +63,12 @@ opt -keepdc
 setundef -zero
 
 # logic mapped for delay over all three flavours
-# The platform's area script is used on purpose: its 'map' step is delay-driven, while the
-# speed script rebuilt the hand-written prefix adders as carry chains (run record Mapping script).
+# The platform's area script steps are used on purpose: its 'map' step is delay-driven, while
+# the speed script rebuilt the hand-written prefix adders as carry chains (run record Mapping
+# script). 'map' gets a fixed target just above the depth that the design reaches, because
+# without one it holds every path to whatever depth its choices give, and that moves with the
+# order of the netlist (run record Release 1.2 clock and mapping repairs). The stage fails when
+# the target cannot be met, since 'map' then falls back to that depth.
 set constraints $out/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -74,7 +78,17 @@ set lib_args {}
 foreach lib $libs {
   lappend lib_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use -constr $constraints -D $synth_period_ps
+set map_script "+strash;dch;map -D $synth_map_target_ps -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+tee -o $out/1_synth.abc.txt abc -script $map_script {*}$lib_args {*}$dont_use -constr $constraints
+set file [open $out/1_synth.abc.txt]
+set abc_log [read $file]
+close $file
+if {![regexp {ABC: \+ map} $abc_log]} {
+  error "synthesis: no map step in the ABC log"
+}
+if {[regexp {Cannot meet the target required times} $abc_log]} {
+  error "synthesis: map cannot meet its target of $synth_map_target_ps ps"
+}
 
 splitnets
 opt_clean -purge

@@ -32,7 +32,7 @@ proc corner_libs {corner} {
 }
 
 # synthesis
-set synth_period_ps 1000
+set synth_map_target_ps 1100
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
