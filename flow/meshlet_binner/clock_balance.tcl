@@ -177,6 +177,27 @@ proc nearby_taps {iterm nets wanted count} {
   return [lrange [lsort -real -index 2 $taps] 0 [expr {$count - 1}]]
 }
 
+# est::estimate_parasitic_net gives a net new parasitics without timing the cell
+# that drives it again, so later queries read that cell's delay for its old load
+# (up to 4.8 ps off a full estimate in one trial on run 33's tree, and the error
+# stays after the trial is undone). A swap to another size and back makes the
+# timer compute the driver again.
+proc refresh_driver {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} return
+  set driver [$output getInst]
+  set master [$driver getMaster]
+  switch -glob [$master getName] {
+    BUFx8_* {set other BUFx12f_ASAP7_75t_L}
+    BUF* {set other BUFx8_ASAP7_75t_L}
+    ICGx1_* {set other ICGx2_ASAP7_75t_L}
+    ICG* {set other ICGx1_ASAP7_75t_L}
+    default {error "clock balance: no other size for [$master getName]"}
+  }
+  $driver swapMaster [[ord::get_db] findMaster $other]
+  $driver swapMaster $master
+}
+
 # Only the two nets of a moved pin get new parasitics, which keeps a trial to a
 # fraction of a second.
 proc set_tap {iterm net} {
@@ -185,6 +206,7 @@ proc set_tap {iterm net} {
   $iterm connect $net
   foreach changed [list $old $net] {
     est::estimate_parasitic_net [sta::find_net [$changed getName]]
+    refresh_driver $changed
   }
 }
 
@@ -193,16 +215,7 @@ proc set_master {inst master} {
   foreach iterm [list [clock_in $inst] [clock_out $inst]] {
     est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
   }
-}
-
-proc direct_flops {net} {
-  set flops {}
-  foreach iterm [loads $net] {
-    if {[is_flop [$iterm getInst]]} {
-      lappend flops [$iterm getInst]
-    }
-  }
-  return $flops
+  refresh_driver [[clock_in $inst] getNet]
 }
 
 # The earliest and latest offsets from the target among the registers. A trial may
@@ -225,10 +238,47 @@ proc within_guard {before after guard} {
   return [expr {$new_late <= max($guard, $late) && $new_early >= min(-$guard, $early)}]
 }
 
+# A change also shifts registers that no trial scope lists: a lighter or heavier net
+# moves everything below it, and the memory moves and the pass's later changes act
+# on the same nets. So a change is kept only if the spread of the whole block's
+# register clock arrivals does not grow (run 35 widened from 69.0 to 90.3 ps in one
+# pass with every trial within its guard).
+proc block_range {} {
+  return [offset_range $::balance_flops $::balance_target]
+}
+
+proc within_block_range {before} {
+  lassign $before early late
+  lassign [block_range] new_early new_late
+  return [expr {$new_late - $new_early <= $late - $early}]
+}
+
+proc apply_change {iterm trial} {
+  lassign $trial kind value sized_master
+  if {$kind eq "tap"} {
+    set undo [list tap $iterm [$iterm getNet]]
+    set_tap $iterm $value
+  } else {
+    set undo [list master $value [$value getMaster]]
+    set_master $value $sized_master
+  }
+  return $undo
+}
+
+proc undo_change {undo} {
+  lassign $undo kind object before
+  if {$kind eq "tap"} {
+    set_tap $object $before
+  } else {
+    set_master $object $before
+  }
+}
+
 # Each trial is applied, timed and undone, and the best one applied again. A trial
-# counts only if the registers on the nets it loads or unloads stay within the guard
-# band, or no worse than before, since a moved pin slows its new net's other loads.
-proc balance_unit {inst flops target taps {scope_depth direct}} {
+# counts only if every register below the nets it loads or unloads, through buffers
+# and gates, stays within the guard band or no worse than before, since a moved pin
+# slows its new net's other loads and all that they drive.
+proc balance_unit {inst flops target taps} {
   global clock_trial_taps clock_guard_ps taps_used
   set db [ord::get_db]
   set iterm [clock_in $inst]
@@ -267,8 +317,7 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
     }
   }
 
-  set best_error [expr {abs($offset)}]
-  set best ""
+  set candidates {}
   foreach trial $trials {
     lassign $trial kind value sized_master
     if {$kind eq "master"} {
@@ -276,9 +325,9 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
       set value $sized_master
       set before_master [$sized getMaster]
     }
-    set scope [concat $flops [${scope_depth}_flops $home]]
+    set scope [concat $flops [subtree_flops $home]]
     if {$kind eq "tap"} {
-      set scope [concat $scope [${scope_depth}_flops $value]]
+      set scope [concat $scope [subtree_flops $value]]
     }
     set range [offset_range $scope $target]
     set slew [clock_slew $scope]
@@ -295,9 +344,8 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
       set error inf
       set guarded 0
     }
-    if {$error < $best_error - 1.0 && $guarded} {
-      set best_error $error
-      set best $trial
+    if {$error < abs($offset) - 1.0 && $guarded} {
+      lappend candidates [list $error $trial]
     }
     if {$kind eq "tap"} {
       set_tap $iterm $home
@@ -305,22 +353,29 @@ proc balance_unit {inst flops target taps {scope_depth direct}} {
       set_master $sized $before_master
     }
   }
-  if {$best eq ""} {
-    return 0
+
+  # best first, kept only if the block's range holds
+  set range [block_range]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set trial [lindex $candidate 1]
+    set undo [apply_change $iterm $trial]
+    if {![within_block_range $range]} {
+      undo_change $undo
+      incr ::balance_refused
+      continue
+    }
+    lappend ::balance_undo $undo
+    lassign $trial kind value sized_master
+    if {$kind eq "tap"} {
+      dict set taps_used $value 1
+      set change "to [$value getName]"
+    } else {
+      set change "[$value getName] to [$sized_master getName]"
+    }
+    puts [format "clock balance: %s %+.1f ps, %s, now %+.1f" [$inst getName] $offset $change [expr {[mean_arrival $flops] - $target}]]
+    return 1
   }
-  lassign $best kind value sized_master
-  if {$kind eq "tap"} {
-    lappend ::balance_undo [list tap $iterm $home]
-    set_tap $iterm $value
-    dict set taps_used $value 1
-    set change "to [$value getName]"
-  } else {
-    lappend ::balance_undo [list master $value [$value getMaster]]
-    set_master $value $sized_master
-    set change "[$value getName] to [$sized_master getName]"
-  }
-  puts [format "clock balance: %s %+.1f ps, %s, now %+.1f" [$inst getName] $offset $change [expr {[mean_arrival $flops] - $target}]]
-  return 1
+  return 0
 }
 
 # Tree buffers that the moves left without loads are removed.
@@ -351,10 +406,13 @@ proc balance_clock_tree {} {
   read_constraints
   estimate_parasitics -placement
   set target [lindex [flop_summary "tree as built"] 0]
+  set ::balance_target $target
+  set ::balance_flops [lmap inst [$block getInsts] {expr {[is_flop $inst] ? $inst : [continue]}}]
 
   set best_spread inf
   for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
     set ::balance_undo {}
+    set ::balance_refused 0
     set ungated [buffer_nets $root]
     set ::taps_used {}
 
@@ -410,7 +468,7 @@ proc balance_clock_tree {} {
       set taps [lmap net $branch {expr {$net in $leaves ? [continue] : $net}}]
       foreach unit [lsort -real -decreasing -index 0 $units] {
         lassign $unit size inst flops
-        incr changed [balance_unit $inst $flops $target $taps branch]
+        incr changed [balance_unit $inst $flops $target $taps]
       }
     }
 
@@ -438,18 +496,13 @@ proc balance_clock_tree {} {
     }
 
     estimate_parasitics -placement
-    lassign [flop_summary "pass $pass, $changed changes"] mean earliest latest
+    lassign [flop_summary "pass $pass, $changed changes, $::balance_refused refused on the block range"] mean earliest latest
     # A pass that widens the spread is undone and ends the passes, since its moves
     # act on each other through the nets they share (run 31: 45.6 ps after the
     # second pass, 48.2 and 53.5 after the third and fourth).
     if {$latest - $earliest > $best_spread} {
       foreach change [lreverse $::balance_undo] {
-        lassign $change kind object before
-        if {$kind eq "tap"} {
-          set_tap $object $before
-        } else {
-          set_master $object $before
-        }
+        undo_change $change
       }
       estimate_parasitics -placement
       flop_summary "pass $pass undone"
@@ -458,8 +511,12 @@ proc balance_clock_tree {} {
     set best_spread [expr {$latest - $earliest}]
     if {!$changed} break
   }
-  # Memories after the gates, so that no later gate move loads their taps.
+  # Memories after the gates, so that no later gate move loads their taps, and on
+  # the tree without the buffers that the passes left idle.
+  remove_idle_clock_buffers
+  estimate_parasitics -placement
   set ungated [buffer_nets $root]
+  set ::balance_refused 0
   for {set pass 1} {$pass <= 2} {incr pass} {
     set ::taps_used {}
     set changed 0
@@ -473,6 +530,8 @@ proc balance_clock_tree {} {
     }
     if {!$changed} break
   }
+  estimate_parasitics -placement
+  flop_summary "memories, $::balance_refused refused on the block range"
   remove_idle_clock_buffers
   estimate_parasitics -placement
   flop_summary "balanced"
@@ -496,8 +555,7 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
   set pin [$memory findITerm clk]
   set offset [expr {[iterm_arrival $pin] - $wanted_at_memory}]
   set target [expr {$wanted_at_memory + $::sram_clock_lead_ps}]
-  set best_error [expr {abs($offset)}]
-  set best ""
+  set candidates {}
   set free [lmap net $taps {expr {[dict exists $::taps_used $net] ? [continue] : $net}}]
   foreach tap [nearby_taps $iterm $free [expr {[iterm_arrival $iterm] - $offset}] $clock_trial_taps] {
     set net [lindex $tap 0]
@@ -513,20 +571,27 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
       set error inf
       set guarded 0
     }
-    if {$error < $best_error - 1.0 && $guarded} {
-      set best_error $error
-      set best $net
+    if {$error < abs($offset) - 1.0 && $guarded} {
+      lappend candidates [list $error $net]
     }
     set_tap $iterm $home
   }
   set clock_tap_reach_um $register_reach
-  if {$best eq ""} {
-    return 0
+
+  set range [block_range]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set net [lindex $candidate 1]
+    set_tap $iterm $net
+    if {![within_block_range $range]} {
+      set_tap $iterm $home
+      incr ::balance_refused
+      continue
+    }
+    dict set ::taps_used $net 1
+    puts [format "clock balance: %s %+.1f ps, to %s, now %+.1f" [$memory getName] $offset [$net getName] [expr {[iterm_arrival $pin] - $wanted_at_memory}]]
+    return 1
   }
-  set_tap $iterm $best
-  dict set ::taps_used $best 1
-  puts [format "clock balance: %s %+.1f ps, to %s, now %+.1f" [$memory getName] $offset [$best getName] [expr {[iterm_arrival $pin] - $wanted_at_memory}]]
-  return 1
+  return 0
 }
 
 # clock arrivals at every register, for the ECO stage's report
