@@ -218,6 +218,16 @@ proc set_master {inst master} {
   refresh_driver [[clock_in $inst] getNet]
 }
 
+proc direct_flops {net} {
+  set flops {}
+  foreach iterm [loads $net] {
+    if {[is_flop [$iterm getInst]]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  return $flops
+}
+
 # The earliest and latest offsets from the target among the registers. A trial may
 # not take either side beyond the guard band or beyond where it already was, so
 # that a register already early does not license a late one.
@@ -238,19 +248,38 @@ proc within_guard {before after guard} {
   return [expr {$new_late <= max($guard, $late) && $new_early >= min(-$guard, $early)}]
 }
 
-# A change also shifts registers that no trial scope lists: a lighter or heavier net
-# moves everything below it, and the memory moves and the pass's later changes act
-# on the same nets. So a change is kept only if the spread of the whole block's
-# register clock arrivals does not grow (run 35 widened from 69.0 to 90.3 ps in one
-# pass with every trial within its guard).
-proc block_range {} {
-  return [offset_range $::balance_flops $::balance_target]
+# A change also shifts registers that its trial scope does not list: a lighter or
+# heavier net moves everything below it. So a change is kept only if the spread of
+# the whole block's register clock arrivals does not grow. Only the registers below
+# the changed nets are timed again; the rest keep their recorded arrivals, which are
+# read afresh after every full estimate.
+proc record_arrivals {} {
+  set ::balance_arrivals [flop_arrivals]
 }
 
-proc within_block_range {before} {
-  lassign $before early late
-  lassign [block_range] new_early new_late
-  return [expr {$new_late - $new_early <= $late - $early}]
+proc keeps_block_spread {affected} {
+  set changed {}
+  foreach flop $affected {
+    dict set changed $flop [iterm_arrival [$flop findITerm CLK]]
+  }
+  set early inf
+  set late -inf
+  set old_early inf
+  set old_late -inf
+  dict for {flop arrival} $::balance_arrivals {
+    set old_early [expr {min($old_early, $arrival)}]
+    set old_late [expr {max($old_late, $arrival)}]
+    if {[dict exists $changed $flop]} {
+      set arrival [dict get $changed $flop]
+    }
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  if {$late - $early > $old_late - $old_early} {
+    return 0
+  }
+  set ::balance_arrivals [dict merge $::balance_arrivals $changed]
+  return 1
 }
 
 proc apply_change {iterm trial} {
@@ -275,9 +304,8 @@ proc undo_change {undo} {
 }
 
 # Each trial is applied, timed and undone, and the best one applied again. A trial
-# counts only if every register below the nets it loads or unloads, through buffers
-# and gates, stays within the guard band or no worse than before, since a moved pin
-# slows its new net's other loads and all that they drive.
+# counts only if the registers on the nets it loads or unloads stay within the guard
+# band, or no worse than before, since a moved pin slows its new net's other loads.
 proc balance_unit {inst flops target taps} {
   global clock_trial_taps clock_guard_ps taps_used
   set db [ord::get_db]
@@ -325,9 +353,9 @@ proc balance_unit {inst flops target taps} {
       set value $sized_master
       set before_master [$sized getMaster]
     }
-    set scope [concat $flops [subtree_flops $home]]
+    set scope [concat $flops [direct_flops $home]]
     if {$kind eq "tap"} {
-      set scope [concat $scope [subtree_flops $value]]
+      set scope [concat $scope [direct_flops $value]]
     }
     set range [offset_range $scope $target]
     set slew [clock_slew $scope]
@@ -354,12 +382,16 @@ proc balance_unit {inst flops target taps} {
     }
   }
 
-  # best first, kept only if the block's range holds
-  set range [block_range]
+  # best first, kept only if the block's spread holds
   foreach candidate [lsort -real -index 0 $candidates] {
     set trial [lindex $candidate 1]
+    lassign $trial kind value
+    set affected [subtree_flops $home]
+    if {$kind eq "tap"} {
+      set affected [concat $affected [subtree_flops $value]]
+    }
     set undo [apply_change $iterm $trial]
-    if {![within_block_range $range]} {
+    if {![keeps_block_spread $affected]} {
       undo_change $undo
       incr ::balance_refused
       continue
@@ -406,8 +438,7 @@ proc balance_clock_tree {} {
   read_constraints
   estimate_parasitics -placement
   set target [lindex [flop_summary "tree as built"] 0]
-  set ::balance_target $target
-  set ::balance_flops [lmap inst [$block getInsts] {expr {[is_flop $inst] ? $inst : [continue]}}]
+  record_arrivals
 
   set best_spread inf
   for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
@@ -496,7 +527,8 @@ proc balance_clock_tree {} {
     }
 
     estimate_parasitics -placement
-    lassign [flop_summary "pass $pass, $changed changes, $::balance_refused refused on the block range"] mean earliest latest
+    lassign [flop_summary "pass $pass, $changed changes, $::balance_refused refused on the block spread"] mean earliest latest
+    record_arrivals
     # A pass that widens the spread is undone and ends the passes, since its moves
     # act on each other through the nets they share (run 31: 45.6 ps after the
     # second pass, 48.2 and 53.5 after the third and fourth).
@@ -506,6 +538,7 @@ proc balance_clock_tree {} {
       }
       estimate_parasitics -placement
       flop_summary "pass $pass undone"
+      record_arrivals
       break
     }
     set best_spread [expr {$latest - $earliest}]
@@ -515,6 +548,7 @@ proc balance_clock_tree {} {
   # the tree without the buffers that the passes left idle.
   remove_idle_clock_buffers
   estimate_parasitics -placement
+  record_arrivals
   set ungated [buffer_nets $root]
   set ::balance_refused 0
   for {set pass 1} {$pass <= 2} {incr pass} {
@@ -531,7 +565,7 @@ proc balance_clock_tree {} {
     if {!$changed} break
   }
   estimate_parasitics -placement
-  flop_summary "memories, $::balance_refused refused on the block range"
+  flop_summary "memories, $::balance_refused refused on the block spread"
   remove_idle_clock_buffers
   estimate_parasitics -placement
   flop_summary "balanced"
@@ -578,11 +612,11 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
   }
   set clock_tap_reach_um $register_reach
 
-  set range [block_range]
   foreach candidate [lsort -real -index 0 $candidates] {
     set net [lindex $candidate 1]
+    set affected [concat [subtree_flops $home] [subtree_flops $net]]
     set_tap $iterm $net
-    if {![within_block_range $range]} {
+    if {![keeps_block_spread $affected]} {
       set_tap $iterm $home
       incr ::balance_refused
       continue
