@@ -482,6 +482,28 @@ Design review
      - Run 35: five swaps, setup at SS +15.6 ps and hold unchanged; the
        stage stopped with setup at SS -83.6 ps when its passes were set to
        none
+   * - D8
+     - Synthesis of the admission repair's RTL gave 13,055 um2 against
+       12,864 um2 for run 33's, from a generic netlist that differs by 24
+       gates. Renaming two signals alone gave 13,067 um2.
+     - medium
+     - ABC's map step gets a fixed delay target just above the design's
+       depth, and the synthesis stage fails when the target cannot be met.
+     - Run 36's synthesis: 12,887.2 um2; the stage stopped with a 900 ps
+       target
+   * - D9
+     - The clock-tree stage's balancing left 72.8 ps of late spread at SS on
+       run 35's placement against 42.5 ps on run 33's, and a pass whose
+       every change stayed within its guard widened the spread from 69.0 to
+       90.3 ps.
+     - high
+     - The trials read stale driver delays after ``est::estimate_parasitic_net``
+       (up to 4.8 ps a trial). Each changed net's driver is timed again, and
+       a change is kept only if the block's register clock spread does not
+       grow.
+     - Probe sessions on run 33's tree (stale delays, and within 0.8 ps with
+       the repair); no completed clock-tree stage with the repair (run 36,
+       stopped)
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
@@ -494,7 +516,7 @@ new path across the die by hand; its other cases showed no fault. Rows F1 to
 F5 come from the review of the release 1.2 change plan, which worked cases
 through the plan, the requirements and the records of the released block by
 reading. Rows D1 to D3 record defects reported against release 1.1's RTL and
-the release 1.2 flow after run 32, and rows D4 to D7 defects reported against
+the release 1.2 flow after run 32, and rows D4 to D9 defects reported against
 the repaired RTL and its layouts in runs 34 and 35, each with the case or run
 that shows it. Names
 of the form ``+test=NAME`` are testbench runs, where ``+stream`` lists the

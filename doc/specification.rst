@@ -1595,8 +1595,8 @@ registers are moved or resized towards the mean arrival. A change counts only
 if the clock slew at the register clock pins that it touches stays under
 70 ps at SS on the placement estimate, or no worse than before. The guard is
 set to keep them under sign-off's 60 ps limit at TT. A change is kept only if
-the spread of register clock arrivals over the whole block does not grow, so
-that no pass can end wider than it began.
+the spread of register clock arrivals over the whole block, as the trials
+time it, does not grow.
 
 Hold is repaired after the clock tree and again at global route with a 10 ps
 margin. The SRAMs' views ask 50 ps of hold on every input at every corner, so

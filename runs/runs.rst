@@ -58,6 +58,9 @@ in the table): its DR row is the ECO stage's extraction of the routed
 database, its ECO VT row the threshold-swap stage's timing on the ECO
 stage's extraction, and its signoff DRC figure counts sign-off's routing
 markers.
+Run 36 is the mapping target of 67caaab up to placement, whose clock-tree
+stage was stopped in its first pass (record Release 1.2 clock and mapping
+repairs, named Release 1.2 clock and mapping in the table).
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
@@ -146,4 +149,6 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 35     4         ECO          -83.6       -0.1      +9.9                 0     14,447 (55%)      Release 1.2 admission
 35     4         ECO VT       +15.6       0.0       +9.9                 0     14,447 (55%)      Release 1.2 admission
 35     4         signoff      +15.6       0.0       +9.9      0          0     14,447 (55%)      Release 1.2 admission
+36     4         synthesis                                                     12,887            Release 1.2 clock and mapping
+36     4         placement    +5.4        0.0       -12.0                      13,852 (53%)      Release 1.2 clock and mapping
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

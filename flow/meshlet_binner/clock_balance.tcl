@@ -181,7 +181,9 @@ proc nearby_taps {iterm nets wanted count} {
 # that drives it again, so later queries read that cell's delay for its old load
 # (up to 4.8 ps off a full estimate in one trial on run 33's tree, and the error
 # stays after the trial is undone). A swap to another size and back makes the
-# timer compute the driver again.
+# timer compute the driver again. It narrows the error but does not remove it:
+# three trials of u_replay.u_test_pair_gate there still left 5.3 ps (run record
+# Release 1.2 clock and mapping repairs).
 proc refresh_driver {net} {
   set output [$net getFirstOutput]
   if {$output eq "NULL"} return
