@@ -498,12 +498,12 @@ Design review
        90.3 ps.
      - high
      - The trials read stale driver delays after ``est::estimate_parasitic_net``
-       (up to 4.8 ps a trial). Each changed net's driver is timed again, and
-       a change is kept only if the block's register clock spread does not
-       grow.
-     - Probe sessions on run 33's tree (stale delays, and within 0.8 ps with
-       the repair); no completed clock-tree stage with the repair (run 36,
-       stopped)
+       (up to 4.8 ps a trial). Each changed net's driver is timed again, which
+       narrows the error without removing it, and a change is kept only if
+       the block's register clock spread does not grow. Open (README, Open).
+     - Probe sessions on run 33's tree (stale delays up to 4.8 ps a trial;
+       with the repair 0.8 ps on two gates and 5.3 ps left on a third); no
+       completed clock-tree stage with the repair (run 36, stopped)
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
