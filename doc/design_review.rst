@@ -504,6 +504,24 @@ Design review
      - Probe sessions on run 33's tree (stale delays up to 4.8 ps a trial;
        with the repair 0.8 ps on two gates and 5.3 ps left on a third); no
        completed clock-tree stage with the repair (run 36, stopped)
+   * - D10
+     - With the lane's b2 operand taking ``centre_z_q`` under a select
+       replicated 31 times, so that the six plane distances read the
+       centre's z without its sign bit, every bench run passed. The cases
+       of the twelve runs held one meshlet at negative world z, with every
+       plane open, and the model keeps or culls each of their meshlets
+       alike with the sign dropped from the plane distances.
+     - medium
+     - None in the RTL, which is correct. The ``fp_special`` case gains 52
+       spheres at negative world depth in front of a camera at z = -50,
+       across each of the six frustum planes moved to it, inside and out;
+       with the sign bit dropped, 8 of them survive that the model culls and
+       11 are culled that it keeps. The fault stands in the sign-off
+       configuration as ``centre_z_sign``.
+     - ``+test=fp_special`` (fails on the fault at survivor beat 35, and
+       passed on it with the case before the change),
+       ``test_negative_depth_records`` (fails with the new section left out
+       of the case)
 
 Rows R1 to R10 come from the first review of the plan and rows S1 and S2
 from the second. Both reviews were done by reading the plan and the
@@ -518,7 +536,8 @@ through the plan, the requirements and the records of the released block by
 reading. Rows D1 to D3 record defects reported against release 1.1's RTL and
 the release 1.2 flow after run 32, and rows D4 to D9 defects reported against
 the repaired RTL and its layouts in runs 34 and 35, each with the case or run
-that shows it. Names
+that shows it. Row D10 records a one-line fault of the RTL reported against
+31f8375 that no bench run caught. Names
 of the form ``+test=NAME`` are testbench runs, where ``+stream`` lists the
 resets of a reset run, and names beginning with ``test_`` are tests of the
 reference model.

@@ -1723,8 +1723,10 @@ decision cycle covers them and every culled record.
        vertex words
    * - ``+test=fp_special``
      - Zeros, subnormals, infinities, NaNs, negative radius, spheres at and
-       across the near depth, cone cutoff -128, infinite scales, and zero
-       depths in front of a negative near distance
+       across the near depth, cone cutoff -128, infinite scales, zero
+       depths in front of a negative near distance, and spheres at negative
+       world depth in front of a camera at z = -50, across each of the six
+       frustum planes moved to it, inside and out
    * - ``+test=reset``, ``+stream=record,payload,survivor,replay``
      - Resets of the minimum length in mid-traffic on each stream in turn,
        with traffic offered during the first reset, from a random start
@@ -1768,6 +1770,10 @@ definitions.
      - Cutoff -128 disables the cone test
    * - ``test_overflow_lands_in_next_batch``, ``test_overflow_schedule``
      - Survivors behind a full batch become the first slots of the next
+   * - ``test_negative_depth_records``
+     - The ``fp_special`` case holds meshlets at negative world depth that
+       survive only with the sign of the centre's z in the plane distances,
+       and others that survive only without it, at least four of each
    * - ``test_equal_cone_records``
      - Cone records with L*L equal to cutoff^2 * v.v cull on both signs of
        the cutoff, and the neighbours one ulp away split as the cone test
@@ -1804,6 +1810,12 @@ the cases where it acts, for the reason given.
        three times, behind a culled record and behind a held survivor. With
        the mutant each of these replays starts one cycle earlier and every
        beat and flag still matches the model
+
+A one-line fault outside the draw, the lane's b2 operand taking the
+centre's z with its select replicated 31 times so that the plane distances
+read it without its sign bit, stands in the sign-off configuration as the
+planted fault ``centre_z_sign``; the ``fp_special`` run fails on it at the
+first survivor beat that differs from the model's.
 
 Before the change after freeze, the default draw of the same check also
 kept ``u_radius_multiplier.a_max`` stuck at 0 in ``s1_inf`` alive (29 of

@@ -626,8 +626,66 @@ def case_fp_special():
     builder.meshlet((-50.0, 0.0, 10.0), 0.5, triangles=4, vertices=4)
     builder.meshlet((2.0, 1.0, 10.0), 0.5, triangles=4, vertices=4)
     builder.add(Flush())
+
+    # negative world depths: the camera behind the origin and the frustum planes moved to it,
+    # so that the plane distances read the sign of the centre's z
+    negative_depth_section(builder, rng)
+    builder.add(Flush())
     stream = builder.decide()
     return builder, all_payload(builder, stream)
+
+
+NEGATIVE_DEPTH_CAMERA_Z = -50.0
+
+
+def moved_plane(plane, camera_z):
+    """A plane through the origin's frustum moved along z to a camera at (0, 0, camera_z)."""
+    w = arith.to_float(plane.w) - arith.to_float(plane.nz) * camera_z
+    return Plane(plane.index, plane.nx, plane.ny, plane.nz, fp(w))
+
+
+def negative_depth_section(builder, rng):
+    """Spheres at negative world z in front of the camera, inside and outside each plane.
+
+    Each sphere lies at a view depth from 2 to 45, and so at a world depth from -48 to -5,
+    or at the near plane, with its centre across one of the six planes by up to twice its
+    radius, inside or out. The far plane is at depth 1000 for the first five planes' spheres
+    and at depth 45 for its own.
+    """
+    camera_z = NEGATIVE_DEPTH_CAMERA_Z
+    builder.add(Camera(fp(0.0), fp(0.0), fp(camera_z)))
+    builder.add(Projection(fp(1000.0), fp(1000.0), 960, 540, fp(0.1)))
+    for far in (1000.0, 45.0):
+        planes = frustum_planes(1000.0, 1000.0, 960, 540, 0.1, far)
+        for plane in planes if far == 1000.0 else planes[5:]:
+            builder.add(moved_plane(plane, camera_z))
+        for index in range(40 if far == 1000.0 else 12):
+            side = index % 5 if far == 1000.0 else 5
+            depth = rng.uniform(2.0, 45.0)
+            radius = depth * rng.uniform(0.005, 0.02)
+            inside = rng.uniform(-2.0, 2.0) * radius
+            if side < 4:
+                # a point on the plane at this depth, moved along its normal
+                nx, ny, nz = (arith.to_float(value) for value in
+                              (planes[side].nx, planes[side].ny, planes[side].nz))
+                if side < 2:
+                    on_plane = ((0, WIDTH)[side] - 960) * depth / 1000.0, \
+                        rng.uniform(-0.3, 0.3) * depth
+                else:
+                    on_plane = rng.uniform(-0.5, 0.5) * depth, \
+                        ((0, HEIGHT)[side - 2] - 540) * depth / 1000.0
+                view = (on_plane[0] + nx * inside, on_plane[1] + ny * inside,
+                        depth + nz * inside)
+            elif side == 4:
+                # at the near plane, with a radius below half the near distance
+                radius = rng.uniform(0.002, 0.05)
+                inside = rng.uniform(-2.0, 2.0) * radius
+                view = (rng.uniform(-0.3, 0.3) * 0.1, rng.uniform(-0.2, 0.2) * 0.1, 0.1 + inside)
+            else:
+                view = (rng.uniform(-0.5, 0.5) * depth, rng.uniform(-0.3, 0.3) * depth,
+                        far - inside)
+            builder.meshlet((view[0], view[1], view[2] + camera_z), radius,
+                            triangles=rng.randint(1, 12), vertices=rng.randint(3, 12))
 
 
 def case_short():

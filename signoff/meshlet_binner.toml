@@ -550,6 +550,10 @@ patch = "tests/faults/slot_reservation.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/centre_z_sign.patch"
+fails = "bench:run/test=fp_special,case=fp_special"
+
+[[fault]]
 name = "crossed_scan_link"
 build = "python3 tests/faults/crossed_scan_link.py"
 command = "make scan-shift"

@@ -2,6 +2,7 @@ import os
 import sys
 import tempfile
 import unittest
+from unittest import mock
 
 from model.mlb_model import arith, binner, packets
 
@@ -97,6 +98,29 @@ class GeneratedCases(unittest.TestCase):
                 self.assertTrue(all(culled), cutoff)
             else:
                 self.assertEqual(set(culled), {(side > 0) == (cutoff >= 0)}, (cutoff, side))
+
+    def test_negative_depth_records(self):
+        # Meshlets at negative world z whose survival turns on the sign of the centre's z in
+        # the plane distances, in both directions: the fp_special case must hold such records.
+        files, _ = self.built["fp_special"]
+        words = [word & ((1 << 256) - 1) for word in files["records"]]
+
+        def survivals():
+            decisions = binner.decide(words).decisions
+            return [decision.survive for decision in decisions if decision.kind == "meshlet"]
+
+        plane_culled = arith.plane_culled
+
+        def without_sign(nx, ny, nz, w, cx, cy, cz, r):
+            return plane_culled(nx, ny, nz, w, cx, cy, cz & 0x7FFFFFFF, r)
+
+        kept = survivals()
+        with mock.patch.object(arith, "plane_culled", without_sign):
+            changed = survivals()
+        gained = sum(not before and after for before, after in zip(kept, changed))
+        lost = sum(before and not after for before, after in zip(kept, changed))
+        self.assertGreaterEqual(gained, 4)
+        self.assertGreaterEqual(lost, 4)
 
     def test_only_the_clear_case_clears_flags(self):
         # Other cases may carry clears with an empty mask, as packets that take no
