@@ -177,27 +177,27 @@ proc nearby_taps {iterm nets wanted count} {
   return [lrange [lsort -real -index 2 $taps] 0 [expr {$count - 1}]]
 }
 
-# est::estimate_parasitic_net gives a net new parasitics without timing the cell
-# that drives it again, so later queries read that cell's delay for its old load
-# (up to 4.8 ps off a full estimate in one trial on run 33's tree, and the error
-# stays after the trial is undone). A swap to another size and back makes the
-# timer compute the driver again. It narrows the error but does not remove it:
-# three trials of u_replay.u_test_pair_gate there still left 5.3 ps (run record
-# Release 1.2 clock and mapping repairs).
-proc refresh_driver {net} {
-  set output [$net getFirstOutput]
-  if {$output eq "NULL"} return
-  set driver [$output getInst]
-  set master [$driver getMaster]
-  switch -glob [$master getName] {
-    BUFx8_* {set other BUFx12f_ASAP7_75t_L}
-    BUF* {set other BUFx8_ASAP7_75t_L}
-    ICGx1_* {set other ICGx2_ASAP7_75t_L}
-    ICG* {set other ICGx1_ASAP7_75t_L}
-    default {error "clock balance: no other size for [$master getName]"}
+# A moved pin changes the load of two nets. The timer computes a net's driver again
+# when a pin joins the net, but not when one leaves it, and est::estimate_parasitic_net
+# gives a net new parasitics without timing its driver again. So the net that a pin
+# left keeps its driver's delay and slew for the old load: 2.3 to 4.5 ps at the
+# registers below it in probes on run 36's tree, until the next full estimate. One of
+# the left net's loads is therefore disconnected and connected again, which times the
+# driver for its present load. A connection change drops the net's parasitics, so the
+# nets are estimated after it. Timed so, every trial and undo of the probes read the
+# same arrivals as a full delay calculation (record Release 1.2 exact clock balancing).
+# Swapping the driver's master instead, as before, dropped the parasitics of the
+# driver's input net as well and left them unestimated.
+proc retime_driver {net} {
+  foreach iterm [loads $net] {
+    $iterm disconnect
+    $iterm connect $net
+    return
   }
-  $driver swapMaster [[ord::get_db] findMaster $other]
-  $driver swapMaster $master
+}
+
+proc estimate_net {net} {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
 
 # Only the two nets of a moved pin get new parasitics, which keeps a trial to a
@@ -206,18 +206,21 @@ proc set_tap {iterm net} {
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  foreach changed [list $old $net] {
-    est::estimate_parasitic_net [sta::find_net [$changed getName]]
-    refresh_driver $changed
-  }
+  retime_driver $old
+  estimate_net $old
+  estimate_net $net
 }
 
+# A new master is timed again with the nets on its pins, whose parasitics the swap
+# drops, so each of them is estimated again.
 proc set_master {inst master} {
   $inst swapMaster $master
-  foreach iterm [list [clock_in $inst] [clock_out $inst]] {
-    est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      estimate_net $net
+    }
   }
-  refresh_driver [[clock_in $inst] getNet]
 }
 
 proc direct_flops {net} {
@@ -257,6 +260,25 @@ proc within_guard {before after guard} {
 # read afresh after every full estimate.
 proc record_arrivals {} {
   set ::balance_arrivals [flop_arrivals]
+}
+
+# The recorded arrivals, kept up to date change by change, must equal a full estimate's.
+# The stage stops if any register is off by more than 0.01 ps, since the passes would
+# then choose and guard on arrivals that are not the tree's.
+proc check_recorded_arrivals {label} {
+  set worst 0.0
+  set where ""
+  dict for {flop arrival} [flop_arrivals] {
+    set drift [expr {abs($arrival - [dict get $::balance_arrivals $flop])}]
+    if {$drift > $worst} {
+      set worst $drift
+      set where [$flop getName]
+    }
+  }
+  puts [format "clock balance: %s, recorded arrivals within %.3f ps of the full estimate" $label $worst]
+  if {$worst > 0.01} {
+    error [format "clock balance: %s, recorded arrival of %s is %.2f ps off the full estimate" $label $where $worst]
+  }
 }
 
 proc keeps_block_spread {affected} {
@@ -529,6 +551,7 @@ proc balance_clock_tree {} {
     }
 
     estimate_parasitics -placement
+    check_recorded_arrivals "pass $pass"
     lassign [flop_summary "pass $pass, $changed changes, $::balance_refused refused on the block spread"] mean earliest latest
     record_arrivals
     # A pass that widens the spread is undone and ends the passes, since its moves
@@ -567,6 +590,7 @@ proc balance_clock_tree {} {
     if {!$changed} break
   }
   estimate_parasitics -placement
+  check_recorded_arrivals "memories"
   flop_summary "memories, $::balance_refused refused on the block spread"
   remove_idle_clock_buffers
   estimate_parasitics -placement
