@@ -254,10 +254,14 @@ proc within_guard {before after guard} {
 }
 
 # A change also shifts registers that its trial scope does not list: a lighter or
-# heavier net moves everything below it. So a change is kept only if the spread of
-# the whole block's register clock arrivals does not grow. Only the registers below
-# the changed nets are timed again; the rest keep their recorded arrivals, which are
-# read afresh after every full estimate.
+# heavier net moves everything below it. So a change is kept only if every register
+# below the changed nets stays within the guard band around the target, or no further
+# out than the furthest of them was. No register can then move past the block's
+# extremes or the band. A rule that the whole block's spread may not grow refused
+# most changes once several leaves shared an extreme, since a leaf brought in moved
+# the others by a fraction of a picosecond (run 36's tree: four ungated leaves at
+# +23 to +24 ps that a BUFx12f brought to +9 to +12 ps stayed). The recorded
+# arrivals of the other registers are read afresh after every full estimate.
 proc record_arrivals {} {
   set ::balance_arrivals [flop_arrivals]
 }
@@ -281,25 +285,23 @@ proc check_recorded_arrivals {label} {
   }
 }
 
-proc keeps_block_spread {affected} {
+proc keeps_guard {affected target guard} {
   set changed {}
+  set early 0.0
+  set late 0.0
+  set new_early 0.0
+  set new_late 0.0
   foreach flop $affected {
-    dict set changed $flop [iterm_arrival [$flop findITerm CLK]]
+    set old [expr {[dict get $::balance_arrivals $flop] - $target}]
+    set arrival [iterm_arrival [$flop findITerm CLK]]
+    set new [expr {$arrival - $target}]
+    set early [expr {min($early, $old)}]
+    set late [expr {max($late, $old)}]
+    set new_early [expr {min($new_early, $new)}]
+    set new_late [expr {max($new_late, $new)}]
+    dict set changed $flop $arrival
   }
-  set early inf
-  set late -inf
-  set old_early inf
-  set old_late -inf
-  dict for {flop arrival} $::balance_arrivals {
-    set old_early [expr {min($old_early, $arrival)}]
-    set old_late [expr {max($old_late, $arrival)}]
-    if {[dict exists $changed $flop]} {
-      set arrival [dict get $changed $flop]
-    }
-    set early [expr {min($early, $arrival)}]
-    set late [expr {max($late, $arrival)}]
-  }
-  if {$late - $early > $old_late - $old_early} {
+  if {![within_guard [list $early $late] [list $new_early $new_late] $guard]} {
     return 0
   }
   set ::balance_arrivals [dict merge $::balance_arrivals $changed]
@@ -415,7 +417,7 @@ proc balance_unit {inst flops target taps} {
       set affected [concat $affected [subtree_flops $value]]
     }
     set undo [apply_change $iterm $trial]
-    if {![keeps_block_spread $affected]} {
+    if {![keeps_guard $affected $target $clock_guard_ps]} {
       undo_change $undo
       incr ::balance_refused
       continue
@@ -552,7 +554,7 @@ proc balance_clock_tree {} {
 
     estimate_parasitics -placement
     check_recorded_arrivals "pass $pass"
-    lassign [flop_summary "pass $pass, $changed changes, $::balance_refused refused on the block spread"] mean earliest latest
+    lassign [flop_summary "pass $pass, $changed changes, $::balance_refused refused by the guard below the changed nets"] mean earliest latest
     record_arrivals
     # A pass that widens the spread is undone and ends the passes, since its moves
     # act on each other through the nets they share (run 31: 45.6 ps after the
@@ -576,8 +578,7 @@ proc balance_clock_tree {} {
   record_arrivals
   set ungated [buffer_nets $root]
   set ::balance_refused 0
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set ::taps_used {}
+  for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
     set changed 0
     foreach inst [$block getInsts] {
       if {![string match clkbuf_sram_* [$inst getName]]} continue
@@ -591,7 +592,7 @@ proc balance_clock_tree {} {
   }
   estimate_parasitics -placement
   check_recorded_arrivals "memories"
-  flop_summary "memories, $::balance_refused refused on the block spread"
+  flop_summary "memories, $::balance_refused refused by the guard below the changed nets"
   remove_idle_clock_buffers
   estimate_parasitics -placement
   flop_summary "balanced"
@@ -603,11 +604,17 @@ proc balance_clock_tree {} {
 }
 
 # A memory's clock buffer stands at its pin on the macro's edge, far from most taps,
-# so its input may reach further than a register's. Its trials guard every register
-# below the nets they load, through buffers and gates, since a far tap is often high
-# in the tree.
+# so its input may reach further than a register's. There are only ten memories, so
+# each one tries every tap within that reach and each other size of its buffer, and
+# a tap may serve several of them. Its trials guard every register below the nets
+# they load, through buffers and gates, since a far tap is often high in the tree.
+# With the three taps nearest in predicted arrival, each used once a pass, run 36's
+# tree left the vertex memory 19.8 ps and bank 7 93.7 ps short of their lead, where
+# a larger buffer gave the vertex memory 13 ps and a tap that bank 4 already used
+# gave bank 7 90 ps within the guard (record Release 1.2 exact clock balancing).
 proc balance_memory {buffer memory wanted_at_memory taps} {
-  global clock_trial_taps sram_guard_ps clock_tap_reach_um sram_tap_reach_um
+  global sram_guard_ps clock_tap_reach_um sram_tap_reach_um
+  set db [ord::get_db]
   set register_reach $clock_tap_reach_um
   set clock_tap_reach_um $sram_tap_reach_um
   set iterm [clock_in $buffer]
@@ -615,14 +622,27 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
   set pin [$memory findITerm clk]
   set offset [expr {[iterm_arrival $pin] - $wanted_at_memory}]
   set target [expr {$wanted_at_memory + $::sram_clock_lead_ps}]
+  set trials {}
+  foreach tap [nearby_taps $iterm $taps [expr {[iterm_arrival $iterm] - $offset}] [llength $taps]] {
+    lappend trials [list tap [lindex $tap 0]]
+  }
+  foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+    if {$size ne [[$buffer getMaster] getName]} {
+      lappend trials [list master $buffer [$db findMaster $size]]
+    }
+  }
+  set clock_tap_reach_um $register_reach
+
   set candidates {}
-  set free [lmap net $taps {expr {[dict exists $::taps_used $net] ? [continue] : $net}}]
-  foreach tap [nearby_taps $iterm $free [expr {[iterm_arrival $iterm] - $offset}] $clock_trial_taps] {
-    set net [lindex $tap 0]
-    set scope [concat [subtree_flops $home] [subtree_flops $net]]
+  foreach trial $trials {
+    lassign $trial kind value sized_master
+    set scope [subtree_flops $home]
+    if {$kind eq "tap"} {
+      set scope [concat $scope [subtree_flops $value]]
+    }
     set range [offset_range $scope $target]
     set slew [clock_slew $scope]
-    set_tap $iterm $net
+    set undo [apply_change $iterm $trial]
     if {[catch {
       set error [expr {abs([iterm_arrival $pin] - $wanted_at_memory)}]
       set guarded [expr {[within_guard $range [offset_range $scope $target] $sram_guard_ps]
@@ -632,23 +652,26 @@ proc balance_memory {buffer memory wanted_at_memory taps} {
       set guarded 0
     }
     if {$error < abs($offset) - 1.0 && $guarded} {
-      lappend candidates [list $error $net]
+      lappend candidates [list $error $trial]
     }
-    set_tap $iterm $home
+    undo_change $undo
   }
-  set clock_tap_reach_um $register_reach
 
   foreach candidate [lsort -real -index 0 $candidates] {
-    set net [lindex $candidate 1]
-    set affected [concat [subtree_flops $home] [subtree_flops $net]]
-    set_tap $iterm $net
-    if {![keeps_block_spread $affected]} {
-      set_tap $iterm $home
+    set trial [lindex $candidate 1]
+    lassign $trial kind value sized_master
+    set affected [subtree_flops $home]
+    if {$kind eq "tap"} {
+      set affected [concat $affected [subtree_flops $value]]
+    }
+    set undo [apply_change $iterm $trial]
+    if {![keeps_guard $affected $target $sram_guard_ps]} {
+      undo_change $undo
       incr ::balance_refused
       continue
     }
-    dict set ::taps_used $net 1
-    puts [format "clock balance: %s %+.1f ps, to %s, now %+.1f" [$memory getName] $offset [$net getName] [expr {[iterm_arrival $pin] - $wanted_at_memory}]]
+    set change [expr {$kind eq "tap" ? "to [$value getName]" : "[$buffer getName] to [$sized_master getName]"}]
+    puts [format "clock balance: %s %+.1f ps, %s, now %+.1f" [$memory getName] $offset $change [expr {[iterm_arrival $pin] - $wanted_at_memory}]]
     return 1
   }
   return 0
