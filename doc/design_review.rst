@@ -497,13 +497,25 @@ Design review
        every change stayed within its guard widened the spread from 69.0 to
        90.3 ps.
      - high
-     - The trials read stale driver delays after ``est::estimate_parasitic_net``
-       (up to 4.8 ps a trial). Each changed net's driver is timed again, which
-       narrows the error without removing it, and a change is kept only if
-       the block's register clock spread does not grow. Open (README, Open).
-     - Probe sessions on run 33's tree (stale delays up to 4.8 ps a trial;
-       with the repair 0.8 ps on two gates and 5.3 ps left on a third); no
-       completed clock-tree stage with the repair (run 36, stopped)
+     - The trials read stale driver delays: OpenSTA times a net's driver
+       again when a pin joins the net but not when one leaves it, and
+       ``est::estimate_parasitic_net`` sets parasitics without timing the
+       driver. The driver swap that was to mend it dropped the parasitics of
+       the driver's input net. Now one load of the net that a pin left is
+       reconnected, a sized cell's nets are all estimated again, and the
+       stage stops if its recorded arrivals drift from a full estimate by
+       more than 0.01 ps. A change is kept if every register below the
+       changed nets stays in the guard band or no further out than before;
+       the memories try every tap in reach and every buffer size. Skew on
+       a final layout stays open (README, Open).
+     - Probe sessions on run 36's tree (runs record Release 1.2 exact clock
+       balancing): every trial and undo equal to a full delay calculation
+       (up to 5.2 ps off without the reconnection, 30 ps with the driver
+       swap); the drift check stopped the stage at 25.65 ps with the
+       reconnection left out and read 0.000 ps in every pass of runs 37 and
+       38; run 38's clock-tree stage finished in 1,480 s with 31.4 ps of
+       late spread on the placement estimate (run 33: 42.5 ps) and 881 hold
+       cells (run 33: 963); no final layout yet
    * - D10
      - With the lane's b2 operand taking ``centre_z_q`` under a select
        replicated 31 times, so that the six plane distances read the

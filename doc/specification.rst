@@ -1595,8 +1595,13 @@ registers are moved or resized towards the mean arrival. A change counts only
 if the clock slew at the register clock pins that it touches stays under
 70 ps at SS on the placement estimate, or no worse than before. The guard is
 set to keep them under sign-off's 60 ps limit at TT. A change is kept only if
-the spread of register clock arrivals over the whole block, as the trials
-time it, does not grow.
+every register below the nets that it changes stays within 15 ps (12 ps for
+a memory's move) of the target, or no further out than the furthest of them
+was before. Trials are timed exactly: the clock-tree stage stops if the
+arrivals that the balancing records change by change differ from a full
+estimate by more than 0.01 ps. The SRAM clock buffers are moved or resized
+last, towards 60 ps ahead of the register mean, which gives the memory
+inputs their hold time.
 
 Hold is repaired after the clock tree and again at global route with a 10 ps
 margin. The SRAMs' views ask 50 ps of hold on every input at every corner, so

@@ -60,7 +60,12 @@ stage's extraction, and its signoff DRC figure counts sign-off's routing
 markers.
 Run 36 is the mapping target of 67caaab up to placement, whose clock-tree
 stage was stopped in its first pass (record Release 1.2 clock and mapping
-repairs, named Release 1.2 clock and mapping in the table).
+repairs, named Release 1.2 clock and mapping in the table). Run 37 is the clock-tree and global-route stages of ac998ef, whose
+balancing times its trials exactly, on a placement made again that equals
+run 36's, and run 38 the same placement carried from the clock tree on by
+3d62379, whose balancing keeps a change by the guard on the registers below
+it and moves the memories by every tap and size (record Release 1.2 exact
+clock balancing, named Release 1.2 exact clock in the table).
 
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================
 Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   Area (um2, util)  Record
@@ -151,4 +156,8 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 35     4         signoff      +15.6       0.0       +9.9      0          0     14,447 (55%)      Release 1.2 admission
 36     4         synthesis                                                     12,887            Release 1.2 clock and mapping
 36     4         placement    +5.4        0.0       -12.0                      13,852 (53%)      Release 1.2 clock and mapping
+37     4         CTS          +5.6        0.0       +4.1                       14,239 (55%)      Release 1.2 exact clock
+37     4         GR           +20.3       0.0       +10.0     0                14,253 (55%)      Release 1.2 exact clock
+38     4         CTS          +0.9        0.0       +9.9                       14,208 (54%)      Release 1.2 exact clock
+38     4         GR           +20.6       0.0       +9.9      0                14,220 (55%)      Release 1.2 exact clock
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

@@ -30,8 +30,8 @@ hold margins, in three makes (`make route` on 2db81b2, then `make signoff
 SIGNOFF_ARGS=--record` on b8ee13d and on 6dcc61d in the same build folder;
 record Release 1.2 with the admission repair). It is not a release run, and
 it is the last finished layout. The synthesis mapping target (67caaab) and
-the repaired clock balancing (d2fa194, e8957c6) have not yet been laid out
-to a final layout (record Release 1.2 clock and mapping repairs). Every
+the exact clock balancing (ac998ef, 3d62379) are laid out in run 38, which
+has reached global route (record Release 1.2 exact clock balancing). Every
 timing figure rests on the SRAMs' typical-only views and is an estimate.
 
 | Target | Release 1.2 goal | Run 35 | Release 1.0 / 1.1 (run 29) |
@@ -134,24 +134,26 @@ slew check covers the clock tree.
   synthesis gave 191 um2 more than run 33's because ABC's map step had no
   delay target; with the target of 67caaab the same RTL synthesizes to
   12,887.2 um2 (was 13,055.1), and placement reads 13,852 um2 against run
-  35's 14,018 um2. No later layout has reached the final stage.
+  35's 14,018 um2, and run 38's global route 14,220 um2 (run 35: 14,436).
+  No later layout has reached the final stage.
 - Hold cells: 1,430 on run 35 (goal 1,000), with the specification's 10 ps
   margin in every hold repair. Hold at FF reads +9.9 ps on the final
   extraction, 0.1 ps under the repair margin that the ECO stage's estimate
-  met.
-- Clock skew at SS: 73.7 ps on run 35 (goal 35 ps; run 34: 57.1 ps). Its
-  clock-tree passes left 72.8 ps of late spread on the placement estimate
-  against run 33's 42.5 ps. The balancing's trials read driver delays that
-  `est::estimate_parasitic_net` left stale (up to 4.8 ps a trial), so its
-  passes chose moves on arrivals that were not the tree's. Commits d2fa194
-  and e8957c6 time each changed net's driver again, which narrows the error
-  without removing it (5.3 ps remained on one gate), and keep a change only
-  if the block's register clock spread does not grow. The stage with these
-  changes was stopped in its first pass twice (run 36), since the driver
-  swaps slow the estimator, so no spread figure of the repaired balancing
-  exists.
-  The placement estimate also misjudges whole leaves against the
-  extraction (runs 30 and 32).
+  met. Run 38 has 964 after global route (run 35: 1,326), before the ECO
+  stage's.
+- Clock skew at SS: 73.7 ps on run 35 (goal 35 ps; run 34: 57.1 ps),
+  whose clock-tree passes chose their moves on stale arrivals. The
+  balancing now times every trial as a full delay calculation would, and
+  the clock-tree stage stops if its recorded arrivals drift from a full
+  estimate. On run 38's placement it left 31.4 ps of late spread on the
+  estimate (run 33: 42.5 ps) and 881 hold cells after the tree (run 33:
+  963); the skew of a final layout with it is not yet measured. The
+  placement estimate also misjudges whole leaves against the extraction
+  (runs 30 and 32).
+- Scan shift paths between the ungated register tree and the gated
+  branches share only the clock port, so the constraints' 5% derates act
+  on their whole clock paths and such paths need hold cells (runs record
+  Release 1.2 exact clock balancing).
 - The ECO stage's hold repair times the cells that it adds without their
   wires, and in run 35 put a delay cell on the `replay_ready` input net
   that missed setup by 83.6 ps once routed; the threshold-swap stage
