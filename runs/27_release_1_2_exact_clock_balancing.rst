@@ -147,8 +147,9 @@ The passes left 41.3, 36.1, 34.1 and 34.1 ps, every drift check read
 placement and global-route estimates; skew and hold cells are judged on the
 final layout.
 
-Detailed routing started on the global-route database; the ECO, final,
-GDS and views stages, sign-off and the own checks have not run on run 38.
+Detailed routing took 6,835 s and ended with 0 violations (router's
+count). The ECO, final, GDS and views stages, sign-off and the own checks
+have not run on run 38; its routed database is the start of the next make.
 
 Not run or not read
 -------------------

@@ -160,4 +160,5 @@ Run    Testers   Stage        Setup WNS   TNS       Hold WNS  Overflow   DRC   A
 37     4         GR           +20.3       0.0       +10.0     0                14,253 (55%)      Release 1.2 exact clock
 38     4         CTS          +0.9        0.0       +9.9                       14,208 (54%)      Release 1.2 exact clock
 38     4         GR           +20.6       0.0       +9.9      0                14,220 (55%)      Release 1.2 exact clock
+38     4         route                                                     0     14,220 (55%)      Release 1.2 exact clock
 =====  ========  ===========  ==========  ========  ========  =========  ====  ================  =================

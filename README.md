@@ -31,7 +31,7 @@ SIGNOFF_ARGS=--record` on b8ee13d and on 6dcc61d in the same build folder;
 record Release 1.2 with the admission repair). It is not a release run, and
 it is the last finished layout. The synthesis mapping target (67caaab) and
 the exact clock balancing (ac998ef, 3d62379) are laid out in run 38, which
-has reached global route (record Release 1.2 exact clock balancing). Every
+has reached detailed routing, with 0 violations (record Release 1.2 exact clock balancing). Every
 timing figure rests on the SRAMs' typical-only views and is an estimate.
 
 | Target | Release 1.2 goal | Run 35 | Release 1.0 / 1.1 (run 29) |
